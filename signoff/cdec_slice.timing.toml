@@ -1,0 +1,1 @@
+# timing settings of cdec_slice

@@ -1,0 +1,1 @@
+# bench settings of cdec_top

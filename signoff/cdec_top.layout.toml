@@ -1,0 +1,1 @@
+# layout settings of cdec_top
