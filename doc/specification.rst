@@ -363,3 +363,92 @@ mode           ``clk``       ``scan_en``  what is live
 =============  ============  ===========  ===================================================
 
 The slice has the first four modes.
+
+Timing budgets
+--------------
+
+A register-to-register stage inside a slice has about 700 ps of logic and wire
+at the slow corner. Of the 943 ps period, 28 ps go to uncertainty, 33 ps to the
+setup time of a scan flop and 15 ps are kept as margin. The 5% late derate
+scales what is left, and an RVT scan flop takes about 126 ps from clock to Q::
+
+    (943 - 28 - 33 - 15) / 1.05 - 126 = 700 ps
+
+A path that crosses a partition boundary also loses 30 to 50 ps to the derate
+on the part of the clock path that its two ends do not share, so such paths
+are split from about 670 ps. Partition ports are flop to flop across the top
+level's wires, with the three exceptions of the slice interface.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The insertion delay from the ``clk`` port to any flop or SRAM clock pin is at
+most 600 ps and the skew at most 100 ps, flat across both levels, so that the
+block balances with its L2 and ROP neighbours. The port's driving cell adds
+about 25 ps and the late derate 5%, so
+
+    1.05 * (trunk + slice tree) + 25 ps <= 600 ps
+
+leaves 547 ps for the two trees together. We plan at most 270 ps inside a slice
+and at most 220 ps of top-level trunk to the four slice clock pins, matched
+within 20 ps, which gives 540 ps. The top level's own flops and SRAMs are
+balanced to the slices' leaf arrival.
+
+Flops and clock buffers are RVT or LVT. SLVT is kept for the few critical
+gates, because flops alone are over a quarter of a slice's cells and the share
+of SLVT cells must stay at or below 25%.
+
+Floorplan
+---------
+
+The top level is wide (2:1, long side east to west), because the L2 stream
+enters on the north edge and the four ROP streams leave on the south edge.
+Each slice is tall (1.5:1, long side north to south), the direction of its
+data flow, so the four slices stand side by side with channels of at most
+12 um between them.
+
+::
+
+                  north: clk, rst_n, l2_*
+       +--------------------------------------------------------+
+       | TAP | ingress | tile buffer (4 macros) | dispatch, MBIST |
+       +-----+---------+----------+----------+------------------+
+     W | scan| slice 0 | slice 1  | slice 2  | slice 3          |
+       |     |         |          |          |                  |
+       +-----+--- output pipeline, one band under each slice ---+
+                  south: rop0_* .. rop3_*, each under its slice
+
+In each slice the input buffer and decode sit at the north edge, beside the
+``in_`` pins. The two macros are flush with the east edge with their pins
+facing west, the color list above the index map. The register file, gather
+and output register sit at the south edge, beside the ``out_`` pins.
+
+Utilization counts cells, taps and macros over the core area of the routed
+database. The slice outline is sized from the scan netlist's area plus the
+growth from hold buffers (about five for each SRAM input), the clock tree and
+timing repair, so that the routed slice lands at 53%. The four tile-buffer
+macros (5 mW each in 281 um2) are spread along the north band rather than
+grouped under one bump.
+
+======  ==============  ==============================================================
+level   signal layers   supply
+======  ==============  ==============================================================
+slice   M1 to M5        M1 and M2 rails, M5 straps, which are the slice's supply pins
+top     M1 to M7        M6 and M7 straps over the slices join their M5 pins; M8 and M9
+                        carry power only, fed from the bump array
+======  ==============  ==============================================================
+
+Power and IR drop
+-----------------
+
+Supply comes from one array of bumps at 50 um pitch over the top level, VDD and
+VSS alternating, so the bumps of one rail are about 71 um apart. On a die of
+about 425 x 213 um that is 32 bump sites, 16 for each rail. Each bump is
+modeled as feed points on the M9 straps under a 16 um pad at its real site.
+
+The requirement is a static drop of at most 3% per rail at 1.25 times the power
+of all slices decoding 32-color tiles with the widest residuals. Static drop is
+linear in current, so this is 2.4% at the workload's own power, which is what
+sign-off measures. It is split as 2.0% for the top level (bumps to the slices'
+M5 pins and the top's own cells) and 0.4% inside a slice, where the drop from
+the M5 straps to the cells is small. Each SRAM macro counts as 5 mW.
