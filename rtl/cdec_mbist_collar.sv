@@ -1,6 +1,6 @@
-// MBIST collar of one SRAM: range check, comparator and MISR.
+// MBIST collar of one SRAM with range check, comparator and MISR.
 // A read taken in cycle t returns data in t+1, where it is compared with the
-// background and folded to 32 bits; both results are registered, and the fail
+// background and folded to 32 bits. Both results are registered, and the fail
 // flag and the MISR update in t+2. Group k of the read word is multiplied by
 // x^k mod P(x) before the groups are XORed, so solid backgrounds do not cancel.
 
