@@ -276,7 +276,6 @@ class Block:
         self.configs_accepted = 0
         self.next_slice = 0
         self.outputs = [[] for _ in range(SLICES)]
-        self.dispatched = [[] for _ in range(SLICES)]
         self.packet = []
         self.discarding = False
 
@@ -319,7 +318,6 @@ class Block:
     def accept_tile(self, packet):
         slice_number = self.next_slice
         self.outputs[slice_number] += decode_tile(packet, self.swap_rb, self.force_alpha)
-        self.dispatched[slice_number].append((packet, self.swap_rb, self.force_alpha))
         self.tiles_accepted += 1
         self.next_slice = (slice_number + 1) % SLICES
 

@@ -130,8 +130,8 @@ def case_errors(rng):
     long_packet.append(make_config_packet(True, True)[0])
     stream += [(0, data) for data in long_packet[:3]] + [(1, long_packet[3])]
 
-    # header says 6 beats, l2_last on beat 2
-    stream += packet(widest_tile(rng)[:6], last_at=2)
+    # header says 8 beats, l2_last on beat 2
+    stream += packet(widest_tile(rng), last_at=2)
 
     # reserved kind, length as in the header
     reserved = random_tile(rng, 8, (4, 4, 4, 4), 8, beats=3)

@@ -8,10 +8,10 @@ from pathlib import Path
 REPOSITORY = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(REPOSITORY / "model"))
 
-import cdec_mbist  # noqa: E402
-import cdec_model  # noqa: E402
-import gen_cases  # noqa: E402
-from cdec_model import Block, FormatError  # noqa: E402
+import cdec_mbist
+import cdec_model
+import gen_cases
+from cdec_model import Block, FormatError
 
 CASES = REPOSITORY / "tests" / "cases"
 
