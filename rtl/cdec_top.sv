@@ -59,7 +59,9 @@ module cdec_top
     .slice_rst_n (slice_rst_n)
   );
 
-  // Memory BIST bus
+  // Memory BIST bus. The controller holds mbist_run from the start of a run
+  // until core reset, and it halts every stream unit for that time, because
+  // the memories then hold test data.
   logic                                mbist_run;
   logic                                mbist_clear;
   logic                                mbist_write;
@@ -74,21 +76,6 @@ module cdec_top
   logic [3:0]                          mbist_select;
   logic [44:0]                         mbist_result;
 
-  // Traffic stops from the start of a run until the next core reset, because
-  // the memories then hold test data.
-  logic mbist_started;
-  logic halt;
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      mbist_started <= 1'b0;
-    end else if (mbist_run) begin
-      mbist_started <= 1'b1;
-    end
-  end
-
-  assign halt = mbist_run || mbist_started;
-
   // Ingress
   logic                       slot_free;
   logic                       write_valid;
@@ -101,7 +88,7 @@ module cdec_top
   cdec_ingress u_ingress (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .halt             (halt),
+    .halt             (mbist_run),
     .l2_valid         (l2_valid),
     .l2_ready         (l2_ready),
     .l2_data          (l2_data),
@@ -173,7 +160,7 @@ module cdec_top
   cdec_dispatch u_dispatch (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .halt            (halt),
+    .halt            (mbist_run),
     .tile_available  (tile_available),
     .head_slot       (head_slot),
     .head_descriptor (head_descriptor),
@@ -299,7 +286,7 @@ module cdec_top
   cdec_output_slice u_out0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .halt        (halt),
+    .halt        (mbist_run),
     .slice_valid (out_valid[0]),
     .slice_ready (out_ready[0]),
     .slice_data  (out_data[0]),
@@ -313,7 +300,7 @@ module cdec_top
   cdec_output_slice u_out1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .halt        (halt),
+    .halt        (mbist_run),
     .slice_valid (out_valid[1]),
     .slice_ready (out_ready[1]),
     .slice_data  (out_data[1]),
@@ -327,7 +314,7 @@ module cdec_top
   cdec_output_slice u_out2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .halt        (halt),
+    .halt        (mbist_run),
     .slice_valid (out_valid[2]),
     .slice_ready (out_ready[2]),
     .slice_data  (out_data[2]),
@@ -341,7 +328,7 @@ module cdec_top
   cdec_output_slice u_out3 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .halt        (halt),
+    .halt        (mbist_run),
     .slice_valid (out_valid[3]),
     .slice_ready (out_ready[3]),
     .slice_data  (out_data[3]),
