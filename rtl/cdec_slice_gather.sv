@@ -39,6 +39,7 @@ module cdec_slice_gather #(
   logic          tile_end;
   logic          issue_bank;
   logic [2:0]    in_flight;
+  logic          queue_room;
 
   logic          read_valid;
   logic          read_bank;
@@ -91,10 +92,18 @@ module cdec_slice_gather #(
   assign in_flight = 3'(read_valid) + 3'(head_valid) + 3'(tail_valid)
                    + 3'(beat_valid) + 3'(out_valid) + 3'(!beat_ready);
 
+  // An index word stays at the head for several cycles when there are fewer than eight lanes,
+  // so a read then also needs the read stage and the queue to hold at most one word.
+  if (GATHER_LANES < 8) begin : g_phased_room
+    assign queue_room = 2'(read_valid) + 2'(head_valid) + 2'(tail_valid) <= 2'd1;
+  end else begin : g_room
+    assign queue_room = 1'b1;
+  end
+
   // index read
   assign issue_bank = tile[0];
   assign tile_end   = word == 5'd31;
-  assign im_re      = bank_ready[issue_bank] && in_flight <= 3'd4;
+  assign im_re      = bank_ready[issue_bank] && in_flight <= 3'd4 && queue_room;
   assign im_raddr   = {tile, word};
   assign bank_taken = {im_re && tile_end && issue_bank, im_re && tile_end && !issue_bank};
 
