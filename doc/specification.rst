@@ -61,6 +61,8 @@ code   0   1   2   3   4   5   6   7
 width  0   1   2   3   4   5   6   8
 =====  ==  ==  ==  ==  ==  ==  ==  ==
 
+Reserved header bits, and any bits after the index map, are ignored.
+
 A color is 32 bits with red in bits 7:0, green in 15:8, blue in 23:16 and alpha
 in 31:24. The same layout is used for ``base`` and for every output sample.
 
@@ -105,8 +107,9 @@ Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration packet (``kind`` 1) sets the decode settings of every tile that
-follows it in the stream, until the next configuration packet. Only its header
-is read. Reset sets both settings to 0.
+follows it in the stream, until the next configuration packet. It may be one to
+eight beats long, framed like any packet, but only its ``kind``, ``beats_m1``
+and bits 33:32 are read. Reset sets both settings to 0.
 
 ====  ===============  ======================================
 bit   setting          effect on the samples of later tiles
@@ -126,6 +129,9 @@ once in the error counter when:
 - beat ``beats_m1`` comes without ``l2_last`` (every beat up to and including
   the next ``l2_last`` is dropped);
 - ``kind`` is 2 or 3 (dropped up to ``l2_last``).
+
+A packet is counted once, whichever of these applies. A packet longer than
+eight beats is the second case.
 
 Framing restarts at the beat after ``l2_last``. A dropped tile takes no buffer
 slot and reaches no slice, and a dropped configuration packet changes nothing.
@@ -273,7 +279,22 @@ of Testing Electronic Systems* (Mourad and Zorian), chapter 11, section
 with parallel inputs as in section 11.3.5.3. Bit ``i`` of the state is the
 coefficient of ``x^i``. On each read that a collar takes part in, the state
 ``S`` becomes ``x * S(x) mod P(x) + D(x)``, where ``D`` is the folded read data.
-The tap constant is 0x00400007. The state is cleared at the start of a run.
+The tap constant is 0x00400007. The state is cleared at the start of a run and
+changes only on the reads that its collar takes part in (640 at a depth of 128,
+320 at a depth of 64). The whole word is folded, including the bits of the
+index-map word that decoding leaves unused. The first and last March elements
+run upwards; their direction changes no signature.
+
+=====================  ==============
+macro                  good signature
+=====================  ==============
+``fakeregfile_128x64`` 0x0F3D179D
+``fakeram7_64x256``    0x3993EFDB
+=====================  ==============
+
+A macro whose read data is stuck at zero gives a signature of zero, equal to
+the cleared state, so a test must check the pass flag as well as the
+signature.
 
 At the end of the run the controller sets a pass flag for each macro that
 finished without a mismatch. The pass flags, done and the selected macro's
