@@ -1,0 +1,85 @@
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the slice's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# A path across the slice boundary runs flop to flop over the top's wires and has about 670 ps
+# of logic and wire. Where the slice end is a register at the pin, the slice keeps 150 ps of it
+# and the top 520 ps. The outside side also carries the 126 ps clock-to-Q (inputs) or the 33 ps
+# setup and 15 ps margin (outputs), all late-derated by 5%, and the ~31 ps of derate on the clock
+# path that the two ends do not share:
+#   inputs:  1.05 * (126 + 520) + 31 = 710 ps
+#   outputs: 1.05 * 520 + 33 + 15 + 31 = 625 ps
+# which leaves the slice 943 - 28 - 710 = 205 ps (33 + 15 + 1.05 * 150) after an input and
+# 943 - 28 - 625 = 290 ps (1.05 * (126 + 150)) before an output.
+set register_input_delay 710
+set register_output_delay 625
+
+# Tile input from dispatch
+set tile_inputs [get_ports {in_valid in_data* in_config*}]
+set_input_delay {*}$outside -max $register_input_delay $tile_inputs
+set_input_delay {*}$outside -min 0 $tile_inputs
+set_output_delay {*}$outside -max $register_output_delay [get_ports in_ready]
+set_output_delay {*}$outside -min 0 [get_ports in_ready]
+
+# Sample output to the top's register slice
+set sample_outputs [get_ports {out_valid out_data* out_last}]
+set_output_delay {*}$outside -max $register_output_delay $sample_outputs
+set_output_delay {*}$outside -min 0 $sample_outputs
+
+# out_ready drives the skid buffer's load enables directly, and comes from the registered ready of
+# the top's output register slice just below the slice's south edge. Its split is turned round:
+# 150 ps of top wire and 520 ps inside the slice, so 1.05 * (126 + 150) + 31 = 320 ps outside.
+set_input_delay {*}$outside -max 320 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
+
+# MBIST commands and results
+set mbist_inputs [get_ports {mbist_run mbist_clear mbist_write mbist_read mbist_addr* mbist_value}]
+set_input_delay {*}$outside -max $register_input_delay $mbist_inputs
+set_input_delay {*}$outside -min 0 $mbist_inputs
+set mbist_outputs [get_ports {mbist_fail* mbist_signature*}]
+set_output_delay {*}$outside -max $register_output_delay $mbist_outputs
+set_output_delay {*}$outside -min 0 $mbist_outputs
+
+# Reset
+# rst_n comes from the top's per-slice reset register and fans out to the synchronous reset of
+# every functional flop, so the slice keeps 350 ps for its reset tree and the top 320 ps:
+# 1.05 * (126 + 320) + 31 = 500 ps outside.
+set_input_delay {*}$outside -max 500 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan chains
+# The top's lockup latches on a chain open in the low half of the 10 ns shift clock, so a chain
+# bit reaches scan_in at the falling edge plus up to 1 ns of latch and wire, 6 ns. The top keeps
+# 4 ns after scan_out for its latch, wires and next segment, as at the block's own scan pins.
+set_input_delay {*}$outside -max 6000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# The tester neither drives nor strobes the chains at speed, but the scan flops' shift inputs keep
+# an unconditional setup check, so only hold is timed on the chain pins outside shift.
+if {$::sdc_mode ne "shift"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
+# scan_en reaches the slice through the top's buffer tree only: 4 ns of tester delay at the
+# block's pin plus 1 ns of top tree.
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# scan_en changes only between shift and capture, at shift speed, so the flow, which times
+# it at speed, checks only its hold.
+if {$::sdc_free_test} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# Test mode
+# test_mode comes from a TAP register on tck and is static while it is used. It must settle
+# within one tck cycle of the update that sets it: 10 ns at the top and 10 ns inside the slice.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]

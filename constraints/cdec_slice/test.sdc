@@ -1,0 +1,20 @@
+# Scan enable
+# Held at its value in every sign-off mode. The flow leaves it free, so that both the
+# functional and the shift input of every scan flop are timed and repaired.
+if {!$::sdc_free_test} {
+  if {$::sdc_mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+  } else {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# Test mode
+# Low in functional operation and high in scan capture. It is static but live in shift and MBIST,
+# where the bound on it in ports.sdc applies.
+if {!$::sdc_free_test} {
+  switch $::sdc_mode {
+    func    { set_case_analysis 0 [get_ports test_mode] }
+    capture { set_case_analysis 1 [get_ports test_mode] }
+  }
+}
