@@ -5,10 +5,12 @@
 // in the cycle after its last slot is filled, ahead of any list-load read,
 // because the next color lands in slot 0 of the same register at the end of
 // that cycle. The last word of a tile is written even when it is not full.
+// Each slot has a clock gate, so the slots need no enable multiplexer.
 
 module cdec_color_assembly (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         color_valid,
   input  logic         color_first,
   input  logic         color_last,
@@ -43,10 +45,31 @@ module cdec_color_assembly (
     end
   end
 
-  // Slots and word address
+  // Gated slots
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic        slot_enable;
+    logic        slot_clock;
+    logic [31:0] slot_color;
+
+    assign slot_enable = color_valid && color_index[2:0] == slot[2:0];
+
+    cdec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_color <= configured;
+    end
+
+    assign cl_wdata[32 * slot +: 32] = slot_color;
+  end
+
+  // Word address
   always_ff @(posedge clk) begin
     if (color_valid) begin
-      cl_wdata[32 * color_index[2:0] +: 32] <= configured;
       color_count <= color_index + 5'd1;
       cl_waddr <= {color_first ? tile_list : list, color_index[4:3]};
     end

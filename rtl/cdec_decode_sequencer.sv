@@ -27,7 +27,7 @@ module cdec_decode_sequencer (
 
   logic [3:0] next_tile_number;
   logic [2:0] map_tiles;
-  logic [2:0] decoded_delay;
+  logic [3:0] decoded_delay;
 
   assign header_start = half_full[prepare_half] && !header_busy;
   assign launch = next_valid && map_tiles != 3'd4 && !switch_tile && (!active || count >= 5'd30);
@@ -65,14 +65,14 @@ module cdec_decode_sequencer (
     end
   end
 
-  // Last words written three cycles after cycle 31
+  // Last words written four cycles after cycle 31
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      decoded_delay <= 3'd0;
+      decoded_delay <= 4'd0;
       tile_decoded <= 1'b0;
     end else begin
-      decoded_delay <= {decoded_delay[1:0], release_valid};
-      tile_decoded <= decoded_delay[2];
+      decoded_delay <= {decoded_delay[2:0], release_valid};
+      tile_decoded <= decoded_delay[3];
     end
   end
 

@@ -2,8 +2,8 @@
 //
 // The header of the next tile is decoded in three steps while the current tile
 // is still being rebuilt: fields and widths, then the residual bits per color
-// and the channel offsets, then the start of the index map. The index start
-// word is handed to the index unpacker for its prefetch, after which the next
+// and the channel offsets, then the start of the index map. The index unpacker
+// then prefetches the start word in two more cycles, after which the next
 // descriptor is valid. It becomes the active descriptor at advance, the cycle
 // before the tile's first decode cycle.
 
@@ -22,7 +22,7 @@ module cdec_header_decode (
   output logic [5:0]      next_index_offset,
   output logic [4:0]      active_colors_m1,
   output logic [5:0]      active_residual_bits,
-  output logic [3:0][4:0] active_channel_offset,
+  output logic [3:1][4:0] active_channel_offset,
   output logic [3:0][2:0] active_width_code,
   output logic [31:0]     active_base,
   output logic [1:0]      active_config
@@ -31,6 +31,7 @@ module cdec_header_decode (
   logic            fields_valid;
   logic            sums_valid;
   logic            start_valid;
+  logic            prefetch_valid;
 
   logic [4:0]      colors_m1;
   logic [3:0][2:0] width_code;
@@ -38,17 +39,16 @@ module cdec_header_decode (
   logic [31:0]     base;
   logic [1:0]      config_bits;
   logic [5:0]      residual_bits;
-  logic [3:0][4:0] channel_offset;
+  logic [3:1][4:0] channel_offset;
 
   logic [10:0]     residual_total;
   logic [10:0]     index_start;
 
-  assign busy = fields_valid || sums_valid || start_valid || next_valid;
+  assign busy = fields_valid || sums_valid || start_valid || prefetch_valid || next_valid;
   assign residual_total = 11'(colors_m1) * 11'(residual_bits);
-  assign index_start = 11'd64 + residual_total;
-  assign prefetch_address_valid = sums_valid;
+  assign prefetch_address_valid = start_valid;
   assign prefetch_word = index_start[10:6];
-  assign prefetch_data_valid = start_valid;
+  assign prefetch_data_valid = prefetch_valid;
 
   // Step valids
   always_ff @(posedge clk) begin
@@ -56,12 +56,14 @@ module cdec_header_decode (
       fields_valid <= 1'b0;
       sums_valid <= 1'b0;
       start_valid <= 1'b0;
+      prefetch_valid <= 1'b0;
       next_valid <= 1'b0;
     end else begin
       fields_valid <= start;
       sums_valid <= fields_valid;
       start_valid <= sums_valid;
-      if (start_valid) begin
+      prefetch_valid <= start_valid;
+      if (prefetch_valid) begin
         next_valid <= 1'b1;
       end else if (advance) begin
         next_valid <= 1'b0;
@@ -86,7 +88,6 @@ module cdec_header_decode (
   always_ff @(posedge clk) begin
     if (fields_valid) begin
       residual_bits <= 6'(width[0]) + 6'(width[1]) + 6'(width[2]) + 6'(width[3]);
-      channel_offset[0] <= 5'd0;
       channel_offset[1] <= 5'(width[0]);
       channel_offset[2] <= 5'(width[0]) + 5'(width[1]);
       channel_offset[3] <= 5'(width[0]) + 5'(width[1]) + 5'(width[2]);
@@ -96,9 +97,11 @@ module cdec_header_decode (
   // Index map start
   always_ff @(posedge clk) begin
     if (sums_valid) begin
-      next_index_offset <= index_start[5:0];
+      index_start <= 11'd64 + residual_total;
     end
   end
+
+  assign next_index_offset = index_start[5:0];
 
   // Active descriptor
   always_ff @(posedge clk) begin

@@ -2,11 +2,11 @@
 //
 // A 128-bit window of two aligned 64-bit words and a bit offset walk the
 // records of the tile, two a cycle, and the window takes the next word of the
-// half whenever the offset passes 64. Each half has its own word address, so
-// the first word of the next tile is prefetched into a staging register while
-// the current tile still reads the other half, and at the tile change the
-// window loads that word and the one after it in a single cycle. The records
-// are then expanded to eight 5-bit sample indices.
+// half whenever the offset passes 64. Each half has its own one-hot word
+// select, so the first word of the next tile is prefetched into a staging
+// register while the current tile still reads the other half, and at the tile
+// change the window loads that word and the one after it in a single cycle.
+// The records are then expanded to eight 5-bit sample indices.
 
 module cdec_index_unpack (
   input  logic                   clk,
@@ -29,7 +29,7 @@ module cdec_index_unpack (
 );
 
   logic [1:0][31:0][63:0] half_words;
-  logic [1:0][4:0]        word_address;
+  logic [1:0][31:0]       word_select;
   logic                   read_half;
   logic [63:0]            staging;
   logic [127:0]           window;
@@ -38,12 +38,15 @@ module cdec_index_unpack (
   logic [41:0]            record;
   logic [6:0]             record_address;
 
-  logic [1:0][63:0]       port_data;
+  logic [1:0][63:0]       half_port;
   logic [63:0]            fetched;
   logic [63:0]            prefetched;
-  logic [63:0]            flag_candidates;
-  logic [63:0]            shared_candidates;
-  logic [63:0]            split_candidates;
+  logic [41:0]            pair;
+  logic [72:0]            shifted_32;
+  logic [56:0]            shifted_16;
+  logic [48:0]            shifted_8;
+  logic [44:0]            shifted_4;
+  logic [42:0]            shifted_2;
   logic                   first_shared;
   logic                   second_shared;
   logic [6:0]             offset_next;
@@ -51,17 +54,30 @@ module cdec_index_unpack (
 
   // One read port a half
   assign half_words = rows;
-  assign port_data[0] = half_words[0][word_address[0]];
-  assign port_data[1] = half_words[1][word_address[1]];
-  assign fetched = port_data[read_half];
-  assign prefetched = port_data[prefetch_half];
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      half_port[half] = '0;
+      for (int word = 0; word < 32; word++) begin
+        half_port[half] |= {64{word_select[half][word]}} & half_words[half][word];
+      end
+    end
+  end
+
+  assign fetched = half_port[read_half];
+  assign prefetched = half_port[prefetch_half];
+
+  // Pair extraction, one shift stage an offset bit
+  assign shifted_32 = offset[5] ? window[104:32] : window[72:0];
+  assign shifted_16 = offset[4] ? shifted_32[72:16] : shifted_32[56:0];
+  assign shifted_8 = offset[3] ? shifted_16[56:8] : shifted_16[48:0];
+  assign shifted_4 = offset[2] ? shifted_8[48:4] : shifted_8[44:0];
+  assign shifted_2 = offset[1] ? shifted_4[44:2] : shifted_4[42:0];
+  assign pair = offset[0] ? shifted_2[42:1] : shifted_2[41:0];
 
   // Pair length
-  assign flag_candidates = window[63:0];
-  assign shared_candidates = window[69:6];
-  assign split_candidates = window[84:21];
-  assign first_shared = flag_candidates[offset];
-  assign second_shared = first_shared ? shared_candidates[offset] : split_candidates[offset];
+  assign first_shared = pair[0];
+  assign second_shared = first_shared ? pair[6] : pair[21];
 
   always_comb begin
     case ({first_shared, second_shared})
@@ -73,13 +89,13 @@ module cdec_index_unpack (
 
   assign crossing = offset_next[6];
 
-  // Word addresses
+  // Word selects
   always_ff @(posedge clk) begin
     for (int half = 0; half < 2; half++) begin
       if (prefetch_address_valid && prefetch_half == half[0]) begin
-        word_address[half] <= prefetch_word;
+        word_select[half] <= 32'd1 << prefetch_word;
       end else if ((prefetch_data_valid && prefetch_half == half[0]) || (read_half == half[0] && (switch_tile || (active && crossing)))) begin
-        word_address[half] <= word_address[half] + 5'd1;
+        word_select[half] <= {word_select[half][30:0], word_select[half][31]};
       end
     end
     if (launch) begin
@@ -110,7 +126,7 @@ module cdec_index_unpack (
     end else begin
       record_valid <= active;
     end
-    record <= 42'(window >> offset);
+    record <= pair;
     record_address <= {map_tile, count};
   end
 

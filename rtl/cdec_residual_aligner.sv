@@ -1,11 +1,12 @@
 // Residual aligner: one set of four residuals a cycle from the buffer half
 //
-// A 128-bit window holds two aligned 64-bit words of the half, and each
-// channel keeps the bit position of its next residual in the window. When the
-// red position passes 64 the window drops its low word and takes the next word
-// of the half, read through a registered word address. Residuals start at bit
-// 64, so at a tile change the window is refilled in cycle -1 and in cycle 0,
-// where color 0 (the base) consumes nothing.
+// A 128-bit window holds two aligned 64-bit words of the half and a bit
+// position marks the next residual set. When the position passes 64 the window
+// drops its low word and takes the next word of the half, read through a
+// registered one-hot word select. The 32 bits at the position are registered
+// and split into the four channel fields in the next stage. Residuals start at
+// bit 64, so at a tile change the window is refilled in cycle -1 and in cycle
+// 0, where color 0 (the base) consumes nothing.
 
 module cdec_residual_aligner (
   input  logic                   clk,
@@ -18,87 +19,129 @@ module cdec_residual_aligner (
   input  logic [4:0]             count,
   input  logic [4:0]             colors_m1,
   input  logic [5:0]             residual_bits,
-  input  logic [3:0][4:0]        channel_offset,
+  input  logic [3:1][4:0]        channel_offset,
   output logic                   event_valid,
   output logic                   event_first,
   output logic                   event_last,
   output logic [3:0][7:0]        residual_field
 );
 
-  logic [31:0][63:0] residual_words;
-  logic              read_half;
-  logic [3:0]        read_word;
-  logic [127:0]      window;
-  logic [3:0][6:0]   position;
+  logic [1:0][15:0][63:0] residual_words;
+  logic                   read_half;
+  logic [15:0]            read_select;
+  logic [127:0]           window;
+  logic [5:0]             position;
+  logic                   set_valid;
+  logic                   set_first;
+  logic                   set_last;
+  logic [31:0]            residual_set;
+  logic [3:1][4:0]        tile_channel_offset;
 
-  logic [63:0]       fetched;
-  logic              tile_start;
-  logic              consume;
-  logic [3:0][6:0]   position_next;
-  logic              crossing;
-  logic              shift;
+  logic [1:0][63:0]       half_port;
+  logic [62:0]            shifted_32;
+  logic [46:0]            shifted_16;
+  logic [38:0]            shifted_8;
+  logic [34:0]            shifted_4;
+  logic [32:0]            shifted_2;
+  logic [63:0]            fetched;
+  logic                   tile_start;
+  logic                   consume;
+  logic [6:0]             position_next;
+  logic                   shift;
 
   // Words 1 to 16 of each half, the only ones that can hold residuals
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       for (int word = 0; word < 16; word++) begin
-        residual_words[16 * half + word] = rows[half][(word + 1) / 4][64 * ((word + 1) % 4) +: 64];
+        residual_words[half][word] = rows[half][(word + 1) / 4][64 * ((word + 1) % 4) +: 64];
       end
     end
   end
 
-  assign fetched = residual_words[{read_half, read_word}];
-  assign tile_start = active && count == 5'd0;
-  assign consume = active && count != 5'd0 && count <= colors_m1;
+  // Word select
   always_comb begin
-    for (int channel = 0; channel < 4; channel++) begin
-      position_next[channel] = position[channel] + 7'(residual_bits);
+    for (int half = 0; half < 2; half++) begin
+      half_port[half] = '0;
+      for (int word = 0; word < 16; word++) begin
+        half_port[half] |= {64{read_select[word]}} & residual_words[half][word];
+      end
     end
   end
 
-  assign crossing = position_next[0][6];
-  assign shift = switch_tile || tile_start || (consume && crossing);
+  assign fetched = half_port[read_half];
+  assign tile_start = active && count == 5'd0;
+  assign consume = active && count != 5'd0 && count <= colors_m1;
+  assign position_next = 7'(position) + 7'(residual_bits);
+  assign shift = switch_tile || tile_start || (consume && position_next[6]);
 
-  // Window and word address
+  // Window and word select
   always_ff @(posedge clk) begin
     if (shift) begin
       window <= {fetched, window[127:64]};
     end
     if (launch) begin
       read_half <= launch_half;
-      read_word <= 4'd0;
+      read_select <= 16'd1;
     end else if (shift) begin
-      read_word <= read_word + 4'd1;
+      read_select <= {read_select[14:0], read_select[15]};
+    end
+    if (tile_start) begin
+      position <= 6'd0;
+    end else if (consume) begin
+      position <= position_next[5:0];
     end
   end
 
-  // Channel positions
+  // Residual set of 32 bits
   always_ff @(posedge clk) begin
-    for (int channel = 0; channel < 4; channel++) begin
-      if (tile_start) begin
-        position[channel] <= 7'(channel_offset[channel]);
-      end else if (consume) begin
-        position[channel] <= position_next[channel] - (crossing ? 7'd64 : 7'd0);
-      end
+    if (!rst_n) begin
+      set_valid <= 1'b0;
+    end else begin
+      set_valid <= active && count <= colors_m1;
     end
+    set_first <= count == 5'd0;
+    set_last <= count == colors_m1;
+    residual_set <= position[0] ? shifted_2[32:1] : shifted_2[31:0];
   end
 
-  // Residual fields, raw
+  // Set extraction, one shift stage a position bit
+  assign shifted_32 = position[5] ? window[94:32] : window[62:0];
+  assign shifted_16 = position[4] ? shifted_32[62:16] : shifted_32[46:0];
+  assign shifted_8 = position[3] ? shifted_16[46:8] : shifted_16[38:0];
+  assign shifted_4 = position[2] ? shifted_8[38:4] : shifted_8[34:0];
+  assign shifted_2 = position[1] ? shifted_4[34:2] : shifted_4[32:0];
+
+  // Channel fields
+  function automatic logic [7:0] field_at(input logic [31:0] set, input logic [4:0] offset);
+    logic [22:0] field_16;
+    logic [14:0] field_8;
+    logic [10:0] field_4;
+    logic [8:0]  field_2;
+    field_16 = offset[4] ? {7'd0, set[31:16]} : set[22:0];
+    field_8 = offset[3] ? field_16[22:8] : field_16[14:0];
+    field_4 = offset[2] ? field_8[14:4] : field_8[10:0];
+    field_2 = offset[1] ? field_4[10:2] : field_4[8:0];
+    return offset[0] ? field_2[8:1] : field_2[7:0];
+  endfunction
+
   always_ff @(posedge clk) begin
-    for (int channel = 0; channel < 4; channel++) begin
-      residual_field[channel] <= window[position[channel] +: 8];
+    if (set_valid && set_first) begin
+      tile_channel_offset <= channel_offset;
     end
   end
 
-  // Color events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
     end else begin
-      event_valid <= active && count <= colors_m1;
+      event_valid <= set_valid;
     end
-    event_first <= count == 5'd0;
-    event_last <= count == colors_m1;
+    event_first <= set_first;
+    event_last <= set_last;
+    residual_field[0] <= residual_set[7:0];
+    for (int channel = 1; channel < 4; channel++) begin
+      residual_field[channel] <= field_at(residual_set, tile_channel_offset[channel]);
+    end
   end
 
 endmodule

@@ -46,7 +46,7 @@ module cdec_slice_decode (
   logic [5:0]             next_index_offset;
   logic [4:0]             colors_m1;
   logic [5:0]             residual_bits;
-  logic [3:0][4:0]        channel_offset;
+  logic [3:1][4:0]        channel_offset;
   logic [3:0][2:0]        width_code;
   logic [31:0]            base;
   logic [1:0]             tile_config;
@@ -152,6 +152,7 @@ module cdec_slice_decode (
   cdec_color_assembly u_color_assembly (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .color_valid (color_valid),
     .color_first (color_first),
     .color_last  (color_last),
