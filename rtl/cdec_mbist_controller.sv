@@ -19,9 +19,10 @@ module cdec_mbist_controller (
   output logic [11:0] pass
 );
 
-  // Cycles from the last operation on the bus to the sampling of the fail
-  // flags. The slices add a port register on the way in and one on the way
-  // out, and a collar needs three cycles from its read to its fail flag.
+  // The fail flags are sampled 15 cycles after the last operation is on the
+  // bus. A slice adds a port register on the way in and one on the way out,
+  // and a collar takes three cycles from its read to its fail flag, so this
+  // leaves room for pipeline stages on the top's wires.
   localparam logic [3:0] DRAIN_LAST = 4'd15;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;

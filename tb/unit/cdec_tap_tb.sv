@@ -356,7 +356,7 @@ module cdec_tap_tb;
     shift_dr(45, 64'h0, out);
     check(out[0] && out[12:1] == 12'hFEF, $sformatf("stuck color list: done %0d pass %03x", out[0],
                                                      out[12:1]));
-    for (int phase = 0; phase < 40; phase++) begin
+    for (int phase = 0; phase < 80; phase++) begin
       fork
         begin
           #0.1;
