@@ -296,6 +296,22 @@ A macro whose read data is stuck at zero gives a signature of zero, equal to
 the cleared state, so a test must check the pass flag as well as the
 signature.
 
+A collar is pipelined: a read at the macro pins in cycle t returns data in
+t + 1, where it is compared and folded into registers, and the fail flag and
+MISR change at the end of t + 2. Every collar output comes from a flop. The
+slices register the BIST commands once at their ports, so their collars run
+one cycle behind the top's.
+
+When the start is detected in cycle c, ``mbist_run`` rises and
+``mbist_clear`` pulses for one cycle in c + 1. The 1,280 operations run in
+cycles c + 2 to c + 1281; on a read, ``mbist_value`` is the expected
+background. The fail flags are sampled 15 cycles after the last operation,
+when the slices' results have settled, and done and the pass flags rise one
+cycle later, 1,296 cycles after ``mbist_clear``. A start during a run is
+ignored. A start after a finished run clears done and the pass flags and runs
+again. MBIST must run with ``test_mode`` low, because ``test_mode`` masks the
+read data that the collars see.
+
 At the end of the run the controller sets a pass flag for each macro that
 finished without a mismatch. The pass flags, done and the selected macro's
 signature are read through the TAP. From the start of a run until the next core
@@ -322,6 +338,16 @@ code      instruction       bits   register
 0110      ``ERROR_COUNT``   8      dropped packets
 1111      ``BYPASS``        1      bypass
 ========  ================  =====  ==========================================================
+
+Capture, Shift and Update act on the rising edge of ``tck`` that leaves their
+state, so a data register is updated half a cycle later than the standard's
+falling edge. This is invisible at the pins because no register here drives a
+pin. ``tdo`` comes from a falling-edge flop and is 0 outside Shift-IR and
+Shift-DR, since the block has no TDO enable. Test-Logic-Reset, whether reached
+by ``trst_n`` or by five cycles of ``tms`` high, selects ``IDCODE`` and clears
+``test_mode`` and the macro select. Capture-DR loads 0 into ``BYPASS`` and
+``MBIST_START``, the current value into ``TEST_MODE`` and ``MBIST_SELECT``, and
+the binary value of the synchronized Gray count into ``ERROR_COUNT``.
 
 Start is a pulse, never a held level. It crosses into the ``clk`` domain through
 a two-flop synchronizer and starts a run on its rising edge. The edge detector
