@@ -57,7 +57,18 @@ module cdec_gather #(
       assign index = index_word[5*lane +: 5];
     end
 
-    assign color = colors[32*index +: 32];
+    // The kit has no multiplexer cell, so the lane decodes its index once and the 32 bits are
+    // AND-OR trees under that one-hot select, which map to AOI22 and NAND4 cells.
+    logic [31:0] select;
+
+    assign select = 32'd1 << index;
+
+    always_comb begin
+      color = '0;
+      for (int c = 0; c < 32; c++) begin
+        color = color | (colors[32*c +: 32] & {32{select[c]}});
+      end
+    end
 
     for (genvar p = 0; p < PHASES; p++) begin : g_slot
       always_ff @(posedge clk) begin

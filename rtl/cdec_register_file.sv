@@ -36,6 +36,7 @@ module cdec_register_file (
     end
   end
 
-  assign read_colors = read_bank ? bank_colors[1] : bank_colors[0];
+  // bank select as AND-OR, one AO22 a bit
+  assign read_colors = (bank_colors[1] & {1024{read_bank}}) | (bank_colors[0] & {1024{!read_bank}});
 
 endmodule
