@@ -1,0 +1,111 @@
+# Lakelet-CDEC: synthesis and layout of the slice partition and the top level
+#
+# Each stage of a level keeps a checksum of its inputs, and is redone only when
+# that checksum changes, whatever the files' dates.
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD     := $(ROOT)/build/flow
+THREADS   := 8
+export FLOW_HOME ?= /opt/orfs/flow
+
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/cdec_slice/rtl.mk
+include $(ROOT)/flow/cdec_top/rtl.mk
+
+LEVELS := cdec_slice cdec_top
+STAGES := synth floorplan place
+
+.PHONY: all FORCE
+all: cdec_slice-place cdec_top-place
+
+# constraints of each level
+cdec_slice_SDC ?= constraints/cdec_slice/flow.sdc
+cdec_top_SDC   ?= constraints/cdec_top/flow.sdc
+
+# where the flow keeps a level's files
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
+objects = $(BUILD)/$(1)/objects/asap7/$(1)/base
+flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+            SDC_FILE=$(ROOT)/$($(1)_SDC) NUM_CORES=$(THREADS) $(LAYOUT_FLOW_VARS)
+
+# inputs of each stage
+cdec_slice_synth_inputs = $(cdec_slice_RTL) $(wildcard $(dir $(cdec_slice_SDC))*.sdc) \
+  flow/cdec_slice/rtl.mk flow/cdec_slice/config.mk $(TOOL_FILES)
+cdec_slice_floorplan_inputs = flow/cdec_slice/config.mk \
+  flow/cdec_slice/floorplan.tcl flow/scan/swap.tcl flow/cdec_slice/macro_place.tcl \
+  flow/cdec_slice/pdn.tcl $(addprefix $(call results,cdec_slice)/,1_2_yosys.v 1_synth.sdc)
+cdec_slice_place_inputs = flow/cdec_slice/config.mk flow/write_def.tcl flow/report_place.tcl \
+  flow/cdec_slice/io_pins.tcl flow/cdec_slice/scan_stitch.tcl flow/scan/stitch.tcl \
+  $(addprefix $(call results,cdec_slice)/,2_floorplan.odb 2_floorplan.sdc)
+
+cdec_top_synth_inputs = $(cdec_top_RTL) $(wildcard $(dir $(cdec_top_SDC))*.sdc) \
+  flow/cdec_top/rtl.mk flow/cdec_top/config.mk $(TOOL_FILES) $(cdec_top_slice_views)
+cdec_top_floorplan_inputs = flow/cdec_top/config.mk \
+  flow/cdec_top/floorplan.tcl flow/scan/swap.tcl flow/cdec_top/macro_place.tcl \
+  flow/cdec_top/pdn.tcl $(addprefix $(call results,cdec_top)/,1_2_yosys.v 1_synth.sdc)
+cdec_top_place_inputs = flow/cdec_top/config.mk flow/write_def.tcl flow/report_place.tcl \
+  flow/cdec_top/io_pins.tcl flow/cdec_top/scan_stitch.tcl flow/scan/stitch.tcl \
+  $(addprefix $(call results,cdec_top)/,2_floorplan.odb 2_floorplan.sdc)
+
+# A checksum file is rewritten only when the inputs' contents change, so its
+# date moves only then.
+define checksum
+	@mkdir -p $(@D)
+	@cd $(ROOT) && sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+$(BUILD)/%/synth.sum: FORCE
+	$(call checksum,$($*_synth_inputs))
+$(BUILD)/%/floorplan.sum: FORCE | $(BUILD)/%/synth.done
+	$(call checksum,$($*_floorplan_inputs))
+$(BUILD)/%/place.sum: FORCE | $(BUILD)/%/floorplan.done
+	$(call checksum,$($*_place_inputs))
+
+# synthesis, then the flow's netlist database
+$(BUILD)/%/synth.done: $(BUILD)/%/synth.sum
+	rm -rf $(call results,$*) $(call reports,$*)
+	$(call flow,$*) vars > $(BUILD)/$*/synth.log 2>&1
+	($(call synthesize,$(call objects,$*)/vars.sh)) >> $(BUILD)/$*/synth.log 2>&1
+	$(call flow,$*) do-1_synth >> $(BUILD)/$*/synth.log 2>&1
+	touch $@
+
+# floorplan: outline, scan swap, macros, taps and power grid
+$(BUILD)/%/floorplan.done: $(BUILD)/%/floorplan.sum
+	$(call flow,$*) vars > $(BUILD)/$*/floorplan.log 2>&1
+	$(call flow,$*) do-floorplan >> $(BUILD)/$*/floorplan.log 2>&1
+	touch $@
+
+# placement: first global placement, scan stitching, pins, timing-driven
+# global placement, repair and detailed placement
+$(BUILD)/%/place.done: $(BUILD)/%/place.sum
+	$(call flow,$*) vars > $(BUILD)/$*/place.log 2>&1
+	$(call flow,$*) do-place >> $(BUILD)/$*/place.log 2>&1
+	cd $(call results,$*) && $(call layout_script,$(ROOT)/flow/write_def.tcl) >> $(BUILD)/$*/place.log 2>&1
+	$(call flow,$*) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl > $(BUILD)/$*/place_report.log 2>&1
+	touch $@
+
+# floorplan and scan targets on the placed level
+$(addsuffix -check,$(LEVELS)): %-check: $(BUILD)/%/place.done
+	CHECK_LEVEL=$* CHECK_DEF=$(call results,$*)/3_place.def CHECK_VARS=$(call objects,$*)/vars.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+# pictures of the placed levels, reduced to 32 colours
+runs/%_place.png: $(BUILD)/%/place.done
+	QT_QPA_PLATFORM=offscreen PICTURE_VARS=$(call objects,$*)/vars.tcl \
+	  PICTURE_DEF=$(call results,$*)/3_place.def PICTURE_PNG=$(BUILD)/$*/place.png \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	convert $(BUILD)/$*/place.png -colors 32 PNG8:$@
+
+.PHONY: pictures $(addsuffix -check,$(LEVELS))
+pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
+
+define level_stage
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/$(2).done
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(level),$(stage)))))
+
+.SECONDARY:
