@@ -39,12 +39,16 @@ foreach module [setting SYNTH_BLACKBOXES] {
 }
 read_rtl -top [setting DESIGN_NAME] {*}$blackboxes {*}[setting VERILOG_FILES]
 link_design [setting DESIGN_NAME]
-read_sdc [setting SDC_FILE]
+# The constraints use sign-off's clock-arrival helpers from its own folder.
+read_sdc -read_dir /opt/signoff [setting SDC_FILE]
 
 synthesize
 
 write_netlist $results/1_2_yosys.v
-file copy -force [setting SDC_FILE] $results/1_2_yosys.sdc
+# The constraints source their neighbours, so the flow reads them where they stand.
+set out [open $results/1_2_yosys.sdc w]
+puts $out "source [file normalize [setting SDC_FILE]]"
+close $out
 
 # reports
 report_cell_usage -flat > $reports/synth_stat.txt
