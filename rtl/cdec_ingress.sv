@@ -10,6 +10,7 @@ module cdec_ingress
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       halt,
+  input  logic                       scan_en,
 
   // L2 stream
   input  logic                       l2_valid,
@@ -47,13 +48,24 @@ module cdec_ingress
   assign head_last = head[BEAT_BITS];
 
   // The entry under the write pointer is always free while l2_ready is high,
-  // so it loads on l2_ready alone and l2_valid only moves the pointers.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (skid_ready && write_pointer == 1'(i)) begin
-        entry[i] <= {l2_last, l2_data};
-      end
+  // so it is clocked on l2_ready alone, through its own clock gate, and
+  // l2_valid only moves the pointers. The L2 beat goes straight into flops.
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic entry_clock;
+    logic [BEAT_BITS:0] stored;
+
+    cdec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_ready && write_pointer == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= {l2_last, l2_data};
     end
+
+    assign entry[i] = stored;
   end
 
   // Occupancy as two flags: skid_valid (one or two) and skid_ready (not two)
@@ -166,12 +178,14 @@ module cdec_ingress
     end
   end
 
+  // The data register loads in every cycle, since the tile buffer takes it
+  // only with write_valid.
   always_ff @(posedge clk) begin
     if (pop) begin
       write_beat <= beat;
-      write_data <= head_data;
       write_descriptor <= {beats_m1, config_value};
     end
+    write_data <= head_data;
   end
 
   // Error counter, Gray-coded so the TAP can sample it bit by bit

@@ -1,14 +1,16 @@
 // Register slice between a slice's out_ stream and its rop pins.
 // Two entries with a registered ready toward the slice, so the stream keeps
-// full rate. The entry under the write pointer loads whenever ready is high,
-// which keeps the incoming beat to one gate before its flop; rop_ready only
-// moves pointers and flags, and rop_valid comes straight from a flop.
+// full rate. The entry under the write pointer is clocked whenever ready is
+// high, through its own clock gate, so the incoming beat goes straight into
+// its flops. rop_ready only moves pointers and flags, and rop_valid comes
+// straight from a flop.
 module cdec_output_slice
   import cdec_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 halt,
+  input  logic                 scan_en,
 
   // From the slice
   input  logic                 slice_valid,
@@ -36,12 +38,22 @@ module cdec_output_slice
   assign one_entry = rop_valid && slice_ready;
   assign two_entries = rop_valid && !slice_ready;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (slice_ready && write_pointer == 1'(i)) begin
-        entry[i] <= {slice_last, slice_data};
-      end
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic entry_clock;
+    logic [BEAT_BITS:0] stored;
+
+    cdec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slice_ready && write_pointer == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= {slice_last, slice_data};
     end
+
+    assign entry[i] = stored;
   end
 
   // Occupancy as two flags: rop_valid (one or two) and slice_ready (not two)
