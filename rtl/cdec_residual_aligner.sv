@@ -31,6 +31,8 @@ module cdec_residual_aligner (
   logic [15:0]            read_select;
   logic [127:0]           window;
   logic [5:0]             position;
+  logic                   crossing;
+  logic                   consume;
   logic                   set_valid;
   logic                   set_first;
   logic                   set_last;
@@ -45,8 +47,8 @@ module cdec_residual_aligner (
   logic [32:0]            shifted_2;
   logic [63:0]            fetched;
   logic                   tile_start;
-  logic                   consume;
   logic [6:0]             position_next;
+  logic                   crossing_ahead;
   logic                   shift;
 
   // Words 1 to 16 of each half, the only ones that can hold residuals
@@ -70,9 +72,9 @@ module cdec_residual_aligner (
 
   assign fetched = half_port[read_half];
   assign tile_start = active && count == 5'd0;
-  assign consume = active && count != 5'd0 && count <= colors_m1;
   assign position_next = 7'(position) + 7'(residual_bits);
-  assign shift = switch_tile || tile_start || (consume && position_next[6]);
+  assign crossing_ahead = 7'(position_next[5:0]) + 7'(residual_bits) >= 7'd64;
+  assign shift = switch_tile || tile_start || (consume && crossing);
 
   // Window and word select
   always_ff @(posedge clk) begin
@@ -85,10 +87,27 @@ module cdec_residual_aligner (
     end else if (shift) begin
       read_select <= {read_select[14:0], read_select[15]};
     end
+  end
+
+  // Consume and crossing of the next set are found a cycle ahead, which keeps
+  // the compare and the adder off the window's wide enable.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      consume <= 1'b0;
+    end else if (tile_start) begin
+      consume <= colors_m1 != 5'd0;
+    end else if (consume) begin
+      consume <= count != colors_m1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (tile_start) begin
       position <= 6'd0;
+      crossing <= 1'b0;
     end else if (consume) begin
       position <= position_next[5:0];
+      crossing <= crossing_ahead;
     end
   end
 
@@ -141,6 +160,16 @@ module cdec_residual_aligner (
     residual_field[0] <= residual_set[7:0];
     for (int channel = 1; channel < 4; channel++) begin
       residual_field[channel] <= field_at(residual_set, tile_channel_offset[channel]);
+    end
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n && consume) begin
+      crossing_found_ahead: assert (crossing == position_next[6]);
+    end
+    if (rst_n) begin
+      consume_found_ahead: assert (consume == (active && count != 5'd0 && count <= colors_m1));
     end
   end
 
