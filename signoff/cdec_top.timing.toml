@@ -1,1 +1,70 @@
 # timing settings of cdec_top
+
+# Modes, functional first. Each SDC holds the mode's case analysis on scan_en, the TAP's
+# test_mode register and, in capture, rst_n.
+[[mode]]
+name = "func"
+sdc = ["constraints/cdec_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdec_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cdec_top/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cdec_top/mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/cdec_top/tap.sdc"]
+
+# Crossings
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "mbist", "tap"]
+reason = "test_mode is live in these modes, and with it high the reset synchronizer is bypassed so that the tester drives the core reset from rst_n at shift speed; the tester holds rst_n steady around every clk pulse"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asserted asynchronously into the two-flop synchronizer of u_reset and released on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TAP reset, clearing every TAP register directly; TMS is held high while it is released, so the controller stays in Test-Logic-Reset and no register changes at that edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start*"]
+to = ["u_mbist.u_start_sync.meta*"]
+reason = "MBIST start, a one-tck pulse from the TAP into a two-flop synchronizer on clk with an edge detector after it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done*"]
+to = ["u_tap_results.u_done_sync.meta*"]
+reason = "MBIST done, a level on clk into a two-flop synchronizer on tck, reset by trst_n"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.pass*", "u_tile_buf.u_ram*.u_collar.u_misr.signature*", "u_slice*"]
+to = ["u_tap_results.pass_copy*", "u_tap_results.signature_copy*"]
+reason = "pass flags and signatures, stable from the clk edge that sets done; the tck copy is enabled only from the second tck cycle after the synchronized done rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.error_count_gray*"]
+to = ["u_tap.g_error_sync*u_sync.meta*"]
+reason = "error count, Gray-coded on clk so that one bit changes per increment, one two-flop synchronizer on tck a bit, bounded to one clk period so successive codes do not overtake"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode*"]
+reason = "test-mode register on tck, written over the TAP before scan or MBIST and constant while they run; bounded to 10 ns at the top and 10 ns inside a slice"
