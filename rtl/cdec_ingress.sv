@@ -1,9 +1,9 @@
-// L2 ingress: skid buffer, header parse, framing check and configuration.
+// L2 ingress with skid buffer, header parse, framing check and settings.
 // Beats land in a two-entry skid buffer whose l2_ready is a register, and the
-// oldest entry is parsed one beat a cycle. Each beat is checked against the
-// header length and l2_last; beats of tile packets go to the write register of
-// the tile buffer, and a tile is committed on its correct last beat. Broken and
-// reserved packets are dropped and counted once in a Gray-coded counter.
+// oldest entry is parsed one beat a cycle against the header length and
+// l2_last. Beats of tile packets go to the tile buffer's write register, and a
+// tile is committed on its correct last beat. Broken and reserved packets are
+// dropped and counted once in a Gray-coded counter.
 module cdec_ingress
   import cdec_pkg::*;
 (
@@ -124,8 +124,8 @@ module cdec_ingress
   assign error = !dropping && (reserved || early_last || missing_last);
   assign tile_beat = !dropping && kind == KIND_TILE;
 
-  // A tile starts only when the tile buffer has a slot for it; other packets
-  // need no slot.
+  // A tile starts only when the tile buffer has a slot for it, while other
+  // packets need none.
   assign pop = skid_valid && !halt
                && !(first && head_data[KIND_LSB +: 2] == KIND_TILE && !slot_free);
 
