@@ -188,11 +188,24 @@ TAP                       ``u_tap``       IEEE 1149.1 controller and data regist
 reset synchronizer        ``u_reset``     ``rst_n`` into the ``clk`` domain
 ========================  ==============  =====================================================
 
+``l2_ready`` is the ingress skid buffer's register. It falls on the first edge
+after the core reset or ``mbist_run`` is seen and rises on the edge after the
+core reset is released. The first beat of a tile is taken from the skid buffer
+only when a slot is free. Configuration and reserved packets never wait for a
+slot.
+
 Slots of the tile buffer are used as a FIFO in arrival order. A tile is written
 into a free slot as it arrives and becomes visible to dispatch only when its
 ``l2_last`` has been checked. A slot is free again from the cycle after
-dispatch reads its last beat. Dispatch sends only complete tiles, and sends the
-beats of one tile in consecutive cycles. It changes slices with no idle cycle.
+dispatch reads its last beat. When the last beat is written in cycle W the tile
+is visible to dispatch from W + 1. Each descriptor also holds the tile's
+``beats_m1``, because dispatch needs the length before the header comes back
+from the buffer. Dispatch sends only complete tiles, and sends the beats of one
+tile in consecutive cycles. A start decided in cycle d reads beat 0 in d + 1,
+and the slice sees it at its port in d + 3. The next tile's read follows the
+last beat with no idle cycle, so with 8-beat tiles both buffer ports are busy
+in every cycle. A 1-beat tile taken from L2 in cycle c is at the slice's port
+in c + 6.
 
 Slice interface
 ---------------
@@ -230,11 +243,15 @@ comes straight from one, with three exceptions. ``clk``, ``scan_en`` and
 the enables of the slice's two-entry output skid buffer directly.
 
 ``in_ready`` is a credit for one whole tile. Dispatch starts a tile to a slice
-only in a cycle in which it sees ``in_ready`` high, and then sends all the
-tile's beats without looking at ``in_ready`` again. The slice lowers
-``in_ready`` within three cycles of a tile's first beat if it has no second free
-half; dispatch never starts two tiles to one slice less than four cycles
-apart, because the other three slices take a tile each in between.
+only in a cycle in which its registered copy of ``in_ready`` is high, and then
+sends all the tile's beats in consecutive cycles without looking at
+``in_ready`` again. ``in_config`` is driven with every beat of the tile. The
+slice lowers ``in_ready`` by the third cycle after the tile's first beat is at
+its port if it has no second free half. Dispatch ignores a slice's credit for
+six cycles after starting a tile on it, which covers that delay and its own
+two registers, so two tiles to one slice start at least seven cycles apart.
+With 8-beat tiles a slice is restarted only every 32 cycles, so the hold-off
+costs no rate.
 
 GATHER_LANES
 ~~~~~~~~~~~~
@@ -388,6 +405,13 @@ reset      minimum length   what it does alone
 ``trst_n`` 2 ``tck``        resets the TAP. Decoding goes on. A running MBIST goes on and its
            cycles           results are copied again once ``trst_n`` is released.
 =========  ===============  ==============================================================
+
+After ``rst_n`` falls, the core reset is low after the second ``clk`` edge,
+``l2_ready`` falls and the slices' reset copies assert at the third, and the
+slices' flops are reset at the fourth. On release, the core reset rises at the
+fourth edge (the fifth if the synchronizer misses one), ``l2_ready`` rises at
+the fifth and the slices leave reset one edge later. The minimum length of 16
+cycles covers these pipelines with margin.
 
 No port accepts a transfer while the logic behind it is in reset: ``l2_ready``
 is low from the first ``clk`` edge at which the core reset reaches the ingress
