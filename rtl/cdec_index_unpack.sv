@@ -6,7 +6,9 @@
 // select, so the first word of the next tile is prefetched into a staging
 // register while the current tile still reads the other half, and at the tile
 // change the window loads that word and the one after it in a single cycle.
-// The records are then expanded to eight 5-bit sample indices.
+// The pair length loop runs on a one-hot copy of the offset, so the flags and
+// the crossing come from AND-OR trees instead of the record shifter. The
+// records are then expanded to eight 5-bit sample indices.
 
 module cdec_index_unpack (
   input  logic                   clk,
@@ -34,6 +36,7 @@ module cdec_index_unpack (
   logic [63:0]            staging;
   logic [127:0]           window;
   logic [5:0]             offset;
+  logic [63:0]            offset_select;
   logic                   record_valid;
   logic [41:0]            record;
   logic [6:0]             record_address;
@@ -49,7 +52,9 @@ module cdec_index_unpack (
   logic [42:0]            shifted_2;
   logic                   first_shared;
   logic                   second_shared;
+  logic [1:0]             pair_shape;
   logic [6:0]             offset_next;
+  logic [63:0]            offset_select_next;
   logic                   crossing;
 
   // One read port a half
@@ -75,19 +80,30 @@ module cdec_index_unpack (
   assign shifted_2 = offset[1] ? shifted_4[44:2] : shifted_4[42:0];
   assign pair = offset[0] ? shifted_2[42:1] : shifted_2[41:0];
 
-  // Pair length
-  assign first_shared = pair[0];
-  assign second_shared = first_shared ? pair[6] : pair[21];
+  // Pair length: 12, 27 or 42 bits
+  assign first_shared = |(offset_select & window[63:0]);
+  assign second_shared = first_shared ? |(offset_select & window[69:6]) : |(offset_select & window[84:21]);
+  assign pair_shape = {first_shared, second_shared};
 
   always_comb begin
-    case ({first_shared, second_shared})
-      2'b11: offset_next = 7'(offset) + 7'd12;
-      2'b00: offset_next = 7'(offset) + 7'd42;
-      default: offset_next = 7'(offset) + 7'd27;
+    case (pair_shape)
+      2'b11: begin
+        offset_next = 7'(offset) + 7'd12;
+        offset_select_next = {offset_select[51:0], offset_select[63:52]};
+        crossing = |offset_select[63:52];
+      end
+      2'b00: begin
+        offset_next = 7'(offset) + 7'd42;
+        offset_select_next = {offset_select[21:0], offset_select[63:22]};
+        crossing = |offset_select[63:22];
+      end
+      default: begin
+        offset_next = 7'(offset) + 7'd27;
+        offset_select_next = {offset_select[36:0], offset_select[63:37]};
+        crossing = |offset_select[63:37];
+      end
     endcase
   end
-
-  assign crossing = offset_next[6];
 
   // Word selects
   always_ff @(posedge clk) begin
@@ -111,11 +127,13 @@ module cdec_index_unpack (
     if (switch_tile) begin
       window <= {fetched, staging};
       offset <= start_offset;
+      offset_select <= 64'd1 << start_offset;
     end else if (active) begin
       if (crossing) begin
         window <= {fetched, window[127:64]};
       end
       offset <= offset_next[5:0];
+      offset_select <= offset_select_next;
     end
   end
 
@@ -143,6 +161,14 @@ module cdec_index_unpack (
     end
     im_waddr <= record_address;
     im_wdata <= {pixel_indices(record[0] ? record[26:6] : record[41:21]), pixel_indices(record[20:0])};
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n && active) begin
+      offset_copies_agree: assert (offset_select == 64'd1 << offset);
+      crossing_matches_offset: assert (crossing == offset_next[6]);
+    end
   end
 
 endmodule
