@@ -17,11 +17,11 @@ sdc = ["constraints/cdec_slice/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/cdec_slice/mbist.sdc"]
 
-# Port budgets, split from the 670 ps of a boundary path as ports.sdc derives them
+# Port budgets, split from the 670 ps of a boundary path as ports.sdc derives them, the same
+# in every mode.
 # Registered data, handshake and MBIST ports: 150 ps inside the slice, 520 ps of top wire.
 [[timing.port]]
 name = ["in_*", "mbist_*"]
-modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 0.710]
 output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
@@ -30,7 +30,6 @@ load_ff = 10
 # out_ready drives the skid buffer's enables directly and its source register sits just below the slice.
 [[timing.port]]
 name = "out_*"
-modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 0.320]
 output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
@@ -39,15 +38,13 @@ load_ff = 10
 # The synchronous reset fans out to every functional flop: 350 ps inside, 320 ps at the top.
 [[timing.port]]
 name = "rst_n"
-modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Chain pins, between the top's lockup latches, in shift at 10 ns
+# Chain pins, between the top's lockup latches, at the 10 ns shift period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"

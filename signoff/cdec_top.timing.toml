@@ -22,6 +22,26 @@ sdc = ["constraints/cdec_top/mbist.sdc"]
 name = "tap"
 sdc = ["constraints/cdec_top/tap.sdc"]
 
+# Port delays outside the specification's modes. The functional ports keep their at-speed budgets
+# in shift, and the scan pins keep their shift budgets at speed, where only their hold is timed.
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "rop*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist", "tap"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Crossings
 
 [[crossing]]

@@ -14,9 +14,14 @@ set_false_path -hold -from [get_clocks tck] -to $start_sync
 # It must settle within one tck cycle of its update: 10 ns to the slices' pins and the top's
 # own loads, and 10 ns more inside a slice.
 set_max_delay 10000 -ignore_clock_latency -from $test_mode_register -to [get_clocks clk]
-set_max_delay 10000 -ignore_clock_latency -from $test_mode_register -to [get_pins u_slice*/test_mode]
 set_false_path -hold -from $test_mode_register -to [get_clocks clk]
-set_false_path -hold -from $test_mode_register -to [get_pins u_slice*/test_mode]
+
+# The slices' test_mode pins are named too, since a slice read by its view may hold no check there.
+set slice_test_mode [get_pins -quiet u_slice*/test_mode]
+if {[llength $slice_test_mode]} {
+  set_max_delay 10000 -ignore_clock_latency -from $test_mode_register -to $slice_test_mode
+  set_false_path -hold -from $test_mode_register -to $slice_test_mode
+}
 
 # MBIST done, clk to tck
 # A level into a two-flop synchronizer; it rises once a run ends and falls only at core reset.
