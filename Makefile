@@ -40,8 +40,8 @@ cdec_slice_place_inputs = flow/cdec_slice/config.mk flow/write_def.tcl flow/repo
   flow/cdec_slice/io_pins.tcl flow/cdec_slice/scan_stitch.tcl flow/scan/stitch.tcl \
   $(addprefix $(call results,cdec_slice)/,2_floorplan.odb 2_floorplan.sdc)
 
-cdec_top_synth_inputs = $(cdec_top_RTL) $(wildcard $(dir $(cdec_top_SDC))*.sdc) \
-  flow/cdec_top/rtl.mk flow/cdec_top/config.mk $(TOOL_FILES) $(cdec_top_slice_views)
+cdec_top_synth_inputs = $(cdec_top_RTL) $(wildcard $(dir $(cdec_top_SDC))*.sdc) $(cdec_slice_views) \
+  flow/cdec_top/rtl.mk flow/cdec_top/config.mk $(TOOL_FILES)
 cdec_top_floorplan_inputs = flow/cdec_top/config.mk \
   flow/cdec_top/floorplan.tcl flow/scan/swap.tcl flow/cdec_top/macro_place.tcl \
   flow/cdec_top/pdn.tcl $(addprefix $(call results,cdec_top)/,1_2_yosys.v 1_synth.sdc)
@@ -90,6 +90,7 @@ $(BUILD)/%/place.done: $(BUILD)/%/place.sum
 # floorplan and scan targets on the placed level
 $(addsuffix -check,$(LEVELS)): %-check: $(BUILD)/%/place.done
 	CHECK_LEVEL=$* CHECK_DEF=$(call results,$*)/3_place.def CHECK_VARS=$(call objects,$*)/vars.tcl \
+	  CHECK_PARTITION_CHAINS=$(call reports,cdec_slice)/scan_chains.tsv \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 # pictures of the placed levels, reduced to 32 colours
@@ -101,6 +102,23 @@ runs/%_place.png: $(BUILD)/%/place.done
 
 .PHONY: pictures $(addsuffix -check,$(LEVELS))
 pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
+
+# Views of the placed slice for the top level: LEF, and Liberty for each corner
+# from a session of its own
+cdec_slice_views = $(addprefix $(call results,cdec_slice)/,cdec_slice.lef \
+  cdec_slice_slow.lib cdec_slice_typical.lib cdec_slice_fast.lib)
+$(BUILD)/cdec_top/synth.sum: | $(BUILD)/cdec_slice/abstract.done
+
+$(BUILD)/cdec_slice/abstract.done: $(BUILD)/cdec_slice/place.done flow/cdec_slice/abstract.tcl
+	grep -v set_driving_cell $(call results,cdec_slice)/3_place.sdc > $(call results,cdec_slice)/abstract.sdc
+	for corner in slow typical fast; do \
+	  $(call flow,cdec_slice) run RUN_SCRIPT=$(ROOT)/flow/cdec_slice/abstract.tcl CORNERS=$$corner \
+	    > $(BUILD)/cdec_slice/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+.PHONY: cdec_slice-abstract
+cdec_slice-abstract: $(BUILD)/cdec_slice/abstract.done
 
 define level_stage
 .PHONY: $(1)-$(2)

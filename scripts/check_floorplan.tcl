@@ -1,6 +1,7 @@
 # Holds a placed level and its flow settings to the floorplan and scan targets.
 # Run in openroad with CHECK_LEVEL, CHECK_DEF and CHECK_VARS (the flow's vars.tcl,
-# and any files that change its settings after it).
+# and any files that change its settings after it); at the top also with
+# CHECK_PARTITION_CHAINS, the slice's scan_chains.tsv.
 
 set targets {
   cdec_slice {
@@ -12,12 +13,12 @@ set targets {
     chains 4 heads {scan_in[%d]} tails {scan_out[%d]}
   }
   cdec_top {
-    shape wide aspect 2.0 utilization {30 60} top_layer M7 supply_layer M9
+    shape wide aspect 2.0 utilization {60 80} top_layer M7 supply_layer M9
     pins {clk north rst_n north l2_* north rop* south tck west tms west tdi west tdo west trst_n west scan_* west}
     macros {cdec_slice {R0 any} fakeregfile_128x64 {R0 any}}
     stacked {}
     keepout 1.0 hold_room 0
-    chains 16 heads {scan_in[%d]} tails {scan_out[%d]}
+    chains 16 heads {scan_in[%d]} tails {scan_out[%d]} partition cdec_slice
   }
 }
 
@@ -208,6 +209,8 @@ proc scan_sinks { net } {
     set pin [[$iterm getMTerm] getName]
     if { [string match SDFH* $master] && $pin eq "SI" } {
       lappend sinks $iterm
+    } elseif { [$inst getMaster] in $::partition_masters && [string match scan_in* $pin] } {
+      lappend sinks $iterm
     } elseif { [string match DLL* $master] && [string match scan_lockup* [$inst getName]] } {
       lappend sinks $iterm
     } elseif { [regexp {^(BUF|INV|HB)} $master] } {
@@ -237,6 +240,23 @@ proc reaches { net name } {
   return 0
 }
 
+# A chain that enters a partition goes on from the partition's output of the
+# same number, with that chain's flops.
+set partition_masters {}
+set partition_lengths {}
+if { [dict exists $target partition] } {
+  lappend partition_masters [[ord::get_db] findMaster [dict get $target partition]]
+  set table [open $::env(CHECK_PARTITION_CHAINS)]
+  gets $table
+  while { [gets $table line] >= 0 } {
+    lassign [split $line \t] part_chain position name kind
+    if { $kind eq "flop" } {
+      dict incr partition_lengths $part_chain
+    }
+  }
+  close $table
+}
+
 set scan_flops 0
 foreach inst $cells {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
@@ -262,6 +282,16 @@ for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
       break
     }
     set inst [[lindex $sinks 0] getInst]
+    if { [$inst getMaster] in $partition_masters } {
+      if { !$latch_since_flop } {
+        fail "chain $chain enters [$inst getName] without a lockup latch"
+      }
+      regexp {\[(\d+)\]} [[[lindex $sinks 0] getMTerm] getName] -> part_chain
+      incr length [dict get $partition_lengths $part_chain]
+      set net [[$inst findITerm "scan_out\[$part_chain\]"] getNet]
+      set clock ""
+      continue
+    }
     if { [string match DLL* [[$inst getMaster] getName]] } {
       set latch_since_flop 1
       set net [[$inst findITerm Q] getNet]
@@ -274,6 +304,7 @@ for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
     set clock $flop_clock
     set latch_since_flop 0
     incr length
+    incr seen
     set net [[$inst findITerm QN] getNet]
     if { $net eq "NULL" } {
       fail "chain $chain stops at an open QN of [$inst getName]"
@@ -287,7 +318,6 @@ for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
     fail "chain $chain leaves through $tail without a lockup latch"
   }
   lappend lengths $length
-  incr seen $length
 }
 puts "chains: [join $lengths {, }] flops"
 if { $seen != $scan_flops } {

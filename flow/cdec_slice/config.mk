@@ -21,6 +21,7 @@ export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Flops, latches and clock gates stay RVT or LVT. DFFHQx4 has no scan twin and

@@ -1,0 +1,50 @@
+# Top macros
+#
+# The four slices stand side by side on the core's south band, slice 0 in the
+# west, with equal channels between them. Each tile-buffer register file stands
+# in the north band above its slice, so that the four share out the band's
+# power; their pins face west, toward ingress and dispatch.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [expr { [$core xMin] / double($dbu) }]
+set core_south [expr { [$core yMin] / double($dbu) }]
+set site_width 0.054
+set row_height 0.27
+
+# west scan band, channels and output pipeline band
+set west_band 10.8
+set channel 4.32
+set south_band 21.6
+
+set slices {}
+set rams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    cdec_slice { lappend slices $inst }
+    fakeregfile_128x64 { lappend rams $inst }
+  }
+}
+set slices [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $slices]
+set rams [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $rams]
+
+set slice_width [expr { [[[lindex $slices 0] getMaster] getWidth] / double($dbu) }]
+set slice_height [expr { [[[lindex $slices 0] getMaster] getHeight] / double($dbu) }]
+set slice_y [expr { $core_south + $south_band }]
+set index 0
+foreach slice $slices {
+  set x [expr { $core_west + $west_band + $index * ($slice_width + $channel) }]
+  place_macro -macro_name [$slice getName] -orientation R0 -location [list $x $slice_y]
+  incr index
+}
+
+# Register files 4 um above the slices, a third of the way into
+# each slice's width.
+set ram_y [expr { $slice_y + $slice_height + round(4.0 / $row_height) * $row_height }]
+set index 0
+foreach ram $rams {
+  set x [expr { $core_west + $west_band + $index * ($slice_width + $channel) + $slice_width / 3.0 }]
+  set x [expr { round($x / $site_width) * $site_width }]
+  place_macro -macro_name [$ram getName] -orientation R0 -location [list $x $ram_y]
+  incr index
+}
