@@ -120,6 +120,14 @@ $(BUILD)/cdec_slice/abstract.done: $(BUILD)/cdec_slice/place.done flow/cdec_slic
 .PHONY: cdec_slice-abstract
 cdec_slice-abstract: $(BUILD)/cdec_slice/abstract.done
 
+# The top's bump feed points for sign-off's [power] table, from its placed grid
+$(BUILD)/cdec_top/bump_sources.toml: $(BUILD)/cdec_top/place.done scripts/bump_sources.tcl
+	BUMP_VARS=$(call objects,cdec_top)/vars.tcl BUMP_DEF=$(call results,cdec_top)/3_place.def BUMP_TOML=$@ \
+	  openroad -exit -no_init scripts/bump_sources.tcl > $(BUILD)/cdec_top/bump_sources.log 2>&1
+
+.PHONY: cdec_top-bumps
+cdec_top-bumps: $(BUILD)/cdec_top/bump_sources.toml
+
 define level_stage
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(BUILD)/$(1)/$(2).done
