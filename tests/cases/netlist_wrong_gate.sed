@@ -1,0 +1,2 @@
+# Wrong netlist for the equivalence check: the first two-input AND becomes an OR
+0,/^\( *\)AND2x2_ASAP7_75t_R /s//\1OR2x2_ASAP7_75t_R /
