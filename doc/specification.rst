@@ -141,36 +141,8 @@ is read through the TAP (instruction ``ERROR_COUNT``).
 Top level
 ---------
 
-Ports
-~~~~~
-
-==========================  =====  ======  ==================================================
-port                        dir    edge    use
-==========================  =====  ======  ==================================================
-``clk``                     in     north   core clock
-``rst_n``                   in     north   core reset, asserted low, asynchronous
-``l2_valid``                in     north   L2 beat valid
-``l2_ready``                out    north   L2 beat accepted when both are high
-``l2_data[255:0]``          in     north   L2 beat
-``l2_last``                 in     north   last beat of a packet
-``ropN_valid``              out    south   sample beat valid, N = 0 to 3 (slice N)
-``ropN_ready``              in     south   ROP accepts the beat
-``ropN_data[255:0]``        out    south   eight samples
-``ropN_last``               out    south   beat 31 of a tile
-``tck``                     in     west    TAP clock
-``tms``, ``tdi``            in     west    TAP mode select and data in
-``tdo``                     out    west    TAP data out, changes on the falling edge of ``tck``
-``trst_n``                  in     west    TAP reset, asserted low, asynchronous
-``scan_en``                 in     west    scan shift enable
-``scan_in[15:0]``           in     west    scan chain inputs
-``scan_out[15:0]``          out    west    scan chain outputs
-==========================  =====  ======  ==================================================
-
-The L2 and ROP streams use the usual valid/ready rule: a beat moves in a cycle
-in which both are high, and a sender holds valid and data until then.
-
-Units
-~~~~~
+The ports of ``cdec_top`` and what is seen at them are given in the
+*Lakelet-CDEC interface*, sections "Top-level ports" and "Streams".
 
 ========================  ==============  =====================================================
 unit                      instance        work
@@ -188,12 +160,6 @@ TAP                       ``u_tap``       IEEE 1149.1 controller and data regist
 reset synchronizer        ``u_reset``     ``rst_n`` into the ``clk`` domain
 ========================  ==============  =====================================================
 
-``l2_ready`` is the ingress skid buffer's register. It falls on the first edge
-after the core reset or ``mbist_run`` is seen and rises on the edge after the
-core reset is released. The first beat of a tile is taken from the skid buffer
-only when a slot is free. Configuration and reserved packets never wait for a
-slot.
-
 Slots of the tile buffer are used as a FIFO in arrival order. A tile is written
 into a free slot as it arrives and becomes visible to dispatch only when its
 ``l2_last`` has been checked. A slot is free again from the cycle after
@@ -207,59 +173,166 @@ last beat with no idle cycle, so with 8-beat tiles both buffer ports are busy
 in every cycle. A 1-beat tile taken from L2 in cycle c is at the slice's port
 in c + 6.
 
-Slice interface
----------------
+Dispatch starts a tile to a slice only while its registered copy of the
+slice's ``in_ready`` is high, and then ignores that slice's credit for six
+cycles. When that tile takes the slice's last free half, the slice's credit is
+low from d + 5 and the copy from d + 6, so two tiles to one slice start at
+least seven cycles apart. With 8-beat tiles a
+slice is restarted only every 32 cycles, so the hold-off costs no rate.
 
-=====================  =====  ===========================================================
-port                   dir    use
-=====================  =====  ===========================================================
-``clk``                in     core clock
-``rst_n``              in     synchronous reset from the top, active low
-``test_mode``          in     scan test; SRAM read data reads as zero
-``scan_en``            in     scan shift; also the test enable of every clock gate
-``scan_in[3:0]``       in     chain inputs
-``scan_out[3:0]``      out    chain outputs
-``in_valid``           in     tile beat valid
-``in_ready``           out    per-tile credit
-``in_data[255:0]``     in     tile beat
-``in_config[1:0]``     in     ``{force_alpha, swap_rb}``, valid with the first beat of a tile
-``out_valid``          out    sample beat valid
-``out_ready``          in     ROP side accepts the beat
-``out_data[255:0]``    out    eight samples
-``out_last``           out    beat 31 of a tile
-``mbist_run``          in     BIST owns the slice's memories
-``mbist_clear``        in     clears the collars' fail flags and signatures
-``mbist_write``        in     write the background to ``mbist_addr``
-``mbist_read``         in     read ``mbist_addr`` and compare with the background
-``mbist_addr[6:0]``    in     word address; a collar ignores addresses at or above its depth
-``mbist_value``        in     background: 0 all zeros, 1 all ones
-``mbist_fail[1:0]``    out    sticky mismatch flag: bit 0 color list, bit 1 index map
-``mbist_signature[63:0]`` out  MISR signatures: 31:0 color list, 63:32 index map
-=====================  =====  ===========================================================
+Slice
+-----
 
-Every data and handshake input goes straight into a register, and every output
-comes straight from one, with three exceptions. ``clk``, ``scan_en`` and
-``test_mode`` reach their loads through buffer trees only. ``out_ready`` drives
-the enables of the slice's two-entry output skid buffer directly.
+The ports of ``cdec_slice`` are given in the *Lakelet-CDEC interface*, section
+"Slice ports". A slice has a decode side, which turns a tile into a color
+list and an index map in two SRAMs, and a gather side, which turns them back
+into samples.
 
-``in_ready`` is a credit for one whole tile. Dispatch starts a tile to a slice
-only in a cycle in which its registered copy of ``in_ready`` is high, and then
-sends all the tile's beats in consecutive cycles without looking at
-``in_ready`` again. ``in_config`` is driven with every beat of the tile. The
-slice lowers ``in_ready`` by the third cycle after the tile's first beat is at
-its port if it has no second free half. Dispatch ignores a slice's credit for
-six cycles after starting a tile on it, which covers that delay and its own
-two registers, so two tiles to one slice start at least seven cycles apart.
-With 8-beat tiles a slice is restarted only every 32 cycles, so the hold-off
-costs no rate.
+=======================  ======================================================================
+unit                     work
+=======================  ======================================================================
+input buffer             two halves of 8 rows of 256 flops, one tile each; ``in_ready`` credit
+header decode            fields and widths, residual bits per color and channel offsets, start
+                         of the index map
+residual aligner         one set of four residuals a cycle through a 128-bit window
+color rebuild            one-cycle loop: previous color plus the sign-extended residuals
+color assembly           eight colors a word after the tile's settings, written to the color
+                         list
+index unpack             two pixel records a cycle through a 128-bit window, expanded to eight
+                         5-bit sample indices
+decode sequencer         launches tiles and counts the 32 decode cycles
+color-list SRAM          ``fakeram7_64x256``, 16 lists of four words, list = tile number mod 16
+index-map SRAM           ``fakeregfile_128x64``, 4 tiles of 32 words, tile = tile number mod 4
+list load                four reads of a list into the idle bank of the register file
+register file            two banks of 32 colors of 32 bits (ping-pong)
+gather lanes             8 lanes, each selecting one of 32 colors by a 5-bit index
+output skid buffer       output register and one skid entry
+=======================  ======================================================================
+
+Color ``c`` of a list is in word ``c / 8``, bits ``32 * (c mod 8) + 31`` to
+``32 * (c mod 8)``, after the tile's settings are applied. Index-map word
+``w`` of a tile holds the indices of samples ``8 * w`` to ``8 * w + 7``, sample
+``8 * w + j`` in bits ``5 * j + 4`` to ``5 * j``. Bits 63:40 of an index-map
+word are written as zero.
+
+Decode schedule
+~~~~~~~~~~~~~~~
+
+A tile is decoded in 32 cycles, whatever its color count. We count the cycles
+of a tile from its first decode cycle, cycle 0. Before the tile can be
+launched it must be fully received into its half, and then the header decode
+and the prefetch of the first index-map word take five cycles. The tile is
+launched in cycle -2 when all of these hold:
+
+- its header is decoded;
+- fewer than four tiles are in the index map that the gather side has not
+  released;
+- the decoder is idle, or the current tile is at cycle 30 or later.
+
+=================  ==============================================================================
+cycle              event
+=================  ==============================================================================
+-2                 launch; the residual and index-map readers are pointed at the new half
+-1                 tile switch: the tile's descriptor becomes active and both windows are loaded
+k (0 to 31)        residual set k is extracted (set 0 is the base and consumes no bits);
+                   index-map records of pixels 2k and 2k + 1 are extracted
+k + 2              index-map word k is written
+k + 3              color k lands in slot k mod 8 of the assembly register
+k + 4              the color word is written when k mod 8 is 7 or k is the last color
+31                 the half is released; ``in_ready`` follows as the interface states
+35                 the last color word is written, at the latest
+36                 ``tile_decoded`` pulses
+=================  ==============================================================================
+
+The header of the next tile is decoded from cycle 0 of the current tile at the
+earliest, so with the next tile received it is ready long before cycle 30, and
+tiles follow each other with no idle cycle. A tile writes one color word for
+every eight colors or part of eight, so at most four in its 32 cycles. A full
+word is written in cycle 11, 19, 27 or 35 and a part word in cycle
+``colors + 3``, so two writes can fall in consecutive cycles (a 9-color tile
+writes in cycles 11 and 12). Each write takes the single port of the color-list
+SRAM ahead of a list-load read.
+
+The index map of a tile is read from the whole of its half, 2048 bits. Records
+that run past bit 2047 wrap to the start of the half and give unspecified
+samples, and the slice never hangs.
+
+Gather pipeline
+~~~~~~~~~~~~~~~
+
+When ``tile_decoded`` pulses and the register file bank of that tile (tile
+number mod 2) is free, the list load reads the tile's four color-list words.
+It always reads all four, because the interface carries no color count. Words
+past the colors of the tile hold stale colors, which matter only for indices
+at or above the color count, whose colors are unspecified. A read waits until
+it is granted, that is a cycle without a color-list write, and its word is
+written into the bank in the next cycle. The bank is ready for gather when its
+fourth word is written. A bank is loaded again only after its tile's last
+index word has passed the gather register.
+
+The gather side then reads the tile's 32 index words from the index-map SRAM,
+one a cycle. With a read issued in cycle t and 8 lanes:
+
+=====  ==========================================================================
+cycle  step
+=====  ==========================================================================
+t      index-map read issued
+t + 1  SRAM data goes into a two-entry index queue
+t + 2  the head word drives the 8 lanes, and the colors go into the gather register
+t + 3  the gather register goes into the output register
+t + 4  the sample beat is on ``out_data``
+=====  ==========================================================================
+
+That is 4 cycles from the read to the sample, within the 6 cycles allowed.
+With 4 lanes the head word stays two cycles, one for each half beat, and the
+sample appears in t + 5. ``out_ready`` drives only the output register's
+enables and the skid entry's valid logic. Upstream of the output register, the
+pipeline sees only the skid entry's registered flag.
+
+The SRAM holds its read data for one cycle only, so a read must always find a
+register to land in. A read is therefore issued only while at most four beats
+are in flight across the six places between the read and the port (the read
+itself, the two index entries, the gather register, the output register and
+the skid entry). With 4 lanes the read and the index queue together must also
+hold at most one word. ``tile_released`` is a registered pulse in
+the cycle after the read of word 31, and it lets the decoder reuse that tile's
+part of the index map.
+
+On reset the valid flags of the index queue, the gather register, the output
+register and the skid entry are cleared. Their data flops are not reset.
+
+In the gather unit testbench a slice takes 32 cycles a tile with 8 lanes and
+64 with 4, with no idle beat between tiles.
 
 GATHER_LANES
 ~~~~~~~~~~~~
 
 ``cdec_slice`` has one parameter, ``GATHER_LANES``, 8 as built, with 4 allowed.
 A slice produces ``GATHER_LANES`` samples a cycle, so a tile takes
-``256 / GATHER_LANES`` cycles of gather; with 4 lanes two cycles fill one output
-beat. The port widths do not change.
+``256 / GATHER_LANES`` cycles of gather, and with 4 lanes two cycles fill one
+output beat. The port widths do not change.
+
+Example: the full-rate tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We take the workload's tile, which is the costliest one the format allows: 32
+colors with 8-bit residuals on every channel. A color's residuals take 32 bits,
+so the residuals of colors 1 to 31 fill bits 64 to 1055 and the index map
+starts at bit 1056. Of the 2048 bits of an 8-beat tile, 992 are left for 64
+pixel records, which holds for 24 shared pixels (6 bits each) and 40 unshared
+ones (21 bits each), 984 bits in all.
+
+In decode, residual set k and the records of pixels 2k and 2k + 1 are
+extracted in cycle k, so the 31 residual sets and the 64 records both end in
+cycle 31. The next tile's header was decoded early in the tile, it launches in
+cycle 30 and its cycle 0 follows cycle 31. The tile costs exactly 32 cycles.
+In gather, the 256 samples are 32 index words of 8 samples, one a cycle, so 32
+cycles again, and the next tile's list is loaded into the other bank in the
+meantime with four reads among at most four writes.
+
+Four slices at one tile per 32 cycles give one tile per 8 cycles for the
+block. The L2 side matches it: an 8-beat tile takes 8 cycles on the L2 stream
+and 8 on each tile-buffer port.
 
 Memory BIST
 -----------
@@ -269,17 +342,24 @@ cycle, addresses 0 to 127 ascending or 127 to 0 descending:
 
     {up/down w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; up/down r0}
 
-w0 writes all zeros and w1 all ones. A collar takes part only at addresses
-below its macro's depth (64 for ``fakeram7_64x256``, 128 for
-``fakeregfile_128x64``). A run is 1,280 operations.
+w0 writes all zeros and w1 all ones. A run is 1,280 operations. A collar takes
+part only at addresses below its macro's depth, so a macro of depth 128 sees
+640 reads and one of depth 64 sees 320. The first and last March elements run
+upwards. Their direction changes no signature. The bus that carries the
+operations is described in the *Lakelet-CDEC interface*, section "MBIST bus".
 
-============  ===================================  ============
-macro         instance                             index
-============  ===================================  ============
-tile buffer   ``u_tile_buf.u_ram0`` to ``u_ram3``  0 to 3
-color list    ``u_sliceN.u_color_ram``             4 + 2 * N
-index map     ``u_sliceN.u_index_ram``             5 + 2 * N
-============  ===================================  ============
+=====  ======================  ======================================  =====  ==============
+index  macro                   instance                                depth  good signature
+=====  ======================  ======================================  =====  ==============
+0-3    ``fakeregfile_128x64``  ``u_tile_buf.u_ram0.u_macro`` to
+                               ``u_tile_buf.u_ram3.u_macro``           128    0x0F3D179D
+4+2N   ``fakeram7_64x256``     ``u_sliceN.u_color_ram.u_macro``        64     0x3993EFDB
+5+2N   ``fakeregfile_128x64``  ``u_sliceN.u_index_ram.u_macro``        128    0x0F3D179D
+=====  ======================  ======================================  =====  ==============
+
+The good signatures come from the reference model. A macro whose read data is
+stuck at zero gives a signature of zero, equal to the cleared state, so a test
+must check the pass flag as well as the signature.
 
 Each collar has the BIST multiplexer, a comparator with a sticky fail flag and
 a 32-bit MISR on the read data. The read data is first folded to 32 bits. The
@@ -297,21 +377,8 @@ with parallel inputs as in section 11.3.5.3. Bit ``i`` of the state is the
 coefficient of ``x^i``. On each read that a collar takes part in, the state
 ``S`` becomes ``x * S(x) mod P(x) + D(x)``, where ``D`` is the folded read data.
 The tap constant is 0x00400007. The state is cleared at the start of a run and
-changes only on the reads that its collar takes part in (640 at a depth of 128,
-320 at a depth of 64). The whole word is folded, including the bits of the
-index-map word that decoding leaves unused. The first and last March elements
-run upwards; their direction changes no signature.
-
-=====================  ==============
-macro                  good signature
-=====================  ==============
-``fakeregfile_128x64`` 0x0F3D179D
-``fakeram7_64x256``    0x3993EFDB
-=====================  ==============
-
-A macro whose read data is stuck at zero gives a signature of zero, equal to
-the cleared state, so a test must check the pass flag as well as the
-signature.
+changes only on the reads that its collar takes part in. The whole word is
+folded, including the bits of the index-map word that decoding leaves unused.
 
 A collar is pipelined: a read at the macro pins in cycle t returns data in
 t + 1, where it is compared and folded into registers, and the fail flag and
@@ -321,64 +388,38 @@ one cycle behind the top's.
 
 When the start is detected in cycle c, ``mbist_run`` rises and
 ``mbist_clear`` pulses for one cycle in c + 1. The 1,280 operations run in
-cycles c + 2 to c + 1281; on a read, ``mbist_value`` is the expected
-background. The fail flags are sampled 15 cycles after the last operation,
-when the slices' results have settled, and done and the pass flags rise one
-cycle later, 1,296 cycles after ``mbist_clear``. A start during a run is
-ignored. A start after a finished run clears done and the pass flags and runs
-again. MBIST must run with ``test_mode`` low, because ``test_mode`` masks the
-read data that the collars see.
-
-At the end of the run the controller sets a pass flag for each macro that
-finished without a mismatch. The pass flags, done and the selected macro's
-signature are read through the TAP. From the start of a run until the next core
-reset, ``l2_ready`` is low and the ROP streams stop; tiles in flight are lost.
-The memories then hold test data, so a core reset is needed before traffic.
+cycles c + 2 to c + 1281. The fail flags are sampled 15 cycles after the last
+operation, when the slices' results have settled, and done and the pass flags
+rise one cycle later, 1,296 cycles after ``mbist_clear``. At the end of the run
+the controller sets a pass flag for each macro that finished without a
+mismatch. MBIST must run with ``test_mode`` low, because ``test_mode`` masks
+the read data that the collars see. A run halts the streams until the next
+core reset, as the interface states.
 
 TAP
 ---
 
-The TAP is an IEEE 1149.1 controller with a 4-bit instruction register.
-Test-Logic-Reset selects ``IDCODE``. Capture-IR loads 0001. There is no
-boundary register at this level, so ``EXTEST`` and ``SAMPLE/PRELOAD`` are not
-provided. Every code not listed selects ``BYPASS``. Data registers shift least
-significant bit first.
+The TAP is an IEEE 1149.1 controller on ``tck``, reset by ``trst_n``. Its
+instructions and data registers are given in the *Lakelet-CDEC interface*,
+section "TAP". It sets ``test_mode``, starts MBIST, and reads the MBIST results
+and the error count, each through a crossing between ``tck`` and ``clk``.
 
-========  ================  =====  ==========================================================
-code      instruction       bits   register
-========  ================  =====  ==========================================================
-0001      ``IDCODE``        32     0x1CDEC001
-0010      ``TEST_MODE``     1      ``test_mode``; Update-DR sets it, Capture-DR reads it
-0011      ``MBIST_START``   1      Update-DR with 1 sends one start pulse of one ``tck`` cycle
-0100      ``MBIST_SELECT``  4      macro whose signature ``MBIST_RESULT`` returns (0 to 11)
-0101      ``MBIST_RESULT``  45     bit 0 done, bits 12:1 pass flags, bits 44:13 signature
-0110      ``ERROR_COUNT``   8      dropped packets
-1111      ``BYPASS``        1      bypass
-========  ================  =====  ==========================================================
-
-Capture, Shift and Update act on the rising edge of ``tck`` that leaves their
-state, so a data register is updated half a cycle later than the standard's
-falling edge. This is invisible at the pins because no register here drives a
-pin. ``tdo`` comes from a falling-edge flop and is 0 outside Shift-IR and
-Shift-DR, since the block has no TDO enable. Test-Logic-Reset, whether reached
-by ``trst_n`` or by five cycles of ``tms`` high, selects ``IDCODE`` and clears
-``test_mode`` and the macro select. Capture-DR loads 0 into ``BYPASS`` and
-``MBIST_START``, the current value into ``TEST_MODE`` and ``MBIST_SELECT``, and
-the binary value of the synchronized Gray count into ``ERROR_COUNT``.
-
-Start is a pulse, never a held level. It crosses into the ``clk`` domain through
-a two-flop synchronizer and starts a run on its rising edge. The edge detector
-resets to 1, so a pulse that is high when core reset ends starts nothing. A
-pulse that lies wholly within core reset is lost, and the run reads as not
-done.
+The MBIST start pulse crosses into the ``clk`` domain through a two-flop
+synchronizer and starts a run on its rising edge. The edge detector after the
+synchronizer resets to 1, so a start that is high when core reset ends starts
+nothing.
 
 The results are copied into ``tck``-domain registers, reset by ``trst_n``, two
 ``tck`` cycles after the synchronized done rises, and again in every ``tck``
 cycle while it stays high. The copy's done bit falls when the synchronized done
-falls. Capture-DR of ``MBIST_RESULT`` reads only the copy. Because a macro's
-pass flag is set only when it finishes without a mismatch, a copy taken while a
-core reset clears the results reads as failing, never as a pass. A
-``MBIST_SELECT`` value above 11 reads a signature of zero.
+falls. Capture-DR of ``MBIST_RESULT`` reads only the copy. The pass flags and
+signatures cross without synchronizers, because they are stable from the
+``clk`` edge that sets done. A macro's pass flag is set only when it finishes
+without a mismatch, so a copy taken while a core reset clears the results
+reads as failing, never as a pass.
+
+The error counter runs on ``clk`` in Gray code and crosses bit by bit through
+two-flop synchronizers, and the TAP converts it to binary at Capture-DR.
 
 Resets
 ------
@@ -395,16 +436,16 @@ synchronizer is bypassed and the tester drives the core reset from ``rst_n``.
 ``trst_n`` resets the TAP alone: the controller, the instruction and data
 registers, ``test_mode``, the macro select and the result copy.
 
-=========  ===============  ==============================================================
-reset      minimum length   what it does alone
-=========  ===============  ==============================================================
-``rst_n``  16 ``clk``       clears the core: tiles in flight, the tile buffer's slots, the
-           cycles           configuration and error counter, MBIST results and a run in
-                            progress. The TAP keeps its state; the result copy reads as not
-                            done within four ``tck`` cycles of the core reset.
-``trst_n`` 2 ``tck``        resets the TAP. Decoding goes on. A running MBIST goes on and its
-           cycles           results are copied again once ``trst_n`` is released.
-=========  ===============  ==============================================================
+==========  ===============  ==============================================================
+reset       minimum length   what it does alone
+==========  ===============  ==============================================================
+``rst_n``   16 ``clk``       clears the core: tiles in flight, the tile buffer's slots, the
+            cycles           configuration and error counter, MBIST results and a run in
+                             progress. The TAP keeps its state, and the result copy reads as
+                             not done within four ``tck`` cycles of the core reset.
+``trst_n``  2 ``tck``        resets the TAP. Decoding goes on. A running MBIST goes on and its
+            cycles           results are copied again once ``trst_n`` is released.
+==========  ===============  ==============================================================
 
 After ``rst_n`` falls, the core reset is low after the second ``clk`` edge,
 ``l2_ready`` falls and the slices' reset copies assert at the third, and the
@@ -418,8 +459,11 @@ is low from the first ``clk`` edge at which the core reset reaches the ingress
 until the edge after it is released. A beat taken between the assertion of
 ``rst_n`` and that edge is lost with the rest of the traffic in flight.
 
+Test
+----
+
 Test modes
-----------
+~~~~~~~~~~
 
 =============  ============  ===========  ===================================================
 mode           ``clk``       ``scan_en``  what is live
@@ -433,7 +477,30 @@ mode           ``clk``       ``scan_en``  what is live
                                           outputs into the core live
 =============  ============  ===========  ===================================================
 
-The slice has the first four modes.
+The slice has the first four modes. ``test_mode`` is set through the TAP
+before scan and stays constant while it is used. It bypasses the reset
+synchronizer and forces the SRAMs' read data to zero, because the macros'
+outputs are unknown in capture.
+
+Scan
+~~~~
+
+The flops are mux-D scan flops (``SDFH*``), swapped in after the floorplan
+and stitched in placement order after a first global placement. These flops
+have only a QN output, so the data inverts at every flop of a chain. Clock
+gates (``ICG*``) take ``scan_en`` on their test enable, so every gated flop is
+clocked in shift. Only these flops are left out of the chains: the TAP and the
+``tck``-side result copy, which hold the test mode during shift, and the reset
+synchronizer with its per-slice copies, which carry the core reset.
+
+Each slice has 4 chains, from ``scan_in[i]`` to ``scan_out[i]``, within 10% of
+each other in length. The top has 16: chain i runs from ``scan_in[i]`` through
+a segment of the top's own flops into chain i mod 4 of slice i / 4, whose
+output is the top's ``scan_out[i]``. The top's segments come from four
+columns, one over each slice, of four bands each, and are sized so that the 16
+chains are within 10% of each other. A lockup latch (``DLLx1``) is placed
+wherever a chain moves to another clock net and in front of every chain end,
+since an end leads into or out of a partition.
 
 Timing budgets
 --------------
@@ -448,7 +515,52 @@ scales what is left, and an RVT scan flop takes about 126 ps from clock to Q::
 A path that crosses a partition boundary also loses 30 to 50 ps to the derate
 on the part of the clock path that its two ends do not share, so such paths
 are split from about 670 ps. Partition ports are flop to flop across the top
-level's wires, with the three exceptions of the slice interface.
+level's wires, with the exceptions given in the *Lakelet-CDEC interface*,
+section "Slice ports".
+
+Port budgets
+~~~~~~~~~~~~
+
+At the top level's pins the outside world takes the following delays, counted
+from the mean clock arrival at the block's registers. The block keeps the rest
+of the period.
+
+======================================  =============  =====================================
+ports                                   outside delay  modes
+======================================  =============  =====================================
+``l2_*``, in and out                    425 ps         ``func``, ``capture``, ``mbist``,
+                                                       ``tap``
+``ropN_*``, in and out                  380 ps         as above
+``tms``, ``tdi``, ``tdo``               8 ns           all
+``scan_en``, ``scan_in``, ``scan_out``  4 ns           ``shift``
+======================================  =============  =====================================
+
+At a slice's ports each at-speed boundary path of about 670 ps is split
+between the slice and the top as below, and the scan and test pins share their
+own, longer budgets. The shares are logic and wire. Clock-to-Q, setup, margin
+and derate are added on the side that has them when the constraints are
+derived.
+
+=========================================  ===========  =========  ================================
+slice ports                                slice        top        reason
+=========================================  ===========  =========  ================================
+inputs into a port register (``in_*``,     150 ps       520 ps     the slice end is a register at
+MBIST commands) and outputs from one                               the pin
+(``in_ready``, ``out_*``, MBIST results)
+``out_ready``                              520 ps       150 ps     drives the skid enables; comes
+                                                                   from the top's register just
+                                                                   south of the slice
+``rst_n``                                  350 ps       320 ps     fans out to every functional
+                                                                   flop's synchronous reset
+``scan_in`` (``shift``)                    4 ns         6 ns       the top's lockup latch passes
+                                                                   a bit after the falling edge
+``scan_out`` (``shift``)                   6 ns         4 ns       the top's latch, wires and next
+                                                                   segment
+``scan_en``                                5 ns         5 ns       tester delay plus the top's
+                                                                   buffer tree
+``test_mode``                              10 ns        10 ns      must settle within one ``tck``
+                                                                   cycle of its update
+=========================================  ===========  =========  ================================
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -488,6 +600,19 @@ data flow, so the four slices stand side by side with channels of at most
        |     |         |          |          |                  |
        +-----+--- output pipeline, one band under each slice ---+
                   south: rop0_* .. rop3_*, each under its slice
+
+======  ===================================  ====================  ==============================
+level   north                                south                 west
+======  ===================================  ====================  ==============================
+top     ``clk`` and ``rst_n`` (centre),      ``ropN_*``, each      ``tck``, ``tms``, ``tdi``,
+        ``l2_*``                             under slice N         ``tdo``, ``trst_n``, ``scan_*``
+slice   ``in_*`` (west half), ``clk`` and    ``out_*``             ``scan_*``, ``test_mode``
+        ``rst_n`` (centre), ``mbist_*``
+        (east half)
+======  ===================================  ====================  ==============================
+
+No pins are on the east edges. A slice's MBIST pins sit above its SRAM
+collars, which face the controller in the top level's north band.
 
 In each slice the input buffer and decode sit at the north edge, beside the
 ``in_`` pins. The two macros are flush with the east edge with their pins
