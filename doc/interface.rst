@@ -41,10 +41,11 @@ falls and rises, is in the specification, section "Resets".
 Streams
 -------
 
-Every stream (L2, the four ROP streams, and the slice's ``in_`` and ``out_``)
-moves one beat in a cycle in which valid and ready are both high. A sender
-holds valid, data and last from the cycle it raises valid until the beat
-moves. The only exception is reset: the core reset drops the ROP valids (and a
+Every stream (L2, the four ROP streams and the slice's ``out_``) moves one
+beat in a cycle in which valid and ready are both high. A sender holds valid,
+data and last from the cycle it raises valid until the beat moves. The slice's
+``in_`` port works on a credit instead, described below under "Tile input and
+credit". The only exception to the rule is reset: the core reset drops the ROP valids (and a
 slice's ``out_valid``) without a transfer, so a receiver must discard a tile
 whose beat 31 it has not seen when reset comes.
 

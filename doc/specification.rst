@@ -173,12 +173,12 @@ last beat with no idle cycle, so with 8-beat tiles both buffer ports are busy
 in every cycle. A 1-beat tile taken from L2 in cycle c is at the slice's port
 in c + 6.
 
-Dispatch starts a tile to a slice only while its registered copy of the
-slice's ``in_ready`` is high, and then ignores that slice's credit for six
-cycles. When that tile takes the slice's last free half, the slice's credit is
+Dispatch keeps the credit rule of the *Lakelet-CDEC interface*, section "Tile
+input and credit", and after starting a tile it ignores that slice's credit
+for six cycles. When that tile takes the slice's last free half, the slice's credit is
 low from d + 5 and the copy from d + 6, so two tiles to one slice start at
-least seven cycles apart. With 8-beat tiles a
-slice is restarted only every 32 cycles, so the hold-off costs no rate.
+least seven cycles apart. With 8-beat tiles a slice is restarted only every
+32 cycles, so the hold-off costs no rate.
 
 Slice
 -----
@@ -191,7 +191,7 @@ into samples.
 =======================  ======================================================================
 unit                     work
 =======================  ======================================================================
-input buffer             two halves of 8 rows of 256 flops, one tile each; ``in_ready`` credit
+input buffer             two halves of 8 rows of 256 flops, one tile each, and the credit
 header decode            fields and widths, residual bits per color and channel offsets, start
                          of the index map
 residual aligner         one set of four residuals a cycle through a 128-bit window
@@ -232,14 +232,14 @@ launched in cycle -2 when all of these hold:
 =================  ==============================================================================
 cycle              event
 =================  ==============================================================================
--2                 launch; the residual and index-map readers are pointed at the new half
+-2                 launch, and the residual and index-map readers are pointed at the new half
 -1                 tile switch: the tile's descriptor becomes active and both windows are loaded
-k (0 to 31)        residual set k is extracted (set 0 is the base and consumes no bits);
-                   index-map records of pixels 2k and 2k + 1 are extracted
+k (0 to 31)        residual set k is extracted (set 0 is the base and consumes no bits),
+                   and so are the index-map records of pixels 2k and 2k + 1
 k + 2              index-map word k is written
 k + 3              color k lands in slot k mod 8 of the assembly register
 k + 4              the color word is written when k mod 8 is 7 or k is the last color
-31                 the half is released; ``in_ready`` follows as the interface states
+31                 the half is released, and ``in_ready`` follows as the interface states
 35                 the last color word is written, at the latest
 36                 ``tile_decoded`` pulses
 =================  ==============================================================================
@@ -285,9 +285,9 @@ t + 4  the sample beat is on ``out_data``
 
 That is 4 cycles from the read to the sample, within the 6 cycles allowed.
 With 4 lanes the head word stays two cycles, one for each half beat, and the
-sample appears in t + 5. ``out_ready`` drives only the output register's
-enables and the skid entry's valid logic. Upstream of the output register, the
-pipeline sees only the skid entry's registered flag.
+sample appears in t + 5. How ``out_ready`` acts on the output register and the
+skid entry is given in the *Lakelet-CDEC interface*, section "Sample output".
+Everything upstream of them sees only the skid entry's registered flag.
 
 The SRAM holds its read data for one cycle only, so a read must always find a
 register to land in. A read is therefore issued only while at most four beats
@@ -315,8 +315,8 @@ output beat. The port widths do not change.
 Example: the full-rate tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We take the workload's tile, which is the costliest one the format allows: 32
-colors with 8-bit residuals on every channel. A color's residuals take 32 bits,
+We take the workload's tile, 32 colors with 8-bit residuals on every channel,
+which carries the most residual bits the format allows. A color's residuals take 32 bits,
 so the residuals of colors 1 to 31 fill bits 64 to 1055 and the index map
 starts at bit 1056. Of the 2048 bits of an 8-beat tile, 992 are left for 64
 pixel records, which holds for 24 shared pixels (6 bits each) and 40 unshared
