@@ -147,9 +147,10 @@ set job [string map [list \
 if {$arg(scan)} {
   append job [read_text $template_dir/scan.yaml]
 }
-# With several clocks the control rule is off: glitches and crossings are then unchecked.
-if {[llength $arg(clocks)] > 1} {
-  append job [read_text $template_dir/clocks.yaml]
+# The control rule is off with several clocks, and with scan, whose lockup latches
+# have no partner in the RTL. Glitches on clocks and resets are then not looked for.
+if {[llength $arg(clocks)] > 1 || $arg(scan)} {
+  append job [read_text $template_dir/control.yaml]
 }
 if {$arg(hints) ne ""} {
   set hints [resolve $arg(hints)]
