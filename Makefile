@@ -15,8 +15,9 @@ include $(ROOT)/flow/cdec_top/rtl.mk
 LEVELS := cdec_slice cdec_top
 STAGES := synth floorplan place
 
-.PHONY: all FORCE
+.PHONY: all check FORCE
 all: cdec_slice-place cdec_top-place
+check: cdec_slice-check cdec_top-check
 
 # constraints of each level
 cdec_slice_SDC ?= constraints/cdec_slice/flow.sdc
@@ -50,23 +51,24 @@ cdec_top_place_inputs = flow/cdec_top/config.mk flow/write_def.tcl flow/report_p
   $(addprefix $(call results,cdec_top)/,2_floorplan.odb 2_floorplan.sdc)
 
 # A checksum file is rewritten only when the inputs' contents change, so its
-# date moves only then.
+# date moves only then. A stage whose result is missing counts as changed.
 define checksum
 	@mkdir -p $(@D)
+	@test -e $(2) || rm -f $@
 	@cd $(ROOT) && sha256sum $(1) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
 $(BUILD)/%/synth.sum: FORCE
-	$(call checksum,$($*_synth_inputs))
+	$(call checksum,$($*_synth_inputs),$(call results,$*)/1_synth.odb)
 $(BUILD)/%/floorplan.sum: FORCE | $(BUILD)/%/synth.done
-	$(call checksum,$($*_floorplan_inputs))
+	$(call checksum,$($*_floorplan_inputs),$(call results,$*)/2_floorplan.odb)
 $(BUILD)/%/place.sum: FORCE | $(BUILD)/%/floorplan.done
-	$(call checksum,$($*_place_inputs))
+	$(call checksum,$($*_place_inputs),$(call results,$*)/3_place.def)
 
 # synthesis, then the flow's netlist database
 $(BUILD)/%/synth.done: $(BUILD)/%/synth.sum
-	rm -rf $(call results,$*) $(call reports,$*)
+	rm -f $(call results,$*)/1_* $(call reports,$*)/synth_*
 	$(call flow,$*) vars > $(BUILD)/$*/synth.log 2>&1
 	($(call synthesize,$(call objects,$*)/vars.sh)) >> $(BUILD)/$*/synth.log 2>&1
 	$(call flow,$*) do-1_synth >> $(BUILD)/$*/synth.log 2>&1
@@ -107,15 +109,19 @@ pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
 # from a session of its own
 cdec_slice_views = $(addprefix $(call results,cdec_slice)/,cdec_slice.lef \
   cdec_slice_slow.lib cdec_slice_typical.lib cdec_slice_fast.lib)
-$(BUILD)/cdec_top/synth.sum: | $(BUILD)/cdec_slice/abstract.done
+cdec_slice_abstract_inputs = flow/cdec_slice/config.mk flow/cdec_slice/abstract.tcl \
+  $(addprefix $(call results,cdec_slice)/,3_place.odb 3_place.sdc)
 
-$(BUILD)/cdec_slice/abstract.done: $(BUILD)/cdec_slice/place.done flow/cdec_slice/abstract.tcl
+$(BUILD)/cdec_slice/abstract.sum: FORCE | $(BUILD)/cdec_slice/place.done
+	$(call checksum,$(cdec_slice_abstract_inputs),$(call results,cdec_slice)/cdec_slice_fast.lib)
+$(BUILD)/cdec_slice/abstract.done: $(BUILD)/cdec_slice/abstract.sum
 	grep -v set_driving_cell $(call results,cdec_slice)/3_place.sdc > $(call results,cdec_slice)/abstract.sdc
 	for corner in slow typical fast; do \
 	  $(call flow,cdec_slice) run RUN_SCRIPT=$(ROOT)/flow/cdec_slice/abstract.tcl CORNERS=$$corner \
 	    > $(BUILD)/cdec_slice/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 	touch $@
+$(BUILD)/cdec_top/synth.sum: | $(BUILD)/cdec_slice/abstract.done
 
 .PHONY: cdec_slice-abstract
 cdec_slice-abstract: $(BUILD)/cdec_slice/abstract.done
