@@ -84,8 +84,8 @@ port                       dir    use                                           
 =========================  =====  ===========================================================  ==============
 ``clk``                    in     core clock
 ``rst_n``                  in     synchronous reset from the top, active low
-``test_mode``              in     scan test; SRAM read data reads as zero
-``scan_en``                in     scan shift; also the test enable of every clock gate
+``test_mode``              in     scan test, with SRAM read data as zero
+``scan_en``                in     scan shift, and the test enable of every clock gate
 ``scan_in[3:0]``           in     chain inputs
 ``scan_out[3:0]``          out    chain outputs
 ``in_valid``               in     tile beat valid
@@ -100,8 +100,7 @@ port                       dir    use                                           
 ``mbist_clear``            in     clears the collars' fail flags and signatures
 ``mbist_write``            in     write the background to ``mbist_addr``
 ``mbist_read``             in     read ``mbist_addr`` and compare with the background
-``mbist_addr[6:0]``        in     word address; a collar ignores addresses at or above its
-                                  depth
+``mbist_addr[6:0]``        in     word address, ignored by a collar at or above its depth
 ``mbist_value``            in     background: 0 all zeros, 1 all ones
 ``mbist_fail[1:0]``        out    sticky mismatch flag: bit 0 color list, bit 1 index map      0
 ``mbist_signature[63:0]``  out    MISR signatures: 31:0 color list, 63:32 index map            0 after two
@@ -154,14 +153,14 @@ out.
 ===================  =====  ================================================================
 signal               width  meaning
 ===================  =====  ================================================================
-``mbist_run``        1      high from the cycle after a start until the next core reset; the
-                            collars' multiplexers give the macros to BIST
-``mbist_clear``      1      a one-cycle pulse with the rise of ``mbist_run``; clears every
+``mbist_run``        1      high from the cycle after a start until the next core reset, while
+                            the collars' multiplexers give the macros to BIST
+``mbist_clear``      1      a one-cycle pulse with the rise of ``mbist_run`` that clears every
                             collar's fail flag, MISR and read pipeline
 ``mbist_write``      1      write the background to ``mbist_addr`` in this cycle
 ``mbist_read``       1      read ``mbist_addr`` in this cycle and compare with
                             ``mbist_value``
-``mbist_addr``       7      word address, 0 to 127; a collar takes part only below its depth
+``mbist_addr``       7      word address, 0 to 127 (a collar takes part below its depth)
 ``mbist_value``      1      background written, or expected on a read: 0 all zeros, 1 all ones
 ``mbist_fail``       1      per macro, sticky until ``mbist_clear`` or core reset
 ``mbist_signature``  32     per macro, the MISR state

@@ -301,8 +301,10 @@ part of the index map.
 On reset the valid flags of the index queue, the gather register, the output
 register and the skid entry are cleared. Their data flops are not reset.
 
-In the gather unit testbench a slice takes 32 cycles a tile with 8 lanes and
-64 with 4, with no idle beat between tiles.
+In the gather unit testbench, with ``out_ready`` high, a slice takes 32 cycles
+a tile with 8 lanes and 64 with 4, with no idle beat between tiles, and 4 and 5
+cycles from a read to its sample. In the decode unit testbench, tiles of 32
+colors with 8-bit residuals are decoded exactly 32 cycles apart.
 
 GATHER_LANES
 ~~~~~~~~~~~~
@@ -468,7 +470,7 @@ Test modes
 =============  ============  ===========  ===================================================
 mode           ``clk``       ``scan_en``  what is live
 =============  ============  ===========  ===================================================
-``func``       943 ps        0            decoding; TAP-driven test controls at reset values
+``func``       943 ps        0            decoding, with the TAP's test controls at reset
 ``shift``      10 ns         1            scan chains
 ``capture``    943 ps        0            launch-on-capture at speed, ``test_mode`` = 1,
                                           ``rst_n`` held inactive
@@ -547,9 +549,9 @@ slice ports                                slice        top        reason
 inputs into a port register (``in_*``,     150 ps       520 ps     the slice end is a register at
 MBIST commands) and outputs from one                               the pin
 (``in_ready``, ``out_*``, MBIST results)
-``out_ready``                              520 ps       150 ps     drives the skid enables; comes
-                                                                   from the top's register just
-                                                                   south of the slice
+``out_ready``                              520 ps       150 ps     drives the skid enables and
+                                                                   comes from the top's register
+                                                                   just south of the slice
 ``rst_n``                                  350 ps       320 ps     fans out to every functional
                                                                    flop's synchronous reset
 ``scan_in`` (``shift``)                    4 ns         6 ns       the top's lockup latch passes
@@ -630,8 +632,8 @@ grouped under one bump.
 level   signal layers   supply
 ======  ==============  ==============================================================
 slice   M1 to M5        M1 and M2 rails, M5 straps, which are the slice's supply pins
-top     M1 to M7        M6 and M7 straps over the slices join their M5 pins; M8 and M9
-                        carry power only, fed from the bump array
+top     M1 to M7        M6 and M7 straps over the slices join their M5 pins, and M8 and
+                        M9 carry power only, fed from the bump array
 ======  ==============  ==============================================================
 
 Power and IR drop
