@@ -1,18 +1,17 @@
 // Index-map unpack: two pixel records a cycle into one index-map word
 //
-// A 128-bit window of two aligned 64-bit words and a bit offset walk the
-// records of the tile, two a cycle, and the window takes the next word of the
-// half whenever the offset passes 64. Each half has its own one-hot word
-// select, so the first word of the next tile is prefetched into a staging
-// register while the current tile still reads the other half, and at the tile
-// change the window loads that word and the one after it in a single cycle.
-// The pair length loop runs on a one-hot copy of the offset, so the flags and
-// the crossing come from AND-OR trees instead of the record shifter. The
-// records are then expanded to eight 5-bit sample indices.
+// The records are kept in a window register that always starts at the next
+// pixel pair, so the pair length (12, 27 or 42 bits) comes straight from two
+// flag flops and the window only shifts by one of three amounts. New words are
+// merged in above the valid bits whenever fewer than 84 remain, which keeps at
+// least 42 bits ready in every cycle. The first word of the next tile is read
+// from its own half and aligned ahead of time, while the current tile is
+// still being unpacked, so the tiles follow each other with no idle cycle.
 
 module cdec_index_unpack (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [1:0][7:0][255:0] rows,
   input  logic                   prefetch_half,
   input  logic                   prefetch_address_valid,
@@ -30,13 +29,16 @@ module cdec_index_unpack (
   output logic [39:0]            im_wdata
 );
 
-  logic [1:0][31:0][63:0] half_words;
+  localparam int WINDOW = 136;
+  localparam int PLACED = 148;
+  localparam int MERGED = WINDOW + 30;
+
   logic [1:0][31:0]       word_select;
   logic                   read_half;
-  logic [63:0]            staging;
-  logic [127:0]           window;
-  logic [5:0]             offset;
-  logic [63:0]            offset_select;
+  logic [63:0]            first_word;
+  logic [WINDOW-1:0]      window;
+  logic [7:0]             fill;
+  logic                   refill;
   logic                   record_valid;
   logic [41:0]            record;
   logic [6:0]             record_address;
@@ -44,27 +46,25 @@ module cdec_index_unpack (
   logic [1:0][63:0]       half_port;
   logic [63:0]            fetched;
   logic [63:0]            prefetched;
-  logic [41:0]            pair;
-  logic [72:0]            shifted_32;
-  logic [56:0]            shifted_16;
-  logic [48:0]            shifted_8;
-  logic [44:0]            shifted_4;
-  logic [42:0]            shifted_2;
+  logic [63:0]            merge_word;
+  logic [PLACED-1:0]      placed;
+  logic [WINDOW-1:0]      switch_combined;
+  logic [MERGED-1:0]      merged;
   logic                   first_shared;
   logic                   second_shared;
-  logic [1:0]             pair_shape;
-  logic [6:0]             offset_next;
-  logic [63:0]            offset_select_next;
-  logic                   crossing;
+  logic [7:0]             fill_base;
+  logic [7:0]             fill_next;
+  logic                   active_next;
+  logic [WINDOW-1:0]      window_next;
+  logic                   window_enable;
+  logic                   window_clock;
 
   // One read port a half
-  assign half_words = rows;
-
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       half_port[half] = '0;
       for (int word = 0; word < 32; word++) begin
-        half_port[half] |= {64{word_select[half][word]}} & half_words[half][word];
+        half_port[half] |= {64{word_select[half][word]}} & rows[half][word / 4][64 * (word % 4) +: 64];
       end
     end
   end
@@ -72,69 +72,87 @@ module cdec_index_unpack (
   assign fetched = half_port[read_half];
   assign prefetched = half_port[prefetch_half];
 
-  // Pair extraction, one shift stage an offset bit
-  assign shifted_32 = offset[5] ? window[104:32] : window[72:0];
-  assign shifted_16 = offset[4] ? shifted_32[72:16] : shifted_32[56:0];
-  assign shifted_8 = offset[3] ? shifted_16[56:8] : shifted_16[48:0];
-  assign shifted_4 = offset[2] ? shifted_8[48:4] : shifted_8[44:0];
-  assign shifted_2 = offset[1] ? shifted_4[44:2] : shifted_4[42:0];
-  assign pair = offset[0] ? shifted_2[42:1] : shifted_2[41:0];
-
-  // Pair length: 12, 27 or 42 bits
-  assign first_shared = |(offset_select & window[63:0]);
-  assign second_shared = first_shared ? |(offset_select & window[69:6]) : |(offset_select & window[84:21]);
-  assign pair_shape = {first_shared, second_shared};
-
-  always_comb begin
-    case (pair_shape)
-      2'b11: begin
-        offset_next = 7'(offset) + 7'd12;
-        offset_select_next = {offset_select[51:0], offset_select[63:52]};
-        crossing = |offset_select[63:52];
-      end
-      2'b00: begin
-        offset_next = 7'(offset) + 7'd42;
-        offset_select_next = {offset_select[21:0], offset_select[63:22]};
-        crossing = |offset_select[63:22];
-      end
-      default: begin
-        offset_next = 7'(offset) + 7'd27;
-        offset_select_next = {offset_select[36:0], offset_select[63:37]};
-        crossing = |offset_select[63:37];
-      end
-    endcase
-  end
-
   // Word selects
   always_ff @(posedge clk) begin
     for (int half = 0; half < 2; half++) begin
       if (prefetch_address_valid && prefetch_half == half[0]) begin
         word_select[half] <= 32'd1 << prefetch_word;
-      end else if ((prefetch_data_valid && prefetch_half == half[0]) || (read_half == half[0] && (switch_tile || (active && crossing)))) begin
+      end else if ((prefetch_data_valid && prefetch_half == half[0]) || (read_half == half[0] && (switch_tile || refill))) begin
         word_select[half] <= {word_select[half][30:0], word_select[half][31]};
       end
     end
     if (launch) begin
       read_half <= launch_half;
     end
+  end
+
+  // First word of the next tile, shifted down to its first record
+  always_ff @(posedge clk) begin
     if (prefetch_data_valid) begin
-      staging <= prefetched;
+      first_word <= prefetched >> start_offset;
     end
   end
 
-  // Window and offset
-  always_ff @(posedge clk) begin
+  // Word merge above the valid bits. At launch the fill is set to the length
+  // of the aligned first word, so that at the tile change the second word
+  // lands right above it through the same merge.
+  assign merge_word = refill ? fetched : 64'd0;
+  assign placed = PLACED'(merge_word) << fill[6:0];
+  assign switch_combined = WINDOW'(first_word) | placed[WINDOW-1:0];
+
+  // Every pair takes at least 12 bits, so those are dropped here
+  assign merged = MERGED'((PLACED - 12)'(window[WINDOW-1:12]) | placed[PLACED-1:12]);
+
+  // Pair length from the two flags: 12, 27 or 42 bits
+  assign first_shared = window[0];
+  assign second_shared = first_shared ? window[6] : window[21];
+  assign fill_base = refill ? fill + 8'd64 : fill;
+  assign active_next = switch_tile || (active && count != 5'd31);
+
+  always_comb begin
     if (switch_tile) begin
-      window <= {fetched, staging};
-      offset <= start_offset;
-      offset_select <= 64'd1 << start_offset;
-    end else if (active) begin
-      if (crossing) begin
-        window <= {fetched, window[127:64]};
-      end
-      offset <= offset_next[5:0];
-      offset_select <= offset_select_next;
+      window_next = switch_combined;
+      fill_next = fill_base;
+    end else if (first_shared && second_shared) begin
+      window_next = merged[0 +: WINDOW];
+      fill_next = fill_base - 8'd12;
+    end else if (!first_shared && !second_shared) begin
+      window_next = merged[30 +: WINDOW];
+      fill_next = fill_base - 8'd42;
+    end else begin
+      window_next = merged[15 +: WINDOW];
+      fill_next = fill_base - 8'd27;
     end
+  end
+
+  // Fill and refill
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill <= 1'b0;
+    end else if (launch) begin
+      refill <= 1'b1;
+    end else begin
+      refill <= active_next && fill_next < 8'd84;
+    end
+    if (launch) begin
+      fill <= 8'd64 - 8'(start_offset);
+    end else if (switch_tile || active) begin
+      fill <= fill_next;
+    end
+  end
+
+  // Window, gated while no tile is unpacked
+  assign window_enable = switch_tile || active;
+
+  cdec_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gated_clk   (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
+    window <= window_next;
   end
 
   // Record of the pixel pair
@@ -144,7 +162,7 @@ module cdec_index_unpack (
     end else begin
       record_valid <= active;
     end
-    record <= pair;
+    record <= window[41:0];
     record_address <= {map_tile, count};
   end
 
@@ -165,9 +183,9 @@ module cdec_index_unpack (
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n && active) begin
-      offset_copies_agree: assert (offset_select == 64'd1 << offset);
-      crossing_matches_offset: assert (crossing == offset_next[6]);
+    if (rst_n && active && !switch_tile) begin
+      pair_in_window: assert (fill >= 8'd42 && fill <= 8'(WINDOW));
+      refill_when_short: assert (refill == (fill < 8'd84));
     end
   end
 

@@ -167,6 +167,7 @@ module cdec_slice_decode (
   cdec_index_unpack u_index_unpack (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .rows                   (rows),
     .prefetch_half          (prepare_half),
     .prefetch_address_valid (prefetch_address_valid),
