@@ -16,29 +16,36 @@ $(EQCHECK_BUILD)/vars.sh: flow/cdec_slice/config.mk
 	  WORK_HOME=$(EQCHECK_BUILD)/flow vars > $(EQCHECK_BUILD)/vars.log 2>&1
 	cp $(EQCHECK_BUILD)/flow/objects/asap7/cdec_slice/base/vars.sh $@
 
-# own synthesis of a level, with its inner stages as hints for the proof
-equiv_sources_cdec_slice = $(cdec_slice_RTL)
-equiv_sources_cdec_top   = $(cdec_top_RTL) rtl/cdec_slice.sv
-equiv_boxes_cdec_top     = cdec_slice
-equiv_clocks_cdec_slice  = clk
-equiv_clocks_cdec_top    = clk tck
+# Own synthesis of a level, with its inner stages as hints for the proof. The top is
+# proved with the slices as black boxes, and flat with them.
+equiv_sources_cdec_slice    = $(cdec_slice_RTL)
+equiv_sources_cdec_top      = $(cdec_top_RTL) rtl/cdec_slice.sv
+equiv_sources_cdec_top_flat = $(cdec_top_RTL) $(filter-out rtl/cdec_pkg.sv rtl/cdec_clock_gate.sv \
+  rtl/cdec_misr.sv rtl/cdec_mbist_collar.sv rtl/cdec_ram_128x64.sv,$(cdec_slice_RTL))
+equiv_boxes_cdec_top        = cdec_slice
+equiv_clocks_cdec_slice     = clk
+equiv_clocks_cdec_top       = clk tck
+equiv_clocks_cdec_top_flat  = clk tck
 
+# $(1) is the check's name, $(2) its top module
 define equiv_synth
-$(EQCHECK_BUILD)/$(1)/synth/netlist/$(1).v: $(EQCHECK_BUILD)/vars.sh tools/eqcheck/synth.tcl \
-    $(wildcard constraints/$(1)/*.sdc) $(equiv_sources_$(1))
+$(EQCHECK_BUILD)/$(1)/synth/netlist/$(2).v: $(EQCHECK_BUILD)/vars.sh tools/eqcheck/synth.tcl \
+    $(wildcard constraints/$(2)/*.sdc) $(equiv_sources_$(1))
 	rm -rf $(EQCHECK_BUILD)/$(1)/synth
 	mkdir -p $(EQCHECK_BUILD)/$(1)
-	. $(EQCHECK_BUILD)/vars.sh && $(SYNTH_EXE) $(ROOT)/tools/eqcheck/synth.tcl $(1) $(EQCHECK_BUILD)/$(1)/synth \
-	  $(ROOT)/constraints/$(1)/flow.sdc $(EQCHECK_THREADS) "$$$$SLOW_LIB_FILES" "$(equiv_sources_$(1))" \
+	. $(EQCHECK_BUILD)/vars.sh && $(SYNTH_EXE) $(ROOT)/tools/eqcheck/synth.tcl $(2) $(EQCHECK_BUILD)/$(1)/synth \
+	  $(ROOT)/constraints/$(2)/flow.sdc $(EQCHECK_THREADS) "$$$$SLOW_LIB_FILES" "$(equiv_sources_$(1))" \
 	  "$(equiv_boxes_$(1))" > $(EQCHECK_BUILD)/$(1)/synth.log 2>&1
 
 .PHONY: equiv-$(1)-synth
-equiv-$(1)-synth: $(EQCHECK_BUILD)/$(1)/synth/netlist/$(1).v
-	. $(EQCHECK_BUILD)/vars.sh && $$(prove) -top $(1) -netlist $$< -out $(EQCHECK_BUILD)/$(1)/synth \
+equiv-$(1)-synth: $(EQCHECK_BUILD)/$(1)/synth/netlist/$(2).v
+	. $(EQCHECK_BUILD)/vars.sh && $$(prove) -top $(2) -netlist $$< -out $(EQCHECK_BUILD)/$(1)/synth \
 	  -sources "$(equiv_sources_$(1))" -blackboxes "$(equiv_boxes_$(1))" -clocks "$(equiv_clocks_$(1))" \
 	  -hints $(EQCHECK_BUILD)/$(1)/synth/stages
 endef
-$(foreach level,cdec_slice cdec_top,$(eval $(call equiv_synth,$(level))))
+$(eval $(call equiv_synth,cdec_slice,cdec_slice))
+$(eval $(call equiv_synth,cdec_top,cdec_top))
+$(eval $(call equiv_synth,cdec_top_flat,cdec_top))
 
 # The placed slice carries scan flops, proved with scan_en held at 0.
 $(EQCHECK_BUILD)/%/place/3_place.v: $(BUILD)/%/place.done tools/eqcheck/write_netlist.tcl
