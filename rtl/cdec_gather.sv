@@ -90,8 +90,11 @@ module cdec_gather #(
     end
   end
 
+  // Last is reset, although only read with valid, so that no control output is unknown after reset
   always_ff @(posedge clk) begin
-    if (index_pop) begin
+    if (!rst_n) begin
+      beat_last <= 1'b0;
+    end else if (index_pop) begin
       beat_last <= index_last;
     end
   end
