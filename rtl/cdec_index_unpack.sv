@@ -36,6 +36,7 @@ module cdec_index_unpack (
   logic [1:0][31:0]       word_select;
   logic                   read_half;
   logic [63:0]            first_word;
+  logic [63:0]            next_word;
   logic [WINDOW-1:0]      window;
   logic [7:0]             fill;
   logic                   refill;
@@ -77,7 +78,7 @@ module cdec_index_unpack (
     for (int half = 0; half < 2; half++) begin
       if (prefetch_address_valid && prefetch_half == half[0]) begin
         word_select[half] <= 32'd1 << prefetch_word;
-      end else if ((prefetch_data_valid && prefetch_half == half[0]) || (read_half == half[0] && (switch_tile || refill))) begin
+      end else if (((prefetch_data_valid || launch) && prefetch_half == half[0]) || (refill && read_half == half[0])) begin
         word_select[half] <= {word_select[half][30:0], word_select[half][31]};
       end
     end
@@ -93,10 +94,20 @@ module cdec_index_unpack (
     end
   end
 
+  // Word to merge next, read a cycle ahead; at launch it becomes the second
+  // word of the next tile.
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      next_word <= prefetched;
+    end else if (refill) begin
+      next_word <= fetched;
+    end
+  end
+
   // Word merge above the valid bits. At launch the fill is set to the length
   // of the aligned first word, so that at the tile change the second word
   // lands right above it through the same merge.
-  assign merge_word = refill ? fetched : 64'd0;
+  assign merge_word = refill ? next_word : 64'd0;
   assign placed = PLACED'(merge_word) << fill[6:0];
   assign switch_combined = WINDOW'(first_word) | placed[WINDOW-1:0];
 

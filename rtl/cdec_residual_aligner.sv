@@ -27,8 +27,7 @@ module cdec_residual_aligner (
 );
 
   logic [1:0][15:0][63:0] residual_words;
-  logic                   read_half;
-  logic [15:0]            read_select;
+  logic [1:0][15:0]       read_select;
   logic [127:0]           window;
   logic [5:0]             position;
   logic                   crossing;
@@ -39,7 +38,6 @@ module cdec_residual_aligner (
   logic [31:0]            residual_set;
   logic [3:1][4:0]        tile_channel_offset;
 
-  logic [1:0][63:0]       half_port;
   logic [62:0]            shifted_32;
   logic [46:0]            shifted_16;
   logic [38:0]            shifted_8;
@@ -60,17 +58,16 @@ module cdec_residual_aligner (
     end
   end
 
-  // Word select
+  // Word select over both halves; the select of the idle half is zero
   always_comb begin
+    fetched = '0;
     for (int half = 0; half < 2; half++) begin
-      half_port[half] = '0;
       for (int word = 0; word < 16; word++) begin
-        half_port[half] |= {64{read_select[word]}} & residual_words[half][word];
+        fetched |= {64{read_select[half][word]}} & residual_words[half][word];
       end
     end
   end
 
-  assign fetched = half_port[read_half];
   assign tile_start = active && count == 5'd0;
   assign position_next = 7'(position) + 7'(residual_bits);
   assign crossing_ahead = 7'(position_next[5:0]) + 7'(residual_bits) >= 7'd64;
@@ -82,10 +79,12 @@ module cdec_residual_aligner (
       window <= {fetched, window[127:64]};
     end
     if (launch) begin
-      read_half <= launch_half;
-      read_select <= 16'd1;
+      read_select[launch_half] <= 16'd1;
+      read_select[!launch_half] <= 16'd0;
     end else if (shift) begin
-      read_select <= {read_select[14:0], read_select[15]};
+      for (int half = 0; half < 2; half++) begin
+        read_select[half] <= {read_select[half][14:0], read_select[half][15]};
+      end
     end
   end
 
