@@ -1,8 +1,4 @@
 // Self-checking testbench of cdec_top against the reference model's cases
-//
-// Each run is chosen by +test=NAME. Tiles come from tests/cases (NAME.l2.hex),
-// and every beat on each ROP port is compared, in order, with NAME.ropS.hex.
-// The TAP is driven on the falling edge of tck and sampled on the rising one.
 
 module cdec_top_tb;
   timeunit 1ns;
@@ -241,9 +237,10 @@ module cdec_top_tb;
   int  mbist_halt_edges = 0;
   bit  mbist_unknown = 1'b0;
   bit  tap_live = 1'b0;
+  bit  test_mode_set = 1'b0;
 
-  // Arms the driver and scoreboard with the loaded case; called at a falling
-  // clk edge, or while rst_n is asserted
+  // Arms the driver and scoreboard with the loaded case. It is called at a
+  // falling clk edge, or while rst_n is asserted.
   task automatic arm_case(int gap_percent = 0, int drop_percent = 0);
     l2_total = int'(l2_beats[0]);
     for (int port = 0; port < PORTS; port++) begin
@@ -375,7 +372,7 @@ module cdec_top_tb;
     end
 
     // The synchronizer keeps the core in reset for at least two edges
-    if (reset_seen && rst_n && release_edges <= 2 && last_reset_edges >= RESET_SETTLE && l2_ready) begin
+    if (reset_seen && rst_n && release_edges <= 2 && last_reset_edges >= RESET_SETTLE && l2_ready && !test_mode_set) begin
       error($sformatf("l2_ready high %0d clk edges after rst_n was released", release_edges));
     end
     if (rst_n && ready_latency < 0 && l2_ready && last_reset_edges >= RESET_SETTLE) begin
@@ -490,7 +487,7 @@ module cdec_top_tb;
     end
   end
 
-  // TAP access
+  // TAP access, driven on the falling edge of tck and sampled on the rising one
   task automatic tap_step(input logic mode, input logic data, output logic out);
     @(negedge tck);
     tms = mode;
@@ -556,6 +553,38 @@ module cdec_top_tb;
     if (start_run) begin
       mbist_halt_edges = 0;
     end
+  endtask
+
+  // A scan that stops in Pause after `split` bits and then goes on. With a
+  // split of zero it goes from Capture straight to Exit1 and shifts nothing.
+  task automatic tap_scan_paused(input bit instruction, input int length, input int split,
+                                 input logic [127:0] data_in, output logic [127:0] data_out);
+    logic unused;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
+    if (split == 0) begin
+      tap_step(1'b1, 1'b0, unused);
+    end else begin
+      tap_step(1'b0, 1'b0, unused);
+      for (int bit_index = 0; bit_index < split; bit_index++) begin
+        tap_step(bit_index == split - 1, data_in[bit_index], data_out[bit_index]);
+      end
+    end
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    if (split < length) begin
+      tap_step(1'b0, 1'b0, unused);
+      for (int bit_index = split; bit_index < length; bit_index++) begin
+        tap_step(bit_index == length - 1, data_in[bit_index], data_out[bit_index]);
+      end
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
   endtask
 
   task automatic tap_read(logic [3:0] code, int length, output logic [127:0] value);
@@ -754,7 +783,7 @@ module cdec_top_tb;
     end
   endtask
 
-  // Runs. Each ends in its own checks; finish_bench prints the verdict.
+  // Runs
 
   task automatic run_workload();
     real rate;
@@ -903,7 +932,7 @@ module cdec_top_tb;
     check_error_count("after the random case");
   endtask
 
-  // The TAP reset alone leaves decoding alone; both resets together
+  // TAP reset alone in traffic and during a run, and both resets together
   task automatic run_tap_reset();
     logic [127:0] value;
     logic [44:0] result;
@@ -1166,6 +1195,7 @@ module cdec_top_tb;
   endfunction
 
   task automatic run_tap();
+    int latency_functional;
     logic [127:0] value;
     logic [127:0] pattern;
     int length;
@@ -1191,8 +1221,23 @@ module cdec_top_tb;
     if (value[0] !== 1'b0) begin
       error("TEST_MODE reads 1 after it was cleared");
     end
+
+    // With test_mode set, rst_n drives the core reset without the synchronizer
+    latency_functional = ready_latency;
     tap_dr(1, 128'b1, value);
+    test_mode_set = 1'b1;
+    core_reset();
+    wait_clk(READY_LIMIT + 4);
+    $display("l2_ready rose %0d clk edges after rst_n was released in test_mode, %0d in func mode",
+             ready_latency, latency_functional);
+    if (ready_latency < 1 || ready_latency >= latency_functional) begin
+      error($sformatf("in test_mode l2_ready rose %0d clk edges after rst_n was released, %0d without it",
+                      ready_latency, latency_functional));
+    end
+
     tap_reset_pin();
+    test_mode_set = 1'b0;
+    core_reset();
     tap_read(IR_TEST_MODE, 1, value);
     if (value[0] !== 1'b0) begin
       error("TEST_MODE still reads 1 after trst_n");
@@ -1227,6 +1272,22 @@ module cdec_top_tb;
     end
     wait_case();
     check_error_count("after the random case with TAP scans");
+
+    // Scans that pause halfway, and ones that shift nothing. Update-IR with
+    // no shift loads the captured 0001, which is IDCODE.
+    tap_ir(IR_BYPASS);
+    tap_scan_paused(1'b1, 4, 2, 128'(IR_IDCODE), value);
+    if (value[3:0] !== 4'b0001) begin
+      error($sformatf("Capture-IR shifted out %b through Pause-IR, not 0001", value[3:0]));
+    end
+    tap_scan_paused(1'b0, 32, 13, '0, value);
+    if (value[31:0] !== IDCODE) begin
+      error($sformatf("IDCODE %h read through Pause-DR", value[31:0]));
+    end
+    tap_ir(IR_BYPASS);
+    tap_scan_paused(1'b0, 0, 0, '0, value);
+    tap_scan_paused(1'b1, 0, 0, '0, value);
+    check_idcode("after Update-IR with nothing shifted");
 
     // BYPASS delays tdi by exactly one tck
     tap_ir(IR_BYPASS);
