@@ -28,9 +28,14 @@ module cdec_decode_sequencer (
   logic [3:0] next_tile_number;
   logic [2:0] map_tiles;
   logic [3:0] decoded_delay;
+  logic       map_room;
+  logic       launch_window;
+  logic [2:0] map_tiles_next;
 
+  // Launch comes from flops alone, because it drives several hundred enables
   assign header_start = half_full[prepare_half] && !header_busy;
-  assign launch = next_valid && map_tiles != 3'd4 && !switch_tile && (!active || count >= 5'd30);
+  assign launch = next_valid && map_room && !switch_tile && launch_window;
+  assign map_tiles_next = map_tiles + 3'(launch) - 3'(tile_released);
   assign release_valid = active && count == 5'd31;
 
   // Tile state
@@ -42,6 +47,8 @@ module cdec_decode_sequencer (
       count <= 5'd0;
       next_tile_number <= 4'd0;
       map_tiles <= 3'd0;
+      map_room <= 1'b1;
+      launch_window <= 1'b1;
     end else begin
       if (launch) begin
         prepare_half <= !prepare_half;
@@ -55,7 +62,15 @@ module cdec_decode_sequencer (
         active <= count != 5'd31;
         count <= count + 5'd1;
       end
-      map_tiles <= map_tiles + 3'(launch) - 3'(tile_released);
+      map_tiles <= map_tiles_next;
+      map_room <= map_tiles_next != 3'd4;
+      if (switch_tile) begin
+        launch_window <= 1'b0;
+      end else if (active) begin
+        launch_window <= count >= 5'd29;
+      end else begin
+        launch_window <= 1'b1;
+      end
     end
   end
 
@@ -83,6 +98,8 @@ module cdec_decode_sequencer (
     end
     if (rst_n) begin
       map_within_four_tiles: assert (map_tiles <= 3'd4);
+      map_room_matches: assert (map_room == (map_tiles != 3'd4));
+      launch_window_matches: assert (launch_window == (!active || count >= 5'd30));
     end
   end
 
