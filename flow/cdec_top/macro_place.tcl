@@ -48,3 +48,17 @@ foreach ram $rams {
   place_macro -macro_name [$ram getName] -orientation R0 -location [list $x $ram_y]
   incr index
 }
+
+# The TAP and its result copy stay in the north-west corner, next to their
+# pins, west of the first register file.
+set tap_region [odb::dbRegion_create $block tap]
+set first_ram [[lindex $rams 0] getBBox]
+set first_slice [[lindex $slices 0] getBBox]
+odb::dbBox_create $tap_region [$core xMin] [expr { [$first_slice yMax] + 2 * $dbu }] \
+  [expr { [$first_ram xMin] - 2 * $dbu }] [$core yMax]
+set tap_group [odb::dbGroup_create $tap_region tap]
+foreach inst [$block getInsts] {
+  if { [string match u_tap.* [$inst getName]] || [string match u_tap_results.* [$inst getName]] } {
+    $tap_group addInst $inst
+  }
+}
