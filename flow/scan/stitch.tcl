@@ -49,7 +49,9 @@ proc scan_net { block iterm name } {
 }
 
 # The latch is transparent while its clock is low, so it passes the bit that
-# the last flop launched only after the falling edge.
+# the last flop launched only after the falling edge. Its path to the next flop
+# then has half a period at speed, so a latch inside a chain is placed at the
+# next flop.
 proc scan_lockup { block master name data_net clock_net near } {
   set latch [odb::dbInst_create $block $master $name]
   set out_net [odb::dbNet_create $block ${name}_q]
@@ -116,7 +118,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set flop_clock [[$flop findITerm CLK] getNet]
     if { $clock_net ne "" && $flop_clock ne $clock_net } {
       set name scan_lockup_${chain}_$latches
-      set data_net [scan_lockup $block $lockup_master $name $data_net $clock_net $last]
+      set data_net [scan_lockup $block $lockup_master $name $data_net $clock_net $flop]
       puts $report "$chain\t$position\t$name\tlockup\t[$clock_net getName]"
       incr latches
     }
