@@ -1,0 +1,53 @@
+Top outline with the placed slice's views
+=========================================
+
+The top level was sized around the four slices, whose outline (100.44 x
+149.58 um) comes from the slice's own derivation, and placed with the placed
+slice's LEF and Liberty views. The plan's first estimate was a die of about
+425 x 213 um.
+
+Derivation
+----------
+
+Across the die, from west to east: a band of 10.8 um for the scan and TAP
+pins' buffers, the four slices with three channels of 4.32 um, and 2.16 um to
+the east edge of the core::
+
+    10.8 + 4 * 100.44 + 3 * 4.32 + 2.16 = 427.68 um
+
+At 2:1 the core is 213.84 um tall (792 rows). Under the slices a band of 21.6
+um holds the output register slices, one under each slice. The north band has
+the rest, 42.66 um, for ingress, the descriptor array, dispatch, the MBIST
+controller, the TAP and the four tile-buffer register files (33.6 um tall,
+4 um above the slices). With 1.08 um from core to die the die is 429.84 x
+216.0 um, so the bump array at 50 um pitch has 8 x 4 = 32 sites, 16 for each
+rail.
+
+The channels are 4.3 um as placed (the macro placer puts the slices on its
+own grid), within the 12 um limit. The top's own cells need little of the
+bands: 2,190 um2 of cells and 257 um2 of taps against about 27,000 um2 of band
+and channel area. Utilization over the whole core, slices and register files
+included, is 70%.
+
+Placement
+---------
+
+==============================  ===================  =======================
+figure                          plan                 placed
+==============================  ===================  =======================
+die                             425 x 213 um         429.84 x 216.00 um
+top cells from synthesis        16,000               about 8,500
+scan flops of the top                                3,595, 16 segments of
+                                                     224 or 225
+chains, slice chains included   within 10%           2,407 to 2,409 flops
+==============================  ===================  =======================
+
+The slices are timed by views of the placed slice with estimated wires and
+ideal clocks, and the register files by the kit's typical view, so every
+figure here is an estimate. Placement timing and the worst paths are in the
+run table. The TAP and its result copy are held in a region at the north-west
+corner beside their pins; the output register slices settled under their
+slices without a region.
+
+Not checked yet: the clock trunk to the slices, routing over the slices on M6
+and M7, and IR drop from the bumps.
