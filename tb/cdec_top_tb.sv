@@ -205,6 +205,31 @@ module cdec_top_tb;
     end
   endtask
 
+  // Plays a loaded case several times back to back. Only a case that leaves
+  // the settings at reset values and a multiple of four tiles may repeat.
+  task automatic repeat_case(int times);
+    int l2_count;
+    int rop_count;
+    l2_count = int'(l2_beats[0]);
+    for (int copy = 1; copy < times; copy++) begin
+      for (int beat = 1; beat <= l2_count; beat++) begin
+        l2_beats[copy * l2_count + beat] = l2_beats[beat];
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        rop_count = int'(rop_beats[port * ROP_DEPTH]);
+        for (int beat = 1; beat <= rop_count; beat++) begin
+          rop_beats[port * ROP_DEPTH + copy * rop_count + beat] = rop_beats[port * ROP_DEPTH + beat];
+        end
+      end
+    end
+    l2_beats[0] = 257'(times * l2_count);
+    for (int port = 0; port < PORTS; port++) begin
+      rop_beats[port * ROP_DEPTH] = 257'(times * int'(rop_beats[port * ROP_DEPTH]));
+    end
+    case_meta[0] = 32'(times) * case_meta[0];
+    case_meta[1] = 32'(times) * case_meta[1];
+  endtask
+
   // Traffic state, shared with the clocked process below
   int  l2_total = 0;
   int  l2_next = 1;
@@ -225,6 +250,8 @@ module cdec_top_tb;
   int  tile_all_low [4096];
   int  all_low_cycles = 0;
   int  errors_expected = 0;
+  real workload_start_ns = 0.0;
+  real workload_end_ns = 0.0;
 
   // Reset and MBIST state seen by the checks
   bit  reset_seen = 1'b0;
@@ -421,6 +448,7 @@ module cdec_top_tb;
           end
           rop_next[port]++;
           case_last_cycle = cycle;
+          workload_end_ns = $realtime;
           if (expected[256] && tiles_done < 4096) begin
             tile_cycle[tiles_done] = cycle;
             tile_all_low[tiles_done] = all_low_cycles;
@@ -440,6 +468,7 @@ module cdec_top_tb;
     end else if (l2_take) begin
       if (case_first_cycle < 0) begin
         case_first_cycle = cycle;
+        workload_start_ns = $realtime;
       end
       l2_next++;
     end
@@ -785,14 +814,22 @@ module cdec_top_tb;
 
   // Runs
 
+  // The workload four times over, 256 tiles with no break. The window names
+  // the stretch of traffic for the power figure.
   task automatic run_workload();
     real rate;
     power_up();
-    play_case("workload");
+    load_case("workload");
+    repeat_case(4);
+    @(negedge clk);
+    arm_case();
+    wait_case();
     rate = middle_cycles_per_tile();
     $display("FIGURE cycles_per_tile %0.2f", rate);
     $display("FIGURE gather_lanes %0d", GATHER_LANES);
     $display("FIGURE cycles %0d", case_last_cycle - case_first_cycle + 1);
+    $display("FIGURE workload_start_ns %0.1f", workload_start_ns);
+    $display("FIGURE workload_end_ns %0.1f", workload_end_ns);
     check_error_count("after the workload");
   endtask
 
@@ -993,6 +1030,15 @@ module cdec_top_tb;
     tap_reset_pin();
     wait_mbist_done(result);
     check_mbist_results("after trst_n during the run");
+
+    // trst_n after the run clears the copy and the select, and the copy is
+    // taken again, of macro 0
+    tap_reset_pin();
+    tap_read(IR_MBIST_RESULT, 45, value);
+    if (value[0] !== 1'b1 || value[12:1] !== pass_expected || value[44:13] !== signature_expected[0]) begin
+      error($sformatf("MBIST_RESULT after trst_n reads %h, expected done, pass %b and macro 0's signature %h",
+                      value[44:0], pass_expected, signature_expected[0]));
+    end
     core_reset(RESET_CYCLES, "short");
     wait_case();
   endtask
@@ -1099,10 +1145,21 @@ module cdec_top_tb;
       end
     end
 
-    // A second run gives the same signatures
+    // Core reset in the middle of a run stops it
+    start_mbist();
+    wait_clk(600);
+    core_reset(RESET_CYCLES, "short");
+    wait_case();
+    wait_clk(MBIST_OPERATIONS);
+    check_not_done("after core reset in the middle of a run");
+
+    // A run started in mid-traffic stops both streams and gives the same
+    // signatures
+    core_reset(RESET_CYCLES, "random", 20, 10);
+    wait_clk(400);
     start_mbist();
     wait_mbist_done(result);
-    check_mbist_results("after a second run");
+    check_mbist_results("after a run started in traffic");
     core_reset(RESET_CYCLES, "short");
     wait_case();
   endtask
