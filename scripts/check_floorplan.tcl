@@ -90,6 +90,28 @@ foreach inst [$block getInsts] {
     fail "[$inst getName] is not placed"
   }
 }
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      fail "supply pin [[$iterm getMTerm] getName] of [$inst getName] is not connected"
+    }
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    fail "[$inst getName] lies outside the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if { $other ne $inst && [$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin]
+         && [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin] } {
+      fail "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
 set utilization [expr { 100.0 * $area / ($width * $height) }]
 puts [format "utilization %.1f%%" $utilization]
 lassign [dict get $target utilization] low high

@@ -158,5 +158,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 close $report
 
+# the latches join the supply nets by the grid's connection rules
+global_connect
+
 set lengths [lmap chain $chains { llength $chain }]
 puts "scan stitch: [llength $scan_flops] flops in $chain_count chains of [join $lengths {, }], $latches lockup latches"
