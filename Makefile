@@ -141,3 +141,6 @@ endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(level),$(stage)))))
 
 .SECONDARY:
+
+# scan shift simulation of the placed levels
+include $(ROOT)/tools/scan_shift.mk
