@@ -15,10 +15,12 @@ module cdec_top_tb;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam int MBIST_OPERATIONS = 1280;
 
-  // The specification's minimum length of rst_n, and our bound on how many
-  // clk edges the core reset takes to reach every port flop
+  // The specification's minimum length of rst_n. The core reset is low after
+  // the second clk edge that sees rst_n low (two plain flops behind the
+  // asynchronously cleared pair), so the port flops are clear after the third
+  // and read low from the fourth.
   localparam int RESET_CYCLES = 16;
-  localparam int RESET_SETTLE = 8;
+  localparam int RESET_SETTLE = 4;
   localparam int READY_LIMIT = 12;
   localparam int HALT_SETTLE = 32;
 
