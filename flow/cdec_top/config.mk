@@ -48,3 +48,7 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/io_pins.tcl
+
+# clock tree: the SRAM clock pins join the register tree after it is built
+export PRE_CTS_TCL  = $(PROJECT)/flow/sram_clocks.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/sram_clocks.tcl
