@@ -71,4 +71,20 @@ latches, since the clock-gated register rows of the input buffer lie among
 each other. Keeping the flops of one clock net together within each band, in
 placement order, brought that to 77.
 
+A trial clock tree on this placement, with the flow's stock tree builder and
+its repair (not part of the committed flow), gave 54% after the tree: 467 tree
+buffers and about 5,200 repair buffers, most of them hold buffers behind
+190 ps of skew between the clock-gated and the free branches, and -175 ps of
+setup slack. The allowance of 500 um2 for repair holds only with a tree that
+balances the gated branches, so the routed figure depends on the clock
+structure. Each point of utilization over 53% would need about 145 um2, or
+0.5 um more on each side of the core. In the same trial the SRAM clock hook
+moved the three SRAM clock pins onto ungated leaves of the register tree, 6 to
+21 um from their drivers.
+
+The floorplan check failed, as it must, on the flow settings in
+``tests/cases/check_floorplan_m7.tcl`` (top signal layer M7) and on a copy of
+the placed DEF with the color list mirrored. On an earlier build it also found
+the lockup latches without supply connections, which the stitching now makes.
+
 Not checked yet: routing, the clock tree and its insertion delay, IR drop.

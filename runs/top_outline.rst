@@ -44,8 +44,18 @@ chains, slice chains included   within 10%           2,407 to 2,409 flops
 
 The slices are timed by views of the placed slice with estimated wires and
 ideal clocks, and the register files by the kit's typical view, so every
-figure here is an estimate. Placement timing and the worst paths are in the
-run table. The TAP and its result copy are held in a region at the north-west
+figure here is an estimate.
+
+Setup at the slow corner was met after placement (worst slack 19 ps, on a
+lockup latch's half-period path to a tile-buffer collar flop, timed at speed
+because the flow leaves scan_en free). Across the builds of the changing RTL
+the worst functional paths were the broadcast dispatch bus,
+``u_dispatch.slice_data`` to ``u_sliceN/in_data`` (logic depth 7 to 8, from
+-67 ps at slice 0 to +107 ps), and the reset fan-out from
+``u_reset.hold_stage[1]`` to the east output register slice ``u_out3`` (depth
+13, down to -15 ps). One register drives each bit to all four slices across
+about 330 um, so a copy of the bus register for each slice would take the
+long wire out of the cycle. The TAP and its result copy are held in a region at the north-west
 corner beside their pins; the output register slices settled under their
 slices without a region.
 

@@ -1,11 +1,8 @@
-# Scan chain stitching by placement
+# Scan chain stitching by placement, from the level's scan_heads (input ports),
+# scan_tails ({port NAME} or {pin INSTANCE PIN}) and scan_columns
 #
-# Set by the level before this file is sourced:
-#   scan_heads    input port of each chain, in chain order
-#   scan_tails    what each chain drives at its end: {port NAME} or {pin INSTANCE PIN}
-#   scan_columns  column groups across the die; chain c * bands + b takes band b of column c
-# A lockup latch goes wherever the chain moves to another clock net and in
-# front of every tail, because a tail leads into or out of a partition.
+# A lockup latch goes wherever a chain moves to another clock net, and in front
+# of every tail, because a tail leads into or out of a partition.
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,10 +1,7 @@
-# Scan flop swap
+# Scan flop swap, but for the flops that scan_exclude names
 #
-# Every plain rising-edge flop becomes the mux-D scan flop of the same drive
-# and threshold, with SE on scan_en. Flops whose instance name matches a
-# pattern of scan_exclude stay as they are. The kit's scan flops have no pin
-# list in common with the plain ones, so each flop is made anew under its own
-# name rather than swapped in place.
+# The kit's scan flops have other pins than the plain ones, so the master can't
+# be swapped in place: each flop is made anew under its own name.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
