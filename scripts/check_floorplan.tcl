@@ -7,17 +7,17 @@ set targets {
   cdec_slice {
     shape tall aspect 1.5 utilization {40 53} top_layer M5 supply_layer M5
     pins {in_* north clk north rst_n north mbist_* north out_* south scan_* west test_mode west}
-    macros {fakeram7_64x256 {R0 east} fakeregfile_128x64 {R0 east}}
+    macros {fakeram7_64x256 {R0 east 6.0} fakeregfile_128x64 {R0 east 6.0}}
     stacked {fakeram7_64x256 fakeregfile_128x64}
-    keepout 1.0 hold_room 6.0
+    keepout 1.0
     chains 4 heads {scan_in[%d]} tails {scan_out[%d]}
   }
   cdec_top {
     shape wide aspect 2.0 utilization {60 80} top_layer M7 supply_layer M9
     pins {clk north rst_n north l2_* north rop* south tck west tms west tdi west tdo west trst_n west scan_* west}
-    macros {cdec_slice {R0 any} fakeregfile_128x64 {R0 any}}
+    macros {cdec_slice {R0 any 0} fakeregfile_128x64 {R0 any 6.0}}
     stacked {}
-    keepout 1.0 hold_room 0
+    keepout 1.0
     chains 16 heads {scan_in[%d]} tails {scan_out[%d]} partition cdec_slice
   }
 }
@@ -173,7 +173,7 @@ foreach inst $macros {
     fail "macro $master is not in the plan"
     continue
   }
-  lassign [dict get $target macros $master] orientation side
+  lassign [dict get $target macros $master] orientation side hold_room
   if { [$inst getOrient] ne $orientation } {
     fail "[$inst getName] is [$inst getOrient], the plan has $orientation"
   }
@@ -193,7 +193,6 @@ foreach inst $macros {
       fail "[$cell getName] lies in the keep-out of [$inst getName]"
     }
   }
-  set hold_room [dict get $target hold_room]
   if { $hold_room > 0 } {
     set found 0
     foreach blockage [$block getBlockages] {

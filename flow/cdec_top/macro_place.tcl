@@ -49,13 +49,22 @@ foreach ram $rams {
   incr index
 }
 
+# Room for hold buffers: a strip 6 um wide west of each register file is kept
+# half free.
+foreach ram $rams {
+  set box [$ram getBBox]
+  set strip [odb::dbBlockage_create $block \
+    [expr { [$box xMin] - 8 * $dbu }] [$box yMin] [expr { [$box xMin] - 2 * $dbu }] [$box yMax]]
+  $strip setMaxDensity 50
+}
+
 # The TAP and its result copy stay in the north-west corner, next to their
-# pins, west of the first register file.
+# pins, west of the first register file and its strip.
 set tap_region [odb::dbRegion_create $block tap]
 set first_ram [[lindex $rams 0] getBBox]
 set first_slice [[lindex $slices 0] getBBox]
 odb::dbBox_create $tap_region [$core xMin] [expr { [$first_slice yMax] + 2 * $dbu }] \
-  [expr { [$first_ram xMin] - 2 * $dbu }] [$core yMax]
+  [expr { [$first_ram xMin] - 8 * $dbu }] [$core yMax]
 set tap_group [odb::dbGroup_create $tap_region tap]
 foreach inst [$block getInsts] {
   if { [string match u_tap.* [$inst getName]] || [string match u_tap_results.* [$inst getName]] } {
