@@ -10,7 +10,7 @@ level       stage       WNS (ps)  TNS (ps)   hold      overflow  DRC    area (um
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 cdec_slice  placement   +37.0     0          +3.1      not run   n/r    7,214       Slice outline from the first
                                                                                     synthesis
-cdec_top    placement   +19.3     0          +6.2      not run   n/r    63,693      Top outline with the placed
+cdec_top    placement   +10.2     0          +6.2      not run   n/r    63,693      Top outline with the placed
                                                                                     slice's views
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 

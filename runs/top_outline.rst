@@ -46,9 +46,11 @@ The slices are timed by views of the placed slice with estimated wires and
 ideal clocks, and the register files by the kit's typical view, so every
 figure here is an estimate.
 
-Setup at the slow corner was met after placement (worst slack 19 ps, on a
-lockup latch's half-period path to a tile-buffer collar flop, timed at speed
-because the flow leaves scan_en free). Across the builds of the changing RTL
+Setup at the slow corner was met after placement, with 10 ps on the ingress
+error counter (``u_ingress.error_count_gray``, logic depth 12). Before the hold
+strips were added, the worst was 19 ps on a lockup latch's half-period path to
+a tile-buffer collar flop, timed at speed because the flow leaves scan_en
+free. Across the builds of the changing RTL
 the worst functional paths were the broadcast dispatch bus,
 ``u_dispatch.slice_data`` to ``u_sliceN/in_data`` (logic depth 7 to 8, from
 -67 ps at slice 0 to +107 ps), and the reset fan-out from
