@@ -82,6 +82,13 @@ structure. Each point of utilization over 53% would need about 145 um2, or
 moved the three SRAM clock pins onto ungated leaves of the register tree, 6 to
 21 um from their drivers.
 
+A trial global route of the placed slice on M2 to M5, without the clock tree,
+used 30% of the tracks (M4 38%). Nine gcell edges were one track over the
+adjusted capacity, the tightest area (36 um, 19 um, in the gather) was at 109%
+of what detailed routing can fill, and 2.0% of the die was over 100%. Placed
+at a density of 0.52 in place of 0.62, the slice used 33% of the tracks and
+still had 1.7% of the die over 100%, so the density stays at 0.62.
+
 The floorplan check failed, as it must, on the flow settings in
 ``tests/cases/check_floorplan_m7.tcl`` (top signal layer M7) and on a copy of
 the placed DEF with the color list mirrored. On an earlier build it also found
