@@ -252,6 +252,13 @@ module cdec_top_tb;
   int  tile_all_low [4096];
   int  all_low_cycles = 0;
   int  errors_expected = 0;
+  int  framing_errors = 0;
+  bit  framing_in_packet = 1'b0;
+  bit  framing_dropping = 1'b0;
+  int  framing_beat = 0;
+  int  framing_beats_m1 = 0;
+  int  l2_pause_at = 0;
+  int  l2_last_take_cycle = 0;
   real workload_start_ns = 0.0;
   real workload_end_ns = 0.0;
 
@@ -300,6 +307,13 @@ module cdec_top_tb;
     l2_run = 1'b0;
     tiles_done = 0;
     scoreboard_on = 1'b1;
+  endtask
+
+  task automatic clear_expected_errors();
+    errors_expected = 0;
+    framing_errors = 0;
+    framing_in_packet = 1'b0;
+    framing_dropping = 1'b0;
   endtask
 
   function automatic bit case_complete();
@@ -360,6 +374,27 @@ module cdec_top_tb;
       end
     end
     return text;
+  endfunction
+
+  // Errors that the framing rules give for the beats taken so far, so that
+  // ERROR_COUNT can be read in the middle of a case
+  function automatic void count_framing(logic last, logic [63:0] header);
+    bit error_now;
+    if (!framing_in_packet) begin
+      framing_beat = 0;
+      framing_beats_m1 = int'(header[4:2]);
+      framing_dropping = 1'b0;
+      error_now = header[1] || (last && framing_beats_m1 != 0) || (!last && framing_beats_m1 == 0);
+    end else begin
+      framing_beat++;
+      error_now = !framing_dropping && ((last && framing_beat != framing_beats_m1)
+                                        || (!last && framing_beat == framing_beats_m1));
+    end
+    if (error_now) begin
+      framing_errors++;
+      framing_dropping = 1'b1;
+    end
+    framing_in_packet = !last;
   endfunction
 
   // Clocked checks and drivers. Checks read the values before the edge; the
@@ -468,6 +503,8 @@ module cdec_top_tb;
     if (l2_restart) begin
       l2_restart = 1'b0;
     end else if (l2_take) begin
+      l2_last_take_cycle = cycle;
+      count_framing(l2_last, l2_data[63:0]);
       if (case_first_cycle < 0) begin
         case_first_cycle = cycle;
         workload_start_ns = $realtime;
@@ -475,7 +512,7 @@ module cdec_top_tb;
       l2_next++;
     end
     if (!(l2_valid && !l2_ready) || !rst_n) begin
-      if (l2_run && l2_next <= l2_total && random_below(100) >= l2_gap_percent) begin
+      if (l2_run && l2_next <= l2_total && l2_next != l2_pause_at && random_below(100) >= l2_gap_percent) begin
         l2_valid <= 1'b1;
         {l2_last, l2_data} <= l2_beats[l2_next];
       end else begin
@@ -646,6 +683,25 @@ module cdec_top_tb;
     if (value[7:0] !== 8'(errors_expected)) begin
       error($sformatf("ERROR_COUNT %0d %s, expected %0d", value[7:0], when, errors_expected));
     end
+    if (8'(framing_errors) != 8'(errors_expected)) begin
+      error($sformatf("the bench counts %0d framing errors %s, the model %0d", framing_errors, when,
+                      errors_expected));
+    end
+  endtask
+
+  // Holds L2 before beat `beat`, lets the count cross into tck and reads it
+  task automatic check_error_count_at(int beat);
+    logic [127:0] value;
+    l2_pause_at = beat;
+    wait (l2_next == beat && !l2_valid);
+    wait_clk(40);
+    #(3.0 * TCK_PERIOD_NS);
+    tap_read(IR_ERROR_COUNT, 8, value);
+    if (value[7:0] !== 8'(framing_errors)) begin
+      error($sformatf("ERROR_COUNT %0d with L2 held before beat %0d of case %s, expected %0d",
+                      value[7:0], beat, case_name, 8'(framing_errors)));
+    end
+    l2_pause_at = 0;
   endtask
 
   // Core reset
@@ -660,7 +716,7 @@ module cdec_top_tb;
     reset_fall_time = $realtime;
     #((cycles - 1) * clk_period_ps * 1ps);
     mbist_halt = 1'b0;
-    errors_expected = 0;
+    clear_expected_errors();
     if (next_case != "") begin
       load_case(next_case);
       arm_case(gap_percent, drop_percent);
@@ -893,6 +949,27 @@ module cdec_top_tb;
     rop_low_count[3] = 32;
     rop_low_count[0] = 32;
     wait_case();
+
+    // With every port stalled the block takes the 16 tiles of its buffer and
+    // at least five in each slice, two in the input halves and three in the
+    // index map
+    for (int port = 0; port < PORTS; port++) begin
+      rop_low_count[port] = 1000000;
+    end
+    core_reset(RESET_CYCLES, "workload");
+    wait_clk(100);
+    while (cycle - l2_last_take_cycle < 200) begin
+      wait_clk(10);
+    end
+    $display("with every ROP port stalled the block took %0d L2 beats, %0d tiles", l2_next - 1, (l2_next - 1) / 8);
+    if ((l2_next - 1) / 8 < 16 + 4 * 5) begin
+      error($sformatf("with every ROP port stalled the block took only %0d tiles", (l2_next - 1) / 8));
+    end
+    @(negedge clk);
+    for (int port = 0; port < PORTS; port++) begin
+      rop_low_count[port] = 0;
+    end
+    wait_case();
   endtask
 
   task automatic run_random();
@@ -925,6 +1002,9 @@ module cdec_top_tb;
     play_case("errors", 15, 5);
     check_error_count("after the errors case");
     core_reset(RESET_CYCLES, "drops", 10, 5);
+    for (int beat = 20; beat < l2_total; beat += 23 + random_below(10)) begin
+      check_error_count_at(beat);
+    end
     wait_case();
     check_error_count("after the drops case, which wraps the counter");
     core_reset(RESET_CYCLES, "short");
@@ -1017,7 +1097,7 @@ module cdec_top_tb;
     trst_n = 1'b0;
     #(2.0 * TCK_PERIOD_NS);
     load_case("short");
-    errors_expected = 0;
+    clear_expected_errors();
     arm_case();
     rst_n = 1'b1;
     trst_n = 1'b1;
@@ -1034,12 +1114,19 @@ module cdec_top_tb;
     check_mbist_results("after trst_n during the run");
 
     // trst_n after the run clears the copy and the select, and the copy is
-    // taken again, of macro 0
+    // taken again, of macro 0. After a core reset it stays clear.
     tap_reset_pin();
     tap_read(IR_MBIST_RESULT, 45, value);
     if (value[0] !== 1'b1 || value[12:1] !== pass_expected || value[44:13] !== signature_expected[0]) begin
       error($sformatf("MBIST_RESULT after trst_n reads %h, expected done, pass %b and macro 0's signature %h",
                       value[44:0], pass_expected, signature_expected[0]));
+    end
+    core_reset();
+    wait_clk(20);
+    tap_reset_pin();
+    tap_read(IR_MBIST_RESULT, 45, value);
+    if (value[12:0] !== 0) begin
+      error($sformatf("MBIST_RESULT after core reset and trst_n reads done %b, pass %b", value[0], value[12:1]));
     end
     core_reset(RESET_CYCLES, "short");
     wait_case();
@@ -1087,7 +1174,7 @@ module cdec_top_tb;
     rst_n = 1'b0;
     tap_dr(1, 128'b1, value);
     tap_idle(3);
-    errors_expected = 0;
+    clear_expected_errors();
     load_case("short");
     arm_case();
     rst_n = 1'b1;
@@ -1116,7 +1203,7 @@ module cdec_top_tb;
           // Update-DR is entered at the fifth rising tck edge of the scan,
           // 90 ns after the next falling edge
           #(TCK_PERIOD_NS * 1ns - offset + 90.0 * 1ns - 15.0 * 1ns + 5.0 * step * 1ns);
-          errors_expected = 0;
+          clear_expected_errors();
           arm_idle();
           rst_n = 1'b1;
         end
