@@ -144,3 +144,9 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(
 
 # scan shift simulation of the placed levels
 include $(ROOT)/tools/scan_shift.mk
+
+# equivalence of the flow's netlists with the RTL
+include $(ROOT)/tools/eqcheck.mk
+
+# continuous integration
+include $(ROOT)/ci.mk

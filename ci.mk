@@ -1,0 +1,28 @@
+# Continuous integration and early sign-off, included by the Makefile
+
+SIGNOFF_OUT := $(ROOT)/build/signoff
+
+# constraints and taps of each level before routing: the placed slice, and the
+# top's synthesized netlist on the placed slice's views
+.PHONY: early-cdec_slice early-cdec_top
+early-cdec_slice: $(BUILD)/cdec_slice/place.done
+	signoff run signoff/cdec_slice.toml --early $(call results,cdec_slice)/3_place.def \
+	  --out $(SIGNOFF_OUT)/early_cdec_slice
+early-cdec_top: $(BUILD)/cdec_top/synth.done
+	signoff run signoff/cdec_top.toml --early $(call results,cdec_top)/1_2_yosys.v \
+	  --out $(SIGNOFF_OUT)/early_cdec_top
+
+# four-state run in which no control output is unknown after reset
+.PHONY: reset-unknowns
+reset-unknowns:
+	sh tools/x_check.sh
+
+# The test command. Each step runs even when an earlier one failed; the last
+# line counts the steps that passed and failed.
+CI_STEPS := model bench-slice bench-top cdec_slice-check equiv-cdec_slice-place \
+  early-cdec_slice early-cdec_top scan-shift-cdec_slice reset-unknowns
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: ci
+ci:
+	BENCH_CHECKS=$(BENCH_CHECKS) scripts/ci_steps.sh $(CI_STEPS)
