@@ -314,6 +314,10 @@ A slice produces ``GATHER_LANES`` samples a cycle, so a tile takes
 ``256 / GATHER_LANES`` cycles of gather, and with 4 lanes two cycles fill one
 output beat. The port widths do not change.
 
+The lane count is chosen from the cell count at synthesis, to come nearest
+24,000 cells a slice. Synthesis of the RTL at commit 3e2b435 gave 24,639 cells
+at 8 lanes and 22,877 at 4, so the slice is built with 8 lanes.
+
 Example: the full-rate tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -621,12 +625,48 @@ In each slice the input buffer and decode sit at the north edge, beside the
 facing west, the color list above the index map. The register file, gather
 and output register sit at the south edge, beside the ``out_`` pins.
 
+The macros are placed unrotated (R0), flush with the core's east edge. The
+index map starts a quarter of the way up the core and the color list sits
+5.4 um above it. A strip of 6 um west of each macro is kept half free, because
+the SRAM inputs need hold buffers there.
+
 Utilization counts cells, taps and macros over the core area of the routed
 database. The slice outline is sized from the scan netlist's area plus the
 growth from hold buffers (about five for each SRAM input), the clock tree and
-timing repair, so that the routed slice lands at 53%. The four tile-buffer
-macros (5 mW each in 281 um2) are spread along the north band rather than
-grouped under one bump.
+timing repair, so that the routed slice lands at 53%. The first synthesis
+(``GATHER_LANES`` = 8) gives these areas:
+
+==============================================  ========
+item                                            um2
+==============================================  ========
+standard cells from synthesis                   4,424
+scan swap (SDFHx1 in place of DFFHQNx1)         637
+hold buffers at the SRAM inputs (5 x 408)       178
+clock tree                                      60
+timing repair and other hold buffers            500
+taps                                            53
+SRAMs                                           1,837
+routed total                                    7,689
+==============================================  ========
+
+At 53% that is a core of 98.28 x 147.42 um in whole sites and rows, with
+1.08 um from core to die, so the slice die is 100.44 x 149.58 um. This is 11%
+more area than the first estimate of the plan (93 x 140 um), mostly the scan
+swap and the repair allowance.
+
+The top level is built around the slices. Across the die, from west to east,
+are a band of 10.8 um for the scan and TAP pins' buffers, the four slices with
+three channels of 4.32 um, and 2.16 um to the east edge of the core::
+
+    10.8 + 4 * 100.44 + 3 * 4.32 + 2.16 = 427.68 um
+
+At 2:1 the core is 213.84 um tall. A band of 21.6 um under the slices holds
+the output register slices, and the north band of 42.66 um holds ingress, the
+descriptor array, dispatch, the MBIST controller, the TAP and the four
+tile-buffer macros (33.6 um tall). The die is 429.84 x 216.0 um. The four
+tile-buffer macros (5 mW each in 281 um2) are spread along the north band
+rather than grouped under one bump, and the TAP with its result copy is kept
+in the north-west corner beside its pins.
 
 ======  ==============  ==============================================================
 level   signal layers   supply
@@ -640,8 +680,8 @@ Power and IR drop
 -----------------
 
 Supply comes from one array of bumps at 50 um pitch over the top level, VDD and
-VSS alternating, so the bumps of one rail are about 71 um apart. On a die of
-about 425 x 213 um that is 32 bump sites, 16 for each rail. Each bump is
+VSS alternating, so the bumps of one rail are about 71 um apart. On the die of
+429.84 x 216.0 um that is 32 bump sites (8 x 4), 16 for each rail. Each bump is
 modeled as feed points on the M9 straps under a 16 um pad at its real site.
 
 The requirement is a static drop of at most 3% per rail at 1.25 times the power
