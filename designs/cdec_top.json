@@ -76,6 +76,7 @@
       "+test=config",
       "+test=errors",
       "+test=reset",
+      "+test=reset +seed=2",
       "+test=tap_reset",
       "+test=mbist",
       "+test=mbist_fault +stuck=u_slice2.u_index_ram.u_macro,u_tile_buf.u_ram1.u_macro,u_slice1.u_color_ram.u_macro",

@@ -951,8 +951,7 @@ module cdec_top_tb;
     wait_case();
 
     // With every port stalled the block takes the 16 tiles of its buffer and
-    // at least five in each slice, two in the input halves and three in the
-    // index map
+    // six in each slice, four in the index map and one in each input half
     for (int port = 0; port < PORTS; port++) begin
       rop_low_count[port] = 1000000;
     end
@@ -962,7 +961,7 @@ module cdec_top_tb;
       wait_clk(10);
     end
     $display("with every ROP port stalled the block took %0d L2 beats, %0d tiles", l2_next - 1, (l2_next - 1) / 8);
-    if ((l2_next - 1) / 8 < 16 + 4 * 5) begin
+    if ((l2_next - 1) / 8 < 16 + 4 * 6) begin
       error($sformatf("with every ROP port stalled the block took only %0d tiles", (l2_next - 1) / 8));
     end
     @(negedge clk);
@@ -1114,19 +1113,23 @@ module cdec_top_tb;
     check_mbist_results("after trst_n during the run");
 
     // trst_n after the run clears the copy and the select, and the copy is
-    // taken again, of macro 0. After a core reset it stays clear.
+    // taken again, of macro 0. A core reset while trst_n is low leaves it
+    // clear, with no pass flag.
     tap_reset_pin();
     tap_read(IR_MBIST_RESULT, 45, value);
     if (value[0] !== 1'b1 || value[12:1] !== pass_expected || value[44:13] !== signature_expected[0]) begin
       error($sformatf("MBIST_RESULT after trst_n reads %h, expected done, pass %b and macro 0's signature %h",
                       value[44:0], pass_expected, signature_expected[0]));
     end
+    @(negedge tck);
+    trst_n = 1'b0;
     core_reset();
-    wait_clk(20);
-    tap_reset_pin();
+    #(2.0 * TCK_PERIOD_NS);
+    trst_n = 1'b1;
+    tap_idle(1);
     tap_read(IR_MBIST_RESULT, 45, value);
     if (value[12:0] !== 0) begin
-      error($sformatf("MBIST_RESULT after core reset and trst_n reads done %b, pass %b", value[0], value[12:1]));
+      error($sformatf("MBIST_RESULT after a core reset inside trst_n reads done %b, pass %b", value[0], value[12:1]));
     end
     core_reset(RESET_CYCLES, "short");
     wait_case();
