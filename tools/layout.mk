@@ -1,0 +1,18 @@
+# Layout program settings for the stages from the clock tree on, included by the Makefile
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. Its
+# options replace the flow's tree settings, so the buffer list goes with them,
+# for a level whose settings give CTS_SKEW_LIMIT.
+LAYOUT_FLOW_VARS += \
+  CTS_ARGS='$$(if $$(CTS_SKEW_LIMIT),-buf_list {$$(CTS_BUF_LIST)} -max_skew $$(CTS_SKEW_LIMIT))'
+
+# laypnr's placer swells cells where the routes of a trial are crowded, up to a
+# ratio of demand to capacity that the level's settings may lower.
+LAYOUT_FLOW_VARS += \
+  GLOBAL_PLACEMENT_ARGS='$$(if $$(ROUTE_DEMAND_TARGET),-routability_target_rc_metric $$(ROUTE_DEMAND_TARGET))'
+
+# A stage's global route must end without overflow: after laypnr's last
+# incremental route, its log may hold no GRT-9010 (gcell edges over capacity).
+layout_overflow_free = awk '/^global_route -end_incremental/ { over = 0 } \
+  /GRT-9010/ { over = 1; line = $$0 } \
+  END { if (over) { print "global route overflow: " line; exit 1 } }' $(1)
