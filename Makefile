@@ -9,11 +9,12 @@ THREADS   := 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/layout.mk
 include $(ROOT)/flow/cdec_slice/rtl.mk
 include $(ROOT)/flow/cdec_top/rtl.mk
 
 LEVELS := cdec_slice cdec_top
-STAGES := synth floorplan place
+STAGES := synth floorplan place cts grt route eco final
 
 .PHONY: all check FORCE
 all: cdec_slice-place cdec_top-place
@@ -27,6 +28,7 @@ cdec_top_SDC   ?= constraints/cdec_top/flow.sdc
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 objects = $(BUILD)/$(1)/objects/asap7/$(1)/base
+logs    = $(BUILD)/$(1)/logs/asap7/$(1)/base
 flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
             SDC_FILE=$(ROOT)/$($(1)_SDC) NUM_CORES=$(THREADS) $(LAYOUT_FLOW_VARS)
@@ -38,8 +40,17 @@ cdec_slice_floorplan_inputs = flow/cdec_slice/config.mk \
   flow/cdec_slice/floorplan.tcl flow/scan/swap.tcl flow/cdec_slice/macro_place.tcl \
   flow/cdec_slice/pdn.tcl $(addprefix $(call results,cdec_slice)/,1_2_yosys.v 1_synth.sdc)
 cdec_slice_place_inputs = flow/cdec_slice/config.mk flow/write_def.tcl flow/report_place.tcl \
-  flow/cdec_slice/io_pins.tcl flow/cdec_slice/scan_stitch.tcl flow/scan/stitch.tcl \
+  flow/cdec_slice/io_pins.tcl flow/cdec_slice/scan_stitch.tcl flow/scan/stitch.tcl tools/layout.mk \
   $(addprefix $(call results,cdec_slice)/,2_floorplan.odb 2_floorplan.sdc)
+
+cdec_slice_backend = flow/cdec_slice/config.mk flow/cdec_slice/backend.mk tools/layout.mk
+cdec_slice_cts_inputs = $(cdec_slice_backend) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl \
+  flow/sram_clocks.tcl $(addprefix $(call results,cdec_slice)/,3_place.odb 3_place.sdc)
+cdec_slice_grt_inputs = $(cdec_slice_backend) $(addprefix $(call results,cdec_slice)/,4_cts.odb 4_cts.sdc)
+cdec_slice_route_inputs = $(cdec_slice_backend) $(addprefix $(call results,cdec_slice)/,5_1_grt.odb 5_1_grt.sdc)
+cdec_slice_eco_inputs = $(cdec_slice_backend) flow/cdec_slice/eco.tcl \
+  $(addprefix $(call results,cdec_slice)/,5_route.odb 5_route.sdc)
+cdec_slice_final_inputs = $(cdec_slice_backend) $(addprefix $(call results,cdec_slice)/,6_1_fill.odb 6_1_fill.sdc)
 
 cdec_top_synth_inputs = $(cdec_top_RTL) $(wildcard $(dir $(cdec_top_SDC))*.sdc) $(cdec_slice_views) \
   flow/cdec_top/rtl.mk flow/cdec_top/config.mk $(TOOL_FILES)
@@ -65,6 +76,16 @@ $(BUILD)/%/floorplan.sum: FORCE | $(BUILD)/%/synth.done
 	$(call checksum,$($*_floorplan_inputs),$(call results,$*)/2_floorplan.odb)
 $(BUILD)/%/place.sum: FORCE | $(BUILD)/%/floorplan.done
 	$(call checksum,$($*_place_inputs),$(call results,$*)/3_place.def)
+$(BUILD)/%/cts.sum: FORCE | $(BUILD)/%/place.done
+	$(call checksum,$($*_cts_inputs),$(call results,$*)/4_cts.odb)
+$(BUILD)/%/grt.sum: FORCE | $(BUILD)/%/cts.done
+	$(call checksum,$($*_grt_inputs),$(call results,$*)/5_1_grt.odb)
+$(BUILD)/%/route.sum: FORCE | $(BUILD)/%/grt.done
+	$(call checksum,$($*_route_inputs),$(call results,$*)/5_route.odb)
+$(BUILD)/%/eco.sum: FORCE | $(BUILD)/%/route.done
+	$(call checksum,$($*_eco_inputs),$(call results,$*)/6_1_fill.odb)
+$(BUILD)/%/final.sum: FORCE | $(BUILD)/%/eco.done
+	$(call checksum,$($*_final_inputs),$(call results,$*)/6_final.gds)
 
 # synthesis, then the flow's netlist database
 $(BUILD)/%/synth.done: $(BUILD)/%/synth.sum
@@ -89,6 +110,40 @@ $(BUILD)/%/place.done: $(BUILD)/%/place.sum
 	$(call flow,$*) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl > $(BUILD)/$*/place_report.log 2>&1
 	touch $@
 
+# clock tree: the tree, the SRAM clock pins on it, then timing repair and
+# detailed placement
+$(BUILD)/%/cts.done: $(BUILD)/%/cts.sum
+	$(call flow,$*) vars > $(BUILD)/$*/cts.log 2>&1
+	$(call flow,$*) do-cts >> $(BUILD)/$*/cts.log 2>&1
+	touch $@
+
+# global route with repair; detailed routing waits for a route without overflow
+$(BUILD)/%/grt.done: $(BUILD)/%/grt.sum
+	$(call flow,$*) vars > $(BUILD)/$*/grt.log 2>&1
+	$(call flow,$*) do-grt >> $(BUILD)/$*/grt.log 2>&1
+	$(call layout_overflow_free,$(call logs,$*)/5_1_grt.log)
+	touch $@
+
+# detailed routing and filler cells
+$(BUILD)/%/route.done: $(BUILD)/%/route.sum
+	$(call flow,$*) vars > $(BUILD)/$*/route.log 2>&1
+	$(call flow,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc >> $(BUILD)/$*/route.log 2>&1
+	touch $@
+
+# Repair on extracted wires of the routed database. Its result takes the name
+# of the flow's density fill step, which ASAP7 leaves empty, so that the final
+# report reads it.
+$(BUILD)/%/eco.done: $(BUILD)/%/eco.sum
+	$(call flow,$*) vars > $(BUILD)/$*/eco.log 2>&1
+	$(call flow,$*) run RUN_SCRIPT=$(ROOT)/flow/$*/eco.tcl >> $(BUILD)/$*/eco.log 2>&1
+	touch $@
+
+# final database, DEF, netlist and GDS
+$(BUILD)/%/final.done: $(BUILD)/%/final.sum
+	$(call flow,$*) vars > $(BUILD)/$*/final.log 2>&1
+	$(call flow,$*) do-6_final.sdc do-6_report do-gds >> $(BUILD)/$*/final.log 2>&1
+	touch $@
+
 # floorplan and scan targets on the placed level
 $(addsuffix -check,$(LEVELS)): %-check: $(BUILD)/%/place.done
 	CHECK_LEVEL=$* CHECK_DEF=$(call results,$*)/3_place.def CHECK_VARS=$(call objects,$*)/vars.tcl \
@@ -102,20 +157,41 @@ runs/%_place.png: $(BUILD)/%/place.done
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1
 	convert $(BUILD)/$*/place.png -colors 32 PNG8:$@
 
-.PHONY: pictures $(addsuffix -check,$(LEVELS))
-pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
+runs/%_final.png: $(BUILD)/%/final.done
+	QT_QPA_PLATFORM=offscreen PICTURE_VARS=$(call objects,$*)/vars.tcl \
+	  PICTURE_DEF=$(call results,$*)/6_final.def PICTURE_PNG=$(BUILD)/$*/final.png \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/$*/picture_final.log 2>&1
+	convert $(BUILD)/$*/final.png -colors 32 PNG8:$@
 
-# Views of the placed slice for the top level: LEF, and Liberty for each corner
+.PHONY: pictures $(addsuffix -check,$(LEVELS))
+pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png) runs/cdec_slice_final.png
+
+# Clock insertion delay and skew of the routed slice at both corners, against
+# the plan's slice share of 270 ps and the specification's skew of 100 ps
+cdec_slice_clock_limits := 270 100
+.PHONY: cdec_slice-clock
+cdec_slice-clock: $(BUILD)/cdec_slice/final.done
+	for corner in slow fast; do \
+	  CLOCK_VARS=$(call objects,cdec_slice)/vars.tcl CLOCK_DEF=$(call results,cdec_slice)/6_final.def \
+	    CLOCK_SPEF=$(call results,cdec_slice)/6_final.spef CLOCK_CORNER=$$corner \
+	    CLOCK_LIMITS="$(cdec_slice_clock_limits)" openroad -exit -no_init scripts/clock_insertion.tcl \
+	    > $(BUILD)/cdec_slice/clock_$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(flop|latch|sram|corner|FAIL)' $(BUILD)/cdec_slice/clock_$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# Views of the routed slice for the top level: LEF, and Liberty for each corner
 # from a session of its own
 cdec_slice_views = $(addprefix $(call results,cdec_slice)/,cdec_slice.lef \
   cdec_slice_slow.lib cdec_slice_typical.lib cdec_slice_fast.lib)
-cdec_slice_abstract_inputs = flow/cdec_slice/config.mk flow/cdec_slice/abstract.tcl \
-  $(addprefix $(call results,cdec_slice)/,3_place.odb 3_place.sdc)
+cdec_slice_abstract_inputs = $(cdec_slice_backend) flow/cdec_slice/abstract.tcl \
+  $(addprefix $(call results,cdec_slice)/,6_final.odb 6_final.sdc)
 
-$(BUILD)/cdec_slice/abstract.sum: FORCE | $(BUILD)/cdec_slice/place.done
+$(BUILD)/cdec_slice/abstract.sum: FORCE | $(BUILD)/cdec_slice/final.done
 	$(call checksum,$(cdec_slice_abstract_inputs),$(call results,cdec_slice)/cdec_slice_fast.lib)
 $(BUILD)/cdec_slice/abstract.done: $(BUILD)/cdec_slice/abstract.sum
-	grep -v set_driving_cell $(call results,cdec_slice)/3_place.sdc > $(call results,cdec_slice)/abstract.sdc
+	grep -v set_driving_cell $(call results,cdec_slice)/6_final.sdc > $(call results,cdec_slice)/abstract.sdc
 	for corner in slow typical fast; do \
 	  $(call flow,cdec_slice) run RUN_SCRIPT=$(ROOT)/flow/cdec_slice/abstract.tcl CORNERS=$$corner \
 	    > $(BUILD)/cdec_slice/abstract_$$corner.log 2>&1 || exit 1; \

@@ -3,8 +3,10 @@
 # The tree builder would put the SRAMs' clock pins on a tree of their own,
 # which arrives well before the registers' and costs hold buffers on every
 # SRAM input. The pins are taken off the clock before the tree is built and
-# then each joins the nearest leaf net of the register tree that no clock gate
-# feeds.
+# then each gets a leaf buffer of its own, fed from the net above the nearest
+# leaf of the register tree that no clock gate feeds. A macro's clock pin loads
+# as much as fifty flops, so on a shared leaf it arrived about 40 ps after the
+# registers and slowed them too.
 # Sourced before and after the tree, in one session.
 set block [ord::get_db_block]
 
@@ -55,6 +57,11 @@ foreach net [$block getNets] {
     }
   }
 }
+set dbu [$block getDbUnitsPerMicron]
+if { [info exists ::env(CTS_BUF_LIST)] } {
+  set buffer_name [lindex $::env(CTS_BUF_LIST) 0]
+}
+set index 0
 foreach pin $::sram_clock_pins {
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -67,7 +74,23 @@ foreach pin $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "SRAM clocks: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$best getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+
+  # leaf buffer west of the pin, clear of the macro's halo
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  if { ![info exists buffer_name] } {
+    set buffer_name [[$leaf_driver getMaster] getName]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_name] sram_clock_buffer_$index]
+  set leaf [odb::dbNet_create $block sram_clock_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+  $buffer setLocation [expr { $x - 4 * $dbu }] $y
+  $buffer setPlacementStatus PLACED
+  incr index
+  puts [format "SRAM clocks: %s/%s on %s from %s, near %s" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [$buffer getName] [$parent getName] [$leaf_driver getName]]
 }
+global_connect

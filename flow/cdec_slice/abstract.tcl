@@ -1,11 +1,15 @@
-# Views of the placed slice for the top level, one corner a session
+# Views of the routed slice for the top level, one corner a session
 #
 # With several corners loaded, every view would take the slow corner's clock
 # to output. The SDC has no driving cells, which would otherwise count into
-# every arc of the model.
+# every arc of the model. The clock is propagated on extracted wires, so the
+# arcs carry the slice's own insertion delay, which the top's trunk balances.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb abstract.sdc
-estimate_parasitics -placement
+load_design 6_final.odb abstract.sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/abstract_$::env(CORNERS).spef
+read_spef $::env(RESULTS_DIR)/abstract_$::env(CORNERS).spef
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)

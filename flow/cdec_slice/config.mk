@@ -47,12 +47,15 @@ export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 
 # placement
+# The gather's selections crowded M4 at the default demand target of 1.0 (2% of
+# the die over capacity). Cells swell where a trial route is crowded until its
+# demand is at most 85% of the tracks there.
 export PLACE_DENSITY                 = 0.62
+export ROUTE_DEMAND_TARGET           = 0.85
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/io_pins.tcl
 
-# clock tree: the SRAM clock pins join the register tree after it is built
-export PRE_CTS_TCL  = $(PROJECT)/flow/sram_clocks.tcl
-export POST_CTS_TCL = $(PROJECT)/flow/sram_clocks.tcl
+# clock tree, routing and the stages after it
+include $(LEVEL_DIR)/backend.mk

@@ -1,0 +1,15 @@
+# Slice layout settings from the clock tree on
+
+# clock tree
+# The SRAM clock pins join the register tree after it is built, and timing is
+# repaired only then, since the port budgets follow the tree.
+export PRE_CTS_TCL            = $(PROJECT)/flow/clock_tree_pre.tcl
+export POST_CTS_TCL           = $(PROJECT)/flow/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE          = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_SKEW_LIMIT         = 40
+
+# repair at both corners
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
