@@ -26,9 +26,10 @@ test or run that covers it.
      - A finished color word is written in the cycle after it completes,
        ahead of any list-load read. Four writes and four reads fit in the
        32-cycle window.
-     - Bench case ``phases`` (list-load start in each of the 8 write phases)
-       and the backpressure run with a 32-cycle stall; assertion in the color
-       assembly that no slot is written while its word is pending.
+     - Bench run ``+test=random`` with case ``phases`` (color counts 25 to 32
+       against the list-load start) and ``+test=backpressure`` with 32-cycle
+       stalls; assertion in the color assembly that no slot is written while
+       its word is pending.
    * - DR-2
      - Full rate, ``rop0_ready`` low for 3 cycles: a slice acting on a
        registered ready two cycles late loses beats C and D, and holding ready
@@ -37,8 +38,9 @@ test or run that covers it.
      - ``out_ready`` drives the slice's two-entry output skid buffer directly.
        The top has a two-entry register slice on each stream, and ``in_ready``
        is a per-tile credit.
-     - Backpressure run: 2-, 3- and 10-cycle drops of each ``ropN_ready``,
-       every sample against the model, ``cycles_per_tile`` unchanged.
+     - ``+test=backpressure``: 2-, 3- and 10-cycle drops of each
+       ``ropN_ready``, every sample against the model, each drop costing no
+       more than its own length.
    * - DR-3
      - 2 Kbit tiles at full rate, each with its own settings: a descriptor
        beat makes each tile 9 beats (36 cycles a slice), and a shared register
@@ -46,8 +48,8 @@ test or run that covers it.
      - serious
      - ``in_config`` sideband, valid with beat 0, from a 16-entry descriptor
        array beside the tile buffer.
-     - Bench case ``config``: alternating settings before each of 16
-       consecutive 2 Kbit tiles, every tile against the model.
+     - ``+test=config``: settings changed before each of 16 consecutive
+       2 Kbit tiles, every tile against the model.
    * - DR-4
      - March C- on a 128x64 register file: all ones fold to
        0xFFFFFFFF XOR 0xFFFFFFFF = 0, so every read feeds the MISR zero and a
@@ -55,9 +57,9 @@ test or run that covers it.
      - serious
      - Group k of the read data is multiplied by x^k modulo the polynomial
        before the groups are combined.
-     - Model test of the fold on solid backgrounds; MBIST run with a macro's
-       read data stuck at zero gives a failing pass flag and a different
-       signature.
+     - Model test of the fold on solid backgrounds; ``+test=mbist_fault``
+       with three macros' read data stuck at zero gives their failing pass
+       flags and the model's signatures.
    * - DR-5
      - MBIST ended with a failing macro, then ``rst_n`` falls: the flags clear
        within a few ``clk`` cycles while the ``tck``-side done lags by 20 to
@@ -65,8 +67,8 @@ test or run that covers it.
      - serious
      - Results are copied into ``tck``-domain registers with a done bit,
        reset by ``trst_n``; the TAP reads only the copy.
-     - Reset run: ``rst_n`` asserted at each ``tck`` phase across a results
-       scan after a failing run; "done, pass" is never read.
+     - ``+test=mbist_fault``: ``rst_n`` asserted at 24 phases across a
+       results scan after a failing run; "done, pass" is never read.
    * - DR-6
      - A scanned register on ``scan_en`` at the slice port loads a chain bit
        in shift cycle 1, and the whole slice captures functional data.
@@ -81,7 +83,7 @@ test or run that covers it.
      - serious
      - ``l2_last`` on the L2 stream, checked against the header. A mismatch
        drops the packet up to ``l2_last`` and counts one error.
-     - Bench case ``errors``: a 4-beat packet whose header says 3, then a
+     - ``+test=errors``: a 4-beat packet whose header says 3, then a
        configuration packet and tiles; error count read through the TAP.
    * - DR-8
      - The plan took the MISR polynomial's terms from the degree-48 row of the
@@ -112,7 +114,7 @@ test or run that covers it.
      - Replaced by the fix of R-1: the core reset asserts on a ``clk`` edge
        and ``l2_ready`` is cleared by it, so no transfer is accepted once the
        logic behind the port is in reset.
-     - Reset run: no handshake while the ingress is in reset.
+     - ``+test=reset``: no handshake while the ingress is in reset.
    * - DR-12
      - In shift mode ``l2_*`` and ``rop*`` without delays count as
        unconstrained; in the at-speed modes ``scan_out`` has no output delay.
@@ -136,7 +138,7 @@ test or run that covers it.
        the core reset asserts and releases on ``clk`` edges. ``l2_ready`` and
        the ROP outputs come from flops that it clears. The two cycles are part
        of the minimum reset length.
-     - Reset run: both interfaces change only on ``clk`` edges; no handshake
+     - ``+test=reset``: both interfaces change only on ``clk`` edges; no handshake
        while the logic behind the port is in reset.
    * - R-2
      - MBIST start as a held level: the core reset required after MBIST
@@ -146,7 +148,7 @@ test or run that covers it.
      - Start is a one-``tck`` pulse at Update-DR. The edge detector after the
        synchronizer resets to 1, so a level present when reset ends starts
        nothing, and a pulse wholly within core reset is lost.
-     - MBIST run: core reset after a run, then traffic decodes correctly and
+     - ``+test=mbist``: core reset after a run, then traffic decodes correctly and
        no second run starts.
    * - R-3
      - A failing run, then a core reset between the synchronized done and the
@@ -156,5 +158,6 @@ test or run that covers it.
      - The crossing carries one pass flag per macro, cleared by reset and set
        only when the macro finishes without a mismatch, so a copy of reset
        values reads as failing.
-     - Reset run: ``rst_n`` asserted at each ``tck`` phase around the copy of
-       a failing run's results.
+     - ``+test=mbist_fault``: ``rst_n`` asserted at each phase around the
+       copy of a failing run's results; ``+test=tap_reset``: a core reset
+       inside ``trst_n`` leaves the copy with no pass.
