@@ -76,6 +76,19 @@ is a register slice of two entries with a registered ready, so ``ropN_valid``,
 into one. With ``ropN_ready`` held high the block delivers one tile every 8
 cycles over the four streams (one every 32 cycles on each).
 
+With every ``ropN_ready`` held low the block takes 40 tiles from L2 before
+``l2_ready`` stays low: 16 in the tile buffer and 6 in each slice (two in its
+input halves, four in its queues), plus two beats in the ingress skid buffer.
+A drop of ``ropN_ready`` costs that stream its own length and no more.
+
+Ports at reset
+~~~~~~~~~~~~~~
+
+``l2_ready`` and every ``ropN_valid`` are low from the fourth ``clk`` edge that
+samples ``rst_n`` low. After ``rst_n`` rises, ``l2_ready`` stays low for at
+least two edges and is high again within twelve (six were measured, two in
+``test_mode``, where the synchronizer is bypassed).
+
 Slice ports
 -----------
 
@@ -95,7 +108,7 @@ port                       dir    use                                           
 ``out_valid``              out    sample beat valid                                            0
 ``out_ready``              in     ROP side accepts the beat
 ``out_data[255:0]``        out    eight samples                                                not reset
-``out_last``               out    beat 31 of a tile                                            not reset
+``out_last``               out    beat 31 of a tile                                            0
 ``mbist_run``              in     BIST owns the slice's memories
 ``mbist_clear``            in     clears the collars' fail flags and signatures
 ``mbist_write``            in     write the background to ``mbist_addr``
