@@ -1,0 +1,31 @@
+# The project's own checks that run the layout program or the simulator, included by the Makefile after tools.mk
+OWN_CHECK_THREADS ?= 4
+own_check = THREADS=$(OWN_CHECK_THREADS) LAYOUT_EXE=$(LAYOUT_EXE)
+
+# Flat timing of each level with its slices, from the sign-off runs. The placed
+# form takes the top from its placed database with estimated wires.
+.PHONY: flat-timing-cdec_slice flat-timing-cdec_top flat-timing-cdec_top-placed flat-timing-fail
+flat-timing-cdec_slice:
+	$(own_check) tools/flat_timing.sh cdec_slice
+
+flat-timing-cdec_top:
+	$(own_check) tools/flat_timing.sh cdec_top
+
+flat-timing-cdec_top-placed:
+	$(own_check) tools/flat_timing.sh cdec_top placed
+
+# The slice with its LVT and SLVT cells as RVT must fail setup.
+flat-timing-fail:
+	$(own_check) tools/flat_timing.sh cdec_slice routed tests/cases/flat_timing_rvt_only.sed
+
+# Memory BIST over the TAP on the final netlists, clean and with one macro stuck
+.PHONY: mbist-netlist mbist-netlist-placed mbist-netlist-fail
+mbist-netlist:
+	$(own_check) tools/mbist_netlist.sh routed
+
+mbist-netlist-placed:
+	$(own_check) tools/mbist_netlist.sh placed
+
+# A stuck macro must fail the run that expects every macro to pass.
+mbist-netlist-fail:
+	$(own_check) tools/mbist_netlist.sh routed tests/cases/mbist_netlist_stuck.txt
