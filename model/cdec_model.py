@@ -26,6 +26,10 @@ class FormatError(ValueError):
     """A tile that the format cannot express, or whose decode is unspecified."""
 
 
+class PastEndError(FormatError):
+    """A tile whose fields run past its last beat."""
+
+
 def channel(color, number):
     return (color >> CHANNEL_SHIFTS[number]) & 0xFF
 
@@ -83,7 +87,7 @@ class BitReader:
 
     def take(self, width):
         if self.position + width > self.length:
-            raise FormatError("field runs past the end of the tile")
+            raise PastEndError("field runs past the end of the tile")
         field = (self.value >> self.position) & ((1 << width) - 1)
         self.position += width
         return field
@@ -260,6 +264,11 @@ def decode_tile(beats, swap_rb=False, force_alpha=False):
     return samples_to_beats([colors[index] for index in indices])
 
 
+def unspecified_tile():
+    """Output of a tile whose fields run past its end: 32 beats of unknown data."""
+    return [(int(number == OUTPUT_BEATS - 1), None) for number in range(OUTPUT_BEATS)]
+
+
 # Block
 
 class Block:
@@ -317,7 +326,11 @@ class Block:
 
     def accept_tile(self, packet):
         slice_number = self.next_slice
-        self.outputs[slice_number] += decode_tile(packet, self.swap_rb, self.force_alpha)
+        try:
+            output = decode_tile(packet, self.swap_rb, self.force_alpha)
+        except PastEndError:
+            output = unspecified_tile()
+        self.outputs[slice_number] += output
         self.tiles_accepted += 1
         self.next_slice = (slice_number + 1) % SLICES
 
