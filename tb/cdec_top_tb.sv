@@ -176,7 +176,10 @@ module cdec_top_tb;
 
   // Case data
   logic [256:0] l2_beats [L2_DEPTH];
-  logic [256:0] rop_beats [PORTS * ROP_DEPTH];
+
+  // Bit 257 of a ROP entry marks a beat of unspecified samples, whose last
+  // flag alone is checked
+  logic [257:0] rop_beats [PORTS * ROP_DEPTH];
   logic [31:0]  case_meta [3];
   logic [31:0]  mbist_reference [2 * MACROS];
   string        case_name = "";
@@ -226,7 +229,7 @@ module cdec_top_tb;
     end
     l2_beats[0] = 257'(times * l2_count);
     for (int port = 0; port < PORTS; port++) begin
-      rop_beats[port * ROP_DEPTH] = 257'(times * int'(rop_beats[port * ROP_DEPTH]));
+      rop_beats[port * ROP_DEPTH] = 258'(times * int'(rop_beats[port * ROP_DEPTH]));
     end
     case_meta[0] = 32'(times) * case_meta[0];
     case_meta[1] = 32'(times) * case_meta[1];
@@ -473,14 +476,19 @@ module cdec_top_tb;
           error($sformatf("rop%0d: beat beyond the %0d of case %s: last %0b data %h",
                           port, rop_total[port], case_name, rop_last[port], rop_data[port]));
         end else begin
-          logic [256:0] expected;
+          logic [257:0] expected;
           int beat;
           beat = rop_next[port] - 1;
           expected = rop_beats[port * ROP_DEPTH + rop_next[port]];
-          if ({rop_last[port], rop_data[port]} !== expected) begin
+          if (expected[257] && rop_last[port] !== expected[256]) begin
+            error($sformatf("rop%0d case %s tile %0d beat %0d of unspecified samples: last expected %0b seen %0b",
+                            port, case_name, beat / TILE_BEATS, beat % TILE_BEATS, expected[256],
+                            rop_last[port]));
+          end
+          if (!expected[257] && {rop_last[port], rop_data[port]} !== expected[256:0]) begin
             error($sformatf("rop%0d case %s tile %0d beat %0d: %s", port, case_name,
                             beat / TILE_BEATS, beat % TILE_BEATS,
-                            beat_difference(expected, {rop_last[port], rop_data[port]},
+                            beat_difference(expected[256:0], {rop_last[port], rop_data[port]},
                                             8 * (beat % TILE_BEATS))));
           end
           rop_next[port]++;
@@ -979,6 +987,15 @@ module cdec_top_tb;
     core_reset(RESET_CYCLES, "phases", 10, 5);
     wait_case();
     check_error_count("after the phases case");
+
+    // 1-beat tiles, one a cycle from L2, offer each slice its next tile
+    // before its credit can fall. Dispatch must hold them back, so that no
+    // tile is lost and the valid tiles among them decode exactly.
+    core_reset(RESET_CYCLES, "single_beat");
+    wait_case();
+    core_reset(RESET_CYCLES, "single_beat", 0, 10);
+    wait_case();
+    check_error_count("after the single_beat case");
   endtask
 
   task automatic run_config();
@@ -994,6 +1011,13 @@ module cdec_top_tb;
                       rate, l2_per_tile));
     end
     check_error_count("after the config case");
+
+    // New settings before every tile of 25 to 32 colors while the slices
+    // decode back to back, so a tile's last colors land after the next tile's
+    // settings are in force
+    core_reset(RESET_CYCLES, "config_phases");
+    wait_case();
+    check_error_count("after the config_phases case");
   endtask
 
   task automatic run_errors();
