@@ -2,8 +2,8 @@
 # Flat timing of a level with its four slices, every sign-off mode at SS and FF
 # Usage: flat_timing.sh LEVEL [routed|placed] [CASE]
 # routed reads the sign-off run's netlists and parasitics of each level; placed
-# takes the top from its placed database with estimated wires and the slices as
-# routed. With a sed script as CASE, the slice netlist is edited by it and the
+# takes the top from its placed database (or TOP_DB, a later stage) with
+# estimated wires and the slices as routed. With a sed script as CASE, the slice netlist is edited by it and the
 # func mode at SS must fail setup.
 set -e
 LEVEL=$1
@@ -49,7 +49,7 @@ fi
 # the top's netlist and parasitics
 if [ "$LEVEL" = cdec_top ]; then
   if [ "$SOURCE" = placed ]; then
-    placed=$ROOT/build/flow/cdec_top/results/asap7/cdec_top/base/3_place.odb
+    placed=${TOP_DB:-$ROOT/build/flow/cdec_top/results/asap7/cdec_top/base/3_place.odb}
     slice_views=$ROOT/build/flow/cdec_slice/results/asap7/cdec_slice/base/cdec_slice_slow.lib
     need "$placed"
     need "$slice_views"

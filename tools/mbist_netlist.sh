@@ -2,7 +2,7 @@
 # Memory BIST over the TAP on the top's final netlist with the slices' final netlists
 # Usage: mbist_netlist.sh [routed|placed] [CASE]
 # routed reads both levels' netlists from their sign-off runs; placed takes the
-# top from its placed database. CASE names the macro whose model reads zeros.
+# top from its placed database, or TOP_DB. CASE names the macro whose model reads zeros.
 # Without a case, a clean run and a run with that macro stuck and expected to
 # fail must both pass; with it, the stuck run that expects every macro to pass
 # must fail on that macro.
@@ -39,7 +39,7 @@ need "$ROOT/tests/cases/mbist.hex"
 slice_netlist=$SIGNOFF_OUT/cdec_slice/layout/final.v
 need "$slice_netlist"
 if [ "$SOURCE" = placed ]; then
-  placed=$ROOT/build/flow/cdec_top/results/asap7/cdec_top/base/3_place.odb
+  placed=${TOP_DB:-$ROOT/build/flow/cdec_top/results/asap7/cdec_top/base/3_place.odb}
   need "$placed"
   top_netlist=$OUT/cdec_top.v
   PLACED_DB=$placed PLACED_LIBERTY= PLACED_NETLIST=$top_netlist \
