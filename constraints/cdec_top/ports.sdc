@@ -43,6 +43,16 @@ if {$::sdc_mode ne "shift"} {
   set_false_path -setup -to [get_ports scan_out*]
 }
 
+# The same holds where a top segment enters a slice chain: its lockup latch opens in the low
+# phase and feeds the slice's first shift input, which is selected only while scan_en is 1.
+# Read flat, that path has half a period at speed and misses, although no at-speed mode uses it.
+if {$::sdc_mode ne "shift"} {
+  set slice_chain_inputs [get_pins -quiet u_slice*/scan_in*]
+  if {[llength $slice_chain_inputs]} {
+    set_false_path -setup -through $slice_chain_inputs
+  }
+}
+
 # scan_en changes only between shift and capture, at shift speed, so the flow, which times
 # it at speed, checks only its hold.
 if {$::sdc_free_test} {
