@@ -1,4 +1,8 @@
-# Continuous integration and early sign-off, included by the Makefile
+# Continuous integration, early sign-off and the whole sign-off, included by the Makefile
+
+# the project's own checks
+include $(ROOT)/tools/own_checks.mk
+include $(ROOT)/checks.mk
 
 SIGNOFF_OUT := $(ROOT)/build/signoff
 
@@ -26,3 +30,18 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci
 ci:
 	BENCH_CHECKS=$(BENCH_CHECKS) scripts/ci_steps.sh $(CI_STEPS)
+
+# The whole sign-off: every level from its sources to GDS, the sign-off command
+# on the slice and then the top, one at a time, and the project's own checks.
+# Each part runs even when an earlier one failed, and the last line counts them.
+SIGNOFF_STEPS := cdec_slice-final cdec_top-final signoff-cdec_slice signoff-cdec_top \
+  flat-timing-cdec_slice flat-timing-cdec_top slvt-share mbist-netlist \
+  scan-shift-cdec_slice scan-shift-cdec_top reset-unknowns cdec_slice-check cdec_top-check
+
+.PHONY: signoff signoff-cdec_slice signoff-cdec_top
+signoff:
+	scripts/ci_steps.sh $(SIGNOFF_STEPS)
+signoff-cdec_slice: $(BUILD)/cdec_slice/final.done
+	signoff run signoff/cdec_slice.toml -j 4
+signoff-cdec_top: $(BUILD)/cdec_top/final.done
+	signoff run signoff/cdec_top.toml -j 4
