@@ -57,7 +57,7 @@ cdec_top_synth_inputs = $(cdec_top_RTL) $(wildcard $(dir $(cdec_top_SDC))*.sdc) 
 cdec_top_floorplan_inputs = flow/cdec_top/config.mk \
   flow/cdec_top/floorplan.tcl flow/scan/swap.tcl flow/cdec_top/macro_place.tcl \
   flow/cdec_top/pdn.tcl $(addprefix $(call results,cdec_top)/,1_2_yosys.v 1_synth.sdc)
-cdec_top_place_inputs = flow/cdec_top/config.mk flow/write_def.tcl flow/report_place.tcl \
+cdec_top_place_inputs = flow/cdec_top/config.mk flow/cdec_top/fastroute.tcl flow/write_def.tcl flow/report_place.tcl \
   flow/cdec_top/io_pins.tcl flow/cdec_top/scan_stitch.tcl flow/scan/stitch.tcl \
   $(addprefix $(call results,cdec_top)/,2_floorplan.odb 2_floorplan.sdc)
 
@@ -209,6 +209,9 @@ $(BUILD)/cdec_top/bump_sources.toml: $(BUILD)/cdec_top/place.done scripts/bump_s
 
 .PHONY: cdec_top-bumps
 cdec_top-bumps: $(BUILD)/cdec_top/bump_sources.toml
+
+# top stages from the clock tree on
+include $(ROOT)/flow/cdec_top/stages.mk
 
 define level_stage
 .PHONY: $(1)-$(2)

@@ -32,6 +32,7 @@ export CORE_AREA = 1.08 1.08 428.76 214.92
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL     = $(LEVEL_DIR)/fastroute.tcl
 export IO_PLACER_H       = M6
 export IO_PLACER_V       = M7
 
@@ -49,6 +50,5 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/io_pins.tcl
 
-# clock tree: the SRAM clock pins join the register tree after it is built
-export PRE_CTS_TCL  = $(PROJECT)/flow/sram_clocks.tcl
-export POST_CTS_TCL = $(PROJECT)/flow/sram_clocks.tcl
+# clock tree, routing and the stages after it
+include $(LEVEL_DIR)/backend.mk

@@ -2,8 +2,8 @@
 #
 # The four slices stand side by side on the core's south band, slice 0 in the
 # west, with equal channels between them. Each tile-buffer register file stands
-# in the north band above its slice, so that the four share out the band's
-# power; their pins face west, toward ingress and dispatch.
+# in the north band above the east half of its slice, so that the four share
+# out the band's power; their pins face west, toward ingress and dispatch.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -38,12 +38,14 @@ foreach slice $slices {
   incr index
 }
 
-# Register files 4 um above the slices, a third of the way into
-# each slice's width.
+# Register files 4 um above the slices, 60% of the way into each slice's
+# width. Over the west half they stood among the slice's in_ pins, and their
+# collars and the 256 beat wires then crowded the 4 um between macro and
+# slice (101% of the tracks at global route, 27 edges over).
 set ram_y [expr { $slice_y + $slice_height + round(4.0 / $row_height) * $row_height }]
 set index 0
 foreach ram $rams {
-  set x [expr { $core_west + $west_band + $index * ($slice_width + $channel) + $slice_width / 3.0 }]
+  set x [expr { $core_west + $west_band + $index * ($slice_width + $channel) + $slice_width * 0.6 }]
   set x [expr { round($x / $site_width) * $site_width }]
   place_macro -macro_name [$ram getName] -orientation R0 -location [list $x $ram_y]
   incr index

@@ -1,0 +1,80 @@
+# Top ECO on the routed database
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extracted wires reach the timer only through a SPEF file, read at each corner.
+proc extract_wires { } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+  }
+}
+
+proc route_detail { } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+
+proc report_slack { title } {
+  puts [format "ECO: %s, setup %.1f ps, hold %.1f ps" $title \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# Markers from the router's last iteration stop extraction. A second pass goes
+# on from the wires and leaves a clean route as it is.
+route_detail
+puts "ECO: [detailed_route_num_drvs] router markers after the first pass"
+
+# slack on extracted wires at both corners
+extract_wires
+report_slack "before repair"
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
+
+# Repair only what fails. Unchanged cells keep their wires, and the nets of
+# new, moved or resized cells are routed again.
+if { [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 } {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup_margin 0 -hold_margin 0
+  detailed_placement
+
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "ECO: $changed cells new, moved or resized"
+
+  global_route -end_incremental
+  route_detail
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  extract_wires
+  report_slack "after repair"
+}
+puts "ECO: [detailed_route_num_drvs] router markers"
+
+# The final report reads the database of the density fill step, which ASAP7
+# leaves empty, so the ECO's result takes that name.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
