@@ -736,7 +736,11 @@ module cdec_top_tb;
   endtask
 
   // Both resets at power-up, from whatever state the simulator starts in
+  // The design's own assertions are off until the resets have acted, because a
+  // netlist run starts from random register values and its first edges come
+  // before the core reset has passed the synchronizer.
   task automatic power_up();
+    $assertoff;
     rop_ready = '1;
     #1.0;
     rst_n = 1'b0;
@@ -744,6 +748,7 @@ module cdec_top_tb;
     #(2.0 * TCK_PERIOD_NS + 1.0);
     trst_n = 1'b1;
     @(negedge clk);
+    $asserton;
     arm_idle();
     #(clk_period_ps * 1ps / 3);
     rst_n = 1'b1;
