@@ -10,6 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/layout.mk
+include $(ROOT)/tools/block_noise.mk
 include $(ROOT)/flow/cdec_slice/rtl.mk
 include $(ROOT)/flow/cdec_top/rtl.mk
 
@@ -54,7 +55,7 @@ cdec_slice_final_inputs = $(cdec_slice_backend) $(addprefix $(call results,cdec_
 
 cdec_top_synth_inputs = $(cdec_top_RTL) $(wildcard $(dir $(cdec_top_SDC))*.sdc) $(cdec_slice_views) \
   flow/cdec_top/rtl.mk flow/cdec_top/config.mk $(TOOL_FILES)
-cdec_top_floorplan_inputs = flow/cdec_top/config.mk \
+cdec_top_floorplan_inputs = flow/cdec_top/config.mk tools/block_noise.mk tools/block_noise_off.tcl \
   flow/cdec_top/floorplan.tcl flow/scan/swap.tcl flow/cdec_top/macro_place.tcl \
   flow/cdec_top/pdn.tcl $(addprefix $(call results,cdec_top)/,1_2_yosys.v 1_synth.sdc)
 cdec_top_place_inputs = flow/cdec_top/config.mk flow/cdec_top/fastroute.tcl flow/write_def.tcl flow/report_place.tcl \

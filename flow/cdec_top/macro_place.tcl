@@ -38,11 +38,14 @@ foreach slice $slices {
   incr index
 }
 
-# Register files 4 um above the slices, 60% of the way into each slice's
-# width. Over the west half they stood among the slice's in_ pins, and their
-# collars and the 256 beat wires then crowded the 4 um between macro and
-# slice (101% of the tracks at global route, 27 edges over).
-set ram_y [expr { $slice_y + $slice_height + round(4.0 / $row_height) * $row_height }]
+# Register files against the core's north edge, 60% of the way into each
+# slice's width. Over the west half they stood among the slice's in_ pins, and
+# their collars and the 256 beat wires then crowded the 4 um between macro and
+# slice (27 edges over at global route). Against the north edge they leave
+# 8.9 um above the slices, under which the beat bus runs east and west.
+set core_north [expr { [$core yMax] / double($dbu) }]
+set ram_height [expr { [[[lindex $rams 0] getMaster] getHeight] / double($dbu) }]
+set ram_y [expr { $core_south + floor(($core_north - $core_south - $ram_height) / $row_height) * $row_height }]
 set index 0
 foreach ram $rams {
   set x [expr { $core_west + $west_band + $index * ($slice_width + $channel) + $slice_width * 0.6 }]
