@@ -12,8 +12,21 @@ cdec_slice  placement   +37.0     0          +3.1      not run   n/r    7,214   
                                                                                     synthesis
 cdec_top    placement   +10.2     0          +6.2      not run   n/r    63,693      Top outline with the placed
                                                                                     slice's views
+cdec_slice  global      +2.7      0          +10.0     12 edges  n/r    7,508       Slice from placement to GDS
+            route                                                                   (first trial, not kept)
+cdec_slice  routed      +4.7      0          +5.8      0         1, 0   7,475       Slice from placement to GDS
+            and ECO                                                      after ECO  (M5 straps at 5.4 um)
+cdec_slice  sign-off    +3.0      0          +6.8      0         0      7,475       same; static drop 0.47%
+cdec_slice  global      +1.9      0          +8.6      0         n/r    7,471       Slice from placement to GDS
+            route                                                                   (straps added over the
+                                                                                    register file)
+cdec_slice  routed      +5.9      0          +4.8      0         0      7,471       same
+            and ECO
+cdec_slice  sign-off    +8.4      0          +5.3      0         0      7,471       same; SIGNOFF PASS
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took
 about 4 minutes from RTL to placement, its views and the top's placement
-together, on 8 threads.
+together, on 8 threads, and about 4 more from placement to GDS. Routed figures
+are on extracted wires, in the flow's own timer up to the ECO and in sign-off
+after it.
