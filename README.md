@@ -11,39 +11,64 @@ and the top level `cdec_top`.
 
 ![Placed top level with its four slices](runs/cdec_top_place.png)
 
-**The design is not signed off.** Both levels are placed; the clock trees,
-routing, GDS and the sign-off runs are still to come (see Status).
+**The design is not signed off.** The slice partition passes the whole
+sign-off. The top level is placed and globally routed; its detailed routing,
+GDS and sign-off run are still open (see Status and `signoff/pending`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 943 ps | slice placed WNS +37.0 ps, top +19.3 ps (estimated wires, ideal clocks) | runs table, placement |
-| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, 8 lanes (`FIGURE cycles_per_tile`) | bench `+test=workload` |
-| slice size | about 24,000 cells | 24,639 cells at 8 lanes, 22,877 at 4 (synthesis of RTL 3e2b435) | runs table |
-| top own size | about 16,000 cells | about 8,000 cells | top outline record |
-| slice outline | 1.5:1, 53% routed | 100.44 x 149.58 um, 49.4% placed | slice outline record |
+| core clock at SS, slice | 943 ps, every mode, both corners | setup +8.4 ps, hold +5.3 ps; SIGNOFF PASS | slice sign-off, recorded in `runs/signoff.csv` (commit ffc28e2) |
+| core clock at SS, top | 943 ps | +111.9 ps at global route, estimated wires; not routed | top back-end record (commit af7ee2f) |
+| block throughput | 1 tile / 8 cycles at 8 lanes | 8.00 cycles a tile, 8 lanes | bench `+test=workload` |
+| slice size | about 24,000 cells | 24,637 synthesized (22,877 at 4 lanes), 29,850 placed with taps | slice sign-off |
+| top own size | about 16,000 cells | about 8,700 synthesized | top outline record |
+| slice outline | 1.5:1, 53% | 100.44 x 149.58 um, 51.6% routed | slice sign-off |
 | top outline | 2:1 | 429.84 x 216.00 um | top outline record |
 | channels between slices | at most 12 um | 4.3 um | top outline record |
-| scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%) | scan shift run |
-| SLVT share | at most 25% of cells | 2.2% of the slice's synthesized cells | runs table |
-| clock insertion, skew | at most 600 ps, 100 ps | not measured yet | |
-| static IR drop | 2.0% top, 0.4% slice | not measured yet | |
-| MBIST | pass, signatures as the model | pass in RTL simulation; routed netlist not run yet | bench `+test=mbist` |
+| slice clock tree | at most 270 ps (plan) | 255.2 ps insertion, 22.7 ps skew (slow corner, own check) | slice back-end record |
+| flat insertion and skew | at most 600 ps, 100 ps | 436.9 ps and 39.6 ps at the top's global route, estimated wires | flat timing check, top at global route |
+| static IR drop | 0.4% slice, 2.0% top | slice 0.28%; top not run | slice sign-off |
+| scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%) | scan shift run on the placed levels |
+| SLVT share | at most 25% of cells | slice 2.6% of its final netlist | SLVT check |
+| MBIST | pass, signatures as the model | pass with all 12 signatures on the placed top with the routed slice netlist; routed top not run | MBIST netlist check |
+| DRC, LVS | clean | slice clean; top not run | slice sign-off |
 
-Every figure after placement rests on estimated wires, ideal clocks and the
-SRAMs' typical-only timing views, so all are estimates.
+Figures that depend on the SRAMs rest on their typical-only timing views with
+a 10% derate and on 5 mW per macro, so they are estimates.
 
 ## Status
 
-Done: specification, interface and integration documents, design review,
-reference model, RTL of both levels, the self-checking top-level testbench,
-constraints for every mode at both levels, the flow to placement at both
-levels on a designed floorplan, scan swap and stitching, the equivalence step,
-the scan shift simulation through every chain and the four-state reset run.
+RTL freeze is at commit 3e2b435. Coverage is above 90% of lines and branches
+at both levels and runs in CI. Later RTL changes need a reason from a report, a
+review or a failing test.
 
-Open: clock trees, routing, GDS, the hand-off views and the whole sign-off at
-either level. Items that fail are listed in `signoff/pending`.
+Done: specification, interface and integration documents, design review,
+reference model, RTL, the self-checking top-level testbench (coverage and
+mutants at both levels), constraints for every mode at both levels, the slice
+from RTL to GDS with a passing whole sign-off, the top to global route, scan
+swap and placement-ordered stitching, the equivalence step, the scan shift
+simulation through every chain, the four-state reset run, flat timing, SLVT
+share and MBIST on the netlist.
+
+Open: the top level's detailed routing, ECO, GDS and whole sign-off, which
+also leaves the flat figures of the routed block unmeasured. Each is listed in
+`signoff/pending`.
+
+Known misses and weaknesses:
+
+- Three mutants survive that no port can show: the header base register
+  loaded while idle (`cdec_header_decode.sv`), a bit of the MBIST drain counter
+  changed outside its drain state (`cdec_mbist_controller.sv`) and the decode
+  counter running while idle (`cdec_decode_sequencer.sv`, whose only effect is
+  on an index-map SRAM address while its write enable is low). Both levels
+  still meet the mutant bars.
+- `GATHER_LANES` = 4 is not simulated at the top, because the bench may not
+  override parameters; the gather unit bench runs it.
+- The scan shift simulation runs without delays, so it shows order, polarity
+  and connectivity but not shift timing, which the shift mode's timing covers.
+- Reading `ERROR_COUNT` while the count is changing is not tested.
 
 ## Building and testing
 
@@ -55,7 +80,11 @@ It runs the reference model's tests, `signoff run --only lock,design,bench`
 (with coverage and mutants) on both levels, the slice's flow through
 placement with its floorplan and scan check, the equivalence step on the
 placed slice, `signoff run --early` on both levels, the scan shift simulation
-and the four-state reset run. `make all` builds both levels to placement.
+and the four-state reset run. `make all` builds both levels to placement,
+`make cdec_slice-final cdec_top-final` to GDS, `make handoff` collects the
+hand-off views under `build/handoff/`, and `make signoff` rebuilds every level
+and runs the sign-off command on the slice and then the top, with the project's
+own checks. Runs and their records are in [runs/runs.rst](runs/runs.rst).
 
 The project needs the sign-off command `signoff` (the project's sign-off, which
 judges what is built), OpenROAD-flow-scripts with its ASAP7 platform,
