@@ -581,7 +581,11 @@ about 25 ps and the late derate 5%, so
 leaves 547 ps for the two trees together. We plan at most 270 ps inside a slice
 and at most 220 ps of top-level trunk to the four slice clock pins, matched
 within 20 ps, which gives 540 ps. The top level's own flops and SRAMs are
-balanced to the slices' leaf arrival.
+balanced to the slices' leaf arrival. Each SRAM clock pin loads about 25 fF,
+as much as fifty flops, so it gets a leaf buffer of its own on the register
+tree rather than sharing a leaf, where it arrived about 40 ps late. The routed
+slice measures 255 ps of insertion at the slow corner, which gives
+1.05 * (220 + 255) + 25 = 524 ps against the 600 ps limit.
 
 Flops and clock buffers are RVT or LVT. SLVT is kept for the few critical
 gates, because flops alone are over a quarter of a slice's cells and the share
