@@ -43,13 +43,17 @@ foreach slice $slices {
 # their collars and the 256 beat wires then crowded the 4 um between macro and
 # slice (27 edges over at global route). Against the north edge they leave
 # 8.9 um above the slices, under which the beat bus runs east and west.
+#
+# Each file's west edge sits 4 sites past a multiple of 8 sites, on the M5
+# tracks where the router reaches its M4 pins. Half a track off, at the first
+# and third file, 700 markers were left along the pin edges.
 set core_north [expr { [$core yMax] / double($dbu) }]
 set ram_height [expr { [[[lindex $rams 0] getMaster] getHeight] / double($dbu) }]
 set ram_y [expr { $core_south + floor(($core_north - $core_south - $ram_height) / $row_height) * $row_height }]
 set index 0
 foreach ram $rams {
   set x [expr { $core_west + $west_band + $index * ($slice_width + $channel) + $slice_width * 0.6 }]
-  set x [expr { round($x / $site_width) * $site_width }]
+  set x [expr { (round(($x / $site_width - 4) / 8) * 8 + 4) * $site_width }]
   place_macro -macro_name [$ram getName] -orientation R0 -location [list $x $ram_y]
   incr index
 }

@@ -2,7 +2,8 @@
 #
 # M1 and M2 rails and M5 straps feed the top's own rows. M6 and M7 straps run
 # over the whole core and join the slices' M5 supply pins, and M8 and M9 carry
-# the bump array's current. The via pitches keep V6 and V8 cut spacing.
+# the bump array's current. The via pitches keep V6 and V8 cut spacing, and
+# straps of 1.6 um on M8 and M9 need 1.0 um between them.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -15,8 +16,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
