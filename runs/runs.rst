@@ -23,6 +23,10 @@ cdec_slice  global      +1.9      0          +8.6      0         n/r    7,471   
 cdec_slice  routed      +5.9      0          +4.8      0         0      7,471       same
             and ECO
 cdec_slice  sign-off    +8.4      0          +5.3      0         0      7,471       same; SIGNOFF PASS
+cdec_top    global      +89.5     0          +12.3     0         n/r    64,053      Top from placement to GDS
+            route                                                                   (register files moved north)
+cdec_top    routed      +135.8    0          +14.5     0         0, 0   64,053      same
+            and ECO
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took

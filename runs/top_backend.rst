@@ -1,110 +1,126 @@
-Top from placement toward GDS
-=============================
+Top from placement to GDS
+=========================
 
-The top was rebuilt from synthesis on the routed slice's views (LEF and a
-Liberty view for each corner, each written in a session of its own) and taken
-through the clock tree and global route on 8 threads (cores 8 to 14). Each
-trial below is one run of the committed flow from placement to the end of
-global route, about 7 minutes. No trial ended global route without overflow,
-so the top was not detailed-routed, and it has no ECO run, GDS or sign-off
-run yet. Every figure is the flow's own, on estimated wires and the SRAMs'
-typical views, so all are estimates.
-
-Clock tree
-----------
-
-The slices' clock pins are sinks whose Liberty view carries their own tree
-(256 to 262 ps at the slow corner), and the tree builder balances the top's
-registers to the end of it. The register files' clock pins are taken off
-before the tree and get leaf buffers on the register tree after it. In the
-kept floorplan (trial 4) the tree builder gives 128.3 to 410.0 ps for the
-sinks of clk, the slice clock pins being the earliest, and the timer after
-the tree puts ``u_slice1/clk`` at 118.9 ps. The trunk is therefore about
-120 to 130 ps against the plan's 220 ps. How closely the four slices match
-(20 ps in the plan), and the flat insertion and skew from the clk port with
-the port's driving cell and the late derate, need the routed top, and
-``make cdec_top-clock`` has not run.
-
-Repair after the tree, with the port budgets read again from the tree, left
-setup at +110 ps and hold at +10.5 ps with 1,418 hold buffers.
+The top was rebuilt from synthesis on the slice's views after the slice's
+grid change (straps over its register file), taken through placement, the
+clock tree, global and detailed route and the ECO stage on 8 threads (cores 8
+to 14), and streamed with the routed slice merged. A run from synthesis to GDS
+takes about 6 minutes, of which detailed routing is under one.
 
 Global route
 ------------
 
-The first trial ended with 27 gcell edges over by one track each, all with
-free tracks, while the die used 8% of its tracks. The crowded edges lay
-between the second register file and the north edge of slice 1, where the
-slice's ``in_`` pins are. Each later trial changed one thing from the one
-before, and was judged by the route at the end of the stage.
+Earlier trials had ended global route with 14 to 31 gcell edges one track
+over, all with free tracks, while the die used 8% of its tracks. Every crowded
+edge lay in a register file's column. The slices' ``in_`` pins sit in the west
+half of their north edges, so each bit of the beat bus runs east and west
+across the whole north band and passes every register file but the last. In
+those columns only M6 crosses over the file, and the rest must squeeze through
+the strip between the file and the slices' north edge, which was 4 um tall.
+The repeaters of the bus lay in the lowest rows of that strip.
 
-=====  ====================================  =====  =======  =======  ====  =========
-trial  change                                first  repair   hold     last  setup at
-                                             route  buffers  buffers  edges end (ps)
-=====  ====================================  =====  =======  =======  ====  =========
-1      as placed (register files a third     12     6,123    3,491    27    +50.0
-       of the way into each slice)
-2      register files at 60%, over the       21     7,127    1,465    31    +53.9
-       east half of each slice
-3      trial 2 and a route demand target     25     6,901    4,268    153   n/r
-       of 0.85 in placement
-4      trial 2 with 15% of M6 and M7 kept    14     6,918    2,821    18    +35.4
-       back for detailed routing, not 25%
-5      trial 4 with 20% of M2 to M5 kept     14     6,918    2,821    18    +35.4
-       back, not 25%
-=====  ====================================  =====  =======  =======  ====  =========
+Two things made the strip worse than it had to be. Repair put crosstalk
+buffers on every net into or over a slice, which no sign-off check asks for,
+and added 6,918 buffers at global route. Without them (trial 6) it adds 6,
+and the stage's worst setup went from +35.4 ps to
++110.7 ps, but the edges over stayed at 17, since the wires were the same.
+The register files also stood 5 um below the core's north edge, which gave
+the strip under them nothing.
 
-Moving the register files took them off the slices' ``in_`` pins, but the
-crowding moved to their own west pin edges (x = 71.8 um at the first). The
-demand target spread the cells and added 1,400 hold buffers, which made the
-route worse, and it was taken out. Keeping back less of M6 and M7 cleared
-the slices' north edges. The setting for M2 to M5 changed nothing in the
-router's capacity table (M2 was still 28.8% derated), so it was taken out
-too. The flow keeps trials 2 and 4.
+We moved the register files against the core's north edge, which leaves 8.9
+um above the slices, turned the crosstalk buffers off from the floorplan on,
+and kept back 15% of M2 to M5 and 10% of M6 and M7 in global routing. Each
+trial below ran from the floorplan or from the clock tree to the end of global
+route, with the same synthesis.
 
-Most of the repair buffers belong to the dispatch beat bus. Of the 7,157
-buffers that repair added for slew in placement and global route in trial 3,
-about 3,450 lie in the north band and drive ``u_sliceN/in_data``. Each bit is one register driving four slices
-over about 330 um, and at global route it is a chain of eleven buffers.
+=====  ===========================================  =======  ========  =========
+trial  change                                       hold     last      setup at
+                                                    buffers  edges     end (ps)
+=====  ===========================================  =======  ========  =========
+4      as left (files 4 um above the slices,        2,821    18        +35.4
+       20% and 15% kept back)
+6      4 without crosstalk buffers, from global     2,551    17        +110.7
+       route only
+8      files against the north edge, no crosstalk   1,877    7         +90.8
+       buffers from the floorplan on
+9      files against the north edge only            3,744    16        n/r
+13     8 with 10% of M6 and M7 kept back, from the  1,114    11        +108.6
+       floorplan
+11     8 with 10% of M6 and M7, at global route     1,608    2         +109.6
+       only
+17     8 with 15% of M2 to M5 and 10% of M6 and M7  1,686    1         +122.7
+       at global route only
+=====  ===========================================  =======  ========  =========
 
-Beat bus timing
----------------
+A gap of 20% density under each file failed detailed placement (fixed taps
+under the blockage), and soft blockages over the lowest rows or under the
+files left 1 and 5 edges. Which trial came out clean depended as much on the
+placement as on the setting, so the kept run was judged on its own.
 
-Before repair at global route, trial 4 missed setup by 280.9 ps at
-``u_slice0/in_data[216]`` (133 endpoints). Repair sized 2,311 cells and the
-stage ended at +35.4 ps. A fresh session on the stage's database, timed on
-its global routes at the slow corner, gives these worst paths into each
-slice:
+Note that the stage's gate reads the log of the last incremental route only.
+Where that route reroutes nothing it prints no overflow, and trial 17 and the
+first kept run passed the gate while the route before them still had one
+edge over. Their congestion reports list that edge. The kept run below shows
+no edge over after any of its four routes.
 
-=====  =========  ============================================================
-slice  setup      path
-=====  =========  ============================================================
-0      -3.9 ps    ``u_dispatch.slice_data[92]`` to ``u_slice0/in_data[92]``
-1      +206.4 ps  ``u_dispatch.slice_data[197]`` to ``u_slice1/in_data[197]``
-2      +206.0 ps  ``u_dispatch.slice_data[124]`` to ``u_slice2/in_data[124]``
-3      +29.9 ps   ``u_dispatch.slice_data[117]`` to ``u_slice3/in_data[117]``
-=====  =========  ============================================================
+Kept run
+--------
 
-The worst path, from the report::
+The first kept run left 719 router markers, in two groups. The straps on M8
+and M9 (1.6 um wide) stood 0.32 um apart, and the LEF wants 1.0 um beside
+metal that wide. At the first and third register file, the M4 pins were
+reached on M5 tracks half a pitch off those of the second and fourth, and
+every pin edge there was full of shorts and spacing markers. The slices are
+104.76 um apart, which is 2182.5 M5 tracks, so the files alternate. Each file
+now sits 4 sites past a multiple of 8 sites, on the phase of the clean two.
+Tie cells, which take their load's name, are renamed, because the test
+constraints' ``u_tap.test_mode*`` found the TAP register's tie in one build and
+stopped the clock tree stage.
 
-    407.1  407.1   clock network delay (propagated)
-     92.6  499.7 v u_dispatch.slice_data[92]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-     46.4  546.1 v load_slew6587/Y (BUFx2_ASAP7_75t_R)
-     32.2  578.3 ^ _10316_/Y (INVx2_ASAP7_75t_R)
-                   (ten more buffers, 42 to 72 ps each)
-      2.0 1141.6 ^ u_slice0/in_data[92] (cdec_slice)
-    145.6 1088.6   clock network delay (propagated)
-     77.1 1137.7   library setup time
-                   -3.9   slack (VIOLATED)
+The kept run's global route ended with no edge over. The tightest place was
+the first file's pin edge at 120% of what detailed routing can fill, and
+detailed routing ended with no marker after its usual passes::
 
-The register launches 261 ps after the slice's clock pin, as the balanced
-tree wants, and 608 ps of the 734 ps data path are the buffer chain. A copy of
-the beat register for each slice, placed at its pins, would take the wire out
-of the cycle and most of the buffers out of the north band.
+    [INFO GRT-9011] Tightest area (71.8, 190.4) (74.1, 192.7) um: 120% of what
+      detailed routing can fill; 1.2% of the die is above 100%.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO: 0 router markers after the first pass
+    ECO: before repair, setup 135.8 ps, hold 14.5 ps
+
+The ECO found nothing to repair. The beat bus, timed alone at the slow corner
+on the global routes, now meets setup into every slice (slice 0 at +109.2 ps,
+``u_slice0/in_data[181]``, against -3.9 ps before).
+
+===================================  ===============  ===============
+figure                               before (trial 4)  kept run
+===================================  ===============  ===============
+gcell edges over at global route     18               0
+repair buffers at global route       6,918            85
+hold buffers (tree, global route)    1,418, 2,821     1,198, 2,703
+setup at global route (flow)         +35.4 ps         +89.5 ps
+beat bus into slice 0, slow corner   -3.9 ps          +109.2 ps
+router markers                       not routed       0
+setup and hold after the ECO         not routed       +135.8, +14.5 ps
+===================================  ===============  ===============
+
+The clock report of the final stage gives 405 ps at the latest top register
+and 137 ps at the slices' clock pins, so the trunk is where trial 4 had it.
+
+Sign-off
+--------
+
+The whole run of ``signoff/cdec_top.toml`` started on this GDS. Placement,
+grid, structure, design, crossings, electrical, corners, slack and routing
+passed, the last two failing only on the pending rows that the run had
+outgrown, which are now removed. Equivalence fails on the 16 ``scan_in`` pins
+of the slices, which scan stitching feeds after synthesis. What the rest of
+the run found is in the pending list.
 
 Not run
 -------
 
-Detailed routing, the ECO stage, the final report, the GDS merge, the flat
-clock check (``make cdec_top-clock``) and the top's sign-off. The slice's
-power grid was being changed while these trials ran, so the top must be
-rebuilt on the slice's next views before its figures count.
+``make cdec_top-clock`` did not run: under this machine's OpenROAD its script
+stops at ``link_design`` (no technology read), and once the LEFs are read,
+``read_spef -path`` finds no slice instance in the flattened design. OpenSTA
+crashed on the same script. The flat insertion and skew are therefore
+unchecked.
