@@ -9,18 +9,19 @@ with full scan, memory BIST on all twelve SRAMs and an IEEE 1149.1 TAP. It is
 hardened at two levels: the slice partition `cdec_slice`, placed four times,
 and the top level `cdec_top`.
 
-![Placed top level with its four slices](runs/cdec_top_place.png)
+![Routed top level with its four slices](runs/cdec_top_final.png)
 
 **The design is not signed off.** The slice partition passes the whole
-sign-off. The top level is placed and globally routed; its detailed routing,
-GDS and sign-off run are still open (see Status and `signoff/pending`).
+sign-off. The top level is routed to GDS with no router marker; its whole
+sign-off run had not finished when this was written (see Status and
+`signoff/pending`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 943 ps, every mode, both corners | setup +8.4 ps, hold +5.3 ps; SIGNOFF PASS | slice sign-off, recorded in `runs/signoff.csv` (commit ffc28e2) |
-| core clock at SS, top | 943 ps | +111.9 ps at global route, estimated wires; not routed | top back-end record (commit af7ee2f) |
+| core clock at SS, top | 943 ps | setup +135.8 ps, hold +14.5 ps on extracted wires after the ECO, flow's timer | top back-end record (commit 3472f30) |
 | block throughput | 1 tile / 8 cycles at 8 lanes | 8.00 cycles a tile, 8 lanes | bench `+test=workload` |
 | slice size | about 24,000 cells | 24,637 synthesized (22,877 at 4 lanes), 29,850 placed with taps | slice sign-off |
 | top own size | about 16,000 cells | about 8,700 synthesized | top outline record |
@@ -52,8 +53,9 @@ swap and placement-ordered stitching, the equivalence step, the scan shift
 simulation through every chain, the four-state reset run, flat timing, SLVT
 share and MBIST on the netlist.
 
-Open: the top level's detailed routing, ECO, GDS and whole sign-off, which
-also leaves the flat figures of the routed block unmeasured. Each is listed in
+Open: the top level's whole sign-off result, and the flat figures of the routed
+block (flat timing, insertion and skew, MBIST on the routed top netlist), which
+read that run's netlist and parasitics. Known items are listed in
 `signoff/pending`.
 
 Known misses and weaknesses:
