@@ -116,11 +116,18 @@ outgrown, which are now removed. Equivalence fails on the 16 ``scan_in`` pins
 of the slices, which scan stitching feeds after synthesis. What the rest of
 the run found is in the pending list.
 
-Not run
--------
+Clock
+-----
 
-``make cdec_top-clock`` did not run: under this machine's OpenROAD its script
-stops at ``link_design`` (no technology read), and once the LEFs are read,
-``read_spef -path`` finds no slice instance in the flattened design. OpenSTA
-crashed on the same script. The flat insertion and skew are therefore
-unchecked.
+``make cdec_top-clock`` times the top flat with its four slices, from both
+levels' routed netlists and parasitics. Its script had stopped at linking
+under this machine's OpenROAD, which needs the LEFs first, and the design is
+now linked hierarchically so that each slice's parasitics are read under its
+instance::
+
+    corner slow: insertion 422.5 ps, skew 50.4 ps over 38567 sinks, trunk 123.3 ps matched within 4.0 ps
+    corner fast: insertion 246.9 ps, skew 31.4 ps over 38567 sinks, trunk 72.6 ps matched within 3.6 ps
+
+Both are within the specification's 600 ps and 100 ps. The trunk to the
+slices is 123 ps against the plan's 220 ps, and the four slices match within
+4 ps against 20 ps.

@@ -21,6 +21,7 @@ lassign $::env(FLAT_LIMITS) insertion_limit skew_limit trunk_limit match_limit
 # both levels' libraries, the slice's views left out
 source $::env(FLAT_SLICE_VARS)
 set libraries $::env($key)
+set lefs $::env(ADDITIONAL_LEFS)
 source $::env(FLAT_TOP_VARS)
 foreach lib $::env($key) {
   if { ![string match cdec_slice_* [file tail $lib]] && $lib ni $libraries } {
@@ -31,9 +32,24 @@ foreach lib $libraries {
   read_liberty $lib
 }
 
+# Linking needs the technology and the cells' LEF. The slices come from their
+# netlist, and the design stays hierarchical so that each slice's parasitics
+# can be read under its instance.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  if { $lef ni $lefs } {
+    lappend lefs $lef
+  }
+}
+foreach lef $lefs {
+  if { [file tail $lef] ne "cdec_slice.lef" } {
+    read_lef $lef
+  }
+}
+
 read_verilog $::env(FLAT_SLICE_DIR)/6_final.v
 read_verilog $::env(FLAT_TOP_DIR)/6_final.v
-link_design cdec_top
+link_design -hier cdec_top
 read_spef $::env(FLAT_TOP_DIR)/6_final.spef
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 foreach slice $slices {
@@ -43,10 +59,14 @@ foreach slice $slices {
 create_clock -name clk -period 943 [get_ports clk]
 set_propagated_clock [all_clocks]
 
+# Pin arrivals are read only after a full update. Read before it, they crashed
+# the timer.
+report_worst_slack -max
+
 # trunk: bare arrival at the first cell inside each slice
 set trunk {}
 foreach slice $slices {
-  set pins [get_pins -leaf -of_objects [get_nets $slice/clk] -filter "direction==input"]
+  set pins [get_pins -of_objects [get_nets $slice/clk] -filter "direction==input"]
   if { [llength $pins] == 0 } {
     puts "FAIL no clock load inside $slice"
     exit 1
