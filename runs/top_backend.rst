@@ -110,11 +110,21 @@ Sign-off
 --------
 
 The whole run of ``signoff/cdec_top.toml`` started on this GDS. Placement,
-grid, structure, design, crossings, electrical, corners, slack and routing
-passed, the last two failing only on the pending rows that the run had
-outgrown, which are now removed. Equivalence fails on the 16 ``scan_in`` pins
-of the slices, which scan stitching feeds after synthesis. What the rest of
-the run found is in the pending list.
+grid, structure, design, crossings, lvs, power, electrical, corners, macros,
+bench, clocks, the constraints and the gate-level simulation passed. Slack and
+routing failed only on the pending rows that this run outgrew, which are now
+removed. Equivalence and the RTL check fail on the 16 ``scan_in`` pins of the
+slices, which scan stitching feeds after synthesis. The static drop is 5.33%
+on VDD and 5.22% on VSS against 2%, worst inside the second and fourth
+register file::
+
+    FAIL  ir           0 of 2 items passed, 1441 s
+            fail drop/VDD: 5.331 % (at most 2), 37.3 mV at u_tile_buf.u_ram1.u_macro (181.084, 198.144)
+            fail drop/VSS: 5.22 % (at most 2), 36.5 mV at u_tile_buf.u_ram3.u_macro (390.604, 197.76)
+
+The slice's register file dropped most in its block too, until a strap pair
+was added halfway between the M5 straps over it. The same cure at the top is
+untried. Each open item is a row of the pending list.
 
 Clock
 -----
