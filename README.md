@@ -12,9 +12,10 @@ and the top level `cdec_top`.
 ![Routed top level with its four slices](runs/cdec_top_final.png)
 
 **The design is not signed off.** The slice partition passes the whole
-sign-off. The top level is routed to GDS with no router marker; its whole
-sign-off run had not finished when this was written (see Status and
-`signoff/pending`).
+sign-off. The top level is routed to GDS with no router marker. Its whole
+sign-off run had not finished (DRC and mutants were still running); of the
+checks that had reported, static IR drop, equivalence and the RTL check fail
+and the rest pass (see Status and `signoff/pending`).
 
 ## Targets and results
 
@@ -29,12 +30,12 @@ sign-off run had not finished when this was written (see Status and
 | top outline | 2:1 | 429.84 x 216.00 um | top outline record |
 | channels between slices | at most 12 um | 4.3 um | top outline record |
 | slice clock tree | at most 270 ps (plan) | 255.2 ps insertion, 22.7 ps skew (slow corner, own check) | slice back-end record |
-| flat insertion and skew | at most 600 ps, 100 ps | 436.9 ps and 39.6 ps at the top's global route, estimated wires | flat timing check, top at global route |
-| static IR drop | 0.4% slice, 2.0% top | slice 0.28%; top not run | slice sign-off |
+| flat insertion and skew | at most 600 ps, 100 ps | 422.5 ps and 50.4 ps (slow), trunk 123.3 ps matched within 4.0 ps, on the routed levels' extracted wires | top clock check (commit ca663bd) |
+| static IR drop | 0.4% slice, 2.0% top | slice 0.28%; top 5.33% VDD, 5.22% VSS (fails, at the tile-buffer register files) | slice sign-off; top sign-off run in progress |
 | scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%) | scan shift run on the placed levels |
 | SLVT share | at most 25% of cells | slice 2.6% of its final netlist | SLVT check |
 | MBIST | pass, signatures as the model | pass with all 12 signatures on the placed top with the routed slice netlist; routed top not run | MBIST netlist check |
-| DRC, LVS | clean | slice clean; top not run | slice sign-off |
+| DRC, LVS | clean | slice clean; top LVS clean, router markers 0, DRC not finished | slice sign-off; top sign-off run in progress |
 
 Figures that depend on the SRAMs rest on their typical-only timing views with
 a 10% derate and on 5 mW per macro, so they are estimates.
@@ -53,10 +54,12 @@ swap and placement-ordered stitching, the equivalence step, the scan shift
 simulation through every chain, the four-state reset run, flat timing, SLVT
 share and MBIST on the netlist.
 
-Open: the top level's whole sign-off result, and the flat figures of the routed
-block (flat timing, insertion and skew, MBIST on the routed top netlist), which
-read that run's netlist and parasitics. Known items are listed in
-`signoff/pending`.
+Open: the top level's static IR drop (the cure that fixed the slice, a strap
+pair between the M5 straps over each register file, is untried at the top),
+the 16 slice chain inputs that equivalence and the RTL check see as changed by
+scan stitching, the top's DRC and mutant results, and the flat timing and MBIST
+runs on the routed top netlist, which read the top's sign-off netlist and
+parasitics. Known items are listed in `signoff/pending`.
 
 Known misses and weaknesses:
 
