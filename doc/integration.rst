@@ -89,8 +89,8 @@ scan input.
 Scan chains
 -----------
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain i passes a
-segment of the top level's own flops and then chain i mod 4 of slice i / 4. The
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain i passes
+chain i mod 4 of slice i / 4 and then a segment of the top level's own flops. The
 chain structure, the lockup latches, the flops left out of the chains and the
 balance target are in the specification, section "Scan". For pattern
 generation note that:

@@ -280,6 +280,12 @@ def trace(design, module, out_port, problems, path=""):
             inner_in, inner, inner_inverters = trace(design, master, pin, problems, f"{path}{instance}/")
             if not inner_in.startswith("scan_in["):
                 raise NetlistError(f"{path}{instance}/{pin} traces back to {inner_in}, not a scan input")
+            # a clock that enters the block at a port is named by its root outside
+            block_ports = {f"{path}{instance}/{port}": port for port in design.modules[master].ports}
+            inner = [(inner_path, name, kind,
+                      clock_root(design, path, module, design.connection(module, instance, block_ports[clock]))
+                      if clock in block_ports else clock)
+                     for inner_path, name, kind, clock in inner]
             elements.extend(reversed(inner))
             inverters += inner_inverters
             net = design.connection(module, instance, inner_in)
@@ -310,7 +316,7 @@ def read_report(path):
             raise NetlistError(f"{path}: unexpected header {header}")
         for number, line in enumerate(table, 2):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 5 or fields[3] not in ("flop", "lockup"):
+            if len(fields) != 5 or fields[3] not in ("flop", "lockup", "block"):
                 raise NetlistError(f"{path}:{number}: unreadable line")
             name = re.sub(r"\\([\[\]])", r"\1", fields[2])
             chains.setdefault(int(fields[0]), []).append((name, fields[3], fields[4]))
@@ -340,18 +346,29 @@ def main():
     if not design.outputs:
         raise NetlistError("no cell models read")
 
-    # expected order: the level's report, then the block's chain of the same number
+    # expected order: the level's report, in which a block row stands for that
+    # instance's chain as its own report gives it
     report = read_report(arguments.report)
     partitions = {}
     for entry in arguments.partition:
         module, path = entry.split("=", 1)
         partitions[module] = read_report(path)
-    for module in partitions:
-        design.index(arguments.top)
-        instances = sorted(i for i, (m, _) in modules[arguments.top].instances.items() if m == module)
-        if not instances:
-            raise NetlistError(f"no instance of {module} in {arguments.top}")
-        partitions[module] = (instances, partitions[module])
+
+    def expected_chain(chain):
+        expected = []
+        for name, kind, clock in report.get(chain, []):
+            if kind != "block":
+                expected.append(("", name, kind, clock))
+                continue
+            match = re.fullmatch(r"([^/]+)/scan_out\[(\d+)\]", name)
+            if not match or match.group(1) not in modules[arguments.top].instances:
+                raise NetlistError(f"{arguments.report}: block row {name} names no instance's scan_out")
+            master = modules[arguments.top].instances[match.group(1)][0]
+            if master not in partitions:
+                raise NetlistError(f"{arguments.report}: no chain report for {master}")
+            expected += [(f"{match.group(1)}/", inner, inner_kind, inner_clock)
+                         for inner, inner_kind, inner_clock in partitions[master].get(int(match.group(2)), [])]
+        return expected
 
     problems = []
     rows = []
@@ -360,11 +377,7 @@ def main():
         head, elements, inverters = trace(design, arguments.top, f"scan_out[{chain}]", problems)
         if head != f"scan_in[{chain}]":
             problems.append(f"chain {chain}: scan_out[{chain}] traces back to {head}")
-        expected = [("", name, kind, clock) for name, kind, clock in report.get(chain, [])]
-        for module, (instances, chains) in partitions.items():
-            block_chain = chains.get(chain % len(chains), [])
-            block = instances[chain // len(chains)] if chain // len(chains) < len(instances) else "?"
-            expected += [(f"{block}/", name, kind, clock) for name, kind, clock in block_chain]
+        expected = expected_chain(chain)
         traced = [(path, name, kind) for path, name, kind, _ in elements]
         if traced != [(path, name, kind) for path, name, kind, _ in expected]:
             mismatch = next((i for i, (a, b) in enumerate(zip(traced, expected)) if a != b[:3]),

@@ -262,9 +262,12 @@ proc reaches { net name } {
 }
 
 # A chain that enters a partition goes on from the partition's output of the
-# same number, with that chain's flops.
+# same number, with that chain's flops. Coming from a flop and going on to one
+# each need a lockup latch, which for the way out is the partition's own at its
+# chain end. Entering straight from a port needs none.
 set partition_masters {}
 set partition_lengths {}
+set partition_ends {}
 if { [dict exists $target partition] } {
   lappend partition_masters [[ord::get_db] findMaster [dict get $target partition]]
   set table [open $::env(CHECK_PARTITION_CHAINS)]
@@ -274,6 +277,7 @@ if { [dict exists $target partition] } {
     if { $kind eq "flop" } {
       dict incr partition_lengths $part_chain
     }
+    dict set partition_ends $part_chain [expr { $kind eq "lockup" }]
   }
   close $table
 }
@@ -304,13 +308,14 @@ for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
     }
     set inst [[lindex $sinks 0] getInst]
     if { [$inst getMaster] in $partition_masters } {
-      if { !$latch_since_flop } {
+      if { $clock ne "" && !$latch_since_flop } {
         fail "chain $chain enters [$inst getName] without a lockup latch"
       }
       regexp {\[(\d+)\]} [[[lindex $sinks 0] getMTerm] getName] -> part_chain
       incr length [dict get $partition_lengths $part_chain]
       set net [[$inst findITerm "scan_out\[$part_chain\]"] getNet]
-      set clock ""
+      set clock [[$inst findITerm clk] getNet]
+      set latch_since_flop [dict get $partition_ends $part_chain]
       continue
     }
     if { [string match DLL* [[$inst getMaster] getName]] } {

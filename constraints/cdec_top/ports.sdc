@@ -43,13 +43,13 @@ if {$::sdc_mode ne "shift"} {
   set_false_path -setup -to [get_ports scan_out*]
 }
 
-# The same holds where a top segment enters a slice chain: its lockup latch opens in the low
-# phase and feeds the slice's first shift input, which is selected only while scan_en is 1.
-# Read flat, that path has half a period at speed and misses, although no at-speed mode uses it.
+# The same holds where a slice chain goes on into a top segment: its lockup latch opens in the
+# low phase and feeds the segment's first shift input, which is selected only while scan_en is 1.
+# At speed that path has half a period and misses, although no at-speed mode uses it.
 if {$::sdc_mode ne "shift"} {
-  set slice_chain_inputs [get_pins -quiet u_slice*/scan_in*]
-  if {[llength $slice_chain_inputs]} {
-    set_false_path -setup -through $slice_chain_inputs
+  set slice_chain_outputs [get_pins -quiet u_slice*/scan_out*]
+  if {[llength $slice_chain_outputs]} {
+    set_false_path -setup -through $slice_chain_outputs
   }
 }
 
