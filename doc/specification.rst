@@ -500,13 +500,15 @@ clocked in shift. Only these flops are left out of the chains: the TAP and the
 synchronizer with its per-slice copies, which carry the core reset.
 
 Each slice has 4 chains, from ``scan_in[i]`` to ``scan_out[i]``, within 10% of
-each other in length. The top has 16: chain i runs from ``scan_in[i]`` through
-a segment of the top's own flops into chain i mod 4 of slice i / 4, whose
-output is the top's ``scan_out[i]``. The top's segments come from four
-columns, one over each slice, of four bands each, and are sized so that the 16
-chains are within 10% of each other. A lockup latch (``DLLx1``) is placed
-wherever a chain moves to another clock net and in front of every chain end,
-since an end leads into or out of a partition.
+each other in length. The top has 16. Chain i enters chain i mod 4 of slice
+i / 4 straight from ``scan_in[i]``, as the RTL connects them, and goes on from
+that slice chain's output through a segment of the top's own flops to
+``scan_out[i]``. The slices' chain inputs thus keep their RTL connection, and
+only the top's own flops and its scan outputs are stitched. The top's segments
+come from four columns, one over each slice, of four bands each, and are sized
+so that the 16 chains are within 10% of each other. A lockup latch
+(``DLLx1``) is placed wherever a chain moves to another clock net and in front
+of every chain end, so a chain leaves a slice through the slice's own latch.
 
 Timing budgets
 --------------
@@ -558,10 +560,10 @@ MBIST commands) and outputs from one                               the pin
                                                                    just south of the slice
 ``rst_n``                                  350 ps       320 ps     fans out to every functional
                                                                    flop's synchronous reset
-``scan_in`` (``shift``)                    4 ns         6 ns       the top's lockup latch passes
-                                                                   a bit after the falling edge
-``scan_out`` (``shift``)                   6 ns         4 ns       the top's latch, wires and next
-                                                                   segment
+``scan_in`` (``shift``)                    4 ns         6 ns       the tester's 4 ns and the top's
+                                                                   wires from the pin
+``scan_out`` (``shift``)                   6 ns         4 ns       the top's wires and the first
+                                                                   flop of its segment
 ``scan_en``                                5 ns         5 ns       tester delay plus the top's
                                                                    buffer tree
 ``test_mode``                              10 ns        10 ns      must settle within one ``tck``
@@ -688,9 +690,20 @@ VSS alternating, so the bumps of one rail are about 71 um apart. On the die of
 429.84 x 216.0 um that is 32 bump sites (8 x 4), 16 for each rail. Each bump is
 modeled as feed points on the M9 straps under a 16 um pad at its real site.
 
+The top's grid is built for that drop. M8 and M9 straps are 2 um wide, the
+widest the layers allow, with 1 um between the nets, so that every pad covers
+two or three straps of its own net. M7 straps are 1 um wide at 5.4 um and take
+37% of M7, which the top hardly routes on. M6 straps at 5.4 um come down on
+the slices' M5 pins, and one M6 pair straddles the slices' middle line, where
+the drop analysis draws a hardened block's current. Each tile-buffer macro has
+its own grid over its middle (M5 at 1.08 um, M6 and M7 at 2.16 um), because
+its current would otherwise rise through a single M5 strap of each net.
+
 The requirement is a static drop of at most 3% per rail at 1.25 times the power
 of all slices decoding 32-color tiles with the widest residuals. Static drop is
 linear in current, so this is 2.4% at the workload's own power, which is what
 sign-off measures. It is split as 2.0% for the top level (bumps to the slices'
 M5 pins and the top's own cells) and 0.4% inside a slice, where the drop from
-the M5 straps to the cells is small. Each SRAM macro counts as 5 mW.
+the M5 straps to the cells is small. Each SRAM macro counts as 5 mW. Note
+that sign-off adds these 5 mW to the power that the macro's Liberty gives, so
+the drop analysis takes about 10.8 mW for each tile-buffer macro.
