@@ -51,6 +51,13 @@ modes = ["shift", "mbist", "tap"]
 reason = "test_mode is live in these modes, and with it high the reset synchronizer is bypassed so that the tester drives the core reset from rst_n at shift speed; the tester holds rst_n steady around every clk pulse"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "capture", "mbist", "tap"]
+reason = "chain inputs, which reach only the shift inputs of the slices' first scan flops; scan_en is held at 0 in these modes, so those flops take their functional inputs, and the tester holds scan_in steady outside shift"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "core reset, asserted asynchronously into the two-flop synchronizer of u_reset and released on clk"
