@@ -296,6 +296,7 @@ for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
   set net [[$block findBTerm $head] getNet]
   set length 0
   set clock ""
+  set partition ""
   set latch_since_flop 0
   while { 1 } {
     set sinks [scan_sinks $net]
@@ -314,7 +315,8 @@ for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
       regexp {\[(\d+)\]} [[[lindex $sinks 0] getMTerm] getName] -> part_chain
       incr length [dict get $partition_lengths $part_chain]
       set net [[$inst findITerm "scan_out\[$part_chain\]"] getNet]
-      set clock [[$inst findITerm clk] getNet]
+      set clock ""
+      set partition [$inst getName]
       set latch_since_flop [dict get $partition_ends $part_chain]
       continue
     }
@@ -324,10 +326,14 @@ for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
       continue
     }
     set flop_clock [[$inst findITerm CLK] getNet]
+    if { $partition ne "" && !$latch_since_flop } {
+      fail "chain $chain leaves $partition without a lockup latch"
+    }
     if { $clock ne "" && $flop_clock ne $clock && !$latch_since_flop } {
       fail "chain $chain moves from [$clock getName] to [$flop_clock getName] without a lockup latch"
     }
     set clock $flop_clock
+    set partition ""
     set latch_since_flop 0
     incr length
     incr seen
