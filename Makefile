@@ -151,6 +151,20 @@ $(addsuffix -check,$(LEVELS)): %-check: $(BUILD)/%/place.done
 	  CHECK_PARTITION_CHAINS=$(call reports,cdec_slice)/scan_chains.tsv \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
+# The top's check must fail on the slice's chain report with its latches removed.
+.PHONY: cdec_top-check-fail
+cdec_top-check-fail: $(BUILD)/cdec_top/place.done
+	mkdir -p $(ROOT)/build/own_checks/floorplan_case
+	sed -f tests/cases/slice_chains_without_lockups.sed $(call reports,cdec_slice)/scan_chains.tsv \
+	  > $(ROOT)/build/own_checks/floorplan_case/slice_chains.tsv
+	if CHECK_LEVEL=cdec_top CHECK_DEF=$(call results,cdec_top)/3_place.def \
+	    CHECK_VARS=$(call objects,cdec_top)/vars.tcl \
+	    CHECK_PARTITION_CHAINS=$(ROOT)/build/own_checks/floorplan_case/slice_chains.tsv \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(ROOT)/build/own_checks/floorplan_case/check.log 2>&1; then \
+	  echo "check_floorplan: the case passed"; exit 1; \
+	fi
+	grep -c 'leaves u_slice. without a lockup latch' $(ROOT)/build/own_checks/floorplan_case/check.log
+
 # pictures of the placed levels, reduced to 32 colours
 runs/%_place.png: $(BUILD)/%/place.done
 	QT_QPA_PLATFORM=offscreen PICTURE_VARS=$(call objects,$*)/vars.tcl \
