@@ -13,6 +13,11 @@ LAYOUT_FLOW_VARS += \
 
 # A stage's global route must end without overflow: after laypnr's last
 # incremental route, its log may hold no GRT-9010 (gcell edges over capacity).
-layout_overflow_free = awk '/^global_route -end_incremental/ { over = 0 } \
+# An incremental route with nothing to reroute prints no GRT-0752 and only
+# GRT-1279 (its report holds an earlier route's markers), and leaves the
+# overflow of the route before it, so that state stands.
+layout_overflow_free = awk '/^global_route -end_incremental/ { before = over; over = 0; rerouted = 0 } \
+  /GRT-0752/ { rerouted = 1 } \
   /GRT-9010/ { over = 1; line = $$0 } \
+  /GRT-1279/ { if (!rerouted) over = before } \
   END { if (over) { print "global route overflow: " line; exit 1 } }' $(1)
