@@ -57,8 +57,8 @@ cdec_top_synth_inputs = $(cdec_top_RTL) $(wildcard $(dir $(cdec_top_SDC))*.sdc) 
   flow/cdec_top/rtl.mk flow/cdec_top/config.mk $(TOOL_FILES)
 cdec_top_floorplan_inputs = flow/cdec_top/config.mk tools/block_noise.mk tools/block_noise_off.tcl \
   flow/cdec_top/floorplan.tcl flow/scan/swap.tcl flow/cdec_top/macro_place.tcl \
-  flow/cdec_top/pdn.tcl $(addprefix $(call results,cdec_top)/,1_2_yosys.v 1_synth.sdc)
-cdec_top_place_inputs = flow/cdec_top/config.mk flow/cdec_top/fastroute.tcl flow/write_def.tcl flow/report_place.tcl \
+  flow/cdec_top/pdn.tcl flow/cdec_top/fastroute.tcl $(addprefix $(call results,cdec_top)/,1_2_yosys.v 1_synth.sdc)
+cdec_top_place_inputs = flow/cdec_top/config.mk flow/write_def.tcl flow/report_place.tcl \
   flow/cdec_top/io_pins.tcl flow/cdec_top/scan_stitch.tcl flow/scan/stitch.tcl \
   $(addprefix $(call results,cdec_top)/,2_floorplan.odb 2_floorplan.sdc)
 

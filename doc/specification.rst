@@ -692,12 +692,14 @@ modeled as feed points on the M9 straps under a 16 um pad at its real site.
 
 The top's grid is built for that drop. M8 and M9 straps are 2 um wide, the
 widest the layers allow, with 1 um between the nets, so that every pad covers
-two or three straps of its own net. M7 straps are 1 um wide at 5.4 um and take
-37% of M7, which the top hardly routes on. M6 straps at 5.4 um come down on
+two or three straps of its own net. M7 straps are 0.544 um wide (M7 may be at
+most 0.64 um wide) at 2.7 um and take 40% of M7, which the top hardly routes
+on. M6 straps at 5.4 um come down on
 the slices' M5 pins, and one M6 pair straddles the slices' middle line, where
 the drop analysis draws a hardened block's current. Each tile-buffer macro has
-its own grid over its middle (M5 at 1.08 um, M6 and M7 at 2.16 um), because
-its current would otherwise rise through a single M5 strap of each net.
+M5 straps of its own at 1.08 um over its middle, because its current would
+otherwise rise through a single M5 strap of each net, and M6 over the macros
+is left to the beat bus.
 
 The requirement is a static drop of at most 3% per rail at 1.25 times the power
 of all slices decoding 32-color tiles with the widest residuals. Static drop is

@@ -45,6 +45,7 @@ export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY                 = 0.60
+export ROUTE_DEMAND_TARGET           = 0.85
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl

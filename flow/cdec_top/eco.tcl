@@ -28,6 +28,38 @@ proc report_slack { title } {
 route_detail
 puts "ECO: [detailed_route_num_drvs] router markers after the first pass"
 
+# Markers that stay at fixed shapes, such as a pin beside a register file's
+# supply bar, go only when their nets are routed afresh, so those nets lose
+# their wires and the router takes them again from their guides.
+proc marker_nets { report } {
+  set names {}
+  set file [open $report]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*srcs:} $line] } {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+for { set round 1 } { $round <= 3 && [detailed_route_num_drvs] > 0 } { incr round } {
+  set rerouted {}
+  foreach name [marker_nets $::env(REPORTS_DIR)/6_eco_drc.rpt] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted $name
+    }
+  }
+  if { [llength $rerouted] == 0 } {
+    break
+  }
+  route_detail
+  puts "ECO: round $round routed [join $rerouted {, }] afresh, [detailed_route_num_drvs] router markers"
+}
+
 # slack on extracted wires at both corners
 extract_wires
 report_slack "before repair"
