@@ -27,6 +27,17 @@ cdec_top    global      +89.5     0          +12.3     0         n/r    64,053  
             route                                                                   (register files moved north)
 cdec_top    routed      +135.8    0          +14.5     0         0, 0   64,053      same
             and ECO
+cdec_top    global      +117.7    0          +10.2     0         n/r    64,084      Top from placement to GDS
+            route                                                                   (grid for the bump array,
+                                                                                    slice chains first)
+cdec_top    routed      +114.0    0          +10.5     0         0, 0   64,084      same
+            and ECO
+cdec_top    sign-off    +114.3    0          +10.1     0         156    64,084      same; drop 1.26%, M7 straps
+                                                                                    too wide for the deck
+cdec_top    global      +112.0    0          +13.1     0         n/r    64,284      same (kept grid, route
+            route                                                                   demand 85%)
+cdec_top    routed      +134.9    0          +12.6     0         0, 0   64,284      same
+            and ECO
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took

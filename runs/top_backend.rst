@@ -106,38 +106,150 @@ setup and hold after the ECO         not routed       +135.8, +14.5 ps
 The clock report of the final stage gives 405 ps at the latest top register
 and 137 ps at the slices' clock pins, so the trunk is where trial 4 had it.
 
-Sign-off
---------
+First sign-off
+--------------
 
-The whole run of ``signoff/cdec_top.toml`` started on this GDS. Placement,
-grid, structure, design, crossings, lvs, power, electrical, corners, macros,
-bench, clocks, the constraints and the gate-level simulation passed. Slack and
-routing failed only on the pending rows that this run outgrew, which are now
-removed. Equivalence and the RTL check fail on the 16 ``scan_in`` pins of the
-slices, which scan stitching feeds after synthesis. The static drop is 5.33%
-on VDD and 5.22% on VSS against 2%, worst inside the second and fourth
-register file::
+The whole run of ``signoff/cdec_top.toml`` on that GDS passed placement, grid,
+structure, design, crossings, lvs, power, electrical, corners, macros, bench,
+clocks, the constraints and the gate-level simulation. Equivalence and the RTL
+check failed on the 16 ``scan_in`` pins of the slices, which the top's
+stitching fed from its own segments, and the static drop was far over the
+top's 2%::
 
     FAIL  ir           0 of 2 items passed, 1441 s
             fail drop/VDD: 5.331 % (at most 2), 37.3 mV at u_tile_buf.u_ram1.u_macro (181.084, 198.144)
             fail drop/VSS: 5.22 % (at most 2), 36.5 mV at u_tile_buf.u_ram3.u_macro (390.604, 197.76)
 
-The slice's register file dropped most in its block too, until a strap pair
-was added halfway between the M5 straps over it. The same cure at the top is
-untried. Each open item is a row of the pending list.
+Power grid
+----------
+
+The drop was not local to the register files. The top's cells dropped 3.9%
+and the slices 5.3%. We reran sign-off's own drop script on that database with
+the resistance of some layers set to almost nothing, to see where the drop
+came from:
+
+=====================================  =========
+layers taken as ideal                  VDD drop
+=====================================  =========
+none (sign-off)                        5.33%
+M1 to M3                               5.27%
+M4 and M5                              3.24%
+M6 and M7                              2.72%
+M8 and M9                              2.89%
+=====================================  =========
+
+The current files named three causes. Each feed point sat on one 1.6 um M9
+strap, and up to 11.8 mA ran along that strap to the next M8 crossing. Each
+register file (5 mW from ``macro_mw`` on top of 5.8 mW from its Liberty) came
+up through a single M5 strap of each net, with 2.6 mA in each M5 to M6 via.
+And the analysis draws a slice's current at the middle of each of its M5
+supply pins, 3.7 um from the nearest M6 strap, along a pin 0.12 um wide.
+
+We then rebuilt the grid on the same routed database and ran the same script
+on it, for each of the following:
+
+=====  ==============================================  ==========  ==========
+trial  grid                                            VDD         VSS
+=====  ==============================================  ==========  ==========
+1      M8 and M9 at 2 um and 6 um pitch, the widest    2.01%       2.42%
+       the layers allow; a grid over each file; M6
+       moved so that a pair lies near the slices'
+       middle line
+2      1 with M7 at 5.4 um                             1.46%       1.92%
+3      2 with M7 2 um wide and the M6 pair straddling  1.14%       1.21%
+       the middle line
+5      3 with M7 1 um wide and the file grid's M6 at   1.21%       1.43%
+       2.16 um
+7      5 with the file grid kept to the file's middle  1.21%       1.49%
+8      7 with M7 0.544 um wide at 2.7 um               1.25%       1.46%
+10     8 without the file grid's M6 (kept)             1.25%       1.62%
+=====  ==============================================  ==========  ==========
+
+Trial 3 took three quarters of M7 and global route ended with 211 gcell edges
+over, around the slices' north edges where only M6 and M7 pass. Trial 5 left 9
+edges over at the first file's pin edge, where wires that cross the file on M6
+come down. Trial 7 was routed and signed off (second sign-off below) with
+1.26% and 1.49%, but its 1 um M7 straps broke the deck's widest M7 (0.64 um)
+156 times. Trial 8 overflowed by 23 edges in the strip between the slices and
+the second file, where the beat bus meets the file grid's M6, so the file grid
+now has only M5 straps, joined to the core's M6, and M7 straps.
+
+Chain order
+-----------
+
+The 16 chains now enter the slices straight from ``scan_in``, as the RTL
+connects them, and go on from each slice's chain output through the top's
+segment to ``scan_out``. Each slice's own latch at its chain end is the lockup
+where a chain leaves a slice. A latch at the top was tried there first, on
+the slice's clock pin, but the chain trace showed that the slice's last flop
+sits behind a clock gate inside the slice, so that latch was on another clock
+than its flop. The floorplan check and the chain trace pass on the placed top
+(16 chains of 2,408 to 2,409 flops), and so does the scan shift simulation.
+
+With the slices' chain inputs as in the RTL, equivalence and the RTL check
+pass. The path from ``scan_in`` into a slice is now an asynchronous input at a
+slice pin in the modes where the scan pins are untimed, so it is listed as a
+crossing with its reason (``signoff run --only crossings``: 17 of 17).
+
+Second sign-off
+---------------
+
+The whole run on trial 7's layout passed 27 checks, among them equivalence,
+the RTL check, slack (setup +114.3 ps, hold +10.1 ps), the static drop and the
+mutants. It failed three::
+
+    PASS  ir           2 of 2 items passed, 1066 s
+    FAIL  crossings    12 of 16 items passed, 397 s
+            fail unlisted/func: 16 crossings with no [[crossing]] entry: scan_in[15] (asynchronous) to u_slice3.scan_in[3] (clk).
+    FAIL  drc          3 of 4 items passed, 5522 s
+            fail rule/M7.W.2: 156 of 'Max. horizontal width of M7 : 640nm' at (133.38, 108.16) in cdec_top, ...
+    ERROR record       0 of 1 items passed, 0 s
+
+The crossing is the chain order's (see above) and is now listed. The M7
+straps are now 0.544 um wide. The record needs a run with ``--record``.
+
+Routing of the kept grid
+------------------------
+
+With the grid of trial 10, global route ended 2 edges over in that strip in
+every run (10%, then 5% of M6 kept back), and with 15% of M2 to M5 changed to
+12% as well. The fastroute settings are read at the floorplan, so they now
+count as a floorplan input. Two changes made the last route clean: placement
+aims at 85% route demand, as the slice's does, and M6, which carries no cell
+pins and is used on 6% of its tracks, keeps nothing back. The first detailed
+route then left 3 markers at one net beside the third file's supply bar on M4.
+The ECO now routes the nets of such markers afresh from their guides, which
+cleared them in one round::
+
+    ECO: 3 router markers after the first pass
+    ECO: round 1 routed net309 afresh, 0 router markers
+    ECO: before repair, setup 134.9 ps, hold 12.6 ps
+
+The stage's gate also changed. An incremental route with nothing to reroute
+prints no overflow, and a run with 2 edges over had passed through such a
+route. The gate now keeps the state of the route before it, and it failed on
+that run's log.
+
+===================================  ===============  ===============
+figure                               first kept run   kept run
+===================================  ===============  ===============
+tightest place at global route       120%             121%
+gcell edges over at the last route   0                0
+hold buffers (tree, global route)    1,198, 2,703     1,636, 4,680
+router markers                       0                0
+setup and hold after the ECO (flow)  +135.8, +14.5    +134.9, +12.6
+===================================  ===============  ===============
 
 Clock
 -----
 
 ``make cdec_top-clock`` times the top flat with its four slices, from both
-levels' routed netlists and parasitics. Its script had stopped at linking
-under this machine's OpenROAD, which needs the LEFs first, and the design is
-now linked hierarchically so that each slice's parasitics are read under its
-instance::
+levels' routed netlists and parasitics::
 
-    corner slow: insertion 422.5 ps, skew 50.4 ps over 38567 sinks, trunk 123.3 ps matched within 4.0 ps
-    corner fast: insertion 246.9 ps, skew 31.4 ps over 38567 sinks, trunk 72.6 ps matched within 3.6 ps
+    corner slow: insertion 414.4 ps, skew 61.6 ps over 38567 sinks, trunk 96.7 ps matched within 19.3 ps
+    corner fast: insertion 252.8 ps, skew 52.1 ps over 38567 sinks, trunk 62.1 ps matched within 18.1 ps
 
-Both are within the specification's 600 ps and 100 ps. The trunk to the
-slices is 123 ps against the plan's 220 ps, and the four slices match within
-4 ps against 20 ps.
+Both are within the specification's 600 ps and 100 ps, and the trunk within
+the plan's 220 ps. The four slices' clock pins match within 19.3 ps against
+the plan's 20 ps, which leaves little. The first kept run gave 422.5 ps,
+50.4 ps and 123.3 ps within 4.0 ps at the slow corner.
