@@ -240,6 +240,35 @@ router markers                       0                0
 setup and hold after the ECO (flow)  +135.8, +14.5    +134.9, +12.6
 ===================================  ===============  ===============
 
+Third sign-off
+--------------
+
+The whole run on the kept layout passed 28 checks, among them equivalence, the
+RTL check, crossings (17 of 17), slack (setup +151.3 ps, hold +11.5 ps), the
+deck, lvs, the mutants and the gate-level simulation. It failed one::
+
+    PASS  drc          3 of 3 items passed, 4544 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail cdec_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+The change to the global-route gate in ``tools/layout.mk``, which every slice
+stage reads, had rebuilt the slice from placement after its passing run. The
+rebuilt slice's DEF, netlist, SPEF, LEF and Liberty views are the same files
+byte for byte, but its GDS carries its write time. Without a slice run on that
+GDS, power and drop counted each slice with its Liberty power only (60.4 mW
+in all against 183.5 mW), so that run's drop of 1.13% and 1.51% is not the
+figure. The slice's whole run was repeated on the rebuilt GDS and passed with
+the same figures (setup +8.4 ps, hold +5.3 ps), and then::
+
+    signoff run signoff/cdec_top.toml --only levels,power,ir
+    PASS  power        4 of 4 items passed, 184 s
+    PASS  ir           2 of 2 items passed, 668 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: power_mw=183.48
+
+The drop is 1.19% on VDD and 1.62% on VSS against the top's 2%, worst at the
+fourth register file on VSS, as the trials estimated.
+
 Clock
 -----
 

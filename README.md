@@ -11,18 +11,21 @@ and the top level `cdec_top`.
 
 ![Routed top level with its four slices](runs/cdec_top_final.png)
 
-**The design is not signed off.** The slice partition passes the whole
-sign-off. The top level is routed to GDS with no router marker. Its whole
-sign-off run had not finished (DRC and mutants were still running); of the
-checks that had reported, static IR drop, equivalence and the RTL check fail
-and the rest pass (see Status and `signoff/pending`).
+**The slice passes the whole sign-off; the top's last whole run is open.**
+The slice partition ends with SIGNOFF PASS on its current GDS. The top's last
+finished whole run passed every check but one: `levels` failed because the
+slice's GDS had been rewritten (same layout, new write time) after the slice's
+run. The slice's run was then repeated on that GDS and passed, and
+`signoff run --only levels,power,ir` on the top passed too, but the top's
+whole run was not repeated before this hand-off (see `runs/top_backend.rst`).
+The project's own checks pass on the same layouts.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 943 ps, every mode, both corners | setup +8.4 ps, hold +5.3 ps; SIGNOFF PASS | slice sign-off, recorded in `runs/signoff.csv` (commit ffc28e2) |
-| core clock at SS, top | 943 ps | setup +135.8 ps, hold +14.5 ps on extracted wires after the ECO, flow's timer | top back-end record (commit 3472f30) |
+| core clock at SS, slice | 943 ps, every mode, both corners | setup +8.4 ps, hold +5.3 ps; SIGNOFF PASS | slice sign-off, recorded in `runs/signoff.csv` |
+| core clock at SS, top | 943 ps, every mode, both corners | setup +151.3 ps, hold +11.5 ps | top sign-off, recorded in `runs/signoff.csv` |
 | block throughput | 1 tile / 8 cycles at 8 lanes | 8.00 cycles a tile, 8 lanes | bench `+test=workload` |
 | slice size | about 24,000 cells | 24,637 synthesized (22,877 at 4 lanes), 29,850 placed with taps | slice sign-off |
 | top own size | about 16,000 cells | about 8,700 synthesized | top outline record |
@@ -30,12 +33,13 @@ and the rest pass (see Status and `signoff/pending`).
 | top outline | 2:1 | 429.84 x 216.00 um | top outline record |
 | channels between slices | at most 12 um | 4.3 um | top outline record |
 | slice clock tree | at most 270 ps (plan) | 255.2 ps insertion, 22.7 ps skew (slow corner, own check) | slice back-end record |
-| flat insertion and skew | at most 600 ps, 100 ps | 422.5 ps and 50.4 ps (slow), trunk 123.3 ps matched within 4.0 ps, on the routed levels' extracted wires | top clock check (commit ca663bd) |
-| static IR drop | 0.4% slice, 2.0% top | slice 0.28%; top 5.33% VDD, 5.22% VSS (fails, at the tile-buffer register files) | slice sign-off; top sign-off run in progress |
+| flat insertion and skew | at most 600 ps, 100 ps | 414.4 ps and 61.6 ps (slow), trunk 96.7 ps matched within 19.3 ps (plan 220 ps, 20 ps), on the routed levels' extracted wires | `make cdec_top-clock` on the kept top |
+| flat timing | every mode, both corners | worst setup +45.6 ps (capture, slow), worst hold +9.5 ps (fast) | `make flat-timing-cdec_top` on both levels' sign-off netlists and parasitics |
+| static IR drop | 0.4% slice, 2.0% top | slice 0.28%; top 1.19% VDD, 1.62% VSS | slice sign-off; top `--only levels,power,ir` after the slice's repeated run |
 | scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%) | scan shift run on the placed levels |
-| SLVT share | at most 25% of cells | slice 2.6% of its final netlist | SLVT check |
-| MBIST | pass, signatures as the model | pass with all 12 signatures on the placed top with the routed slice netlist; routed top not run | MBIST netlist check |
-| DRC, LVS | clean | slice clean; top LVS clean, router markers 0, DRC not finished | slice sign-off; top sign-off run in progress |
+| SLVT share | at most 25% of cells | slice 1.7%, top's own cells 0.4%, flat 1.5% of 138,690 cells | `make slvt-share` on both sign-off netlists |
+| MBIST | pass, signatures as the model | pass with all 12 signatures equal to the model's, on the routed top and slice netlists | `make mbist-netlist` |
+| DRC, LVS | clean | both levels pass the deck and LVS; 0 router markers | slice and top sign-off |
 
 Figures that depend on the SRAMs rest on their typical-only timing views with
 a 10% derate and on 5 mW per macro, so they are estimates.
@@ -48,18 +52,15 @@ review or a failing test.
 
 Done: specification, interface and integration documents, design review,
 reference model, RTL, the self-checking top-level testbench (coverage and
-mutants at both levels), constraints for every mode at both levels, the slice
-from RTL to GDS with a passing whole sign-off, the top to global route, scan
-swap and placement-ordered stitching, the equivalence step, the scan shift
-simulation through every chain, the four-state reset run, flat timing, SLVT
-share and MBIST on the netlist.
+mutants at both levels), constraints for every mode at both levels, both
+levels from RTL to GDS with whole sign-off runs, scan swap and
+placement-ordered stitching with a chain description traced against the
+netlist, the scan shift simulation through every chain, the four-state reset
+run, flat timing and flat clock, SLVT share and MBIST on the routed netlists.
+The layout records are in `runs/`.
 
-Open: the top level's static IR drop (the cure that fixed the slice, a strap
-pair between the M5 straps over each register file, is untried at the top),
-the 16 slice chain inputs that equivalence and the RTL check see as changed by
-scan stitching, the top's DRC and mutant results, and the flat timing and MBIST
-runs on the routed top netlist, which read the top's sign-off netlist and
-parasitics. Known items are listed in `signoff/pending`.
+Not run: `make signoff` from a clean build in one go. Its parts ran one by
+one on the kept layouts (see the records).
 
 Known misses and weaknesses:
 
@@ -74,6 +75,20 @@ Known misses and weaknesses:
 - The scan shift simulation runs without delays, so it shows order, polarity
   and connectivity but not shift timing, which the shift mode's timing covers.
 - Reading `ERROR_COUNT` while the count is changing is not tested.
+- The drop analysis draws a hardened block's current at the middle of each
+  of its supply pins, so the top's M6 pair is set across the slices' middle
+  line. Each register file counts with 5 mW on top of its Liberty power
+  (10.8 mW in all), so the drop is pessimistic there.
+- The deck runs on 190 of the top's 946 windows, as sign-off draws them;
+  the other windows are not checked.
+- The slices' clock pins match within 19.3 ps against the plan's 20 ps.
+- A GDS carries its write time, so a level rebuilt from unchanged inputs
+  (for example after a change to `tools/layout.mk`, which every stage reads)
+  gets a GDS that its earlier sign-off run has not judged.
+- The comment on the slice's scan port delays still speaks of a lockup latch
+  at the top in front of the slice's chain input. The 6 ns budget still holds
+  (the tester's 4 ns and the top's wires), and the comment is left so that the
+  signed-off slice is not rebuilt.
 
 ## Building and testing
 
