@@ -38,8 +38,8 @@ cdec_top    global      +112.0    0          +13.1     0         n/r    64,284  
             route                                                                   demand 85%)
 cdec_top    routed      +134.9    0          +12.6     0         0, 0   64,284      same
             and ECO
-cdec_top    sign-off    +151.3    0          +11.5     0         0      64,284      same; drop 1.19% and 1.62%
-                                                                                    (run with levels, power, ir)
+cdec_top    sign-off    +151.3    0          +11.5     0         0      64,284      same; drop 1.19% and 1.62%;
+                                                                                    SIGNOFF PASS
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took

@@ -30,7 +30,7 @@ cdec_top,exceptions,25
 cdec_top,hold_slack_ns,0.011508
 cdec_top,max_delays_ns,36.943
 cdec_top,period_ns,0.943
-cdec_top,power_mw,60.4112
+cdec_top,power_mw,183.476
 cdec_top,setup_slack_ns,0.151335
 cdec_top,synth_cells,8518
 cdec_top,tile_cycles_at_8_lanes,8

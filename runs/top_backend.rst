@@ -269,6 +269,10 @@ the same figures (setup +8.4 ps, hold +5.3 ps), and then::
 The drop is 1.19% on VDD and 1.62% on VSS against the top's 2%, worst at the
 fourth register file on VSS, as the trials estimated.
 
+The top's whole run was then repeated on the same files and ends with
+SIGNOFF PASS (29 checks passed, setup +151.3 ps, hold +11.5 ps, 183.48 mW),
+recorded in ``runs/signoff.csv``.
+
 Clock
 -----
 

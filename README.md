@@ -11,14 +11,12 @@ and the top level `cdec_top`.
 
 ![Routed top level with its four slices](runs/cdec_top_final.png)
 
-**The slice passes the whole sign-off; the top's last whole run is open.**
-The slice partition ends with SIGNOFF PASS on its current GDS. The top's last
-finished whole run passed every check but one: `levels` failed because the
-slice's GDS had been rewritten (same layout, new write time) after the slice's
-run. The slice's run was then repeated on that GDS and passed, and
-`signoff run --only levels,power,ir` on the top passed too, but the top's
-whole run was not repeated before this hand-off (see `runs/top_backend.rst`).
-The project's own checks pass on the same layouts.
+**Both levels pass the whole sign-off.** The slice partition and the top
+level, with its four routed slices, each end with SIGNOFF PASS on their
+current GDS, and both runs are recorded in `runs/signoff.csv`. The project's
+own checks (flat timing, flat clock, scan shift, four-state reset, MBIST on
+the routed netlists, SLVT share and the floorplan checks) pass on the same
+layouts.
 
 ## Targets and results
 
@@ -35,7 +33,7 @@ The project's own checks pass on the same layouts.
 | slice clock tree | at most 270 ps (plan) | 255.2 ps insertion, 22.7 ps skew (slow corner, own check) | slice back-end record |
 | flat insertion and skew | at most 600 ps, 100 ps | 414.4 ps and 61.6 ps (slow), trunk 96.7 ps matched within 19.3 ps (plan 220 ps, 20 ps), on the routed levels' extracted wires | `make cdec_top-clock` on the kept top |
 | flat timing | every mode, both corners | worst setup +45.6 ps (capture, slow), worst hold +9.5 ps (fast) | `make flat-timing-cdec_top` on both levels' sign-off netlists and parasitics |
-| static IR drop | 0.4% slice, 2.0% top | slice 0.28%; top 1.19% VDD, 1.62% VSS | slice sign-off; top `--only levels,power,ir` after the slice's repeated run |
+| static IR drop | 0.4% slice, 2.0% top | slice 0.28%; top 1.19% VDD, 1.62% VSS | slice and top sign-off |
 | scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%) | scan shift run on the placed levels |
 | SLVT share | at most 25% of cells | slice 1.7%, top's own cells 0.4%, flat 1.5% of 138,690 cells | `make slvt-share` on both sign-off netlists |
 | MBIST | pass, signatures as the model | pass with all 12 signatures equal to the model's, on the routed top and slice netlists | `make mbist-netlist` |
