@@ -79,11 +79,9 @@ stopped the clock tree stage.
 
 The kept run's global route ended with no edge over. The tightest place was
 the first file's pin edge at 120% of what detailed routing can fill, and
-detailed routing ended with no marker after its usual passes::
+detailed routing ended with no marker after its usual passes (1.2% of the
+die above 100% at global route)::
 
-    [INFO GRT-9011] Tightest area (71.8, 190.4) (74.1, 192.7) um: 120% of what
-      detailed routing can fill; 1.2% of the die is above 100%.
-    [INFO DRT-0199]   Number of violations = 0.
     ECO: 0 router markers after the first pass
     ECO: before repair, setup 135.8 ps, hold 14.5 ps
 
