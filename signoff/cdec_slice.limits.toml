@@ -29,3 +29,10 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeram7_64x256 = 5.0, fakeregfile_128x64 = 5.0 }
+
+# slice outline at RTL freeze: 1.5:1 at 53% utilization of the routed slice (cells, taps and
+# macros, 7,471 um2), rounded to half a point either way, with the 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+min = 14450.0
+max = 14760.0

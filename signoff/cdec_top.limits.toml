@@ -84,3 +84,8 @@ macro_mw = { fakeregfile_128x64 = 5.0 }
 figure = "tile_cycles_at_8_lanes"
 value = "bench_cycles_per_tile * bench_gather_lanes / 8"
 max = 8.0
+
+# top outline at RTL freeze: 2:1 around one row of four slices, no larger than the frozen floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 92900.0
