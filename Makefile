@@ -51,7 +51,7 @@ cdec_slice_grt_inputs = $(cdec_slice_backend) $(addprefix $(call results,cdec_sl
 cdec_slice_route_inputs = $(cdec_slice_backend) $(addprefix $(call results,cdec_slice)/,5_1_grt.odb 5_1_grt.sdc)
 cdec_slice_eco_inputs = $(cdec_slice_backend) flow/cdec_slice/eco.tcl \
   $(addprefix $(call results,cdec_slice)/,5_route.odb 5_route.sdc)
-cdec_slice_final_inputs = $(cdec_slice_backend) $(addprefix $(call results,cdec_slice)/,6_1_fill.odb 6_1_fill.sdc)
+cdec_slice_final_inputs = $(cdec_slice_backend) scripts/gds_fixed_dates.py $(addprefix $(call results,cdec_slice)/,6_1_fill.odb 6_1_fill.sdc)
 
 cdec_top_synth_inputs = $(cdec_top_RTL) $(wildcard $(dir $(cdec_top_SDC))*.sdc) $(cdec_slice_views) \
   flow/cdec_top/rtl.mk flow/cdec_top/config.mk $(TOOL_FILES)
@@ -139,10 +139,12 @@ $(BUILD)/%/eco.done: $(BUILD)/%/eco.sum
 	$(call flow,$*) run RUN_SCRIPT=$(ROOT)/flow/$*/eco.tcl >> $(BUILD)/$*/eco.log 2>&1
 	touch $@
 
-# final database, DEF, netlist and GDS
+# Final database, DEF, netlist and GDS. The GDS headers' write times are
+# cleared, so that unchanged inputs give the same file.
 $(BUILD)/%/final.done: $(BUILD)/%/final.sum
 	$(call flow,$*) vars > $(BUILD)/$*/final.log 2>&1
 	$(call flow,$*) do-6_final.sdc do-6_report do-gds >> $(BUILD)/$*/final.log 2>&1
+	python3 scripts/gds_fixed_dates.py $(call results,$*)/6_final.gds >> $(BUILD)/$*/final.log 2>&1
 	touch $@
 
 # floorplan and scan targets on the placed level
@@ -240,7 +242,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(
 include $(ROOT)/tools/scan_shift.mk
 
 # equivalence of the flow's netlists with the RTL
-include $(ROOT)/tools/eqcheck.mk
+include $(ROOT)/tools/equivalence.mk
 
 # continuous integration
 include $(ROOT)/ci.mk

@@ -7,7 +7,7 @@ cdec_top_grt_inputs = $(cdec_top_backend) $(addprefix $(call results,cdec_top)/,
 cdec_top_route_inputs = $(cdec_top_backend) $(addprefix $(call results,cdec_top)/,5_1_grt.odb 5_1_grt.sdc)
 cdec_top_eco_inputs = $(cdec_top_backend) flow/cdec_top/eco.tcl \
   $(addprefix $(call results,cdec_top)/,5_route.odb 5_route.sdc)
-cdec_top_final_inputs = $(cdec_top_backend) flow/cdec_top/final_report.tcl \
+cdec_top_final_inputs = $(cdec_top_backend) flow/cdec_top/final_report.tcl scripts/gds_fixed_dates.py \
   $(call results,cdec_slice)/6_final.gds $(addprefix $(call results,cdec_top)/,6_1_fill.odb 6_1_fill.sdc)
 
 # Flat clock insertion delay and skew, and the slices' trunk, from the two
