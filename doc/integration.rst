@@ -7,31 +7,73 @@ blocks, one per memory partition. Each block has one core clock, one TAP, 16
 scan chains and memory BIST on its twelve SRAMs. What the block does, and its
 budgets, are in the *Lakelet-CDEC specification*. What is seen at its pins is
 in the *Lakelet-CDEC interface*. These notes add what the chip team needs to
-place, clock, reset and test it.
+place, clock, reset, power and test it.
 
-Views
------
+Both levels are routed and pass the whole sign-off. Every figure below names
+the run that measured it, using the short names of this table.
 
-==============================  ===========  ============================================
-view                            level        state
-==============================  ===========  ============================================
-LEF abstract                    slice        built from the placed slice for the top level
-Liberty, slow, typical and      slice        built from the placed slice for the top level
-fast corners
-LEF abstract, Liberty           top          not built yet
-Verilog netlist                 both         not built yet from a routed database
-GDS                             both         not built yet
-SPEF                            both         not built yet
-SDC, one file per mode          both         in the constraints folder, one per mode
-layout database                 both         placed only so far
-==============================  ===========  ============================================
+======================  ===============================================================  ==============================
+run                     what it is                                                       record
+======================  ===============================================================  ==============================
+slice sign-off          the slice's whole sign-off run repeated on its rebuilt GDS,      ``runs/signoff.csv``,
+                        SIGNOFF PASS                                                     ``runs/top_backend.rst``
+top sign-off 4          the top's fourth whole sign-off run, on the kept layout with     ``runs/signoff.csv``,
+                        the routed slices, SIGNOFF PASS                                  ``runs/top_backend.rst``
+flat clock              ``make cdec_top-clock`` on both levels' routed netlists and      ``runs/top_backend.rst``,
+                        parasitics, the layouts of the two runs above                    section "Clock"
+slice clock             ``make cdec_slice-clock`` on the routed slice                    ``runs/slice_backend.rst``
+flat timing             ``make flat-timing-cdec_top`` on both sign-off netlists and      ``README.md``
+                        their parasitics
+scan shift              the scan shift simulation through every chain on the placed      ``README.md``
+                        levels
+======================  ===============================================================  ==============================
 
-The views that are not built yet come with the routed databases and are to be
-built by the Makefile like the slice's abstract. The mode constraints of the top level
-are ``func``, ``shift``, ``capture``, ``mbist`` and ``tap``. They count port
-delays from the mean clock arrival at the block's registers, which a helper of
-the sign-off installation computes, so a chip flow that reads them as they
-stand needs that installation.
+Outline and pins
+----------------
+
+The top is 2:1, long side east to west, with the four slices side by side in
+its middle band. Utilization counts cells, taps and macros over the core, and
+at the top it includes the slices and the tile-buffer macros.
+
+=====  ==================  ==================  ===========  ==============
+level  die (um)            core (um)           utilization  run
+=====  ==================  ==================  ===========  ==============
+slice  100.44 x 149.58     98.28 x 147.42      51.6%        slice sign-off
+top    429.84 x 216.00     427.68 x 213.84     70.3%        top sign-off 4
+=====  ==================  ==================  ===========  ==============
+
+The pins of the top are on three edges, as placed in the routed DEF of top
+sign-off 4. Positions are measured from the die's south-west corner. The east
+edge has no pins.
+
+=====  ======================================================  =====  ==============================
+edge   pins                                                    layer  span along the edge (um)
+=====  ======================================================  =====  ==============================
+north  ``clk``, ``rst_n``                                      M7     211.0 to 212.0
+north  ``l2_data``, ``l2_valid``, ``l2_ready``, ``l2_last``    M7     64.3 to 383.8
+south  ``rop0_*``                                              M7     40.6 to 110.9
+south  ``rop1_*``                                              M7     144.4 to 216.0
+south  ``rop2_*``                                              M7     250.6 to 318.9
+south  ``rop3_*``                                              M7     354.6 to 426.5
+west   ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``          M6     180.9 to 201.9
+west   ``scan_en``, ``scan_in``, ``scan_out``                  M6     10.8 to 129.6
+=====  ======================================================  =====  ==============================
+
+Layers
+------
+
+==========  ===============  ==========================================  ==============
+level       signal routing   supply                                      run
+==========  ===============  ==========================================  ==============
+slice       M2 to M5         M1 and M2 rails, M5 straps, which are the    slice sign-off
+                             slice's supply pins
+top         M2 to M7         M6 and M7 straps, M8 and M9 carry power     top sign-off 4
+                             only and take the bumps
+==========  ===============  ==========================================  ==============
+
+The routing check of each run found no signal net above the level's top
+signal layer. The chip cannot route over the block, because the abstract
+obstructs M1 to M7 and M8 and M9 hold the block's supply grid.
 
 Clocks
 ------
@@ -44,11 +86,30 @@ capture pulses come at speed from the chip's clock controller.
 
 The insertion delay from the ``clk`` pin to every flop and SRAM clock pin is
 budgeted at most 600 ps with at most 100 ps of skew (specification, section
-"Clock latency"). The chip balances the L2 and ROP neighbours to the block's
-insertion delay. The port budgets of the specification, section "Port
-budgets", count from the mean clock arrival at the block's registers, so the
-neighbours' own delays add to that arrival. The block's measured insertion
-delay and skew are not available yet.
+"Clock latency"). The flat figures below are read with the port's driving cell
+and the 5% late derate, over all 38,567 clock sinks of the block, slices
+included.
+
+======================================================  ========  ========  =========  ==============
+figure                                                  slow      fast      limit      run
+======================================================  ========  ========  =========  ==============
+insertion delay, ``clk`` pin to the latest sink         414.4 ps  252.8 ps  600 ps     flat clock
+skew over all sinks                                     61.6 ps   52.1 ps   100 ps     flat clock
+trunk to the four slice clock pins                      96.7 ps   62.1 ps   220 ps     flat clock
+spread of the trunk at the four slice pins              19.3 ps   18.1 ps   20 ps      flat clock
+insertion inside a slice                                255.2 ps  152.9 ps  270 ps     slice clock
+mean ``clk`` arrival at the top's port registers        363.7 ps  216.8 ps             top sign-off 4
+skew at the top's ``clk`` port registers                17.2 ps   14.9 ps   47.15 ps   top sign-off 4
+mean ``tck`` arrival at the TAP's port registers        95.3 ps   54.1 ps              top sign-off 4
+======================================================  ========  ========  =========  ==============
+
+The latest sink at the slow corner is a tile-buffer SRAM clock pin, and its
+arrival rests on the macro's typical-only pin model, so the insertion delay and
+skew are estimates. The latest flop arrives at 409.1 ps. The limits of 220 ps
+and 20 ps for the trunk and 270 ps for the slice are the plan's split of the
+600 ps. The port budgets of the specification, section "Port budgets", count
+from the mean arrival at the port registers, so the chip balances the L2 and
+ROP neighbours to 363.7 ps at the slow corner and adds their own delays to it.
 
 Resets
 ------
@@ -57,6 +118,19 @@ Resets
 at least 16 ``clk`` cycles with ``clk`` running, since the functional flops
 reset synchronously. ``trst_n`` must stay low for at least 2 ``tck`` cycles.
 What each reset does alone is in the specification, section "Resets".
+
+===========  ==============  ==============================================================  ==============
+reset        minimum length  tested                                                          run
+===========  ==============  ==============================================================  ==============
+``rst_n``    16 ``clk``      exactly 16 cycles, alone and in mid-traffic at random ``clk``   top sign-off 4
+             cycles          phases, with a transfer in the first cycle after it, on the
+                             routed netlists from four start states
+``trst_n``   2 ``tck``       40.5 ns (2 cycles and 0.5 ns) from a random ``tck`` phase, on   top sign-off 4
+             cycles          the routed netlists from four start states
+===========  ==============  ==============================================================  ==============
+
+The release of ``rst_n`` at the synchronizer's asynchronously cleared flops
+has 903 ps of recovery slack at the slow corner in top sign-off 4.
 
 ``trst_n`` must be asserted at power-up, before ``rst_n`` is released, or the
 TAP taken to Test-Logic-Reset with five ``tck`` cycles of ``tms`` high. The
@@ -86,6 +160,12 @@ until ``trst_n`` or Test-Logic-Reset clears it. In ``test_mode`` the tester
 drives the core reset straight from ``rst_n``, so reset can be tested as a
 scan input.
 
+Every mode closes at the slow and fast corners. The worst setup and hold
+slacks are 151.3 ps and 11.5 ps in top sign-off 4, and 8.4 ps and 5.3 ps in
+slice sign-off. Timed flat across both levels, the worst setup slack is 45.6
+ps (``capture``, slow) and the worst hold slack 9.5 ps (fast), in the flat
+timing run.
+
 Scan chains
 -----------
 
@@ -102,9 +182,17 @@ generation note that:
 - the TAP is not scanned and keeps ``test_mode`` set through shift and
   capture.
 
-The chain lengths and the order of flops in each chain come from the
-placement-ordered stitching. They will be handed over as a chain table from
-the routed databases, and are not available yet.
+==============================  ==================================  ====================
+figure                          measured                            run
+==============================  ==================================  ====================
+chains of the block             16 of 2,408 to 2,409 flops          scan shift
+chains of a slice               4 of 2,184 flops                    scan shift
+lockup latches                  77 in each slice, 50 in the top's   routed netlists of
+                                own logic                           both sign-off runs
+==============================  ==================================  ====================
+
+The chain tables of the hand-off give the order of the flops in each chain,
+traced from the routed netlist.
 
 Memory BIST
 -----------
@@ -124,32 +212,127 @@ section "TAP". A run goes as follows:
    the good signature of macro m.
 #. Assert ``rst_n`` before traffic.
 
+On the routed netlists the run passes with all twelve signatures equal to the
+reference model's, and a run with stuck macros fails them (``make
+mbist-netlist``, and the gate-level runs of top sign-off 4).
+
 Power and bumps
 ---------------
 
 The block has one supply pair and no power domains. Supply comes from one
 bump array at 50 um pitch over the whole block, VDD and VSS alternating, on M8
-and M9, which carry power only. The block's IR-drop limit and its split
-between the levels are in the specification, section "Power and IR drop". The
-limit counts from the bumps, so any drop ahead of them belongs to the chip's
-own budget.
+and M9, which carry power only. The drop limit counts from the bumps, so any
+drop ahead of them belongs to the chip's own budget.
 
-Estimates and open figures
---------------------------
+================================  ===========================================================
+bump array                        value
+================================  ===========================================================
+sites                             8 columns by 4 rows, 16 VDD and 16 VSS
+pitch                             50 um in both directions, centred on the die
+first site (column 0, row 0)      39.92 um east and 33.00 um north of the die's south-west
+                                  corner, VDD
+rails                             VDD where column plus row is even, VSS where it is odd
+model in the drop analysis        a 16 um pad at each site, fed at 126 points a rail on the
+                                  M9 straps under the pads
+================================  ===========================================================
+
+The sites follow from the die of top sign-off 4, and the bump feed points that
+its drop analysis used were written from that layout's grid.
+
+Power is read at the typical corner over the workload of the top-level
+testbench (``+test=workload``), in which all four slices decode 32-color tiles
+with the widest residuals, from 826.5 ns to 2,852.1 ns of the run with ``clk``
+at 943 ps.
+
+==============================  ========  ==============
+part                            power     run
+==============================  ========  ==============
+block                           183.5 mW  top sign-off 4
+four slices                     123.1 mW  slice sign-off
+four tile-buffer macros         43.5 mW   top sign-off 4
+top's own cells                 16.9 mW   top sign-off 4
+one slice                       30.8 mW   slice sign-off
+two SRAMs of one slice          18.8 mW   slice sign-off
+==============================  ========  ==============
+
+Each SRAM counts with its Liberty power plus the 5 mW that the specification
+assumes for a macro. The static drop at that power is split between the levels
+as the specification states (section "Power and IR drop"), and is given in
+percent of 0.7 V.
+
+=====================  ==================  ==================  =====  ==============
+level                  VDD                 VSS                 share  run
+=====================  ==================  ==================  =====  ==============
+top                    1.19% (8.34 mV)     1.62% (11.32 mV)    2.0%   top sign-off 4
+slice                  0.28% (1.99 mV)     0.27% (1.89 mV)     0.4%   slice sign-off
+block, sum             1.48% (10.33 mV)    1.89% (13.21 mV)    2.4%
+block at 1.25 times    1.85% (12.92 mV)    2.36% (16.52 mV)    3.0%
+=====================  ==================  ==================  =====  ==============
+
+The two last rows are derived from the first two, because static drop adds
+over the levels and is linear in current. The worst VDD drop of the top is at
+a hold buffer near the north edge (70.2 um, 214.1 um), and the worst VSS drop
+at the fourth tile-buffer macro (390.6 um, 197.8 um).
+
+Views
+-----
+
+``make handoff`` writes the views of each level under ``build/handoff/`` from
+that level's routed database.
+
+==================  ===============================================================================
+view                content
+==================  ===============================================================================
+GDS                 the level's layout, at the top with the routed slices merged, and the SRAMs
+                    as abstracts (the kit has no GDS for them)
+LEF abstract        outline, signal pins, obstructions on M1 to M7, and supply pins on M8 and M9
+Liberty             slow, typical and fast, each written from the routed database in its own
+                    session
+Verilog             the routed netlist, with and without supply pins
+SPEF                one file per extraction corner
+SDC                 one file per mode (``func``, ``shift``, ``capture``, ``mbist``, ``tap``),
+                    written by the timer from the routed database
+DEF and database    the final layout database and its DEF
+chain tables        the order of every scan chain, traced from the routed netlist
+==================  ===============================================================================
+
+The SDC files hold the port delays already counted from the mean clock
+arrival at the block's registers, so a chip flow reads them as they stand.
+
+Liberty arcs
+~~~~~~~~~~~~
+
+The table of the corner and mode that each kind of Liberty arc is taken from
+comes with the hand-off views and is not written yet.
+
+Estimates
+---------
 
 The SRAM macros have a typical Liberty view only (0.7 V, 25 C) and no GDS.
 Every figure that rests on them is an estimate:
 
 - timing of every path to or from an SRAM pin, at every corner, which is
   derated by 10% to stand in for the missing corners;
-- the slice's Liberty views, wherever they include such paths;
-- SRAM power, taken as 5 mW a macro, and every power and IR-drop figure that
-  includes it.
+- the clock arrival at the SRAM clock pins, and with it the block's insertion
+  delay and skew, whose latest sink is such a pin;
+- the Liberty views of both levels, wherever they include such paths;
+- SRAM power, taken as the Liberty power plus 5 mW a macro, and every power
+  and IR-drop figure above, which includes it.
 
 DRC and LVS see the SRAMs as black boxes.
 
-Nothing below has been measured yet: area and utilization of either level,
-timing in each mode at both corners, clock insertion delay and skew, power, IR
-drop, chain lengths and balance, the SLVT share, and the block's throughput
-with real slices in the top-level testbench. They are recorded in the run
-records as the routed runs come in.
+Not measured
+------------
+
+- Drop at 1.25 times the workload's power was not analysed. It is derived
+  linearly above.
+- Dynamic drop and electromigration were not checked. Only static drop was.
+- Power leaves out glitches, because the activity comes from a run without
+  cell delays.
+- The DRC deck ran on 190 of the top's 946 windows, as sign-off draws them.
+  The other windows were not checked.
+- The kit has no LVS deck and no antenna rules. Sign-off traced the GDS's
+  metal and vias to the cells' pins, and extracted no devices.
+- The scan shift simulation runs without delays, so shift timing rests on the
+  ``shift`` mode's static timing.
+- No chip-level flow has read the hand-off views yet.
