@@ -35,16 +35,18 @@ ci:
 # on the slice and then the top, one at a time, and the project's own checks.
 # Each part runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_STEPS := cdec_slice-final cdec_top-final signoff-cdec_slice signoff-cdec_top \
-  flat-timing-cdec_slice flat-timing-cdec_top slvt-share mbist-netlist \
-  scan-shift-cdec_slice scan-shift-cdec_top reset-unknowns cdec_slice-check cdec_top-check
+  flat-timing-cdec_slice flat-timing-cdec_top cdec_slice-clock cdec_top-clock slvt-share \
+  mbist-netlist scan-shift-cdec_slice scan-shift-cdec_top reset-unknowns \
+  cdec_slice-check cdec_top-check
+SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff signoff-cdec_slice signoff-cdec_top
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
 signoff-cdec_slice: $(BUILD)/cdec_slice/final.done
-	signoff run signoff/cdec_slice.toml -j 4
+	signoff run signoff/cdec_slice.toml -j $(SIGNOFF_JOBS)
 signoff-cdec_top: $(BUILD)/cdec_top/final.done
-	signoff run signoff/cdec_top.toml -j 4
+	signoff run signoff/cdec_top.toml -j $(SIGNOFF_JOBS)
 
 # Hand-off views of each level for chip integration: GDS, LEF, Liberty for each
 # corner, netlist, SPEF, DEF, the constraints of every mode and, once the scan
