@@ -52,9 +52,10 @@ set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan chains
-# The top's lockup latches on a chain open in the low half of the 10 ns shift clock, so a chain
-# bit reaches scan_in at the falling edge plus up to 1 ns of latch and wire, 6 ns. The top keeps
-# 4 ns after scan_out for its latch, wires and next segment, as at the block's own scan pins.
+# Each chain enters the slice straight from the block's scan_in pin, which the tester drives up
+# to 4 ns after the 10 ns shift clock's edge, and the top's buffers and wires to the slice take up
+# to 2 ns more. Each chain leaves through the slice's own lockup latch, which opens in the low half
+# of the shift clock. The top keeps 4 ns after scan_out for its wires and its next segment.
 set_input_delay {*}$outside -max 6000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]

@@ -31,8 +31,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* \
   DFF*_SL DLL*_SL DHL*_SL ICG*_SL
 
 # floorplan: outline derived in the specification, section Floorplan
-export DIE_AREA  = 0 0 100.44 149.58
-export CORE_AREA = 1.08 1.08 99.36 148.50
+export DIE_AREA  = 0 0 99.144 147.69
+export CORE_AREA = 1.08 1.08 98.064 146.61
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

@@ -20,15 +20,17 @@ foreach inst [$block getInsts] {
 }
 
 # The index map starts a quarter of the core up, above the gather's rows. The
-# color list follows 20 rows higher, so that the macros' row halos stay apart
-# and the rows between them run the full width.
+# color list follows 30 rows higher, so that the macros' row halos stay apart
+# and the rows between them run the full width. Routes to the index map's pins
+# turn east under the color list: with 20 rows on the 53% core, its south-west
+# corner had two gcell edges over capacity after repair.
 set index_y [expr { $core_south + round($core_height * 0.25 / $row_height) * $row_height }]
 set index_width [expr { [[$index_ram getMaster] getWidth] / double($dbu) }]
 set index_height [expr { [[$index_ram getMaster] getHeight] / double($dbu) }]
 place_macro -macro_name [$index_ram getName] -orientation R0 \
   -location [list [expr { $core_east - $index_width }] $index_y]
 
-set color_y [expr { $index_y + $index_height + 20 * $row_height }]
+set color_y [expr { $index_y + $index_height + 30 * $row_height }]
 set color_width [expr { [[$color_ram getMaster] getWidth] / double($dbu) }]
 place_macro -macro_name [$color_ram getName] -orientation R0 \
   -location [list [expr { $core_east - $color_width }] $color_y]
