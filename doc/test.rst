@@ -1,0 +1,507 @@
+Lakelet-CDEC scan and memory BIST
+=================================
+
+Lakelet-CDEC (``cdec_top``, with four copies of the hardened partition
+``cdec_slice``) is tested in three ways. Full scan covers every flop on
+``clk`` except the reset synchronizer, in 16 chains that each run through one
+slice and then through a segment of the top level's own flops. Memory BIST
+runs March C- at speed on the twelve SRAMs and keeps a pass flag and a 32-bit
+signature for each. An IEEE 1149.1 TAP on ``tck`` sets the test mode, starts
+MBIST and reads its results. This page gives what test engineering needs to
+write scan patterns and an MBIST program for the block. The design is in the
+*Lakelet-CDEC specification* and what is seen at the pins in the
+*Lakelet-CDEC interface*.
+
+Each figure below names its source, using these short names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - source
+     - what it is
+   * - routed netlists
+     - the netlists of the last sign-off run of each level,
+       ``build/signoff/cdec_slice/layout/final.v`` and
+       ``build/signoff/cdec_top/layout/final.v``
+   * - chain trace
+     - ``scripts/chain_description.py`` run on the routed netlists against
+       the chain reports of the placed levels
+   * - scan shift run
+     - ``make scan-shift-cdec_top`` and ``make scan-shift-cdec_slice``, which
+       trace the chains on the placed levels, shift a stream through each one
+       and leave their tables in ``build/scan_shift/``
+   * - model
+     - ``python3 model/cdec_mbist.py``, the reference model of the collars.
+       ``model/gen_cases.py`` writes its good and stuck signatures to
+       ``tests/cases/mbist.hex``
+   * - MBIST netlist run
+     - ``make mbist-netlist``, the TAP sequence of ``tb/mbist_netlist_tb.sv``
+       on the routed netlists, once clean and once with the read data of
+       macro 9 stuck at zero
+   * - bench
+     - the top-level testbench on RTL in the top's last sign-off run, with
+       ``+test=mbist``, ``+test=mbist_fault`` and ``+test=tap_reset``
+   * - RTL
+     - counts read from the RTL in ``rtl/``
+
+Test modes
+----------
+
+``test_mode`` is a register in the TAP, not a pin. It is set with the
+instruction ``TEST_MODE`` and cleared by ``trst_n`` or by Test-Logic-Reset.
+It has two effects in the core. The core reset follows ``rst_n`` directly,
+without the reset synchronizer, and the read data of the SRAMs is forced to
+zero (see "SRAMs in test mode" below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - control
+     - shift
+     - capture
+     - MBIST
+   * - ``clk``
+     - 10 ns (100 MHz) from the tester
+     - a launch and a capture pulse at 943 ps from the chip's clock
+       controller
+     - 943 ps
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``rst_n``
+     - high
+     - high
+     - high, after a core reset
+   * - ``trst_n``
+     - high
+     - high
+     - high
+   * - ``tck``
+     - TAP parked in Run-Test/Idle, ``tck`` may stop
+     - as in shift
+     - 20 ns (50 MHz)
+
+Scan
+----
+
+Entering shift and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. Reset the TAP with ``trst_n`` low for at least two ``tck`` cycles, or with
+   five ``tck`` cycles of ``tms`` high, and go to Run-Test/Idle.
+#. Load the instruction ``TEST_MODE`` (0010), shift a 1 into its one-bit
+   register and pass Update-DR. ``test_mode`` changes at the ``tck`` edge that
+   leaves Update-DR, and the constraints give it 10 ns to reach its loads, so
+   the first ``clk`` edge of the test comes at least 10 ns later. A Capture-DR
+   of the same register reads the value back.
+#. Leave the TAP in Run-Test/Idle, where ``tck`` may stop. Keep ``trst_n``
+   high and keep the TAP out of Test-Logic-Reset for the whole scan test,
+   because either clears ``test_mode``.
+#. Hold ``rst_n`` high through shift and capture.
+#. Shift with ``scan_en`` at 1 and ``clk`` at 10 ns. A full load takes as many
+   cycles as the longest chain has flops.
+#. Capture with ``scan_en`` at 0 and two ``clk`` pulses at 943 ps, the first
+   launching and the second capturing (launch on capture). Then set
+   ``scan_en`` to 1 and unload while the next pattern is loaded.
+#. To leave scan test, reset the TAP, which clears ``test_mode``, and then
+   reset the core with ``rst_n`` before any traffic, because the flops hold
+   pattern data.
+
+In shift the constraints leave the tester 4 ns of the 10 ns period at each
+scan pin (``scan_en``, ``scan_in`` and ``scan_out``), counted from the clock's
+arrival at the block's registers. Each chain ends in a lockup latch that is
+open while ``clk`` is low, so ``scan_out`` changes shortly after each falling
+edge of ``clk`` and holds through the following high phase. The scan shift run
+drives ``scan_in`` at the falling edge and strobes ``scan_out`` just before the
+next rising edge. A bit applied in shift cycle n then appears at ``scan_out``
+in cycle n + L, where L is the number of flops in the chain, because the
+latches add no cycle. After the capture pulse the last flop's captured value
+is at ``scan_out`` as soon as ``clk`` is low, before the first shift edge.
+
+``scan_en`` reaches the flops and clock gates through buffer trees only, at
+both levels, and is timed within one shift period. The capture constraints
+hold it constant, so it must be low for at least one 10 ns period before the
+launch pulse, and it may rise again only after the capture pulse. Clock gates
+take ``scan_en`` on their test enable, so all gated branches are clocked in
+shift, and in capture the gates follow their functional enables, which come
+from scanned flops.
+
+The capture constraints also hold ``rst_n`` high, so patterns that drive it
+low around the at-speed pulses are not timed. The functional ports keep their
+at-speed budgets in capture (specification, section "Port budgets").
+
+Chains
+~~~~~~
+
+Chain i enters chain i mod 4 of slice i / 4 at ``scan_in[i]`` and runs
+through that slice chain's 2,184 flops. It leaves the slice through the
+slice's own end latch and goes on through a segment of 224 or 225 of the top
+level's own flops to a last latch in front of ``scan_out[i]``. The table gives
+each chain as the chain trace finds it in the routed netlists. The scan shift
+run on the placed levels (``build/scan_shift/cdec_top/chains.tsv``) gives the
+same flops, latches and polarity, and its 2,473-bit stream passed through all
+16 chains without a mismatch.
+
+=====  ======================  ===================  ========  ===========  ==========
+chain  slice chain             flops, slice + top   latches   latches      polarity
+                                                    in slice  in top
+=====  ======================  ===================  ========  ===========  ==========
+0      ``u_slice0`` chain 0    2,184 + 224 = 2,408  9         2            true
+1      ``u_slice0`` chain 1    2,184 + 225 = 2,409  26        3            inverted
+2      ``u_slice0`` chain 2    2,184 + 224 = 2,408  25        3            true
+3      ``u_slice0`` chain 3    2,184 + 225 = 2,409  17        3            inverted
+4      ``u_slice1`` chain 0    2,184 + 224 = 2,408  9         2            true
+5      ``u_slice1`` chain 1    2,184 + 225 = 2,409  26        3            inverted
+6      ``u_slice1`` chain 2    2,184 + 225 = 2,409  25        1            inverted
+7      ``u_slice1`` chain 3    2,184 + 225 = 2,409  17        3            inverted
+8      ``u_slice2`` chain 0    2,184 + 224 = 2,408  9         4            true
+9      ``u_slice2`` chain 1    2,184 + 225 = 2,409  26        5            inverted
+10     ``u_slice2`` chain 2    2,184 + 225 = 2,409  25        5            inverted
+11     ``u_slice2`` chain 3    2,184 + 225 = 2,409  17        3            inverted
+12     ``u_slice3`` chain 0    2,184 + 224 = 2,408  9         4            true
+13     ``u_slice3`` chain 1    2,184 + 225 = 2,409  26        3            inverted
+14     ``u_slice3`` chain 2    2,184 + 225 = 2,409  25        3            inverted
+15     ``u_slice3`` chain 3    2,184 + 225 = 2,409  17        3            inverted
+=====  ======================  ===================  ========  ===========  ==========
+
+Polarity says what ``scan_out`` shows L shift cycles after a bit is applied at
+``scan_in``, the same bit (true) or its complement (inverted). A scan flop
+(``SDFH*``) has only a QN output, so each flop inverts, and so does each
+inverter on the scan connections. On these layouts every chain has an even
+number of such inverters, so the chains of odd length invert. The inversion
+up to any one flop follows from the netlist in the same way, and pattern
+generation takes it from there.
+
+A lockup latch (``DLLx1`` to ``DLLx3``) is placed wherever a chain moves from
+one clock branch to another and in front of every chain end. A branch is the
+free-running ``clk`` tree or the output of one clock gate. Each latch is
+clocked by the branch of the flop before it and is open while that clock is
+low, so it holds the flop's bit for half a cycle. Most latches in a slice sit
+where a chain passes between the clock-gated rows of the input buffer or the
+words of the register file. Each slice has 77 latches and the top's segments
+have 50, 358 in the block, as counted in the routed netlists.
+
+A slice tested alone has four chains from its own ``scan_in[i]`` to
+``scan_out[i]``, each of 2,184 flops with true polarity (chain trace on the
+routed slice), and ``test_mode`` is then a pin.
+
+Chain tables
+~~~~~~~~~~~~
+
+The order of the chains is given in two tables, which chip integration
+receives with the hand-off views. ``make handoff`` puts them into each level's
+folder under ``build/handoff/``. The last tables traced so far are in
+``build/scan_shift/cdec_top/`` and ``build/scan_shift/cdec_slice/``, written
+by the scan shift run (``tools/scan_shift.sh`` through
+``scripts/chain_description.py``).
+
+===================  ============================================================================
+file                 content
+===================  ============================================================================
+``chains.tsv``       one row a chain with its pins, flops, lockup latches, inverters on the scan
+                     connections and polarity
+``chain_order.tsv``  one row for each flop and latch in shift order. ``position`` 0 is next to
+                     ``scan_in`` and latches take a position too. ``kind`` is ``flop`` or
+                     ``lockup``, and ``clock`` is the root of the element's branch (``clk`` or
+                     the cell of its clock gate). Elements in a slice carry the slice's
+                     instance, for example ``u_slice0/u_gather.u_output_skid.out_data[65]``
+===================  ============================================================================
+
+A rebuilt layout is restitched, so its chains can differ from the table above
+by a few flops, and a chain's polarity changes with the parity of its length.
+Patterns for a layout are written from the chain tables that come with that
+layout's hand-off views.
+
+Flops outside the chains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices have no unscanned flop. At the top 136 flops are left out, as
+counted in the top's routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - unit
+     - flops
+     - clock
+     - reason
+   * - TAP (``u_tap``)
+     - 80
+     - tck
+     - The controller, the instruction and data registers, ``test_mode``,
+       the macro select, the start pulse, ``tdo`` and the error count's
+       synchronizers must keep their state while ``clk`` shifts the chains.
+   * - result copy (``u_tap_results``)
+     - 48
+     - tck
+     - It is read only through the TAP.
+   * - reset synchronizer (``u_reset``)
+     - 8
+     - clk
+     - It carries the core reset. The four synchronizer flops are bypassed in
+       ``test_mode``, and the four per-slice copies follow ``rst_n`` one
+       ``clk`` edge later, so with ``rst_n`` held high they are constant 1 in
+       capture.
+
+The ``tck`` logic is exercised through the TAP accesses of the MBIST program
+rather than by scan.
+
+SRAMs in test mode
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper ANDs the macro's read data with the inverse of
+``test_mode``, because the macros' outputs are unknown in capture and the kit
+has no simulation model of them. With ``test_mode`` at 1 every read bus reads
+zero, the functional one and the one into the MBIST collar, so a flop that
+would capture SRAM data captures 0, and the macros can be black boxes in
+pattern generation. The macros still get ``clk`` in shift and capture, with
+whatever enables the chains hold, so their contents are arbitrary after scan.
+
+Nothing reads the macros back in test mode, so scan does not observe the
+address, data and enable logic in front of the macros or the BIST multiplexer,
+and those faults count as unobservable. MBIST covers the macros and the BIST
+side of the multiplexer. The functional side is covered by neither.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 0001. Test-Logic-Reset, reached through ``trst_n`` or five ``tck``
+cycles of ``tms`` high, selects ``IDCODE`` and clears ``test_mode`` and the
+macro select. Data registers shift least significant bit first, and ``tdo``
+changes on the falling edge of ``tck`` and is 0 outside Shift-IR and
+Shift-DR. The constraints leave the tester 8 ns of the 20 ns period at
+``tms``, ``tdi`` and ``tdo``. The testbenches drive ``tms`` and ``tdi`` at the
+falling edge and strobe ``tdo`` at the rising edge.
+
+The codes and lengths are those of ``rtl/cdec_tap.sv``, and the MBIST netlist
+run reads ``IDCODE`` and the MBIST registers with them. What each register
+captures and updates is given in the interface, section "TAP".
+
+====  ================  =====  ===========================================================
+code  instruction       bits   use
+====  ================  =====  ===========================================================
+0001  ``IDCODE``        32     reads 0x1CDEC001
+0010  ``TEST_MODE``     1      Update-DR sets ``test_mode`` to bit 0, Capture-DR reads it
+0011  ``MBIST_START``   1      Update-DR with bit 0 at 1 sends one start pulse
+0100  ``MBIST_SELECT``  4      index of the macro whose signature ``MBIST_RESULT`` returns,
+                               0 after a TAP reset
+0101  ``MBIST_RESULT``  45     done, pass flags and the selected signature, read only
+0110  ``ERROR_COUNT``   8      dropped packets, not used in test
+1111  ``BYPASS``        1      also selected by every code not listed
+====  ================  =====  ===========================================================
+
+=====  =============  ===================================================================
+bits   field          meaning
+=====  =============  ===================================================================
+0      done           1 when the copy holds the results of a finished run
+12:1   pass flags     bit m + 1 is 1 when macro m finished the run without a mismatch
+44:13  signature      MISR state of the selected macro, 0 for a select of 12 to 15
+=====  =============  ===================================================================
+
+Done is the first bit out of ``tdo``.
+
+Memory BIST
+-----------
+
+Macros and collars
+~~~~~~~~~~~~~~~~~~
+
+One controller at the top (``u_mbist``) tests all twelve macros at once. Each
+macro sits behind a wrapper that holds its collar, with the BIST multiplexer,
+a comparator with a sticky fail flag and a 32-bit MISR on the read data. The
+MISR runs on P(x) = x^32 + x^22 + x^2 + x + 1, the degree-32 polynomial of
+Table 11.4 of *Principles of Testing Electronic Systems*, chapter 11, section
+11.2.3.3, with parallel inputs as in section 11.3.5.3. Each read word is first
+folded to 32 bits with weighted groups, as the specification describes in its
+section "Memory BIST".
+
+The instances below are those of the routed netlists, where each slice keeps
+its instance and the names inside a level are flat. The good signatures are
+those that the model computes, and the MBIST netlist run read all twelve on
+the routed netlists.
+
+=====  =================================  ======================  =========  =================================  ==========
+index  macro instance                     macro                   words x    collar                             good
+                                                                  bits                                          signature
+=====  =================================  ======================  =========  =================================  ==========
+0      ``u_tile_buf.u_ram0.u_macro``      ``fakeregfile_128x64``  128 x 64   ``u_tile_buf.u_ram0.u_collar``     0x0F3D179D
+1      ``u_tile_buf.u_ram1.u_macro``      ``fakeregfile_128x64``  128 x 64   ``u_tile_buf.u_ram1.u_collar``     0x0F3D179D
+2      ``u_tile_buf.u_ram2.u_macro``      ``fakeregfile_128x64``  128 x 64   ``u_tile_buf.u_ram2.u_collar``     0x0F3D179D
+3      ``u_tile_buf.u_ram3.u_macro``      ``fakeregfile_128x64``  128 x 64   ``u_tile_buf.u_ram3.u_collar``     0x0F3D179D
+4      ``u_slice0/u_color_ram.u_macro``   ``fakeram7_64x256``     64 x 256   ``u_slice0/u_color_ram.u_collar``  0x3993EFDB
+5      ``u_slice0/u_index_ram.u_macro``   ``fakeregfile_128x64``  128 x 64   ``u_slice0/u_index_ram.u_collar``  0x0F3D179D
+6      ``u_slice1/u_color_ram.u_macro``   ``fakeram7_64x256``     64 x 256   ``u_slice1/u_color_ram.u_collar``  0x3993EFDB
+7      ``u_slice1/u_index_ram.u_macro``   ``fakeregfile_128x64``  128 x 64   ``u_slice1/u_index_ram.u_collar``  0x0F3D179D
+8      ``u_slice2/u_color_ram.u_macro``   ``fakeram7_64x256``     64 x 256   ``u_slice2/u_color_ram.u_collar``  0x3993EFDB
+9      ``u_slice2/u_index_ram.u_macro``   ``fakeregfile_128x64``  128 x 64   ``u_slice2/u_index_ram.u_collar``  0x0F3D179D
+10     ``u_slice3/u_color_ram.u_macro``   ``fakeram7_64x256``     64 x 256   ``u_slice3/u_color_ram.u_collar``  0x3993EFDB
+11     ``u_slice3/u_index_ram.u_macro``   ``fakeregfile_128x64``  128 x 64   ``u_slice3/u_index_ram.u_collar``  0x0F3D179D
+=====  =================================  ======================  =========  =================================  ==========
+
+March C- and its length
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller issues one operation a cycle on addresses 0 to 127. w0 writes
+all zeros, w1 all ones, and a read is compared with the background that the
+element expects. The counts are those of the RTL
+(``rtl/cdec_mbist_controller.sv``).
+
+=======  ==========  ==========  ======
+element  order       operations  cycles
+=======  ==========  ==========  ======
+1        ascending   w0          128
+2        ascending   r0, w1      256
+3        ascending   r1, w0      256
+4        descending  r0, w1      256
+5        descending  r1, w0      256
+6        ascending   r0          128
+total                            1,280
+=======  ==========  ==========  ======
+
+A collar acts only at addresses below its macro's depth. A 128-word macro
+therefore gets 640 reads and 640 writes, and a 64-word macro gets 320 of each
+and is idle in the other cycles. The fail flags are sampled 15 cycles after
+the last operation, and done and the pass flags rise one cycle later, 1,296
+``clk`` cycles after the clear pulse that opens the run (1.22 us at 943 ps).
+
+Running MBIST
+~~~~~~~~~~~~~
+
+#. Reset the TAP with ``trst_n``, or with five ``tck`` cycles of ``tms``
+   high, which also clears a ``test_mode`` left from scan. Go to
+   Run-Test/Idle.
+#. With ``clk`` running at 943 ps, hold ``rst_n`` low for at least 16 ``clk``
+   cycles and release it at least one ``tck`` cycle before the start below,
+   because a start that falls inside the core reset is lost.
+#. If wanted, read ``IDCODE`` (0x1CDEC001) and ``TEST_MODE`` (0). MBIST must
+   run with ``test_mode`` at 0.
+#. Load ``MBIST_START`` (0011), shift a 1 and pass Update-DR. From the start
+   until the next core reset, ``l2_ready`` and the ROP valids are low and the
+   tiles in flight are lost.
+#. Load ``MBIST_RESULT`` (0101) and wait in Run-Test/Idle as the next section
+   says.
+#. Shift the 45 bits of ``MBIST_RESULT``. Done must be 1 and all twelve pass
+   flags 1. After a TAP reset the select is 0, so the signature field holds
+   macro 0.
+#. For each macro m from 1 to 11, load ``MBIST_SELECT`` (0100) with m, load
+   ``MBIST_RESULT`` and shift its 45 bits. The copy is taken again in every
+   ``tck`` cycle while done is high, so each Capture-DR shows the new select.
+#. Hold ``rst_n`` low for at least 16 ``clk`` cycles before any traffic,
+   because the memories then hold test data and the streams stay halted
+   until a core reset.
+
+A start during a run is ignored. A start after a finished run clears done and
+the pass flags and runs the whole test again, with no core reset needed in
+between.
+
+Waiting for done
+~~~~~~~~~~~~~~~~
+
+Done reaches ``MBIST_RESULT`` in three steps. The start pulse crosses into
+``clk`` (2 to 3 ``clk`` cycles), the run takes 1,296 ``clk`` cycles, and done
+crosses back into ``tck`` and is copied (4 ``tck`` edges). At 943 ps and 20 ns
+the first Capture-DR of ``MBIST_RESULT`` that reads done is therefore at the
+66th rising ``tck`` edge after the edge that leaves Update-DR of
+``MBIST_START``, 1.32 us after it. We measured this on the routed netlists by
+moving the Capture-DR one ``tck`` cycle at a time, with the TAP sequence of
+the MBIST netlist run. The capture at edge 65 read done as 0 and the capture
+at edge 66 read it as 1. An RTL simulation at 40 phases of ``tck`` against
+``clk`` gave edge 66 each time.
+
+When the IR scan that loads ``MBIST_RESULT`` follows the Update-DR at once,
+it takes 10 ``tck`` cycles from Run-Test/Idle back to it, and Capture-DR is
+left at the third edge after Run-Test/Idle. The program must then stay at
+least 53 ``tck`` cycles in Run-Test/Idle after loading ``MBIST_RESULT``. The run scales with the ``clk``
+period, and the first capture that reads done comes about 1,300 ``clk``
+periods and five ``tck`` cycles after the start. We recommend 80 ``tck``
+cycles in Run-Test/Idle, which covers a ``clk`` period of up to 1.35 ns, and a
+check of done before the other bits are used. A program can also poll. Done is
+the first bit out, so a scan of one bit, from Run-Test/Idle through Shift-DR
+and Exit1-DR and back, reads it in 6 ``tck`` cycles.
+
+Reading the results
+~~~~~~~~~~~~~~~~~~~
+
+A macro fails when any read differs from the background that the element
+expects, and its pass flag is then 0. The pass flag is the verdict and the
+signature a second check. A macro whose read data is stuck at zero gives the
+signature 0x00000000, equal to the cleared MISR, as both the model's stuck
+case and the MBIST netlist run show. Other faults give other signatures. A
+signature that differs from the good one while the pass flag is 1 points at
+the collar or the readout and counts as a failure as well.
+
+The values below are the 45-bit ``MBIST_RESULT`` in hexadecimal, bit 0 being
+done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - case
+     - ``MBIST_RESULT``
+     - source
+   * - before a start, and during a run
+     - done 0
+     - MBIST netlist run, bench
+   * - good block, a 128 x 64 macro selected
+     - 0x1E7A2F3BFFF (done, twelve pass flags, signature 0x0F3D179D)
+     - MBIST netlist run, model
+   * - good block, a 64 x 256 macro selected
+     - 0x7327DFB7FFF (signature 0x3993EFDB)
+     - MBIST netlist run, model
+   * - read data of macro 9 stuck at zero, macro 9 selected
+     - 0x1BFF (pass flag 9 clear, signature 0)
+     - MBIST netlist run
+   * - the same fault, macro 0 selected
+     - 0x1E7A2F3BBFF
+     - MBIST netlist run
+   * - core reset during a run
+     - done stays 0 and the run does not resume. In our simulation of the
+       routed netlists every other bit read 0 as well.
+     - bench ``+test=mbist``, routed netlists
+   * - core reset after a finished run
+     - done 0 within four ``tck`` cycles of the core reset. A scan taken
+       across the reset reads done 0, or done with failing flags (7 of 24
+       scans after a failing run), and never a pass that the run did not give.
+     - bench ``+test=mbist`` and ``+test=mbist_fault``
+   * - ``trst_n`` during a run
+     - the run goes on, and after the TAP reset its results are copied again,
+       with the select at 0
+     - bench ``+test=tap_reset``
+   * - a run with ``test_mode`` at 1
+     - 0x1 (done, all pass flags clear, all signatures 0), because
+       ``test_mode`` forces all read data to zero
+     - model's stuck case, routed netlists
+
+While done reads 0, the pass flags and the signature are not results. A run
+that a core reset has stopped must be started again.
+
+What was not run
+----------------
+
+- No pattern generation was run, so the fault coverage, the pattern count and
+  the number of unobservable faults in front of the SRAMs are not known.
+- Capture was not simulated, and only its timing is checked. The capture
+  mode closes at speed at both corners in the top's last sign-off run and in
+  the flat timing run across both levels.
+- The scan shift run has no cell or wire delays. It shows order, polarity and
+  connectivity, and the shift timing rests on the shift mode's sign-off.
+- MBIST was simulated without delays and only with ``clk`` at 943 ps. The wait
+  for other ``clk`` periods is derived from the counts above. The macros in
+  these simulations are the project's models, since the kit ships none, and
+  the timing of the SRAM paths rests on typical-only views, so the at-speed
+  margin of MBIST is an estimate.
+- The sweep of the Capture-DR edge, the RTL simulation at 40 phases and the
+  runs on the routed netlists with a core reset in the middle and with
+  ``test_mode`` at 1 were one-off simulations, whose testbench is not kept in
+  ``tb/``. ``make mbist-netlist`` does not repeat them. Its testbench polls
+  done with whole 45-bit scans and first read done 2,420 ns after the start.

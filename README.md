@@ -114,7 +114,7 @@ equivalence programs and the steps each one runs are listed in
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, scan and memory BIST for test engineering |
 | `rtl/` | RTL, one module per file |
 | `models/` | simulation models of the two SRAM macros |
 | `model/` | reference model and the generator of the test cases |
