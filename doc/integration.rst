@@ -192,7 +192,9 @@ lockup latches                  77 in each slice, 50 in the top's   routed netli
 ==============================  ==================================  ====================
 
 The chain tables of the hand-off give the order of the flops in each chain,
-traced from the routed netlist.
+traced from the routed netlist. Each chain's length, latches and polarity, and
+the MBIST program, are given for test engineering in *Lakelet-CDEC scan and
+memory BIST*.
 
 Memory BIST
 -----------
