@@ -27,8 +27,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* \
   DFF*_SL DLL*_SL DHL*_SL ICG*_SL
 
 # floorplan: outline derived in the specification, section Floorplan
-export DIE_AREA  = 0 0 429.84 216.00
-export CORE_AREA = 1.08 1.08 428.76 214.92
+export DIE_AREA  = 0 0 424.656 213.30
+export CORE_AREA = 1.08 1.08 423.576 212.22
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -12,10 +12,13 @@ set core_south [expr { [$core yMin] / double($dbu) }]
 set site_width 0.054
 set row_height 0.27
 
-# west scan band, channels and output pipeline band
+# West scan band, channels and output pipeline band. The output band holds
+# 11% of cells, and gives up three rows to the north band, where the beat bus
+# runs between the slices and the register files: with 8.1 um there, one gcell
+# edge stayed over capacity after repair.
 set west_band 10.8
 set channel 4.32
-set south_band 21.6
+set south_band 20.79
 
 set slices {}
 set rams {}
