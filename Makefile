@@ -246,3 +246,6 @@ include $(ROOT)/tools/equivalence.mk
 
 # continuous integration
 include $(ROOT)/ci.mk
+
+# hand-off views for chip integration
+include $(ROOT)/handoff.mk

@@ -47,25 +47,3 @@ signoff-cdec_slice: $(BUILD)/cdec_slice/final.done
 	signoff run signoff/cdec_slice.toml -j $(SIGNOFF_JOBS)
 signoff-cdec_top: $(BUILD)/cdec_top/final.done
 	signoff run signoff/cdec_top.toml -j $(SIGNOFF_JOBS)
-
-# Hand-off views of each level for chip integration: GDS, LEF, Liberty for each
-# corner, netlist, SPEF, DEF, the constraints of every mode and, once the scan
-# shift run has traced them, the chain descriptions for test engineering
-HANDOFF := $(ROOT)/build/handoff
-
-.PHONY: handoff handoff-cdec_slice handoff-cdec_top
-handoff: handoff-cdec_slice handoff-cdec_top
-
-define handoff_level
-handoff-$(1): $(2)
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)/sdc
-	cd $(call results,$(1)) && cp 6_final.gds $(HANDOFF)/$(1)/$(1).gds && cp 6_final.v $(HANDOFF)/$(1)/$(1).v && \
-	  cp 6_final.spef $(HANDOFF)/$(1)/$(1).spef && cp 6_final.def $(HANDOFF)/$(1)/$(1).def
-	if [ -e $(call results,$(1))/$(1).lef ]; then cp $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_*.lib $(HANDOFF)/$(1)/; fi
-	cp constraints/$(1)/*.sdc $(HANDOFF)/$(1)/sdc/
-	if [ -d build/scan_shift/$(1) ]; then cp build/scan_shift/$(1)/chain*.tsv $(HANDOFF)/$(1)/; fi
-	ls -l $(HANDOFF)/$(1)
-endef
-$(eval $(call handoff_level,cdec_slice,$(BUILD)/cdec_slice/abstract.done))
-$(eval $(call handoff_level,cdec_top,$(BUILD)/cdec_top/final.done))

@@ -1,0 +1,186 @@
+# Hand-off views of each level for chip integration, included by the Makefile
+#
+# build/handoff/LEVEL holds the level's GDS, LEF abstract, Liberty of each
+# corner, netlists with and without supply pins, the parasitics that sign-off
+# timed, the constraints of every mode, its final database and DEF, and its scan
+# chain tables. A level's target fails when any of them is missing.
+
+HANDOFF      := $(ROOT)/build/handoff
+HANDOFF_WORK := $(ROOT)/build/handoff_work
+SIGNOFF_OUT  ?= $(ROOT)/build/signoff
+CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# The constraints are written and read back in OpenROAD, whose timer sign-off
+# uses. The layout program takes an output delay's reference pin at its early
+# arrival, with reconvergence credit, and read the slice's shift mode 28 ps
+# off sign-off's setup slack.
+handoff_timer = openroad -no_init -threads 1 -exit
+
+.PHONY: handoff handoff-readback handoff-readback-fail
+handoff: handoff-cdec_slice handoff-cdec_top
+handoff-readback: handoff-readback-cdec_slice handoff-readback-cdec_top
+
+# Views of the routed top, one corner a session, as for the slice. The top's
+# flow times slow and fast only, so its typical libraries are named here.
+cdec_top_abstract_inputs = $(cdec_top_backend) flow/cdec_top/abstract.tcl flow/cdec_top/abstract_lef.tcl \
+  $(addprefix $(call results,cdec_top)/,6_final.odb 6_final.sdc)
+cdec_top_typical_libraries = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(SLICE_DIR)/cdec_slice_typical.lib'
+
+$(BUILD)/cdec_top/abstract.sum: FORCE | $(BUILD)/cdec_top/final.done
+	$(call checksum,$(cdec_top_abstract_inputs),$(call results,cdec_top)/cdec_top_fast.lib)
+$(BUILD)/cdec_top/abstract.done: $(BUILD)/cdec_top/abstract.sum
+	grep -v set_driving_cell $(call results,cdec_top)/6_final.sdc > $(call results,cdec_top)/abstract.sdc
+	for corner in slow typical fast; do \
+	  $(call flow,cdec_top) run RUN_SCRIPT=$(ROOT)/flow/cdec_top/abstract.tcl CORNERS=$$corner \
+	    $(cdec_top_typical_libraries) > $(BUILD)/cdec_top/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+.PHONY: cdec_top-abstract
+cdec_top-abstract: $(BUILD)/cdec_top/abstract.done
+
+# LEF layers from the plan. A slice routes on M1 to M5 and its M5 straps are
+# its supply pins. The top routes on M1 to M7 and carries power on M8 and M9.
+cdec_slice_lef_supply      := M5
+cdec_slice_lef_obstruction := M1 M2 M3 M4 M5
+cdec_top_lef_supply        := M8 M9
+cdec_top_lef_obstruction   := M1 M2 M3 M4 M5 M6 M7
+
+# the hardened blocks in a level, by their hand-off views
+cdec_slice_block_views :=
+cdec_top_block_views := $(addprefix $(HANDOFF)/cdec_slice/,cdec_slice.lef cdec_slice_slow.lib \
+  cdec_slice_typical.lib cdec_slice_fast.lib)
+
+# chain tables: the netlists, the level's own last, and each block's chain report
+cdec_slice_chain_netlists := $(HANDOFF)/cdec_slice/cdec_slice.v
+cdec_slice_chain_blocks   :=
+cdec_top_chain_netlists   := $(HANDOFF)/cdec_slice/cdec_slice.v $(HANDOFF)/cdec_top/cdec_top.v
+cdec_top_chain_blocks     := --partition cdec_slice=$(call reports,cdec_slice)/scan_chains.tsv
+
+# modes of each level's sign-off settings, as NAME:SDC
+cdec_slice_mode_sdc := $(shell python3 $(ROOT)/scripts/handoff_check.py modes $(ROOT)/signoff/cdec_slice.timing.toml)
+cdec_top_mode_sdc   := $(shell python3 $(ROOT)/scripts/handoff_check.py modes $(ROOT)/signoff/cdec_top.timing.toml)
+mode_name = $(firstword $(subst :, ,$(1)))
+mode_file = $(lastword $(subst :, ,$(1)))
+
+# Constraints of one mode, written by the timer from the final layout
+define handoff_mode
+$(HANDOFF)/$(1)/sdc/$(2).sdc: $(3) $(wildcard $(ROOT)/constraints/$(1)/*.sdc) $(BUILD)/$(1)/final.done \
+    $(HANDOFF_WORK)/$(1)/signoff.checked flow/handoff/constraints.tcl flow/handoff/libraries.tcl
+	mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
+	HANDOFF_VARS=$(call objects,$(1))/vars.tcl HANDOFF_DEF=$(call results,$(1))/6_final.def \
+	  HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/SS.spef HANDOFF_MODE=$(2) HANDOFF_SDC=$(ROOT)/$(3) \
+	  HANDOFF_WORK=$(HANDOFF_WORK)/liberty HANDOFF_OUT=$$@.new \
+	  $(handoff_timer) flow/handoff/constraints.tcl > $(HANDOFF_WORK)/$(1)/constraints_$(2).log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/$(1)/constraints_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+
+# One timing session of the hand-off views for a mode and corner
+define handoff_session
+$(HANDOFF_WORK)/$(1)/readback/$(2)_$(3).log: $(HANDOFF)/$(1)/sdc/$(2).sdc $(HANDOFF)/$(1)/$(1).v \
+    $(HANDOFF)/$(1)/$(1).$(3).spef $($(1)_block_views) flow/handoff/readback.tcl flow/handoff/libraries.tcl
+	mkdir -p $$(@D)
+	HANDOFF_VARS=$(call objects,$(1))/vars.tcl HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_TOP=$(1) \
+	  HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_BLOCK_VIEWS="$($(1)_block_views)" \
+	  HANDOFF_WORK=$(HANDOFF_WORK)/liberty $(handoff_timer) flow/handoff/readback.tcl > $$@.new 2>&1 \
+	  || { tail -5 $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+
+define handoff_level
+$(1)_handoff_modes := $(foreach pair,$($(1)_mode_sdc),$(call mode_name,$(pair)))
+$(1)_handoff_views := $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).odb $(1).def $(1).lef $(1)_slow.lib \
+  $(1)_typical.lib $(1)_fast.lib $(1).v $(1).pg.v $(1).SS.spef $(1).TT.spef $(1).FF.spef \
+  chain_order.tsv chains.tsv) $$(foreach mode,$$($(1)_handoff_modes),$(HANDOFF)/$(1)/sdc/$$(mode).sdc)
+
+.PHONY: handoff-$(1) handoff-readback-$(1)
+handoff-$(1): $$($(1)_handoff_views)
+	python3 scripts/handoff_check.py views --dir $(HANDOFF)/$(1) --level $(1) --modes $$($(1)_handoff_modes) \
+	  --supply $($(1)_lef_supply) --obstruction $($(1)_lef_obstruction)
+
+# The sign-off run must be of this layout, since the parasitics are its own.
+$(HANDOFF_WORK)/$(1)/signoff.checked: $(SIGNOFF_OUT)/$(1)/report.json $(BUILD)/$(1)/final.done
+	mkdir -p $$(@D)
+	python3 scripts/handoff_check.py layout --report $(SIGNOFF_OUT)/$(1)/report.json \
+	  --def $(call results,$(1))/6_final.def --root $(ROOT)
+	touch $$@
+
+# layout, database and abstract
+$(addprefix $(HANDOFF)/$(1)/$(1),.gds .odb .def) &: $(BUILD)/$(1)/final.done
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(call results,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb
+	cp $(call results,$(1))/6_final.def $(HANDOFF)/$(1)/$(1).def
+$(addprefix $(HANDOFF)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $(BUILD)/$(1)/abstract.done
+	mkdir -p $(HANDOFF)/$(1)
+	cd $(call results,$(1)) && cp $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(HANDOFF)/$(1)/
+
+# netlists of the final database
+$(addprefix $(HANDOFF)/$(1)/$(1),.v .pg.v) &: $(BUILD)/$(1)/final.done flow/handoff/netlist.tcl
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	HANDOFF_DB=$(call results,$(1))/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  HANDOFF_PG_NETLIST=$(HANDOFF)/$(1)/$(1).pg.v \
+	  $(call layout_script,$(ROOT)/flow/handoff/netlist.tcl) > $(HANDOFF_WORK)/$(1)/netlist.log 2>&1
+
+# parasitics of each extraction corner, as sign-off timed them
+$(addprefix $(HANDOFF)/$(1)/$(1),.SS.spef .TT.spef .FF.spef) &: $(HANDOFF_WORK)/$(1)/signoff.checked
+	mkdir -p $(HANDOFF)/$(1)
+	for corner in SS TT FF; do \
+	  cp $(SIGNOFF_OUT)/$(1)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1).$$$$corner.spef || exit 1; \
+	done
+
+# chain order, lengths, inversions and lockups, traced through the routed netlists
+$(HANDOFF)/$(1)/chain_order.tsv $(HANDOFF)/$(1)/chains.tsv &: $($(1)_chain_netlists) \
+    $(call reports,$(1))/scan_chains.tsv scripts/chain_description.py
+	mkdir -p $(HANDOFF_WORK)/$(1)/chains
+	python3 scripts/chain_description.py $(addprefix --netlist ,$($(1)_chain_netlists)) \
+	  $$(addprefix --cells ,$$(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) models/fakeram7_64x256.sv \
+	    models/fakeregfile_128x64.sv) \
+	  --top $(1) --report $(call reports,$(1))/scan_chains.tsv $($(1)_chain_blocks) \
+	  --chains $$$$(tail -n +2 $(call reports,$(1))/scan_chains.tsv | cut -f1 | sort -u | wc -l) \
+	  --out $(HANDOFF_WORK)/$(1)/chains
+	cp $(HANDOFF_WORK)/$(1)/chains/chain_order.tsv $(HANDOFF_WORK)/$(1)/chains/chains.tsv $(HANDOFF)/$(1)/
+
+$(foreach pair,$($(1)_mode_sdc),$(call handoff_mode,$(1),$(call mode_name,$(pair)),$(call mode_file,$(pair)))
+)
+
+# Worst setup at SS and hold at FF of every mode, read back from the hand-off
+# views, must be within 1 ps of the sign-off run's.
+$(foreach pair,$($(1)_mode_sdc),$(foreach corner,SS FF,$(call handoff_session,$(1),$(call mode_name,$(pair)),$(corner))
+))
+handoff-readback-$(1): $$(foreach mode,$$($(1)_handoff_modes),$(HANDOFF_WORK)/$(1)/readback/$$(mode)_SS.log \
+    $(HANDOFF_WORK)/$(1)/readback/$$(mode)_FF.log)
+	python3 scripts/handoff_check.py slack --report $(SIGNOFF_OUT)/$(1)/report.json \
+	  --logs $(HANDOFF_WORK)/$(1)/readback --modes $$($(1)_handoff_modes)
+endef
+$(eval $(call handoff_level,cdec_slice))
+$(eval $(call handoff_level,cdec_top))
+
+# The top's views need the slice's, and its chain tables the slice's netlist.
+handoff-cdec_top: handoff-cdec_slice
+
+# The slice's functional constraints with the clock period changed must fail
+# the readback.
+handoff-readback-fail: handoff-cdec_slice
+	rm -rf $(HANDOFF_WORK)/case
+	mkdir -p $(HANDOFF_WORK)/case/cdec_slice/sdc $(HANDOFF_WORK)/case/readback
+	for view in cdec_slice.v cdec_slice.SS.spef cdec_slice.FF.spef; do \
+	  ln -s $(HANDOFF)/cdec_slice/$$view $(HANDOFF_WORK)/case/cdec_slice/$$view; \
+	done
+	sed -f tests/cases/handoff_clock_period.sed $(HANDOFF)/cdec_slice/sdc/func.sdc \
+	  > $(HANDOFF_WORK)/case/cdec_slice/sdc/func.sdc
+	if cmp -s $(HANDOFF)/cdec_slice/sdc/func.sdc $(HANDOFF_WORK)/case/cdec_slice/sdc/func.sdc; then \
+	  echo "handoff readback: tests/cases/handoff_clock_period.sed changes nothing"; exit 1; \
+	fi
+	for corner in SS FF; do \
+	  HANDOFF_VARS=$(call objects,cdec_slice)/vars.tcl HANDOFF_DIR=$(HANDOFF_WORK)/case/cdec_slice \
+	    HANDOFF_TOP=cdec_slice HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_BLOCK_VIEWS= \
+	    HANDOFF_WORK=$(HANDOFF_WORK)/liberty $(handoff_timer) flow/handoff/readback.tcl \
+	    > $(HANDOFF_WORK)/case/readback/func_$$corner.log 2>&1 || exit 1; \
+	done
+	if python3 scripts/handoff_check.py slack --report $(SIGNOFF_OUT)/cdec_slice/report.json \
+	    --logs $(HANDOFF_WORK)/case/readback --modes func; then \
+	  echo "handoff readback: the changed clock period passed"; exit 1; \
+	fi
+	echo "handoff readback: the changed clock period fails, as it must"
