@@ -2,7 +2,7 @@
 #
 # The mode's SDC takes the port budgets' reference register from the routed
 # clock tree, so it is read on the final DEF with sign-off's parasitics. The
-# written file holds only numbers and names, and needs no helper.
+# written file holds only numbers and names, and sources no other file.
 foreach name {HANDOFF_VARS HANDOFF_DEF HANDOFF_SPEF HANDOFF_MODE HANDOFF_SDC HANDOFF_WORK HANDOFF_OUT} {
   if { ![info exists ::env($name)] } {
     puts "handoff: FAIL $name is not set"
