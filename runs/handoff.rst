@@ -1,0 +1,209 @@
+Hand-off views and their readback
+=================================
+
+``make handoff`` now builds every view of both levels from the final routed
+databases, and ``make handoff-readback`` times the views as a chip flow would
+read them. We ran both on the routed levels of the last passing sign-off runs
+(slice die 100.44 x 149.58 um, top die 429.84 x 216 um). They must be run again
+on every new layout, since each view follows its level's final database.
+
+Views
+-----
+
+Each level's folder ``build/handoff/LEVEL`` holds 18 files for the slice and 19
+for the top (the top has the ``tap`` mode too).
+
+==============  ==================================================================
+view            source
+==============  ==================================================================
+GDS             the flow's ``6_final.gds``, which at the top has the four slices
+                merged, with the SRAMs abstract (no shapes in their cells)
+LEF abstract    ``flow/cdec_slice/abstract.tcl`` with supply pins on M5, and
+                ``flow/cdec_top/abstract.tcl`` with supply pins on M8 and M9 and
+                obstructions on M1 to M7
+Liberty         slow, typical and fast, one session each, from the routed database
+                and its own extraction, constraints without ``set_driving_cell``
+netlists        written from ``6_final.odb``, with and without supply pins, without
+                taps, fillers and decaps
+SPEF            SS, TT and FF, copied from the sign-off run, after checking that the
+                run's DEF is the level's ``6_final.def``
+SDC             one per mode of ``signoff/LEVEL.timing.toml``, written by the timer
+database, DEF   ``6_final.odb`` and ``6_final.def``
+chain tables    ``chain_order.tsv`` and ``chains.tsv``, traced through the routed
+                netlists
+==============  ==================================================================
+
+The three SPEF files are the same file, because ASAP7 has one set of
+extraction rules. We still ship one per corner, so that a chip flow that reads
+a file per corner finds it.
+
+The old rules copied the mode SDCs as they stand, which source the sign-off
+installation's ``sdc.tcl``, and skipped the top's LEF and Liberty and the chain tables without a
+word. Each view is now a target of its own, and a missing source stops
+``make``. With the top's typical Liberty moved away, ``make handoff`` stopped:
+
+::
+
+   cp: cannot stat 'cdec_top_typical.lib': No such file or directory
+   make: *** [handoff.mk:159: build/handoff/cdec_top/cdec_top.lef] Error 1
+
+The last step of each level lists the views and checks the LEF's layers, and
+that no SDC sources another file.
+
+Top LEF
+-------
+
+``write_abstract_lef`` gave the top's VDD and VSS as pins on every layer from
+M1 to M9 and blocked M8 and M9 over the whole die, which would leave the
+bumps nowhere to land. The top's script keeps the supply pins on the layers
+above the signal routing (M8 and M9, found from the supply nets' straps above
+``MAX_ROUTING_LAYER``) with the vias between them, and drops those layers from
+the obstructions. The file fell from 7.6 MB to
+0.55 MB.
+
+Constraints
+-----------
+
+The mode SDCs count the port budgets from the register nearest the mean clock
+arrival, which the sign-off installation's ``sdc.tcl`` finds on the routed
+tree. We read each mode on the
+final DEF with sign-off's SS parasitics, in a session of the slow corner, and
+write it back with ``write_sdc``. That register is then the one that sign-off's
+setup sessions use, in every mode of both levels. The written files hold only
+numbers and pin names.
+
+Two things made the first readback miss:
+
+- The clock gates' output arcs carry the condition "ENA or SE", and the timer
+  passes no clock through a gate whose SE is held at 1, so in shift mode the
+  gated registers were untimed and another reference register was picked. The
+  sessions now read copies of the sequential libraries without that condition.
+- The layout program times an output delay with a reference pin from the pin's
+  early arrival, with reconvergence credit. On the slice's shift mode it read
+  +780.2 ps of setup slack against sign-off's +808.4 ps. The constraints are
+  therefore written and read back in OpenROAD, which read +808.4 ps.
+
+Readback
+--------
+
+Each session reads the Liberty of one corner, the hand-off netlist, the
+corner's hand-off SPEF and the mode's hand-off SDC (at the top, the slices
+through their hand-off views), with on-chip variation, recovery, removal and
+clock gating checks. Setup is read at SS and hold at FF, as sign-off does.
+
+==========  =======  ========  =============  =============  =========
+level       mode     check     readback (ps)  sign-off (ps)  diff (ps)
+==========  =======  ========  =============  =============  =========
+cdec_slice  func     setup SS  +8.382         +8.382         0.000
+cdec_slice  func     hold FF   +5.224         +5.333         -0.109
+cdec_slice  shift    setup SS  +808.427       +808.427       0.000
+cdec_slice  shift    hold FF   +5.224         +5.333         -0.109
+cdec_slice  capture  setup SS  +8.382         +8.382         0.000
+cdec_slice  capture  hold FF   +5.224         +5.333         -0.109
+cdec_slice  mbist    setup SS  +8.382         +8.382         0.000
+cdec_slice  mbist    hold FF   +5.224         +5.333         -0.109
+cdec_top    func     setup SS  +151.335       +151.335       0.000
+cdec_top    func     hold FF   +11.508        +11.508        0.000
+cdec_top    shift    setup SS  +506.980       +506.980       0.000
+cdec_top    shift    hold FF   +11.508        +11.508        0.000
+cdec_top    capture  setup SS  +151.335       +151.335       0.000
+cdec_top    capture  hold FF   +11.508        +11.508        0.000
+cdec_top    mbist    setup SS  +151.335       +151.335       0.000
+cdec_top    mbist    hold FF   +11.508        +11.508        0.000
+cdec_top    tap      setup SS  +151.335       +151.335       0.000
+cdec_top    tap      hold FF   +11.508        +11.508        0.000
+==========  =======  ========  =============  =============  =========
+
+The slice's worst hold is an input path, whose budget counts from the
+reference register. At FF sign-off picks the register nearest that corner's
+mean, and the hand-off file keeps the slow corner's, so the two differ by
+0.109 ps. From an empty hand-off folder, ``make -j 4 handoff handoff-readback``
+took 6.5 minutes, the top's three Liberty sessions included.
+
+``make handoff-readback-fail`` reads the slice's functional SDC with the core
+clock at 900 ps (``tests/cases/handoff_clock_period.sed``) and must fail:
+
+::
+
+   func     setup SS          -34.618        8.382  -43.000  FAIL
+   func     hold  FF            5.224        5.333   -0.109  PASS
+   handoff readback: FAIL, 1 of 2 figures off sign-off's by more than 1 ps
+   handoff readback: the changed clock period fails, as it must
+
+Chain tables
+------------
+
+The chain trace that the scan shift run applies to the placed netlists reads
+the routed ones unchanged: hold buffers count as buffers, and the order still
+matches the placement's chain reports.
+
+==========  ======  ================  =======  =========
+level       chains  flops a chain     lockups  inverted
+==========  ======  ================  =======  =========
+cdec_slice  4       2,184             77       0
+cdec_top    16      2,408 to 2,409    358      11
+==========  ======  ================  =======  =========
+
+Liberty arcs
+------------
+
+Every view is written from the level's flow constraints, which are the
+functional mode at 943 ps with ``scan_en`` and ``test_mode`` left free, so
+there is one view per corner and none per mode. The clock is propagated on
+the session's own extraction, the 5% derates apply, and the SRAMs are timed by
+their typical view with the 10% derate at every corner, so every arc through
+an SRAM is an estimate. Exceptions with ``-to`` or ``-through`` are left out by
+the model writer.
+
+=================================  ===========================================
+view                               corner
+=================================  ===========================================
+``LEVEL_slow.lib``                 SS libraries, 0.63 V, 100 C
+``LEVEL_typical.lib``              TT libraries, 0.70 V, 25 C
+``LEVEL_fast.lib``                 FF libraries, 0.77 V, 0 C
+=================================  ===========================================
+
+At the top, each slice is timed by its own view of the same corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - arcs
+     - from
+   * - data, handshake and MBIST inputs, and the slice's ``rst_n``
+     - setup and hold to ``clk``
+     - functional budgets
+   * - data, handshake and MBIST outputs
+     - ``clk`` rise to output
+     - functional budgets
+   * - ``scan_in``, ``scan_en``
+     - hold only
+     - at-speed timing, where their setup is a false path (shift setup is in the ``shift`` SDC alone)
+   * - ``scan_out``
+     - ``clk`` fall to output
+     - the lockup latch at each chain end
+   * - ``test_mode`` of the slice
+     - setup only
+     - its 10 ns bound, with hold false
+   * - ``rst_n`` of the top, ``trst_n``
+     - setup only
+     - the bounds on these asynchronous resets, with hold false
+   * - ``tdi``, ``tms``
+     - setup and hold to ``tck``
+     - TAP timing at 20 ns
+   * - ``tdo``
+     - ``tck`` fall to output
+     - TAP timing at 20 ns
+   * - ``clk``, ``tck``
+     - insertion delay, minimum pulse width and period
+     - the routed clock tree
+
+Not checked
+-----------
+
+- The readback compares worst setup at SS and worst hold at FF only. Typical
+  figures and the other paths were not compared.
+- No chip-level flow has read the LEF, Liberty or GDS. The top's LEF layers
+  and its merged GDS were checked by script only.
+- The Liberty views were not compared against flat timing of the levels.
