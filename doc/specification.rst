@@ -318,6 +318,111 @@ The lane count is chosen from the cell count at synthesis, to come nearest
 24,000 cells a slice. Synthesis of the RTL at commit 3e2b435 gave 24,639 cells
 at 8 lanes and 22,877 at 4, so the slice is built with 8 lanes.
 
+Size
+~~~~
+
+The plan estimated 24,000 cells for a slice and 16,000 for the top's own
+logic (ingress, dispatch, output pipeline, MBIST controller and TAP), or
+40,000 unique cells. Every unit of this specification is present in both
+netlists, and nothing was cut from the design or added to it to reach or
+avoid a size. The lane count above is the only choice made on size.
+
+=========================  =========  =======  ============  ============
+level                      cells at   cells    cell area     macros (um2)
+                           synthesis  routed   routed (um2)
+=========================  =========  =======  ============  ============
+slice                      24,637     29,850   5,580.3       2 (1,837.0)
+top's own logic            8,518      19,290   2,808.6       4 (1,123.6)
+unique                     33,155     49,140   8,389.0
+block, with four slices    107,066    138,690  25,130.0      12 (8,471.6)
+=========================  =========  =======  ============  ============
+
+The counts at synthesis are those of sign-off's size check, and the routed
+counts and areas come from the routed netlists. Both are from the slice's
+sign-off run repeated on its rebuilt GDS and the top's fourth sign-off run,
+recorded in ``runs/signoff.csv``. Taps and fillers are not counted.
+
+The top's own logic came out at about half the plan's figure, because the
+output pipeline and dispatch are far smaller than estimated. Routing more than
+doubles it, mostly because the flow added 6,316 hold buffers. Most of the
+4,354 in the output register slices sit on the paths from the slices' ``out_``
+ports, and most of the 1,625 in the ingress on the L2 inputs. The plan
+expected the gather lanes, the input buffer and the register file of a slice
+at about 8,500, 4,100 and 2,200 cells, and routed they hold 6,636, 4,714 and
+2,287.
+
+The tables below give each unit's share of its level. Flops and macros carry
+their unit in their instance names. The gates that synthesis made and the
+cells that the flow added carry none, so each is given to the one unit that it
+feeds, or else to the one unit that feeds it, to the one unit on both sides,
+or to the unit whose subunits it feeds. What is left is shown as shared,
+mostly the buffer trees of ``rst_n``, ``scan_en`` and ``test_mode``. Macros
+are counted apart, with their LEF outlines.
+
+In the slice, the row ``cdec_slice`` holds the slice's own port registers,
+and the rows ``u_decode`` and ``u_gather`` hold the logic of those two
+wrappers, the gather side's index queue among it. ``u_sequencer`` is the
+decode sequencer and ``u_gather.u_gather`` the gather lanes, and
+``u_color_ram`` and ``u_index_ram`` are the SRAM wrappers with their MBIST
+collars.
+
+Both tables are printed by ``scripts/unit_size.py`` from the same routed
+netlists, with the kit's LEF files for areas and pin directions::
+
+    P=/opt/orfs/flow/platforms/asap7/lef
+    python3 scripts/unit_size.py build/signoff/cdec_top/layout/final.v --top cdec_top \
+      --lef $P/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef $P/fakeregfile_128x64.lef --join u_out
+    python3 scripts/unit_size.py build/signoff/cdec_slice/layout/final.v --top cdec_slice \
+      --lef $P/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef $P/fakeram7_64x256.lef \
+      $P/fakeregfile_128x64.lef --split u_decode u_gather
+
+Top level's own logic (``u_outN`` stands for ``u_out0`` to ``u_out3``):
+
+===================  ======  =====  =======  =====  ============  ============
+unit                 cells   share  um2      share  hold buffers  macros (um2)
+===================  ======  =====  =======  =====  ============  ============
+``u_desc``           274     1.4%   44.3     1.6%   0
+``u_dispatch``       1,904   9.9%   250.4    8.9%   17
+``u_ingress``        3,213   16.7%  514.7    18.3%  1,625
+``u_mbist``          297     1.5%   39.3     1.4%   6
+``u_outN``           8,842   45.8%  1,410.0  50.2%  4,354
+``u_reset``          26      0.1%   3.8      0.1%   0
+``u_tap``            332     1.7%   54.6     1.9%   0
+``u_tap_results``    983     5.1%   91.7     3.3%   0
+``u_tile_buf``       2,968   15.4%  327.4    11.7%  314           4 (1,123.6)
+clock tree           254     1.3%   47.2     1.7%   0
+scan lockup latches  50      0.3%   11.0     0.4%   0
+shared               147     0.8%   14.1     0.5%   0
+total                19,290  100%   2,808.6  100%   6,316         4 (1,123.6)
+===================  ======  =====  =======  =====  ============  ============
+
+Slice:
+
+===============================  ======  =====  =======  =====  ============  ============
+unit                             cells   share  um2      share  hold buffers  macros (um2)
+===============================  ======  =====  =======  =====  ============  ============
+``cdec_slice``                   1,627   5.5%   227.2    4.1%   809
+``u_color_ram``                  2,174   7.3%   216.5    3.9%   622           1 (1,556.1)
+``u_decode``                     86      0.3%   6.7      0.1%   0
+``u_decode.u_color_assembly``    389     1.3%   114.4    2.1%   2
+``u_decode.u_color_rebuild``     304     1.0%   43.5     0.8%   0
+``u_decode.u_header_decode``     706     2.4%   114.6    2.1%   10
+``u_decode.u_index_unpack``      4,949   16.6%  700.2    12.5%  15
+``u_decode.u_input_buffer``      4,714   15.8%  1,555.0  27.9%  4
+``u_decode.u_residual_aligner``  2,212   7.4%   329.1    5.9%   13
+``u_decode.u_sequencer``         123     0.4%   18.0     0.3%   0
+``u_gather``                     445     1.5%   64.9     1.2%   1
+``u_gather.u_gather``            6,636   22.2%  933.4    16.7%  13
+``u_gather.u_list_load``         78      0.3%   11.8     0.2%   0
+``u_gather.u_output_skid``       1,862   6.2%   296.7    5.3%   32
+``u_gather.u_register_file``     2,287   7.7%   766.6    13.7%  4
+``u_index_ram``                  612     2.1%   71.7     1.3%   43            1 (280.9)
+clock tree                       423     1.4%   81.1     1.5%   0
+scan lockup latches              77      0.3%   16.9     0.3%   0
+shared                           146     0.5%   12.1     0.2%   0
+total                            29,850  100%   5,580.3  100%   1,568         2 (1,837.0)
+===============================  ======  =====  =======  =====  ============  ============
+
 Example: the full-rate tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -633,7 +738,7 @@ and output register sit at the south edge, beside the ``out_`` pins.
 
 The macros are placed unrotated (R0), flush with the core's east edge. The
 index map starts a quarter of the way up the core and the color list sits
-5.4 um above it. A strip of 6 um west of each macro is kept half free, because
+8.1 um above it. A strip of 6 um west of each macro is kept half free, because
 the SRAM inputs need hold buffers there.
 
 Utilization counts cells, taps and macros over the core area of the routed
@@ -655,21 +760,28 @@ SRAMs                                           1,837
 routed total                                    7,689
 ==============================================  ========
 
-At 53% that is a core of 98.28 x 147.42 um in whole sites and rows, with
-1.08 um from core to die, so the slice die is 100.44 x 149.58 um. This is 11%
-more area than the first estimate of the plan (93 x 140 um), mostly the scan
-swap and the repair allowance.
+At 53% that gave the first core of 98.28 x 147.42 um. The routed slice on
+that core held 7,471 um2 of cells, taps and macros (51.6%), less than the
+estimate, so the outline is now derived from the routed area. At 53% the
+core needs 14,096 um2, which at 1.5:1 is 96.94 x 145.41 um. In whole sites
+(0.054 um) and rows (0.27 um) the core is 96.984 x 145.53 um (1,796 sites by
+539 rows, 14,114 um2, 52.9%), and with 1.08 um from core to die the slice die
+is 99.144 x 147.69 um (14,643 um2). This is 11% more area than the first
+estimate of the plan (93 x 140 um), mostly the scan swap and the repair
+allowance.
 
 The top level is built around the slices. Across the die, from west to east,
 are a band of 10.8 um for the scan and TAP pins' buffers, the four slices with
 three channels of 4.32 um, and 2.16 um to the east edge of the core::
 
-    10.8 + 4 * 100.44 + 3 * 4.32 + 2.16 = 427.68 um
+    10.8 + 4 * 99.144 + 3 * 4.32 + 2.16 = 422.496 um
 
-At 2:1 the core is 213.84 um tall. A band of 21.6 um under the slices holds
-the output register slices, and the north band of 42.66 um holds ingress, the
-descriptor array, dispatch, the MBIST controller, the TAP and the four
-tile-buffer macros (33.6 um tall). The die is 429.84 x 216.0 um. The four
+At 2:1 the core is 211.14 um tall (782 rows). A band of 20.79 um under the
+slices holds the output register slices, and the north band of 42.66 um holds
+ingress, the descriptor array, dispatch, the MBIST controller, the TAP and the
+four tile-buffer macros (33.6 um tall). The register files stand against the
+north edge, 8.9 um above the slices, where the beat bus runs east and west. The die is 424.656 x 213.30 um
+(90,579 um2). The four
 tile-buffer macros (5 mW each in 281 um2) are spread along the north band
 rather than grouped under one bump, and the TAP with its result copy is kept
 in the north-west corner beside its pins.
@@ -687,7 +799,7 @@ Power and IR drop
 
 Supply comes from one array of bumps at 50 um pitch over the top level, VDD and
 VSS alternating, so the bumps of one rail are about 71 um apart. On the die of
-429.84 x 216.0 um that is 32 bump sites (8 x 4), 16 for each rail. Each bump is
+424.656 x 213.30 um that is 32 bump sites (8 x 4), 16 for each rail. Each bump is
 modeled as feed points on the M9 straps under a 16 um pad at its real site.
 
 The top's grid is built for that drop. M8 and M9 straps are 2 um wide, the
