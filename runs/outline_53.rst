@@ -61,7 +61,7 @@ figure                      earlier outline         53% outline
 ==========================  ======================  ======================
 die                         100.44 x 149.58 um,     99.144 x 147.69 um,
                             15,023.8 um2            14,642.6 um2
-utilization                 51.6%                   52.9%
+utilization                 51.6%                   53.1%
 setup (sign-off)            +8.4 ps                 +9.3 ps
 hold (sign-off)             +5.3 ps                 +5.9 ps
 global route overflow       0                       0

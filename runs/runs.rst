@@ -40,6 +40,23 @@ cdec_top    routed      +134.9    0          +12.6     0         0, 0   64,284  
             and ECO
 cdec_top    sign-off    +151.3    0          +11.5     0         0      64,284      same; drop 1.19% and 1.62%;
                                                                                     SIGNOFF PASS
+cdec_slice  global      +2.1      0          n/r       2 edges   n/r    7,466       Both levels on the 53% slice
+            route                                                                   outline (macros 20 rows
+                                                                                    apart, not kept)
+cdec_slice  global      +5.2      0          n/r       3 edges   n/r    7,504       same, density 0.55 (not
+            route                                                                   kept)
+cdec_slice  global      +6.5      0          n/r       0         n/r    7,488       same, macros 30 rows apart
+            route
+cdec_slice  routed      +14.2     0          +4.2      0         0, 0   7,488       same
+            and ECO
+cdec_slice  sign-off    +9.3      0          +5.9      0         0      7,488       same; drop 0.29% and 0.33%;
+                                                                                    SIGNOFF PASS
+cdec_top    global      n/r       n/r        n/r       1 edge    n/r    62,365      same (output band 21.6 um,
+            route                                                                   not kept)
+cdec_top    routed      +71.6     0          +9.6      0         0, 0   62,450      same (output band 20.79 um)
+            and ECO
+cdec_top    sign-off    +127.4    0          +11.2     0         0      62,450      same; drop 1.61% and 1.66%;
+                                                                                    SIGNOFF PASS
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took
