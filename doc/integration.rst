@@ -9,23 +9,25 @@ budgets, are in the *Lakelet-CDEC specification*. What is seen at its pins is
 in the *Lakelet-CDEC interface*. These notes add what the chip team needs to
 place, clock, reset, power and test it.
 
-Both levels are routed and pass the whole sign-off. Every figure below names
-the run that measured it, using the short names of this table.
+Both levels are routed on the 53% slice outline and pass the whole sign-off.
+Every figure below names the run that measured it, using the short names of
+this table.
 
 ======================  ===============================================================  ==============================
 run                     what it is                                                       record
 ======================  ===============================================================  ==============================
-slice sign-off          the slice's whole sign-off run repeated on its rebuilt GDS,      ``runs/signoff.csv``,
-                        SIGNOFF PASS                                                     ``runs/top_backend.rst``
-top sign-off 4          the top's fourth whole sign-off run, on the kept layout with     ``runs/signoff.csv``,
-                        the routed slices, SIGNOFF PASS                                  ``runs/top_backend.rst``
-flat clock              ``make cdec_top-clock`` on both levels' routed netlists and      ``runs/top_backend.rst``,
-                        parasitics, the layouts of the two runs above                    section "Clock"
-slice clock             ``make cdec_slice-clock`` on the routed slice                    ``runs/slice_backend.rst``
-flat timing             ``make flat-timing-cdec_top`` on both sign-off netlists and      ``README.md``
-                        their parasitics
-scan shift              the scan shift simulation through every chain on the placed      ``README.md``
-                        levels
+slice sign-off 53%      the slice's whole sign-off run on the 53% outline, SIGNOFF PASS  ``runs/signoff.csv``,
+                                                                                         ``runs/outline_53.rst``
+top sign-off 5          the top's fifth whole sign-off run, on the 53% slices, SIGNOFF   ``runs/signoff.csv``,
+                        PASS                                                             ``runs/outline_53.rst``
+flat clock              ``make cdec_top-clock`` on both levels' routed netlists and      ``runs/outline_53.rst``
+                        parasitics, the layouts of the two runs above
+slice clock             ``make cdec_slice-clock`` on the routed slice of slice           ``runs/outline_53.rst``
+                        sign-off 53%
+flat timing             the check of ``make flat-timing-cdec_top`` on the netlists and   none yet
+                        parasitics of the two sign-off runs
+chain trace             ``scripts/chain_description.py`` on the routed netlists of the   none yet
+                        two sign-off runs, against the flow's chain reports
 ======================  ===============================================================  ==============================
 
 Outline and pins
@@ -35,41 +37,41 @@ The top is 2:1, long side east to west, with the four slices side by side in
 its middle band. Utilization counts cells, taps and macros over the core, and
 at the top it includes the slices and the tile-buffer macros.
 
-=====  ==================  ==================  ===========  ==============
+=====  ==================  ==================  ===========  ==================
 level  die (um)            core (um)           utilization  run
-=====  ==================  ==================  ===========  ==============
-slice  100.44 x 149.58     98.28 x 147.42      51.6%        slice sign-off
-top    429.84 x 216.00     427.68 x 213.84     70.3%        top sign-off 4
-=====  ==================  ==================  ===========  ==============
+=====  ==================  ==================  ===========  ==================
+slice  99.144 x 147.69     96.984 x 145.53     53.1%        slice sign-off 53%
+top    424.656 x 213.30    422.496 x 211.14    70.0%        top sign-off 5
+=====  ==================  ==================  ===========  ==================
 
 The pins of the top are on three edges, as placed in the routed DEF of top
-sign-off 4. Positions are measured from the die's south-west corner. The east
-edge has no pins.
+sign-off 5. Positions are pin centres, measured from the die's south-west
+corner. The east edge has no pins.
 
 =====  ======================================================  =====  ==============================
 edge   pins                                                    layer  span along the edge (um)
 =====  ======================================================  =====  ==============================
-north  ``clk``, ``rst_n``                                      M7     211.0 to 212.0
-north  ``l2_data``, ``l2_valid``, ``l2_ready``, ``l2_last``    M7     64.3 to 383.8
-south  ``rop0_*``                                              M7     40.6 to 110.9
-south  ``rop1_*``                                              M7     144.4 to 216.0
-south  ``rop2_*``                                              M7     250.6 to 318.9
-south  ``rop3_*``                                              M7     354.6 to 426.5
-west   ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``          M6     180.9 to 201.9
-west   ``scan_en``, ``scan_in``, ``scan_out``                  M6     10.8 to 129.6
+north  ``clk``, ``rst_n``                                      M7     208.4 to 208.5
+north  ``l2_data``, ``l2_valid``, ``l2_ready``, ``l2_last``    M7     63.8 to 379.0
+south  ``rop0_*``                                              M7     36.8 to 110.5
+south  ``rop1_*``                                              M7     139.9 to 214.2
+south  ``rop2_*``                                              M7     244.0 to 316.9
+south  ``rop3_*``                                              M7     347.4 to 421.4
+west   ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``          M6     178.4 to 199.3
+west   ``scan_en``, ``scan_in``, ``scan_out``                  M6     10.6 to 127.9
 =====  ======================================================  =====  ==============================
 
 Layers
 ------
 
-==========  ===============  ==========================================  ==============
+==========  ===============  ==========================================  ==================
 level       signal routing   supply                                      run
-==========  ===============  ==========================================  ==============
-slice       M2 to M5         M1 and M2 rails, M5 straps, which are the    slice sign-off
+==========  ===============  ==========================================  ==================
+slice       M2 to M5         M1 and M2 rails, M5 straps, which are the    slice sign-off 53%
                              slice's supply pins
-top         M2 to M7         M6 and M7 straps, M8 and M9 carry power     top sign-off 4
+top         M2 to M7         M6 and M7 straps, M8 and M9 carry power     top sign-off 5
                              only and take the bumps
-==========  ===============  ==========================================  ==============
+==========  ===============  ==========================================  ==================
 
 The routing check of each run found no signal net above the level's top
 signal layer. The chip cannot route over the block, because the abstract
@@ -87,29 +89,30 @@ capture pulses come at speed from the chip's clock controller.
 The insertion delay from the ``clk`` pin to every flop and SRAM clock pin is
 budgeted at most 600 ps with at most 100 ps of skew (specification, section
 "Clock latency"). The flat figures below are read with the port's driving cell
-and the 5% late derate, over all 38,567 clock sinks of the block, slices
-included.
+and the 5% late derate, over all 38,567 flop and SRAM clock pins of the block,
+slices included. The 372 lockup latches are not counted.
 
 ======================================================  ========  ========  =========  ==============
 figure                                                  slow      fast      limit      run
 ======================================================  ========  ========  =========  ==============
-insertion delay, ``clk`` pin to the latest sink         414.4 ps  252.8 ps  600 ps     flat clock
-skew over all sinks                                     61.6 ps   52.1 ps   100 ps     flat clock
-trunk to the four slice clock pins                      96.7 ps   62.1 ps   220 ps     flat clock
-spread of the trunk at the four slice pins              19.3 ps   18.1 ps   20 ps      flat clock
-insertion inside a slice                                255.2 ps  152.9 ps  270 ps     slice clock
-mean ``clk`` arrival at the top's port registers        363.7 ps  216.8 ps             top sign-off 4
-skew at the top's ``clk`` port registers                17.2 ps   14.9 ps   47.15 ps   top sign-off 4
-mean ``tck`` arrival at the TAP's port registers        95.3 ps   54.1 ps              top sign-off 4
+insertion delay, ``clk`` pin to the latest sink         420.6 ps  247.8 ps  600 ps     flat clock
+skew over all sinks                                     43.1 ps   30.0 ps   100 ps     flat clock
+trunk to the four slice clock pins                      109.5 ps  67.6 ps   220 ps     flat clock
+spread of the trunk at the four slice pins              3.6 ps    1.9 ps    20 ps      flat clock
+insertion inside a slice                                249.4 ps  149.9 ps  270 ps     slice clock
+mean ``clk`` arrival at the top's port registers        370.3 ps  217.1 ps             top sign-off 5
+skew at the top's ``clk`` port registers                20.0 ps   11.5 ps   47.15 ps   top sign-off 5
+mean ``tck`` arrival at the TAP's port registers        96.4 ps   54.3 ps              top sign-off 5
 ======================================================  ========  ========  =========  ==============
 
-The latest sink at the slow corner is a tile-buffer SRAM clock pin, and its
-arrival rests on the macro's typical-only pin model, so the insertion delay and
-skew are estimates. The latest flop arrives at 409.1 ps. The limits of 220 ps
-and 20 ps for the trunk and 270 ps for the slice are the plan's split of the
+The latest sink at both corners is an ingress flop (``u_ingress.write_data``).
+The latest tile-buffer SRAM clock pin arrives 0.3 ps earlier at the slow
+corner (420.3 ps) and 0.1 ps earlier at the fast one. Its arrival rests on the
+macro's typical-only pin model and is an estimate. The limits of 220 ps and
+20 ps for the trunk and 270 ps for the slice are the plan's split of the
 600 ps. The port budgets of the specification, section "Port budgets", count
 from the mean arrival at the port registers, so the chip balances the L2 and
-ROP neighbours to 363.7 ps at the slow corner and adds their own delays to it.
+ROP neighbours to 370.3 ps at the slow corner and adds their own delays to it.
 
 Resets
 ------
@@ -122,15 +125,15 @@ What each reset does alone is in the specification, section "Resets".
 ===========  ==============  ==============================================================  ==============
 reset        minimum length  tested                                                          run
 ===========  ==============  ==============================================================  ==============
-``rst_n``    16 ``clk``      exactly 16 cycles, alone and in mid-traffic at random ``clk``   top sign-off 4
+``rst_n``    16 ``clk``      exactly 16 cycles, alone and in mid-traffic at random ``clk``   top sign-off 5
              cycles          phases, with a transfer in the first cycle after it, on the
                              routed netlists from four start states
-``trst_n``   2 ``tck``       40.5 ns (2 cycles and 0.5 ns) from a random ``tck`` phase, on   top sign-off 4
+``trst_n``   2 ``tck``       40.5 ns (2 cycles and 0.5 ns) from a random ``tck`` phase, on   top sign-off 5
              cycles          the routed netlists from four start states
 ===========  ==============  ==============================================================  ==============
 
 The release of ``rst_n`` at the synchronizer's asynchronously cleared flops
-has 903 ps of recovery slack at the slow corner in top sign-off 4.
+has 839.6 ps of recovery slack at the slow corner in top sign-off 5.
 
 ``trst_n`` must be asserted at power-up, before ``rst_n`` is released, or the
 TAP taken to Test-Logic-Reset with five ``tck`` cycles of ``tms`` high. The
@@ -160,11 +163,18 @@ until ``trst_n`` or Test-Logic-Reset clears it. In ``test_mode`` the tester
 drives the core reset straight from ``rst_n``, so reset can be tested as a
 scan input.
 
-Every mode closes at the slow and fast corners. The worst setup and hold
-slacks are 151.3 ps and 11.5 ps in top sign-off 4, and 8.4 ps and 5.3 ps in
-slice sign-off. Timed flat across both levels, the worst setup slack is 45.6
-ps (``capture``, slow) and the worst hold slack 9.5 ps (fast), in the flat
-timing run.
+Every mode closes at the slow and fast corners.
+
+======================  ===========  ==========  ==================
+timing                  worst setup  worst hold  run
+======================  ===========  ==========  ==================
+top                     127.4 ps     11.2 ps     top sign-off 5
+slice                   9.3 ps       5.9 ps      slice sign-off 53%
+flat, both levels       64.4 ps      8.1 ps      flat timing
+======================  ===========  ==========  ==================
+
+The worst flat setup is in ``capture`` at the slow corner and the worst flat
+hold at the fast corner.
 
 Scan chains
 -----------
@@ -182,14 +192,14 @@ generation note that:
 - the TAP is not scanned and keeps ``test_mode`` set through shift and
   capture.
 
-==============================  ==================================  ====================
+==============================  ==================================  ===========
 figure                          measured                            run
-==============================  ==================================  ====================
-chains of the block             16 of 2,408 to 2,409 flops          scan shift
-chains of a slice               4 of 2,184 flops                    scan shift
-lockup latches                  77 in each slice, 50 in the top's   routed netlists of
-                                own logic                           both sign-off runs
-==============================  ==================================  ====================
+==============================  ==================================  ===========
+chains of the block             16 of 2,408 to 2,409 flops          chain trace
+chains of a slice               4 of 2,184 flops                    chain trace
+lockup latches                  79 in each slice, 56 in the top's   chain trace
+                                own logic, 372 in all
+==============================  ==================================  ===========
 
 The chain tables of the hand-off give the order of the flops in each chain,
 traced from the routed netlist. Each chain's length, latches and polarity, and
@@ -214,9 +224,10 @@ section "TAP". A run goes as follows:
    the good signature of macro m.
 #. Assert ``rst_n`` before traffic.
 
-On the routed netlists the run passes with all twelve signatures equal to the
-reference model's, and a run with stuck macros fails them (``make
-mbist-netlist``, and the gate-level runs of top sign-off 4).
+On the routed netlists of top sign-off 5 the run passes with all twelve
+signatures equal to the reference model's, and runs with stuck macros fail
+them, from four start states each. ``make mbist-netlist`` runs a clean and a
+stuck-macro MBIST on the sign-off netlists outside sign-off.
 
 Power and bumps
 ---------------
@@ -231,50 +242,51 @@ bump array                        value
 ================================  ===========================================================
 sites                             8 columns by 4 rows, 16 VDD and 16 VSS
 pitch                             50 um in both directions, centred on the die
-first site (column 0, row 0)      39.92 um east and 33.00 um north of the die's south-west
+first site (column 0, row 0)      37.33 um east and 31.65 um north of the die's south-west
                                   corner, VDD
 rails                             VDD where column plus row is even, VSS where it is odd
-model in the drop analysis        a 16 um pad at each site, fed at 126 points a rail on the
-                                  M9 straps under the pads
+model in the drop analysis        a 16 um pad at each site, fed on the M9 straps under the
+                                  pads at 126 points on VDD and 132 on VSS (6 or 9 a site)
 ================================  ===========================================================
 
-The sites follow from the die of top sign-off 4, and the bump feed points that
-its drop analysis used were written from that layout's grid.
+The sites follow from the die of top sign-off 5. The feed points that its
+drop analysis used were written from that layout's grid by
+``scripts/bump_sources.tcl`` and stand in ``signoff/cdec_top.layout.toml``.
 
 Power is read at the typical corner over the workload of the top-level
 testbench (``+test=workload``), in which all four slices decode 32-color tiles
 with the widest residuals, from 826.5 ns to 2,852.1 ns of the run with ``clk``
 at 943 ps.
 
-==============================  ========  ==============
+==============================  ========  ==================
 part                            power     run
-==============================  ========  ==============
-block                           183.5 mW  top sign-off 4
-four slices                     123.1 mW  slice sign-off
-four tile-buffer macros         43.5 mW   top sign-off 4
-top's own cells                 16.9 mW   top sign-off 4
-one slice                       30.8 mW   slice sign-off
-two SRAMs of one slice          18.8 mW   slice sign-off
-==============================  ========  ==============
+==============================  ========  ==================
+block                           181.9 mW  top sign-off 5
+four slices                     123.2 mW  slice sign-off 53%
+four tile-buffer macros         43.5 mW   top sign-off 5
+top's own cells                 15.3 mW   top sign-off 5
+one slice                       30.8 mW   slice sign-off 53%
+two SRAMs of one slice          18.8 mW   slice sign-off 53%
+==============================  ========  ==================
 
 Each SRAM counts with its Liberty power plus the 5 mW that the specification
 assumes for a macro. The static drop at that power is split between the levels
 as the specification states (section "Power and IR drop"), and is given in
 percent of 0.7 V.
 
-=====================  ==================  ==================  =====  ==============
+=====================  ==================  ==================  =====  ==================
 level                  VDD                 VSS                 share  run
-=====================  ==================  ==================  =====  ==============
-top                    1.19% (8.34 mV)     1.62% (11.32 mV)    2.0%   top sign-off 4
-slice                  0.28% (1.99 mV)     0.27% (1.89 mV)     0.4%   slice sign-off
-block, sum             1.48% (10.33 mV)    1.89% (13.21 mV)    2.4%
-block at 1.25 times    1.85% (12.92 mV)    2.36% (16.52 mV)    3.0%
-=====================  ==================  ==================  =====  ==============
+=====================  ==================  ==================  =====  ==================
+top                    1.61% (11.25 mV)    1.66% (11.61 mV)    2.0%   top sign-off 5
+slice                  0.29% (2.01 mV)     0.33% (2.32 mV)     0.4%   slice sign-off 53%
+block, sum             1.89% (13.26 mV)    1.99% (13.94 mV)    2.4%
+block at 1.25 times    2.37% (16.57 mV)    2.49% (17.42 mV)    3.0%
+=====================  ==================  ==================  =====  ==================
 
 The two last rows are derived from the first two, because static drop adds
 over the levels and is linear in current. The worst VDD drop of the top is at
-a hold buffer near the north edge (70.2 um, 214.1 um), and the worst VSS drop
-at the fourth tile-buffer macro (390.6 um, 197.8 um).
+a register-file clock buffer near the north edge (173.2 um, 210.3 um), and the
+worst VSS drop at the fourth tile-buffer macro (385.9 um, 195.1 um).
 
 Views
 -----
@@ -304,8 +316,49 @@ arrival at the block's registers, so a chip flow reads them as they stand.
 Liberty arcs
 ~~~~~~~~~~~~
 
-The table of the corner and mode that each kind of Liberty arc is taken from
-comes with the hand-off views and is not written yet.
+Every Liberty view is written from the level's flow constraints. These time
+the ``func`` mode at 943 ps and leave ``scan_en`` and ``test_mode`` free, so
+there is one view per corner and none per mode. Each view is written in a
+session of its own with one corner loaded. The clock is propagated on that
+session's own extraction of the routed database, and the 5% derates apply.
+The SRAMs are timed by their typical view with the 10% derate at every corner,
+so every arc through an SRAM is an estimate. At the top, each slice is timed
+by its own view of the same corner.
+
+The model writer leaves out exceptions given with ``-to`` or ``-through``,
+so an arc that such an exception shapes in sign-off can differ from the
+view. The SDC of each mode holds them as sign-off applies them.
+
+==========================  ===========================================
+view (LEVEL is the level)   corner
+==========================  ===========================================
+``LEVEL_slow.lib``          SS libraries, 0.63 V, 100 C
+``LEVEL_typical.lib``       TT libraries, 0.70 V, 25 C
+``LEVEL_fast.lib``          FF libraries, 0.77 V, 0 C
+==========================  ===========================================
+
+Each kind of pin gets the arcs below. They were checked against the slow
+views of both levels written from the layouts of the two sign-off runs.
+
+===================================  ===============================  ==================================================
+pins                                 arcs                             taken from
+===================================  ===============================  ==================================================
+data, handshake and MBIST inputs,    setup and hold to ``clk``        the functional budgets
+and the slice's ``rst_n``
+data, handshake and MBIST outputs    ``clk`` rise to output           the functional budgets
+``scan_in``, ``scan_en``             hold only                        at-speed timing, in which their setup is a false
+                                                                      path (shift setup is in the ``shift`` SDC alone)
+``scan_out``                         ``clk`` fall to output           the lockup latch at each chain end
+``test_mode`` of the slice           setup only                       its 10 ns bound, with hold false
+``rst_n`` of the top                 setup only, to ``clk``           the bounds on this asynchronous reset, with hold
+                                                                      false
+``trst_n``                           setup only, to both edges of     the bound on this asynchronous reset, with hold
+                                     ``tck``                          false
+``tdi``, ``tms``                     setup and hold to ``tck``        TAP timing at 20 ns
+``tdo``                              ``tck`` fall to output           TAP timing at 20 ns
+``clk``, ``tck``                     insertion delay, minimum pulse   the routed clock tree
+                                     width and period
+===================================  ===============================  ==================================================
 
 Estimates
 ---------
@@ -315,9 +368,9 @@ Every figure that rests on them is an estimate:
 
 - timing of every path to or from an SRAM pin, at every corner, which is
   derated by 10% to stand in for the missing corners;
-- the clock arrival at the SRAM clock pins, and with it the block's insertion
-  delay and skew, whose latest sink is such a pin;
-- the Liberty views of both levels, wherever they include such paths;
+- the clock arrival at the SRAM clock pins, which at the slow corner comes
+  within 0.3 ps of the block's latest sink;
+- every Liberty arc through an SRAM, in the views of both levels;
 - SRAM power, taken as the Liberty power plus 5 mW a macro, and every power
   and IR-drop figure above, which includes it.
 
@@ -331,10 +384,14 @@ Not measured
 - Dynamic drop and electromigration were not checked. Only static drop was.
 - Power leaves out glitches, because the activity comes from a run without
   cell delays.
-- The DRC deck ran on 190 of the top's 946 windows, as sign-off draws them.
-  The other windows were not checked.
+- The DRC deck ran on 190 of the top's 946 windows in top sign-off 5 and on
+  36 of the slice's 150 in slice sign-off 53%, as sign-off draws them. The
+  other windows were not checked.
 - The kit has no LVS deck and no antenna rules. Sign-off traced the GDS's
   metal and vias to the cells' pins, and extracted no devices.
+- The scan shift simulation and ``make mbist-netlist`` have not been repeated
+  on the 53% layouts. The chains above are traced from the routed netlists,
+  and MBIST passes in the gate-level runs of top sign-off 5.
 - The scan shift simulation runs without delays, so shift timing rests on the
   ``shift`` mode's static timing.
 - No chip-level flow has read the hand-off views yet.

@@ -331,25 +331,25 @@ avoid a size. The lane count above is the only choice made on size.
 level                      cells at   cells    cell area     macros (um2)
                            synthesis  routed   routed (um2)
 =========================  =========  =======  ============  ============
-slice                      24,637     29,850   5,580.3       2 (1,837.0)
-top's own logic            8,518      19,290   2,808.6       4 (1,123.6)
-unique                     33,155     49,140   8,389.0
-block, with four slices    107,066    138,690  25,130.0      12 (8,471.6)
+slice                      24,637     29,552   5,598.4       2 (1,837.0)
+top's own logic            8,515      16,435   2,504.8       4 (1,123.6)
+unique                     33,152     45,987   8,103.2
+block, with four slices    107,063    134,643  24,898.4      12 (8,471.6)
 =========================  =========  =======  ============  ============
 
 The counts at synthesis are those of sign-off's size check, and the routed
 counts and areas come from the routed netlists. Both are from the slice's
-sign-off run repeated on its rebuilt GDS and the top's fourth sign-off run,
-recorded in ``runs/signoff.csv``. Taps and fillers are not counted.
+sign-off run on the 53% outline and the top's fifth sign-off run, on the 53%
+slices, recorded in ``runs/signoff.csv``. Taps and fillers are not counted.
 
 The top's own logic came out at about half the plan's figure, because the
-output pipeline and dispatch are far smaller than estimated. Routing more than
-doubles it, mostly because the flow added 6,316 hold buffers. Most of the
-4,354 in the output register slices sit on the paths from the slices' ``out_``
-ports, and most of the 1,625 in the ingress on the L2 inputs. The plan
-expected the gather lanes, the input buffer and the register file of a slice
-at about 8,500, 4,100 and 2,200 cells, and routed they hold 6,636, 4,714 and
-2,287.
+output pipeline and dispatch are far smaller than estimated. Routing nearly
+doubles it, mostly because the flow added 3,612 hold buffers. Most of the
+2,084 in the ingress sit on the L2 inputs, and most of the 1,205 in the output
+register slices on the paths from ``u_out2`` and ``u_out3`` to their ``rop2_``
+and ``rop3_`` pins. The plan expected the gather lanes, the input buffer and
+the register file of a slice at about 8,500, 4,100 and 2,200 cells, and routed
+they hold 6,466, 4,731 and 2,253.
 
 The tables below give each unit's share of its level. Flops and macros carry
 their unit in their instance names. The gates that synthesis made and the
@@ -381,19 +381,19 @@ Top level's own logic (``u_outN`` stands for ``u_out0`` to ``u_out3``):
 ===================  ======  =====  =======  =====  ============  ============
 unit                 cells   share  um2      share  hold buffers  macros (um2)
 ===================  ======  =====  =======  =====  ============  ============
-``u_desc``           274     1.4%   44.3     1.6%   0
-``u_dispatch``       1,904   9.9%   250.4    8.9%   17
-``u_ingress``        3,213   16.7%  514.7    18.3%  1,625
-``u_mbist``          297     1.5%   39.3     1.4%   6
-``u_outN``           8,842   45.8%  1,410.0  50.2%  4,354
-``u_reset``          26      0.1%   3.8      0.1%   0
-``u_tap``            332     1.7%   54.6     1.9%   0
-``u_tap_results``    983     5.1%   91.7     3.3%   0
-``u_tile_buf``       2,968   15.4%  327.4    11.7%  314           4 (1,123.6)
-clock tree           254     1.3%   47.2     1.7%   0
-scan lockup latches  50      0.3%   11.0     0.4%   0
-shared               147     0.8%   14.1     0.5%   0
-total                19,290  100%   2,808.6  100%   6,316         4 (1,123.6)
+``u_desc``           274     1.7%   44.3     1.8%   0
+``u_dispatch``       1,842   11.2%  224.7    9.0%   0
+``u_ingress``        3,680   22.4%  549.8    22.0%  2,084
+``u_mbist``          286     1.7%   36.5     1.5%   0
+``u_outN``           5,673   34.5%  1,119.7  44.7%  1,205
+``u_reset``          23      0.1%   3.4      0.1%   0
+``u_tap``            345     2.1%   54.2     2.2%   0
+``u_tap_results``    827     5.0%   76.8     3.1%   0
+``u_tile_buf``       3,017   18.4%  328.1    13.1%  320           4 (1,123.6)
+clock tree           258     1.6%   43.1     1.7%   0
+scan lockup latches  56      0.3%   12.3     0.5%   0
+shared               154     0.9%   11.8     0.5%   3
+total                16,435  100%   2,504.8  100%   3,612         4 (1,123.6)
 ===================  ======  =====  =======  =====  ============  ============
 
 Slice:
@@ -401,26 +401,26 @@ Slice:
 ===============================  ======  =====  =======  =====  ============  ============
 unit                             cells   share  um2      share  hold buffers  macros (um2)
 ===============================  ======  =====  =======  =====  ============  ============
-``cdec_slice``                   1,627   5.5%   227.2    4.1%   809
-``u_color_ram``                  2,174   7.3%   216.5    3.9%   622           1 (1,556.1)
-``u_decode``                     86      0.3%   6.7      0.1%   0
-``u_decode.u_color_assembly``    389     1.3%   114.4    2.1%   2
-``u_decode.u_color_rebuild``     304     1.0%   43.5     0.8%   0
-``u_decode.u_header_decode``     706     2.4%   114.6    2.1%   10
-``u_decode.u_index_unpack``      4,949   16.6%  700.2    12.5%  15
-``u_decode.u_input_buffer``      4,714   15.8%  1,555.0  27.9%  4
-``u_decode.u_residual_aligner``  2,212   7.4%   329.1    5.9%   13
-``u_decode.u_sequencer``         123     0.4%   18.0     0.3%   0
-``u_gather``                     445     1.5%   64.9     1.2%   1
-``u_gather.u_gather``            6,636   22.2%  933.4    16.7%  13
+``cdec_slice``                   1,512   5.1%   219.5    3.9%   705
+``u_color_ram``                  2,105   7.1%   211.0    3.8%   535           1 (1,556.1)
+``u_decode``                     66      0.2%   5.3      0.1%   0
+``u_decode.u_color_assembly``    383     1.3%   112.8    2.0%   2
+``u_decode.u_color_rebuild``     305     1.0%   43.5     0.8%   0
+``u_decode.u_header_decode``     706     2.4%   114.3    2.0%   5
+``u_decode.u_index_unpack``      5,014   17.0%  710.3    12.7%  41
+``u_decode.u_input_buffer``      4,731   16.0%  1,554.1  27.8%  7
+``u_decode.u_residual_aligner``  2,216   7.5%   328.7    5.9%   10
+``u_decode.u_sequencer``         123     0.4%   18.2     0.3%   2
+``u_gather``                     445     1.5%   66.1     1.2%   1
+``u_gather.u_gather``            6,466   21.9%  951.8    17.0%  2
 ``u_gather.u_list_load``         78      0.3%   11.8     0.2%   0
-``u_gather.u_output_skid``       1,862   6.2%   296.7    5.3%   32
-``u_gather.u_register_file``     2,287   7.7%   766.6    13.7%  4
-``u_index_ram``                  612     2.1%   71.7     1.3%   43            1 (280.9)
-clock tree                       423     1.4%   81.1     1.5%   0
-scan lockup latches              77      0.3%   16.9     0.3%   0
-shared                           146     0.5%   12.1     0.2%   0
-total                            29,850  100%   5,580.3  100%   1,568         2 (1,837.0)
+``u_gather.u_output_skid``       1,847   6.2%   295.3    5.3%   18
+``u_gather.u_register_file``     2,253   7.6%   765.7    13.7%  3
+``u_index_ram``                  614     2.1%   72.1     1.3%   47            1 (280.9)
+clock tree                       451     1.5%   87.5     1.6%   0
+scan lockup latches              79      0.3%   17.4     0.3%   0
+shared                           158     0.5%   13.0     0.2%   0
+total                            29,552  100%   5,598.4  100%   1,378         2 (1,837.0)
 ===============================  ======  =====  =======  =====  ============  ============
 
 Example: the full-rate tile
