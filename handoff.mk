@@ -63,22 +63,27 @@ cdec_top_mode_sdc   := $(shell python3 $(ROOT)/scripts/handoff_check.py modes $(
 mode_name = $(firstword $(subst :, ,$(1)))
 mode_file = $(lastword $(subst :, ,$(1)))
 
-# Constraints of one mode, written by the timer from the final layout
+# Constraints of one mode at one corner, written by the timer from the final
+# layout. The port budgets count from the register nearest the mean clock
+# arrival, which sign-off finds at each corner alone, so each corner has its
+# own file: with the slow corner's register at the fast corner, the slice's
+# hold read 1.8 ps off sign-off's.
+handoff_corners := SS FF
 define handoff_mode
-$(HANDOFF)/$(1)/sdc/$(2).sdc: $(3) $(wildcard $(ROOT)/constraints/$(1)/*.sdc) $(BUILD)/$(1)/final.done \
+$(HANDOFF)/$(1)/sdc/$(2)_$(4).sdc: $(3) $(wildcard $(ROOT)/constraints/$(1)/*.sdc) $(BUILD)/$(1)/final.done \
     $(HANDOFF_WORK)/$(1)/signoff.checked flow/handoff/constraints.tcl flow/handoff/libraries.tcl
 	mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	HANDOFF_VARS=$(call objects,$(1))/vars.tcl HANDOFF_DEF=$(call results,$(1))/6_final.def \
-	  HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/SS.spef HANDOFF_MODE=$(2) HANDOFF_SDC=$(ROOT)/$(3) \
-	  HANDOFF_WORK=$(HANDOFF_WORK)/liberty HANDOFF_OUT=$$@.new \
-	  $(handoff_timer) flow/handoff/constraints.tcl > $(HANDOFF_WORK)/$(1)/constraints_$(2).log 2>&1 \
-	  || { tail -5 $(HANDOFF_WORK)/$(1)/constraints_$(2).log; exit 1; }
+	  HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(4).spef HANDOFF_MODE=$(2) HANDOFF_SDC=$(ROOT)/$(3) \
+	  HANDOFF_CORNER=$(4) HANDOFF_WORK=$(HANDOFF_WORK)/liberty HANDOFF_OUT=$$@.new \
+	  $(handoff_timer) flow/handoff/constraints.tcl > $(HANDOFF_WORK)/$(1)/constraints_$(2)_$(4).log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/$(1)/constraints_$(2)_$(4).log; exit 1; }
 	mv $$@.new $$@
 endef
 
 # One timing session of the hand-off views for a mode and corner
 define handoff_session
-$(HANDOFF_WORK)/$(1)/readback/$(2)_$(3).log: $(HANDOFF)/$(1)/sdc/$(2).sdc $(HANDOFF)/$(1)/$(1).v \
+$(HANDOFF_WORK)/$(1)/readback/$(2)_$(3).log: $(HANDOFF)/$(1)/sdc/$(2)_$(3).sdc $(HANDOFF)/$(1)/$(1).v \
     $(HANDOFF)/$(1)/$(1).$(3).spef $($(1)_block_views) flow/handoff/readback.tcl flow/handoff/libraries.tcl
 	mkdir -p $$(@D)
 	HANDOFF_VARS=$(call objects,$(1))/vars.tcl HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_TOP=$(1) \
@@ -92,11 +97,13 @@ define handoff_level
 $(1)_handoff_modes := $(foreach pair,$($(1)_mode_sdc),$(call mode_name,$(pair)))
 $(1)_handoff_views := $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).odb $(1).def $(1).lef $(1)_slow.lib \
   $(1)_typical.lib $(1)_fast.lib $(1).v $(1).pg.v $(1).SS.spef $(1).TT.spef $(1).FF.spef \
-  chain_order.tsv chains.tsv) $$(foreach mode,$$($(1)_handoff_modes),$(HANDOFF)/$(1)/sdc/$$(mode).sdc)
+  chain_order.tsv chains.tsv) \
+  $$(foreach mode,$$($(1)_handoff_modes),$$(foreach corner,$(handoff_corners),$(HANDOFF)/$(1)/sdc/$$(mode)_$$(corner).sdc))
 
 .PHONY: handoff-$(1) handoff-readback-$(1)
 handoff-$(1): $$($(1)_handoff_views)
-	python3 scripts/handoff_check.py views --dir $(HANDOFF)/$(1) --level $(1) --modes $$($(1)_handoff_modes) \
+	python3 scripts/handoff_check.py views --dir $(HANDOFF)/$(1) --level $(1) \
+	  --modes $$(foreach mode,$$($(1)_handoff_modes),$$(foreach corner,$(handoff_corners),$$(mode)_$$(corner))) \
 	  --supply $($(1)_lef_supply) --obstruction $($(1)_lef_obstruction)
 
 # The sign-off run must be of this layout, since the parasitics are its own.
@@ -142,8 +149,8 @@ $(HANDOFF)/$(1)/chain_order.tsv $(HANDOFF)/$(1)/chains.tsv &: $($(1)_chain_netli
 	  --out $(HANDOFF_WORK)/$(1)/chains
 	cp $(HANDOFF_WORK)/$(1)/chains/chain_order.tsv $(HANDOFF_WORK)/$(1)/chains/chains.tsv $(HANDOFF)/$(1)/
 
-$(foreach pair,$($(1)_mode_sdc),$(call handoff_mode,$(1),$(call mode_name,$(pair)),$(call mode_file,$(pair)))
-)
+$(foreach pair,$($(1)_mode_sdc),$(foreach corner,$(handoff_corners),$(call handoff_mode,$(1),$(call mode_name,$(pair)),$(call mode_file,$(pair)),$(corner))
+))
 
 # Worst setup at SS and hold at FF of every mode, read back from the hand-off
 # views, must be within 1 ps of the sign-off run's.
@@ -168,11 +175,13 @@ handoff-readback-fail: handoff-cdec_slice
 	for view in cdec_slice.v cdec_slice.SS.spef cdec_slice.FF.spef; do \
 	  ln -s $(HANDOFF)/cdec_slice/$$view $(HANDOFF_WORK)/case/cdec_slice/$$view; \
 	done
-	sed -f tests/cases/handoff_clock_period.sed $(HANDOFF)/cdec_slice/sdc/func.sdc \
-	  > $(HANDOFF_WORK)/case/cdec_slice/sdc/func.sdc
-	if cmp -s $(HANDOFF)/cdec_slice/sdc/func.sdc $(HANDOFF_WORK)/case/cdec_slice/sdc/func.sdc; then \
-	  echo "handoff readback: tests/cases/handoff_clock_period.sed changes nothing"; exit 1; \
-	fi
+	for corner in SS FF; do \
+	  sed -f tests/cases/handoff_clock_period.sed $(HANDOFF)/cdec_slice/sdc/func_$$corner.sdc \
+	    > $(HANDOFF_WORK)/case/cdec_slice/sdc/func_$$corner.sdc; \
+	  if cmp -s $(HANDOFF)/cdec_slice/sdc/func_$$corner.sdc $(HANDOFF_WORK)/case/cdec_slice/sdc/func_$$corner.sdc; then \
+	    echo "handoff readback: tests/cases/handoff_clock_period.sed changes nothing"; exit 1; \
+	  fi; \
+	done
 	for corner in SS FF; do \
 	  HANDOFF_VARS=$(call objects,cdec_slice)/vars.tcl HANDOFF_DIR=$(HANDOFF_WORK)/case/cdec_slice \
 	    HANDOFF_TOP=cdec_slice HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_BLOCK_VIEWS= \

@@ -304,8 +304,8 @@ Liberty             slow, typical and fast, each written from the routed databas
                     session
 Verilog             the routed netlist, with and without supply pins
 SPEF                one file per extraction corner
-SDC                 one file per mode (``func``, ``shift``, ``capture``, ``mbist``, ``tap``),
-                    written by the timer from the routed database
+SDC                 one file per mode (``func``, ``shift``, ``capture``, ``mbist``, ``tap``)
+                    and corner (SS, FF), written by the timer from the routed database
 DEF and database    the final layout database and its DEF
 chain tables        the order of every scan chain, traced from the routed netlist
 ==================  ===============================================================================

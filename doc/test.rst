@@ -156,19 +156,19 @@ chain  slice chain             flops, slice + top   latches   latches      polar
 0      ``u_slice0`` chain 0    2,184 + 224 = 2,408  9         2            true
 1      ``u_slice0`` chain 1    2,184 + 225 = 2,409  26        3            inverted
 2      ``u_slice0`` chain 2    2,184 + 224 = 2,408  25        3            true
-3      ``u_slice0`` chain 3    2,184 + 225 = 2,409  17        3            inverted
-4      ``u_slice1`` chain 0    2,184 + 224 = 2,408  9         2            true
-5      ``u_slice1`` chain 1    2,184 + 225 = 2,409  26        3            inverted
+3      ``u_slice0`` chain 3    2,184 + 225 = 2,409  19        3            inverted
+4      ``u_slice1`` chain 0    2,184 + 224 = 2,408  9         4            true
+5      ``u_slice1`` chain 1    2,184 + 225 = 2,409  26        5            inverted
 6      ``u_slice1`` chain 2    2,184 + 225 = 2,409  25        1            inverted
-7      ``u_slice1`` chain 3    2,184 + 225 = 2,409  17        3            inverted
+7      ``u_slice1`` chain 3    2,184 + 225 = 2,409  19        3            inverted
 8      ``u_slice2`` chain 0    2,184 + 224 = 2,408  9         4            true
 9      ``u_slice2`` chain 1    2,184 + 225 = 2,409  26        5            inverted
 10     ``u_slice2`` chain 2    2,184 + 225 = 2,409  25        5            inverted
-11     ``u_slice2`` chain 3    2,184 + 225 = 2,409  17        3            inverted
+11     ``u_slice2`` chain 3    2,184 + 225 = 2,409  19        3            inverted
 12     ``u_slice3`` chain 0    2,184 + 224 = 2,408  9         4            true
-13     ``u_slice3`` chain 1    2,184 + 225 = 2,409  26        3            inverted
+13     ``u_slice3`` chain 1    2,184 + 225 = 2,409  26        5            inverted
 14     ``u_slice3`` chain 2    2,184 + 225 = 2,409  25        3            inverted
-15     ``u_slice3`` chain 3    2,184 + 225 = 2,409  17        3            inverted
+15     ``u_slice3`` chain 3    2,184 + 225 = 2,409  19        3            inverted
 =====  ======================  ===================  ========  ===========  ==========
 
 Polarity says what ``scan_out`` shows L shift cycles after a bit is applied at
@@ -185,8 +185,8 @@ free-running ``clk`` tree or the output of one clock gate. Each latch is
 clocked by the branch of the flop before it and is open while that clock is
 low, so it holds the flop's bit for half a cycle. Most latches in a slice sit
 where a chain passes between the clock-gated rows of the input buffer or the
-words of the register file. Each slice has 77 latches and the top's segments
-have 50, 358 in the block, as counted in the routed netlists.
+words of the register file. Each slice has 79 latches and the top's segments
+have 56, 372 in the block, as counted in the routed netlists.
 
 A slice tested alone has four chains from its own ``scan_in[i]`` to
 ``scan_out[i]``, each of 2,184 flops with true polarity (chain trace on the

@@ -207,3 +207,27 @@ Not checked
 - No chip-level flow has read the LEF, Liberty or GDS. The top's LEF layers
   and its merged GDS were checked by script only.
 - The Liberty views were not compared against flat timing of the levels.
+
+Second run, on the 53% layouts
+------------------------------
+
+On the layouts of commit e19785b the slice's hold read back 1.788 ps below
+sign-off's (4.068 against 5.856 ps in func, capture and mbist), so
+``handoff-readback`` failed. The port budgets count from the register nearest
+the mean clock arrival, which sign-off finds in each corner's session alone,
+and the single SDC of a mode had taken the slow corner's register. Each mode
+now has one SDC for each corner (``sdc/MODE_SS.sdc`` and ``sdc/MODE_FF.sdc``),
+written in a session of that corner with its own parasitics, and read back at
+that corner. ``make -j 4 handoff handoff-readback`` then took 8 minutes::
+
+    cdec_slice func     setup SS    9.323     9.323   +0.000  PASS
+    cdec_slice func     hold  FF    5.856     5.856   +0.000  PASS
+    cdec_slice shift    hold  FF    6.521     6.521   +0.000  PASS
+    cdec_top   func     setup SS  127.391   127.391   +0.000  PASS
+    cdec_top   func     hold  FF   11.228    11.228   +0.000  PASS
+    cdec_top   shift    setup SS  433.650   433.650   +0.000  PASS
+
+Every mode of both levels agreed to within 0.001 ps. ``make
+handoff-readback-fail`` failed the changed clock period as before (func setup
+-33.677 against +9.323 ps). The chain tables now give 79 lockup latches in
+each slice chain set and 372 in the top's 16 chains.

@@ -3,7 +3,7 @@
 # The mode's SDC takes the port budgets' reference register from the routed
 # clock tree, so it is read on the final DEF with sign-off's parasitics. The
 # written file holds only numbers and names, and sources no other file.
-foreach name {HANDOFF_VARS HANDOFF_DEF HANDOFF_SPEF HANDOFF_MODE HANDOFF_SDC HANDOFF_WORK HANDOFF_OUT} {
+foreach name {HANDOFF_VARS HANDOFF_DEF HANDOFF_SPEF HANDOFF_MODE HANDOFF_SDC HANDOFF_CORNER HANDOFF_WORK HANDOFF_OUT} {
   if { ![info exists ::env($name)] } {
     puts "handoff: FAIL $name is not set"
     exit 1
@@ -12,9 +12,9 @@ foreach name {HANDOFF_VARS HANDOFF_DEF HANDOFF_SPEF HANDOFF_MODE HANDOFF_SDC HAN
 source $::env(HANDOFF_VARS)
 source [file dirname [info script]]/libraries.tcl
 
-# Slow corner alone: the register nearest the mean arrival is then the one
-# that sign-off's setup sessions take.
-foreach library [corner_libraries SS $::env(HANDOFF_WORK) {}] {
+# One corner alone: the register nearest the mean arrival is then the one
+# that sign-off's session of that corner takes.
+foreach library [corner_libraries $::env(HANDOFF_CORNER) $::env(HANDOFF_WORK) {}] {
   read_liberty $library
 }
 read_lef $::env(TECH_LEF)

@@ -35,7 +35,7 @@ link_design $top
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
-read_sdc $folder/sdc/$mode.sdc
+read_sdc $folder/sdc/${mode}_$corner.sdc
 
 # Parasitics after the constraints, so that the port loads count in them.
 read_spef $folder/$top.$corner.spef
