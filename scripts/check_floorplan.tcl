@@ -219,6 +219,8 @@ if { [llength $stacked] == 2 } {
 
 # Chains are traced through their nets: from each head, through buffers and
 # inverters, to exactly one scan input (SI of a scan flop, D of a lockup latch).
+# Synthesis also puts clock inverters (CKINVDC) on data nets.
+set through_cells {^(BUF|INV|CKINV|HB)}
 proc scan_sinks { net } {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -234,7 +236,7 @@ proc scan_sinks { net } {
       lappend sinks $iterm
     } elseif { [string match DLL* $master] && [string match scan_lockup* [$inst getName]] } {
       lappend sinks $iterm
-    } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+    } elseif { [regexp $::through_cells $master] } {
       foreach out [$inst getITerms] {
         if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
           lappend sinks {*}[scan_sinks [$out getNet]]
@@ -250,7 +252,7 @@ proc reaches { net name } {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+    if { [$iterm isInputSignal] && [regexp $::through_cells [[$inst getMaster] getName]] } {
       foreach out [$inst getITerms] {
         if { [$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches [$out getNet] $name] } {
           return 1
