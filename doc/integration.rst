@@ -24,11 +24,15 @@ flat clock              ``make cdec_top-clock`` on both levels' routed netlists 
                         parasitics, the layouts of the two runs above
 slice clock             ``make cdec_slice-clock`` on the routed slice of slice           ``runs/outline_53.rst``
                         sign-off 53%
-flat timing             the check of ``make flat-timing-cdec_top`` on the netlists and   none yet
+flat timing             the check of ``make flat-timing-cdec_top`` on the netlists and   ``runs/release.rst``
                         parasitics of the two sign-off runs
-chain trace             ``scripts/chain_description.py`` on the routed netlists of the   none yet
+chain trace             ``scripts/chain_description.py`` on the routed netlists of the   ``runs/handoff.rst``
                         two sign-off runs, against the flow's chain reports
 ======================  ===============================================================  ==============================
+
+The release run (``make signoff`` in a clean checkout, ``runs/release.rst``)
+rebuilt the same layouts, file for file, and its sign-off runs and own checks
+gave the same figures as the runs above.
 
 Outline and pins
 ----------------

@@ -11,57 +11,84 @@ and the top level `cdec_top`.
 
 ![Routed top level with its four slices](runs/cdec_top_final.png)
 
-**Both levels pass the whole sign-off.** The slice partition and the top
-level, with its four routed slices, each end with SIGNOFF PASS on their
-current GDS, and both runs are recorded in `runs/signoff.csv`. The project's
-own checks (flat timing, flat clock, scan shift, four-state reset, MBIST on
-the routed netlists, SLVT share and the floorplan checks) pass on the same
-layouts.
+**Release 1.0** is the design at commit 2b50dc1. One `make signoff` in a
+fresh clone with an empty build folder, at commit e19785b, rebuilt both levels
+to GDS and ended with SIGNOFF PASS at the slice and at the top, the outline
+goals included. Of the project's own checks in that run, all passed but the
+top's floorplan check, which failed on a defect of its own and passed once
+mended (see Release 1.0 below).
 
 ## Targets and results
 
-| target | specification | measured | run |
+Every figure comes from that run (`make signoff` at commit e19785b,
+`runs/release.rst`), unless the last column names another.
+
+| target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, slice | 943 ps, every mode, both corners | setup +8.4 ps, hold +5.3 ps; SIGNOFF PASS | slice sign-off, recorded in `runs/signoff.csv` |
-| core clock at SS, top | 943 ps, every mode, both corners | setup +151.3 ps, hold +11.5 ps | top sign-off, recorded in `runs/signoff.csv` |
-| block throughput | 1 tile / 8 cycles at 8 lanes | 8.00 cycles a tile, 8 lanes | bench `+test=workload` |
-| slice size | about 24,000 cells | 24,637 synthesized (22,877 at 4 lanes), 29,850 placed with taps | slice sign-off |
-| top own size | about 16,000 cells | about 8,700 synthesized | top outline record |
-| slice outline | 1.5:1, 53% | 100.44 x 149.58 um, 51.6% routed | slice sign-off |
-| top outline | 2:1 | 429.84 x 216.00 um | top outline record |
-| channels between slices | at most 12 um | 4.3 um | top outline record |
-| slice clock tree | at most 270 ps (plan) | 255.2 ps insertion, 22.7 ps skew (slow corner, own check) | slice back-end record |
-| flat insertion and skew | at most 600 ps, 100 ps | 414.4 ps and 61.6 ps (slow), trunk 96.7 ps matched within 19.3 ps (plan 220 ps, 20 ps), on the routed levels' extracted wires | `make cdec_top-clock` on the kept top |
-| flat timing | every mode, both corners | worst setup +45.6 ps (capture, slow), worst hold +9.5 ps (fast) | `make flat-timing-cdec_top` on both levels' sign-off netlists and parasitics |
-| static IR drop | 0.4% slice, 2.0% top | slice 0.28%; top 1.19% VDD, 1.62% VSS | slice and top sign-off |
-| scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%) | scan shift run on the placed levels |
-| SLVT share | at most 25% of cells | slice 1.7%, top's own cells 0.4%, flat 1.5% of 138,690 cells | `make slvt-share` on both sign-off netlists |
-| MBIST | pass, signatures as the model | pass with all 12 signatures equal to the model's, on the routed top and slice netlists | `make mbist-netlist` |
+| core clock at SS, slice | 943 ps, every mode, both corners | setup +9.3 ps, hold +5.9 ps; SIGNOFF PASS | slice sign-off |
+| core clock at SS, top | 943 ps, every mode, both corners | setup +127.4 ps, hold +11.2 ps; SIGNOFF PASS | top sign-off |
+| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, 8 lanes | top sign-off, bench `+test=workload` |
+| slice size | about 24,000 cells | 24,637 synthesized, 29,552 placed | slice sign-off |
+| top own size | about 16,000 cells (plan) | 8,515 synthesized, 16,435 placed | top sign-off |
+| slice outline | 1.5:1, die 14,450 to 14,760 um2 | 99.144 x 147.69 um, 14,643 um2 | slice sign-off, goals |
+| slice utilization | 53% | 53.1% (cells, taps and macros over the core) | slice sign-off |
+| top outline | 2:1, die at most 92,900 um2 | 424.656 x 213.30 um, 90,579 um2 | top sign-off, goals |
+| top utilization | | 70.0% (slices and register files included) | top sign-off |
+| channels between slices | at most 12 um | 4.32 um | floorplan script |
+| slice clock tree | at most 270 ps (plan) | 249.4 ps insertion, 18.7 ps skew (slow) | `make cdec_slice-clock` |
+| flat insertion and skew | at most 600 ps, 100 ps | 420.6 ps and 43.1 ps (slow), trunk 109.5 ps matched within 3.6 ps (plan 220 ps, 20 ps) | `make cdec_top-clock` |
+| flat timing | every mode, both corners | worst setup +64.4 ps (capture, slow), worst hold +8.1 ps (fast) | `make flat-timing-cdec_top` |
+| static IR drop | 0.4% slice, 2.0% top | slice 0.29% VDD, 0.33% VSS; top 1.61% VDD, 1.66% VSS | slice and top sign-off |
+| power at the workload | | slice 30.79 mW, block 181.94 mW | slice and top sign-off |
+| scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%) | scan shift runs |
+| SLVT share | at most 25% of cells | slice 0.8%, top's own cells 0.6%, flat 0.8% of 134,643 cells | `make slvt-share` |
+| MBIST | pass, signatures as the model | pass, all 12 signatures equal to the model's on the routed netlists; the run with one macro stuck fails it | `make mbist-netlist` |
 | DRC, LVS | clean | both levels pass the deck and LVS; 0 router markers | slice and top sign-off |
+| hand-off views | every view, timing as signed off | every view of both levels; each mode's SDC read back within 0.001 ps of sign-off's worst setup and hold | `make handoff handoff-readback` (runs/handoff.rst) |
 
 Figures that depend on the SRAMs rest on their typical-only timing views with
 a 10% derate and on 5 mW per macro, so they are estimates.
 
-## Status
+## Release 1.0
 
-RTL freeze is at commit 3e2b435. Coverage is above 90% of lines and branches
-at both levels and runs in CI. Later RTL changes need a reason from a report, a
-review or a failing test.
+Commit e19785b was cloned into a fresh folder with an empty build folder, and
+`make signoff` ran there once, end to end, in 98 minutes on 8
+threads. It rebuilt both levels from RTL to GDS, ran `signoff run` on the
+slice and then on the top (without `--record`, so that `record` compared the
+run with `runs/signoff.csv`) and then the project's own checks. It ended with:
 
-Done: specification, interface and integration documents, design review,
-reference model, RTL, the self-checking top-level testbench (coverage and
-mutants at both levels), constraints for every mode at both levels, both
-levels from RTL to GDS with whole sign-off runs, scan swap and
-placement-ordered stitching with a chain description traced against the
-netlist, the scan shift simulation through every chain, the four-state reset
-run, flat timing and flat clock, SLVT share and MBIST on the routed netlists.
-The layout records are in `runs/`.
+    SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    14 passed, 1 failed
 
-Not run: `make signoff` from a clean build in one go. Its parts ran one by
-one on the kept layouts (see the records).
+The failed step was the top's floorplan check. It traced the chains through
+buffers and inverters by cell name, and stopped at a clock inverter that
+synthesis had put on a scan connection of chain 6 (`3374 of 3595 scan flops
+are on the chains`), while the scan shift simulation of the same run shifted
+through chain 6 without a mismatch. The check now takes clock inverters too
+(commit 2b50dc1). The checkout was moved to that commit, which changes no
+input of any stage, so nothing was rebuilt, and the check passed there. A
+second `make signoff` at that commit, in which every step passes in one run,
+was not made.
+
+The GDS, DEF, netlist and SPEF of both levels from that run are the same
+files, by SHA-256, as those of a second clean clone and of the working build
+(`runs/reproducible_views.rst`). The hand-off views were then built by
+`make handoff handoff-readback` in the same checkout at commit 2b50dc1, where
+no stage of either level was rebuilt, so the views are those of the
+signed-off layouts. The run is recorded in `runs/release.rst`.
+
+Closed: the slice outline at 53%, both levels re-closed on it, the top's
+outline following the slices, reproducible views, every hand-off view with
+its read-back, the test engineering description and the integration notes
+with the routed figures. Nothing is listed in `signoff/pending`. RTL freeze
+is at commit 3e2b435, and the benches cover all lines and branches of both
+levels.
 
 Known misses and weaknesses:
 
+- The release run ended with one own check failed (above); the one clean run
+  in which every step passes is still to be made.
 - Three mutants survive that no port can show: the header base register
   loaded while idle (`cdec_header_decode.sv`), a bit of the MBIST drain counter
   changed outside its drain state (`cdec_mbist_controller.sv`) and the decode
@@ -72,21 +99,21 @@ Known misses and weaknesses:
   override parameters; the gather unit bench runs it.
 - The scan shift simulation runs without delays, so it shows order, polarity
   and connectivity but not shift timing, which the shift mode's timing covers.
+  No pattern generation was run, and capture is timed but not simulated.
 - Reading `ERROR_COUNT` while the count is changing is not tested.
+- The MBIST wait for done (Capture-DR at the 66th `tck` edge) and the
+  netlist runs with a core reset in mid-run and with `test_mode` set were
+  measured with a bench outside the repository on the earlier layouts; `make
+  mbist-netlist` does not repeat them.
 - The drop analysis draws a hardened block's current at the middle of each
   of its supply pins, so the top's M6 pair is set across the slices' middle
-  line. Each register file counts with 5 mW on top of its Liberty power
-  (10.8 mW in all), so the drop is pessimistic there.
-- The deck runs on 190 of the top's 946 windows, as sign-off draws them;
-  the other windows are not checked.
-- The slices' clock pins match within 19.3 ps against the plan's 20 ps.
-- A GDS carries its write time, so a level rebuilt from unchanged inputs
-  (for example after a change to `tools/layout.mk`, which every stage reads)
-  gets a GDS that its earlier sign-off run has not judged.
-- The comment on the slice's scan port delays still speaks of a lockup latch
-  at the top in front of the slice's chain input. The 6 ns budget still holds
-  (the tester's 4 ns and the top's wires), and the comment is left so that the
-  signed-off slice is not rebuilt.
+  line. Each register file counts with 5 mW on top of its Liberty power, so the
+  drop is pessimistic there.
+- The deck runs on the windows that sign-off samples (36 of the slice's 150
+  and 190 of the top's 946), not on the whole die.
+- The hand-off read-back compares only the worst setup at SS and the worst
+  hold at FF of each mode. No chip flow has read the views, and the Liberty
+  views were not compared with flat timing.
 
 ## Building and testing
 
@@ -99,10 +126,15 @@ It runs the reference model's tests, `signoff run --only lock,design,bench`
 placement with its floorplan and scan check, the equivalence step on the
 placed slice, `signoff run --early` on both levels, the scan shift simulation
 and the four-state reset run. `make all` builds both levels to placement,
-`make cdec_slice-final cdec_top-final` to GDS, `make handoff` collects the
-hand-off views under `build/handoff/`, and `make signoff` rebuilds every level
-and runs the sign-off command on the slice and then the top, with the project's
-own checks. Runs and their records are in [runs/runs.rst](runs/runs.rst).
+`make cdec_slice-final cdec_top-final` to GDS, and `make signoff` rebuilds
+every level and runs the sign-off command on the slice and then the top, with
+the project's own checks. After `make signoff`, `make handoff` builds every
+hand-off view of both levels under `build/handoff/` (GDS, LEF, Liberty of
+each corner, netlists with and without supply pins, SPEF of each extraction
+corner, SDC of each mode and corner, database, DEF and chain tables) and
+fails when one is missing, and `make handoff-readback` times the views again
+and compares them with the sign-off run. Runs and their records are in
+[runs/runs.rst](runs/runs.rst).
 
 The project needs the sign-off command `signoff` (the project's sign-off, which
 judges what is built), OpenROAD-flow-scripts with its ASAP7 platform,
