@@ -57,6 +57,9 @@ cdec_top    routed      +71.6     0          +9.6      0         0, 0   62,450  
             and ECO
 cdec_top    sign-off    +127.4    0          +11.2     0         0      62,450      same; drop 1.61% and 1.66%;
                                                                                     SIGNOFF PASS
+cdec_slice  sign-off    +9.3      0          +5.9      0         0      7,488       Release run (clean checkout,
+                                                                                    same views); SIGNOFF PASS
+cdec_top    sign-off    +127.4    0          +11.2     0         0      62,450      Release run; SIGNOFF PASS
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took

@@ -30,9 +30,9 @@ Every figure comes from that run (`make signoff` at commit e19785b,
 | block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, 8 lanes | top sign-off, bench `+test=workload` |
 | slice size | about 24,000 cells | 24,637 synthesized, 29,552 placed | slice sign-off |
 | top own size | about 16,000 cells (plan) | 8,515 synthesized, 16,435 placed | top sign-off |
-| slice outline | 1.5:1, die 14,450 to 14,760 um2 | 99.144 x 147.69 um, 14,643 um2 | slice sign-off, goals |
+| slice outline | 1.5:1, die 14,450 to 14,760 um2 | die 99.144 x 147.69 um (14,643 um2), core 96.984 x 145.53 um | slice sign-off, goals |
 | slice utilization | 53% | 53.1% (cells, taps and macros over the core) | slice sign-off |
-| top outline | 2:1, die at most 92,900 um2 | 424.656 x 213.30 um, 90,579 um2 | top sign-off, goals |
+| top outline | 2:1, die at most 92,900 um2 | die 424.656 x 213.30 um (90,579 um2), core 422.496 x 211.14 um | top sign-off, goals |
 | top utilization | | 70.0% (slices and register files included) | top sign-off |
 | channels between slices | at most 12 um | 4.32 um | floorplan script |
 | slice clock tree | at most 270 ps (plan) | 249.4 ps insertion, 18.7 ps skew (slow) | `make cdec_slice-clock` |
