@@ -28,4 +28,15 @@ mbist-netlist-placed:
 
 # A stuck macro must fail the run that expects every macro to pass.
 mbist-netlist-fail:
-	$(own_check) tools/mbist_netlist.sh routed tests/cases/mbist_netlist_stuck.txt
+	$(own_check) tools/mbist_netlist.sh routed signatures tests/cases/mbist_netlist_stuck.txt
+
+# The first Capture-DR that reads done, a core reset in the middle of a run
+# and a run in test mode, on the final netlists
+.PHONY: mbist-netlist-wait mbist-netlist-wait-fail
+mbist-netlist-wait:
+	$(own_check) tools/mbist_netlist.sh routed wait
+
+# Done expected one tck edge early must fail, as must a run without its core
+# reset and one with test_mode left at 0.
+mbist-netlist-wait-fail:
+	$(own_check) tools/mbist_netlist.sh routed wait tests/cases/mbist_done_edge_early.txt
