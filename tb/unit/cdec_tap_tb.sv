@@ -3,10 +3,11 @@
 // The bench first compares the TAP controller with its own model of the
 // 16-state diagram over random TMS sequences, with trst_n pulses among them.
 // It then reads the captured instruction, IDCODE after Test-Logic-Reset and
-// BYPASS, writes and reads TEST_MODE, MBIST_SELECT and ERROR_COUNT, starts
-// MBIST through MBIST_START on one wrapper of each kind, and reads
-// MBIST_RESULT for several selects. It ends with a core reset during readout,
-// after which the copy must read as not done within four tck cycles.
+// BYPASS, writes and reads TEST_MODE, MBIST_SELECT and ERROR_COUNT (also
+// while the count is incremented on clk), starts MBIST through MBIST_START on
+// one wrapper of each kind, and reads MBIST_RESULT for several selects. It
+// ends with a core reset during readout, after which the copy must read as not
+// done within four tck cycles.
 
 module cdec_tap_tb;
   timeunit 1ns;
@@ -15,7 +16,7 @@ module cdec_tap_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic tck = 1'b0;
-  logic trst_n = 1'b0;
+  logic trst_n = 1'b1;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo;
@@ -133,6 +134,46 @@ module cdec_tap_tb;
     .result     (mbist_result)
   );
 
+  // Error count on clk, kept in Gray code as the ingress keeps it
+  localparam real CLK_PERIOD = 0.943;
+
+  logic [7:0] error_count_clk = '0;
+  real        bit_delay [8] = '{default: 0.0};
+  int         count_total = 0;
+
+  // Each bit reaches its synchronizer after a delay of its own, within the
+  // crossing's bound of one clk period, so a tck edge can see part of a change.
+  for (genvar i = 0; i < 8; i++) begin : g_error_wire
+    always @(error_count_clk[i]) error_count_gray[i] <= #(bit_delay[i]) error_count_clk[i];
+  end
+
+  function automatic logic [7:0] gray(input int value);
+    logic [7:0] binary;
+    binary = 8'(value);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  task automatic count_up(input int edges, input int increments);
+    repeat (edges) @(posedge clk);
+    for (int n = 0; n < increments; n++) begin
+      if (n > 0) @(posedge clk);
+      count_total++;
+      error_count_clk <= gray(count_total);
+    end
+  endtask
+
+  // tck edges of a read that saw bits of an increment still on their way
+  bit watching = 1'b0;
+  int scan_edge = 0;
+  int edges_in_flight [4] = '{default: 0};
+
+  always @(posedge tck) begin
+    scan_edge++;
+    if (watching && scan_edge <= 3 && error_count_gray != error_count_clk) begin
+      edges_in_flight[scan_edge]++;
+    end
+  end
+
   int errors = 0;
 
   task automatic check(input bit condition, input string message);
@@ -198,6 +239,57 @@ module cdec_tap_tb;
     scan(1'b0, length, data_in, data_out);
   endtask
 
+  // Read ERROR_COUNT while increments start offset ns after the scan leaves
+  // Run-Test/Idle, one or a burst on successive clk edges. Every read must be
+  // a count held in that time, and no read may be below the one before.
+  int last_count = 0;
+  int reads_before = 0;
+  int reads_after = 0;
+  int reads_between = 0;
+
+  task automatic read_count_across(input real offset, input int increments);
+    int          edges;
+    real         phase;
+    int          first;
+    int          value;
+    logic [63:0] out;
+
+    edges = offset > 0.0 ? $rtoi(offset / CLK_PERIOD) + 1 : 1;
+    phase = edges * CLK_PERIOD - offset;
+    for (int i = 0; i < 8; i++) bit_delay[i] = $urandom_range(900, 0) / 1000.0;
+    first = count_total;
+
+    @(posedge clk);
+    fork
+      count_up(edges, increments);
+    join_none
+    #(phase);
+    scan_edge = 0;
+    watching = 1'b1;
+    shift_dr(8, 64'h0, out);
+    watching = 1'b0;
+
+    value = -1;
+    for (int count = first; count <= first + increments; count++) begin
+      if (out[7:0] == 8'(count)) value = count;
+    end
+    if (value < 0) begin
+      $display("ERROR: ERROR_COUNT read %0d with the count going from %0d to %0d, increments %0.2f ns after the scan start",
+               out[7:0], first % 256, (first + increments) % 256, offset);
+      errors++;
+    end else begin
+      if (value < last_count) begin
+        $display("ERROR: ERROR_COUNT read %0d after %0d", value % 256, last_count % 256);
+        errors++;
+      end
+      last_count = value;
+      if (value == first) reads_before++;
+      else if (value == first + increments) reads_after++;
+      else reads_between++;
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
   // Reference state diagram, in the controller's state order
   function automatic logic [3:0] next_state(input logic [3:0] state, input logic tms_value);
     logic [3:0] table_0 [16] = '{4'd1, 4'd1, 4'd3, 4'd4, 4'd4, 4'd6, 4'd6, 4'd4,
@@ -235,7 +327,10 @@ module cdec_tap_tb;
     end
     $readmemh(mbist_hex, model_signatures);
 
-    #25;
+    // trst_n falls after time 0, so that the controller sees the edge
+    #5;
+    trst_n = 1'b0;
+    #20;
     trst_n = 1'b1;
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
@@ -293,10 +388,38 @@ module cdec_tap_tb;
     check(test_mode == 1'b0, "Test-Logic-Reset left test_mode set");
 
     // ERROR_COUNT from Gray code
-    error_count_gray = 8'd173 ^ (8'd173 >> 1);
+    @(posedge clk);
+    count_total = 173;
+    error_count_clk <= gray(count_total);
+    #2;
     set_ir(4'b0110);
     shift_dr(8, 64'h0, out);
     check(out[7:0] == 8'd173, $sformatf("ERROR_COUNT %0d", out[7:0]));
+
+    // ERROR_COUNT during increments. Single increments sweep the first three
+    // tck edges of the scan finely (the synchronizer's sample, Capture-DR
+    // entry and its exit) and the rest coarsely; bursts on every clk edge
+    // cover the same edges. The count wraps through zero on the way.
+    last_count = count_total;
+    for (int edge_time = 10; edge_time <= 50; edge_time += 20) begin
+      for (int step = -30; step <= 30; step++) begin
+        read_count_across(edge_time + 0.05 * step, 1);
+      end
+    end
+    for (int step = 0; step < 90; step++) begin
+      read_count_across(-40.0 + 1.33 * step, 1);
+    end
+    for (int step = 0; step < 40; step++) begin
+      read_count_across(-50.0 + 1.5 * step, 64);
+    end
+    $display("ERROR_COUNT under increments: %0d reads of the count before, %0d after, %0d inside a burst",
+             reads_before, reads_after, reads_between);
+    $display("ERROR_COUNT reads with bits on their way at tck edges 1 to 3 of the scan: %0d, %0d, %0d",
+             edges_in_flight[1], edges_in_flight[2], edges_in_flight[3]);
+    check(reads_before > 0 && reads_after > 0, "ERROR_COUNT reads did not straddle an increment");
+    for (int n = 1; n <= 3; n++) begin
+      check(edges_in_flight[n] > 0, $sformatf("no increment in flight at tck edge %0d of a read", n));
+    end
 
     // Not done before a run
     set_ir(4'b0101);

@@ -187,8 +187,11 @@ module cdec_top_units_tb;
     end
   endtask
 
+  // The model is cleared at the end of the reset, not at its first edge, where
+  // the L2 driver and the ROP checker may still act on the old state.
   task automatic reset_all(input int cycles);
     rst_n <= 1'b0;
+    repeat (cycles) @(posedge clk);
     l2_queue.delete();
     for (int s = 0; s < 4; s++) begin
       expected[s].delete();
@@ -198,7 +201,6 @@ module cdec_top_units_tb;
     rop_tiles = 0;
     expected_errors = 0;
     model_config = 2'b00;
-    repeat (cycles) @(posedge clk);
     rst_n <= 1'b1;
     repeat (8) @(posedge clk);
   endtask
@@ -345,6 +347,11 @@ module cdec_top_units_tb;
         $display("MBIST halt: l2_ready and ROP valids held low for 50 cycles");
       end
     end
+    // A run ends only with a core reset, so the force is released once the
+    // reset has reached the slices. Released earlier, the stand-ins would see
+    // their cut tiles resume without mbist_run.
+    rst_n <= 1'b0;
+    repeat (8) @(posedge clk);
     release u_top.mbist_run;
     reset_all(16);
     for (int i = 0; i < 12; i++) send_packet(2'd0, 7, 8, 2'b01);
