@@ -40,3 +40,12 @@ mbist-netlist-wait:
 # reset and one with test_mode left at 0.
 mbist-netlist-wait-fail:
 	$(own_check) tools/mbist_netlist.sh routed wait tests/cases/mbist_done_edge_early.txt
+
+# Unit testbenches, every run with a time limit
+.PHONY: unit-benches unit-benches-fail
+unit-benches:
+	$(own_check) tools/unit_benches.sh
+
+# The ingress counting in binary must fail the top units run on its error count.
+unit-benches-fail:
+	$(own_check) tools/unit_benches.sh tests/cases/unit_ingress_binary_count.sed
