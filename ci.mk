@@ -23,7 +23,7 @@ reset-unknowns:
 
 # The test command. Each step runs even when an earlier one failed; the last
 # line counts the steps that passed and failed.
-CI_STEPS := model bench-slice bench-top cdec_slice-check equiv-cdec_slice-place \
+CI_STEPS := model unit-benches bench-slice bench-top cdec_slice-check equiv-cdec_slice-place \
   early-cdec_slice early-cdec_top scan-shift-cdec_slice reset-unknowns
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 

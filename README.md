@@ -96,11 +96,14 @@ Known misses and weaknesses:
   on an index-map SRAM address while its write enable is low). Both levels
   still meet the mutant bars.
 - `GATHER_LANES` = 4 is not simulated at the top, because the bench may not
-  override parameters; the gather unit bench runs it.
+  override parameters and `cdec_top` has none for the slices; the gather unit
+  testbench runs it in `make unit-benches`.
 - The scan shift simulation runs without delays, so it shows order, polarity
   and connectivity but not shift timing, which the shift mode's timing covers.
   No pattern generation was run, and capture is timed but not simulated.
-- Reading `ERROR_COUNT` while the count is changing is not tested.
+- Reading `ERROR_COUNT` while the count changes is tested only in the TAP
+  unit testbench, with each bit's crossing delay drawn within the one-period
+  bound, not at the top or on a netlist.
 - The MBIST wait for done (Capture-DR at the 66th `tck` edge) and the
   netlist runs with a core reset in mid-run and with `test_mode` set were
   measured with a bench outside the repository on the earlier layouts; `make
@@ -121,7 +124,8 @@ The test command is
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench`
+It runs the reference model's tests, the unit testbenches (`make
+unit-benches`, each run with a time limit), `signoff run --only lock,design,bench`
 (with coverage and mutants) on both levels, the slice's flow through
 placement with its floorplan and scan check, the equivalence step on the
 placed slice, `signoff run --early` on both levels, the scan shift simulation
