@@ -39,6 +39,16 @@ Each figure below names its source, using these short names.
      - ``make mbist-netlist``, the TAP sequence of ``tb/mbist_netlist_tb.sv``
        on the routed netlists, once clean and once with the read data of
        macro 9 stuck at zero
+   * - MBIST wait run
+     - ``make mbist-netlist-wait``, three more scenarios of the same
+       testbench on the routed netlists: the Capture-DR of ``MBIST_RESULT``
+       at the 65th and at the 66th ``tck`` edge after the start, a core reset
+       in the middle of a run followed by a new start, and a run with
+       ``test_mode`` at 1. The figures of both MBIST runs on this page are
+       from 23 December 2026, on the routed netlists of the clean-checkout
+       sign-off run at commit 2eacb1d (the same files, by SHA-256, as in
+       ``build/signoff/``), with ``SIGNOFF_OUT`` set to that run's sign-off
+       folder
    * - bench
      - the top-level testbench on RTL in the top's last sign-off run, with
        ``+test=mbist``, ``+test=mbist_fault`` and ``+test=tap_reset``
@@ -411,11 +421,7 @@ Done reaches ``MBIST_RESULT`` in three steps. The start pulse crosses into
 crosses back into ``tck`` and is copied (4 ``tck`` edges). At 943 ps and 20 ns
 the first Capture-DR of ``MBIST_RESULT`` that reads done is therefore at the
 66th rising ``tck`` edge after the edge that leaves Update-DR of
-``MBIST_START``, 1.32 us after it. We measured this on the routed netlists by
-moving the Capture-DR one ``tck`` cycle at a time, with the TAP sequence of
-the MBIST netlist run. The capture at edge 65 read done as 0 and the capture
-at edge 66 read it as 1. An RTL simulation at 40 phases of ``tck`` against
-``clk`` gave edge 66 each time.
+``MBIST_START``, 1.32 us after it.
 
 When the IR scan that loads ``MBIST_RESULT`` follows the Update-DR at once,
 it takes 10 ``tck`` cycles from Run-Test/Idle back to it, and Capture-DR is
@@ -427,6 +433,17 @@ cycles in Run-Test/Idle, which covers a ``clk`` period of up to 1.35 ns, and a
 check of done before the other bits are used. A program can also poll. Done is
 the first bit out, so a scan of one bit, from Run-Test/Idle through Shift-DR
 and Exit1-DR and back, reads it in 6 ``tck`` cycles.
+
+The MBIST wait run checks the edge on the routed netlists, with ``tck`` and
+``clk`` both starting at time 0. With 52 cycles in Run-Test/Idle its
+Capture-DR comes at edge 65 and reads 0x0. With 53 cycles it comes at edge 66
+and reads 0x1E7A2F3BFFF, so done, the twelve pass flags and the signature of
+macro 0 arrive in the same capture. The expected edge is kept in
+``tests/cases/mbist_done_edge.txt``, and ``make mbist-netlist-wait-fail``
+shows the run failing when done is expected at edge 65. An RTL simulation at
+40 phases of ``tck`` against ``clk`` gave edge 66 each time. The MBIST
+netlist run polls done with whole 45-bit scans instead and first reads it
+2,420 ns after the start.
 
 Reading the results
 ~~~~~~~~~~~~~~~~~~~
@@ -450,8 +467,8 @@ done.
      - ``MBIST_RESULT``
      - source
    * - before a start, and during a run
-     - done 0
-     - MBIST netlist run, bench
+     - done 0 (0x0 while no run has finished since the TAP reset)
+     - MBIST netlist run, MBIST wait run, bench
    * - good block, a 128 x 64 macro selected
      - 0x1E7A2F3BFFF (done, twelve pass flags, signature 0x0F3D179D)
      - MBIST netlist run, model
@@ -465,9 +482,11 @@ done.
      - 0x1E7A2F3BBFF
      - MBIST netlist run
    * - core reset during a run
-     - done stays 0 and the run does not resume. In our simulation of the
-       routed netlists every other bit read 0 as well.
-     - bench ``+test=mbist``, routed netlists
+     - done stays 0 and the run does not resume, and ``l2_ready`` is high
+       again. In the MBIST wait run, which follows a TAP reset, every other
+       bit read 0 as well, in scans up to 145 ``tck`` edges after the start.
+       A new start then ran to a full pass with the model's signatures.
+     - bench ``+test=mbist``, MBIST wait run
    * - core reset after a finished run
      - done 0 within four ``tck`` cycles of the core reset. A scan taken
        across the reset reads done 0, or done with failing flags (7 of 24
@@ -478,9 +497,9 @@ done.
        with the select at 0
      - bench ``+test=tap_reset``
    * - a run with ``test_mode`` at 1
-     - 0x1 (done, all pass flags clear, all signatures 0), because
-       ``test_mode`` forces all read data to zero
-     - model's stuck case, routed netlists
+     - 0x1 for every macro (done, all pass flags clear, all signatures 0),
+       because ``test_mode`` forces all read data to zero
+     - MBIST wait run, model's stuck case
 
 While done reads 0, the pass flags and the signature are not results. A run
 that a core reset has stopped must be started again.
@@ -500,8 +519,7 @@ What was not run
   these simulations are the project's models, since the kit ships none, and
   the timing of the SRAM paths rests on typical-only views, so the at-speed
   margin of MBIST is an estimate.
-- The sweep of the Capture-DR edge, the RTL simulation at 40 phases and the
-  runs on the routed netlists with a core reset in the middle and with
-  ``test_mode`` at 1 were one-off simulations, whose testbench is not kept in
-  ``tb/``. ``make mbist-netlist`` does not repeat them. Its testbench polls
-  done with whole 45-bit scans and first read done 2,420 ns after the start.
+- The RTL simulation at 40 phases of ``tck`` against ``clk`` was a one-off
+  run whose testbench is not kept. The MBIST wait run checks the done edge at
+  one phase only, and a core reset at one point of the run (611.5 ns after
+  the start, 20 ``clk`` cycles long).
