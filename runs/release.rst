@@ -1,6 +1,73 @@
 Release run
 ===========
 
+Commit 2eacb1d was cloned into a fresh folder with an empty build folder, and
+``make signoff`` ran there once, from 19:53 to 21:29 on 23 December 2026
+(5,722 s), with 8 threads for the flow and 8 jobs for the sign-off command.
+Both levels were built from RTL to GDS, ``signoff run`` judged the slice and
+then the top without ``--record``, and the project's own checks followed.
+Every step passed.
+
+==========================  ========  =======================================================
+step                        seconds   result
+==========================  ========  =======================================================
+cdec_slice-final            219       slice to GDS
+cdec_top-final              255       top to GDS, with the slice's views
+signoff-cdec_slice          1,543     SIGNOFF PASS, 29 checks, goals and record included
+signoff-cdec_top            3,054     SIGNOFF PASS, 30 checks, goals, levels and record
+                                      included
+flat-timing-cdec_slice      12        pass
+flat-timing-cdec_top        85        pass, worst setup +64.4 ps (capture, SS), worst hold
+                                      +8.1 ps (FF)
+cdec_slice-clock            140       insertion 249.4 ps, skew 18.7 ps (slow)
+cdec_top-clock              360       insertion 420.6 ps, skew 43.1 ps, trunk 109.5 ps
+                                      matched within 3.6 ps (slow)
+slvt-share                  2         slice 0.8%, top's own 0.6%, flat 0.8% of 134,643 cells
+mbist-netlist               14        12 signatures equal to the model's, the stuck macro
+                                      fails
+scan-shift-cdec_slice       8         4 chains, 0 mismatches
+scan-shift-cdec_top         16        16 chains, 0 mismatches
+reset-unknowns              1         20,000 checks, 0 unknown
+cdec_slice-check            7         pass, chains 4 x 2,184 flops
+cdec_top-check              6         pass, chains of 2,408 and 2,409 flops
+==========================  ========  =======================================================
+
+The run ended with::
+
+    SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    15 passed, 0 failed
+
+``goals`` passed at both levels (2 of 2 items each) and ``record`` compared
+20 figures of the slice and 21 of the top with ``runs/signoff.csv`` and passed,
+so no figure moved. The sign-off figures are those of the earlier runs: slice
+setup +9.3 ps and hold +5.9 ps, die 14,643 um2 at 53.1%, 30.79 mW, drop
+0.33%; top setup +127.4 ps and hold +11.2 ps, die 90,579 um2, 181.94 mW, drop
+1.66%. The GDS and DEF of both levels are the same files, by SHA-256, as those
+of the working build and of the earlier release run.
+
+The three make targets added after commit 2eacb1d were run on this run's
+routed netlists: ``make mbist-netlist-wait`` (done at ``tck`` edge 66 and not
+at 65, a core reset in the middle of a run, a run in test mode) passed in
+16.7 s, and ``make unit-benches`` needs no layout. ``make signoff`` runs the
+first of them from commit 50f7280 on.
+
+The hand-off views were then built in the same checkout by
+``make -j 4 handoff handoff-readback``, which rebuilt no stage of either level.
+It took 427 s and printed::
+
+    handoff cdec_slice: 22 views in build/handoff/cdec_slice
+    handoff readback: PASS, 8 figures within 1 ps of sign-off's
+    handoff cdec_top: 24 views in build/handoff/cdec_top
+    handoff readback: PASS, 10 figures within 1 ps of sign-off's
+
+Every mode's SDC of both levels, read back with the hand-off netlist and
+SPEF, gave the sign-off run's worst setup (SS) and hold (FF) to within
+0.001 ps (top: +127.391 ps and +11.228 ps; slice: +9.323 ps and +5.856 ps).
+
+Earlier release run
+-------------------
+
 Commit e19785b was cloned into a fresh folder with an empty build folder, and
 ``make signoff`` ran there once, from 17:25 to 19:02 on 23 December 2026
 (5,849 s), with 8 threads for the flow and 8 jobs for the sign-off command.

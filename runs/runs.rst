@@ -60,6 +60,10 @@ cdec_top    sign-off    +127.4    0          +11.2     0         0      62,450  
 cdec_slice  sign-off    +9.3      0          +5.9      0         0      7,488       Release run (clean checkout,
                                                                                     same views); SIGNOFF PASS
 cdec_top    sign-off    +127.4    0          +11.2     0         0      62,450      Release run; SIGNOFF PASS
+cdec_slice  sign-off    +9.3      0          +5.9      0         0      7,488       Second release run at
+                                                                                    2eacb1d, every step passed;
+                                                                                    SIGNOFF PASS
+cdec_top    sign-off    +127.4    0          +11.2     0         0      62,450      same; SIGNOFF PASS
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took

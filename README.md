@@ -11,16 +11,15 @@ and the top level `cdec_top`.
 
 ![Routed top level with its four slices](runs/cdec_top_final.png)
 
-**Release 1.0** is the design at commit 2b50dc1. One `make signoff` in a
-fresh clone with an empty build folder, at commit e19785b, rebuilt both levels
+**Release 1.0** is the design at commit 2eacb1d. One `make signoff` in a
+fresh clone with an empty build folder, at that commit, rebuilt both levels
 to GDS and ended with SIGNOFF PASS at the slice and at the top, the outline
-goals included. Of the project's own checks in that run, all passed but the
-top's floorplan check, which failed on a defect of its own and passed once
-mended (see Release 1.0 below).
+goals included, and every one of the project's own checks passed in the same
+run (see Release 1.0 below).
 
 ## Targets and results
 
-Every figure comes from that run (`make signoff` at commit e19785b,
+Every figure comes from that run (`make signoff` at commit 2eacb1d,
 `runs/release.rst`), unless the last column names another.
 
 | target | specification | measured | from |
@@ -42,7 +41,7 @@ Every figure comes from that run (`make signoff` at commit e19785b,
 | power at the workload | | slice 30.79 mW, block 181.94 mW | slice and top sign-off |
 | scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%) | scan shift runs |
 | SLVT share | at most 25% of cells | slice 0.8%, top's own cells 0.6%, flat 0.8% of 134,643 cells | `make slvt-share` |
-| MBIST | pass, signatures as the model | pass, all 12 signatures equal to the model's on the routed netlists; the run with one macro stuck fails it | `make mbist-netlist` |
+| MBIST | pass, signatures as the model | pass, all 12 signatures equal to the model's on the routed netlists; the run with one macro stuck fails it; done first reads 1 at `tck` edge 66 after the start; a core reset stops a run, test mode reads 0x1 | `make mbist-netlist mbist-netlist-wait` |
 | DRC, LVS | clean | both levels pass the deck and LVS; 0 router markers | slice and top sign-off |
 | hand-off views | every view, timing as signed off | every view of both levels; each mode's SDC read back within 0.001 ps of sign-off's worst setup and hold | `make handoff handoff-readback` (runs/handoff.rst) |
 
@@ -51,32 +50,28 @@ a 10% derate and on 5 mW per macro, so they are estimates.
 
 ## Release 1.0
 
-Commit e19785b was cloned into a fresh folder with an empty build folder, and
-`make signoff` ran there once, end to end, in 98 minutes on 8
-threads. It rebuilt both levels from RTL to GDS, ran `signoff run` on the
-slice and then on the top (without `--record`, so that `record` compared the
-run with `runs/signoff.csv`) and then the project's own checks. It ended with:
+Commit 2eacb1d was cloned into a fresh folder with an empty build folder, and
+`make signoff` ran there once, end to end, in 95 minutes on 8 threads. It
+rebuilt both levels from RTL to GDS, ran `signoff run` on the slice and then
+on the top (without `--record`, so that `record` compared the run with
+`runs/signoff.csv`) and then the project's own checks. It ended with:
 
     SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS cdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    14 passed, 1 failed
+    15 passed, 0 failed
 
-The failed step was the top's floorplan check. It traced the chains through
-buffers and inverters by cell name, and stopped at a clock inverter that
-synthesis had put on a scan connection of chain 6 (`3374 of 3595 scan flops
-are on the chains`), while the scan shift simulation of the same run shifted
-through chain 6 without a mismatch. The check now takes clock inverters too
-(commit 2b50dc1). The checkout was moved to that commit, which changes no
-input of any stage, so nothing was rebuilt, and the check passed there. A
-second `make signoff` at that commit, in which every step passes in one run,
-was not made.
+No figure moved against the recorded ones, and the GDS and DEF of both levels
+are the same files, by SHA-256, as those of the working build and of a second
+clean clone (`runs/reproducible_views.rst`). The hand-off views were built by
+`make handoff handoff-readback` in the same checkout, where no stage of either
+level was rebuilt, so the views are those of the signed-off layouts. An
+earlier clean run at commit e19785b had failed only the top's floorplan check,
+on a defect of the check that commit 2b50dc1 mended. Both runs are recorded in
+`runs/release.rst`.
 
-The GDS, DEF, netlist and SPEF of both levels from that run are the same
-files, by SHA-256, as those of a second clean clone and of the working build
-(`runs/reproducible_views.rst`). The hand-off views were then built by
-`make handoff handoff-readback` in the same checkout at commit 2b50dc1, where
-no stage of either level was rebuilt, so the views are those of the
-signed-off layouts. The run is recorded in `runs/release.rst`.
+Later commits add checks and documents only. No RTL, constraint, flow
+setting or sign-off configuration changed, so the layouts and views of the
+release stand.
 
 Closed: the slice outline at 53%, both levels re-closed on it, the top's
 outline following the slices, reproducible views, every hand-off view with
@@ -87,8 +82,6 @@ levels.
 
 Known misses and weaknesses:
 
-- The release run ended with one own check failed (above); the one clean run
-  in which every step passes is still to be made.
 - Three mutants survive that no port can show: the header base register
   loaded while idle (`cdec_header_decode.sv`), a bit of the MBIST drain counter
   changed outside its drain state (`cdec_mbist_controller.sv`) and the decode
@@ -104,10 +97,10 @@ Known misses and weaknesses:
 - Reading `ERROR_COUNT` while the count changes is tested only in the TAP
   unit testbench, with each bit's crossing delay drawn within the one-period
   bound, not at the top or on a netlist.
-- The MBIST wait for done (Capture-DR at the 66th `tck` edge) and the
-  netlist runs with a core reset in mid-run and with `test_mode` set were
-  measured with a bench outside the repository on the earlier layouts; `make
-  mbist-netlist` does not repeat them.
+- The MBIST netlist runs (`make mbist-netlist mbist-netlist-wait`) use one
+  phase of `tck` against `clk`, a core reset at one point of the run, and
+  `test_mode` set before the start. The sweep of 40 phases was an RTL
+  simulation made once, whose testbench is not kept.
 - The drop analysis draws a hardened block's current at the middle of each
   of its supply pins, so the top's M6 pair is set across the slices' middle
   line. Each register file counts with 5 mW on top of its Liberty power, so the
