@@ -1,4 +1,4 @@
-# The project's own checks that need no layout program or simulator, included by the Makefile
+# The project's own checks, included by the Makefile. The layout program runs only through tools/.
 
 OWN_SIGNOFF_OUT ?= $(ROOT)/build/signoff
 OWN_CHECKS      := $(ROOT)/build/own_checks
@@ -27,3 +27,19 @@ slvt-share-fail:
 	fi
 	cat $(OWN_CHECKS)/slvt_share/case.log
 	grep -q '^slvt_share cdec_slice: .*: FAIL$$' $(OWN_CHECKS)/slvt_share/case.log
+
+# Slice Liberty views against flat timing at the top's slice boundary, every
+# mode. No boundary pin may read more than LIBERTY_BOUND ps more optimistically
+# by the views than flat, setup at SS and hold at FF (runs/liberty_vs_flat.rst).
+LIBERTY_BOUND ?= 5
+LIBERTY_VIEWS ?= $(BUILD)/cdec_slice/results/asap7/cdec_slice/base
+liberty_vs_flat = $(own_check) SIGNOFF_OUT=$(OWN_SIGNOFF_OUT) VIEWS=$(LIBERTY_VIEWS) BOUND=$(LIBERTY_BOUND) \
+  tools/liberty_vs_flat.sh
+
+.PHONY: liberty-vs-flat liberty-vs-flat-fail
+liberty-vs-flat:
+	$(liberty_vs_flat)
+
+# Views with one input's setup arc set early must fail the bound.
+liberty-vs-flat-fail:
+	$(liberty_vs_flat) tests/cases/liberty_view_setup_arc.sed
