@@ -327,7 +327,10 @@ session of its own with one corner loaded. The clock is propagated on that
 session's own extraction of the routed database, and the 5% derates apply.
 The SRAMs are timed by their typical view with the 10% derate at every corner,
 so every arc through an SRAM is an estimate. At the top, each slice is timed
-by its own view of the same corner.
+by its own view of the same corner. Against the slices read flat, these views
+read no ``clk`` path across the slice boundary more than 2.5 ps more
+optimistically (setup at SS and hold at FF, every mode), and
+``make liberty-vs-flat`` holds them to 5 ps.
 
 The model writer leaves out exceptions given with ``-to`` or ``-through``,
 so an arc that such an exception shapes in sign-off can differ from the

@@ -108,8 +108,11 @@ Known misses and weaknesses:
 - The deck runs on the windows that sign-off samples (36 of the slice's 150
   and 190 of the top's 946), not on the whole die.
 - The hand-off read-back compares only the worst setup at SS and the worst
-  hold at FF of each mode. No chip flow has read the views, and the Liberty
-  views were not compared with flat timing.
+  hold at FF of each mode. No chip flow has read the views, and the slice's
+  Liberty views, within 2.5 ps of flat timing on the optimistic side on every
+  `clk` path across the slice boundary (`make liberty-vs-flat`,
+  `runs/liberty_vs_flat.rst`), hold no setup arc for `scan_in` in the shift
+  mode.
 
 ## Building and testing
 
