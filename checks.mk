@@ -28,6 +28,68 @@ slvt-share-fail:
 	cat $(OWN_CHECKS)/slvt_share/case.log
 	grep -q '^slvt_share cdec_slice: .*: FAIL$$' $(OWN_CHECKS)/slvt_share/case.log
 
+# Stuck-at pattern generation on the capture cycle in test mode, with scan
+# flops as pseudo ports, SRAM read data at 0 and scan_en held low. A second
+# frame with scan_en high grades what the chain test itself detects.
+ATPG_THREADS ?= 4
+ATPG_OUT     := $(OWN_CHECKS)/atpg
+ATPG_LIB     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ATPG_NETLIST_cdec_slice ?= $(OWN_SIGNOFF_OUT)/cdec_slice/layout/final.v
+ATPG_NETLIST_cdec_top   ?= $(OWN_SIGNOFF_OUT)/cdec_top/layout/final.v
+atpg_model = python3 scripts/atpg_model.py --liberty-dir $(ATPG_LIB) --macro-lib $(ATPG_LIB)/fakeram7_64x256.lib \
+  --macro-lib $(ATPG_LIB)/fakeregfile_128x64.lib --scan-in scan_in --scan-out scan_out --clock clk
+atpg_run = $(ATPG_OUT)/atpg --threads $(ATPG_THREADS) --hold scan_en=0 --hold rst_n=1 --chain-test scan_en
+
+$(ATPG_OUT)/atpg: scripts/atpg.cpp
+	mkdir -p $(ATPG_OUT)
+	g++ -O2 -std=c++17 -pthread -o $@ $<
+
+# Each run keeps its model, report, fault list and patterns, and reads its
+# patterns back against the model before it passes.
+.PHONY: atpg-cdec_slice atpg-cdec_top atpg-fail
+atpg-cdec_slice: $(ATPG_OUT)/atpg
+	rm -rf $(ATPG_OUT)/cdec_slice
+	mkdir -p $(ATPG_OUT)/cdec_slice
+	echo $(ATPG_NETLIST_cdec_slice) > $(ATPG_OUT)/cdec_slice/netlist.txt
+	sha256sum $(ATPG_NETLIST_cdec_slice)
+	$(atpg_model) --netlist $(ATPG_NETLIST_cdec_slice) --top cdec_slice --out $(ATPG_OUT)/cdec_slice/model.txt
+	$(atpg_run) --hold test_mode=1 --model $(ATPG_OUT)/cdec_slice/model.txt --out $(ATPG_OUT)/cdec_slice \
+	  > $(ATPG_OUT)/cdec_slice/atpg.log || { cat $(ATPG_OUT)/cdec_slice/atpg.log; exit 1; }
+	cat $(ATPG_OUT)/cdec_slice/atpg.log
+	$(ATPG_OUT)/atpg --hold scan_en=0 --hold rst_n=1 --hold test_mode=1 --model $(ATPG_OUT)/cdec_slice/model.txt \
+	  --check $(ATPG_OUT)/cdec_slice/patterns.txt
+
+# The top runs flat with its slices. test_mode is the TAP's register there,
+# held at 1 as the TEST_MODE instruction leaves it (its flop's QN at 0), and
+# trst_n is held high. The TAP's other flops hold unknown values, since tck
+# is stopped, and the reset pipeline settles at its constant input.
+ATPG_TOP_STATES := --state 'u_tap.test_mode$$_DFFE_PN0P_:QN=0'
+atpg-cdec_top: $(ATPG_OUT)/atpg
+	rm -rf $(ATPG_OUT)/cdec_top
+	mkdir -p $(ATPG_OUT)/cdec_top
+	sha256sum $(ATPG_NETLIST_cdec_top) $(ATPG_NETLIST_cdec_slice)
+	$(atpg_model) --netlist $(ATPG_NETLIST_cdec_top) --netlist $(ATPG_NETLIST_cdec_slice) --top cdec_top \
+	  --clock tck $(ATPG_TOP_STATES) --out $(ATPG_OUT)/cdec_top/model.txt
+	$(atpg_run) --hold trst_n=1 --model $(ATPG_OUT)/cdec_top/model.txt --out $(ATPG_OUT)/cdec_top \
+	  > $(ATPG_OUT)/cdec_top/atpg.log || { cat $(ATPG_OUT)/cdec_top/atpg.log; exit 1; }
+	cat $(ATPG_OUT)/cdec_top/atpg.log
+	$(ATPG_OUT)/atpg --hold scan_en=0 --hold rst_n=1 --hold trst_n=1 --model $(ATPG_OUT)/cdec_top/model.txt \
+	  --check $(ATPG_OUT)/cdec_top/patterns.txt
+
+# The slice's pattern set must fail against the slice with one gate changed.
+atpg-fail: $(ATPG_OUT)/atpg
+	test -s $(ATPG_OUT)/cdec_slice/patterns.txt
+	mkdir -p $(ATPG_OUT)/fail
+	sed -f tests/cases/atpg_changed_gate.sed $(ATPG_NETLIST_cdec_slice) > $(ATPG_OUT)/fail/cdec_slice.v
+	test "$$(diff $(ATPG_NETLIST_cdec_slice) $(ATPG_OUT)/fail/cdec_slice.v | grep -c '^>')" -eq 1
+	$(atpg_model) --netlist $(ATPG_OUT)/fail/cdec_slice.v --top cdec_slice --out $(ATPG_OUT)/fail/model.txt
+	if $(ATPG_OUT)/atpg --hold scan_en=0 --hold rst_n=1 --hold test_mode=1 --model $(ATPG_OUT)/fail/model.txt \
+	    --check $(ATPG_OUT)/cdec_slice/patterns.txt > $(ATPG_OUT)/fail/check.log; then \
+	  cat $(ATPG_OUT)/fail/check.log; echo "atpg: the changed gate passed"; exit 1; \
+	fi
+	cat $(ATPG_OUT)/fail/check.log
+	grep -q '^atpg check: FAIL$$' $(ATPG_OUT)/fail/check.log
+
 # Slice Liberty views against flat timing at the top's slice boundary, every
 # mode. No boundary pin may read more than LIBERTY_BOUND ps more optimistically
 # by the views than flat, setup at SS and hold at FF (runs/liberty_vs_flat.rst).
