@@ -49,3 +49,17 @@ unit-benches:
 # The ingress counting in binary must fail the top units run on its error count.
 unit-benches-fail:
 	$(own_check) tools/unit_benches.sh tests/cases/unit_ingress_binary_count.sed
+
+# Stuck-at patterns of make atpg-cdec_slice through the chains of the slice
+# netlist: the first 64 patterns loaded, captured and unloaded in the simulator
+.PHONY: atpg-capture atpg-capture-fail
+atpg-capture:
+	$(own_check) tools/atpg_capture.sh 64
+
+# The same patterns on the slice with the gate of make atpg-fail changed must fail.
+atpg-capture-fail:
+	if $(own_check) NETLIST=$(ROOT)/build/own_checks/atpg/fail/cdec_slice.v \
+	    OUT=$(ROOT)/build/own_checks/atpg/capture_fail tools/atpg_capture.sh 64; then \
+	  echo "atpg_capture: the changed gate passed"; exit 1; \
+	fi
+	grep -q '^atpg_capture: FAIL$$' $(ROOT)/build/own_checks/atpg/capture_fail/sim.log
