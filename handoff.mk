@@ -20,25 +20,6 @@ handoff_timer = openroad -no_init -threads 1 -exit
 handoff: handoff-cdec_slice handoff-cdec_top
 handoff-readback: handoff-readback-cdec_slice handoff-readback-cdec_top
 
-# Views of the routed top, one corner a session, as for the slice. The top's
-# flow times slow and fast only, so its typical libraries are named here.
-cdec_top_abstract_inputs = $(cdec_top_backend) flow/cdec_top/abstract.tcl flow/cdec_top/abstract_lef.tcl \
-  $(addprefix $(call results,cdec_top)/,6_final.odb 6_final.sdc)
-cdec_top_typical_libraries = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(SLICE_DIR)/cdec_slice_typical.lib'
-
-$(BUILD)/cdec_top/abstract.sum: FORCE | $(BUILD)/cdec_top/final.done
-	$(call checksum,$(cdec_top_abstract_inputs),$(call results,cdec_top)/cdec_top_fast.lib)
-$(BUILD)/cdec_top/abstract.done: $(BUILD)/cdec_top/abstract.sum
-	grep -v set_driving_cell $(call results,cdec_top)/6_final.sdc > $(call results,cdec_top)/abstract.sdc
-	for corner in slow typical fast; do \
-	  $(call flow,cdec_top) run RUN_SCRIPT=$(ROOT)/flow/cdec_top/abstract.tcl CORNERS=$$corner \
-	    $(cdec_top_typical_libraries) > $(BUILD)/cdec_top/abstract_$$corner.log 2>&1 || exit 1; \
-	done
-	touch $@
-
-.PHONY: cdec_top-abstract
-cdec_top-abstract: $(BUILD)/cdec_top/abstract.done
-
 # LEF layers from the plan. A slice routes on M1 to M5 and its M5 straps are
 # its supply pins. The top routes on M1 to M7 and carries power on M8 and M9.
 cdec_slice_lef_supply      := M5
@@ -50,6 +31,42 @@ cdec_top_lef_obstruction   := M1 M2 M3 M4 M5 M6 M7
 cdec_slice_block_views :=
 cdec_top_block_views := $(addprefix $(HANDOFF)/cdec_slice/,cdec_slice.lef cdec_slice_slow.lib \
   cdec_slice_typical.lib cdec_slice_fast.lib)
+
+# LEF and Liberty of each level, one corner a session, in a flow run of its own
+# in the work folder. The flow's constraints take setup off the chain pins
+# outside shift, so views written from them have no setup arc on scan_in,
+# and a chip flow timing shift with them would check none into the chains.
+# These views are written from the final SDC without driving cells and without
+# those two false paths. The slice's flow views, which the top's layout and
+# sign-off read, stay as they are. The top's run reads the slice's hand-off
+# views, so that its scan_in arcs carry the slice's chain input setup. The
+# top's flow times slow and fast only, so its typical libraries are named here.
+handoff_flow    = $(call flow,$(1)) WORK_HOME=$(HANDOFF_WORK)/$(1)/views NUM_CORES=1
+handoff_results = $(HANDOFF_WORK)/$(1)/views/results/asap7/$(1)/base
+
+cdec_slice_view_scripts  := flow/cdec_slice/abstract.tcl
+cdec_slice_view_settings :=
+cdec_top_view_scripts    := flow/cdec_top/abstract.tcl flow/cdec_top/abstract_lef.tcl
+cdec_top_view_settings    = SLICE_DIR=$(HANDOFF)/cdec_slice \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(SLICE_DIR)/cdec_slice_typical.lib'
+
+define handoff_views
+$(HANDOFF_WORK)/$(1)/views.done: $(BUILD)/$(1)/final.done $($(1)_block_views) $($(1)_view_scripts) \
+    flow/handoff/liberty_constraints.py
+	rm -rf $(HANDOFF_WORK)/$(1)/views
+	mkdir -p $(call handoff_results,$(1))
+	ln -s $(call results,$(1))/6_final.odb $(call handoff_results,$(1))/6_final.odb
+	python3 flow/handoff/liberty_constraints.py $(call results,$(1))/6_final.sdc \
+	  $(call handoff_results,$(1))/abstract.sdc
+	for corner in slow typical fast; do \
+	  $(call handoff_flow,$(1)) run RUN_SCRIPT=$(ROOT)/flow/$(1)/abstract.tcl CORNERS=$$$$corner \
+	    $$($(1)_view_settings) > $(HANDOFF_WORK)/$(1)/views_$$$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/$(1)/views_$$$$corner.log; exit 1; }; \
+	done
+	touch $$@
+endef
+$(eval $(call handoff_views,cdec_slice))
+$(eval $(call handoff_views,cdec_top))
 
 # chain tables: the netlists, the level's own last, and each block's chain report
 cdec_slice_chain_netlists := $(HANDOFF)/cdec_slice/cdec_slice.v
@@ -119,9 +136,9 @@ $(addprefix $(HANDOFF)/$(1)/$(1),.gds .odb .def) &: $(BUILD)/$(1)/final.done
 	cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(call results,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb
 	cp $(call results,$(1))/6_final.def $(HANDOFF)/$(1)/$(1).def
-$(addprefix $(HANDOFF)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $(BUILD)/$(1)/abstract.done
+$(addprefix $(HANDOFF)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $(HANDOFF_WORK)/$(1)/views.done
 	mkdir -p $(HANDOFF)/$(1)
-	cd $(call results,$(1)) && cp $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(HANDOFF)/$(1)/
+	cd $(call handoff_results,$(1)) && cp $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(HANDOFF)/$(1)/
 
 # netlists of the final database
 $(addprefix $(HANDOFF)/$(1)/$(1),.v .pg.v) &: $(BUILD)/$(1)/final.done flow/handoff/netlist.tcl
@@ -193,3 +210,4 @@ handoff-readback-fail: handoff-cdec_slice
 	  echo "handoff readback: the changed clock period passed"; exit 1; \
 	fi
 	echo "handoff readback: the changed clock period fails, as it must"
+
