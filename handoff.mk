@@ -3,7 +3,8 @@
 # build/handoff/LEVEL holds the level's GDS, LEF abstract, Liberty of each
 # corner, netlists with and without supply pins, the parasitics that sign-off
 # timed, the constraints of every mode, its final database and DEF, and its scan
-# chain tables. A level's target fails when any of them is missing.
+# chain tables. A level's target fails when any of them is missing, or when a
+# Liberty view has no setup arc on a scan_in pin.
 
 HANDOFF      := $(ROOT)/build/handoff
 HANDOFF_WORK := $(ROOT)/build/handoff_work
@@ -16,7 +17,7 @@ CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # off sign-off's setup slack.
 handoff_timer = openroad -no_init -threads 1 -exit
 
-.PHONY: handoff handoff-readback handoff-readback-fail
+.PHONY: handoff handoff-readback handoff-readback-fail handoff-views-fail
 handoff: handoff-cdec_slice handoff-cdec_top
 handoff-readback: handoff-readback-cdec_slice handoff-readback-cdec_top
 
@@ -211,3 +212,22 @@ handoff-readback-fail: handoff-cdec_slice
 	fi
 	echo "handoff readback: the changed clock period fails, as it must"
 
+# The slice's views with the setup arcs of scan_in taken out must fail the
+# views check.
+handoff-views-fail: handoff-cdec_slice
+	rm -rf $(HANDOFF_WORK)/case_views
+	cp -rs $(HANDOFF)/cdec_slice $(HANDOFF_WORK)/case_views
+	for corner in slow typical fast; do \
+	  rm $(HANDOFF_WORK)/case_views/cdec_slice_$$corner.lib; \
+	  sed -f tests/cases/handoff_scan_in_setup.sed $(HANDOFF)/cdec_slice/cdec_slice_$$corner.lib \
+	    > $(HANDOFF_WORK)/case_views/cdec_slice_$$corner.lib; \
+	  if cmp -s $(HANDOFF)/cdec_slice/cdec_slice_$$corner.lib $(HANDOFF_WORK)/case_views/cdec_slice_$$corner.lib; then \
+	    echo "handoff views: tests/cases/handoff_scan_in_setup.sed changes nothing"; exit 1; \
+	  fi; \
+	done
+	if python3 scripts/handoff_check.py views --dir $(HANDOFF_WORK)/case_views --level cdec_slice \
+	    --modes $(foreach mode,$(cdec_slice_handoff_modes),$(foreach corner,$(handoff_corners),$(mode)_$(corner))) \
+	    --supply $(cdec_slice_lef_supply) --obstruction $(cdec_slice_lef_obstruction); then \
+	  echo "handoff views: the views without scan_in setup passed"; exit 1; \
+	fi
+	echo "handoff views: the views without scan_in setup fail, as they must"

@@ -63,6 +63,24 @@ def lef_layers(path):
     return supply, obstruction
 
 
+# Chain inputs of a Liberty view that have no setup arc. A chip flow times
+# shift with these views, and without the arc it checks no setup into a chain.
+def scan_in_without_setup(path):
+    text = path.read_text()
+    pins = []
+    missing = []
+    for match in re.finditer(r'pin\("(scan_in\[\d+\])"\) \{', text):
+        depth = 0
+        for end in range(match.end() - 1, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        pins.append(match.group(1))
+        if not re.search(r"timing_type : setup_rising;", text[match.end():end]):
+            missing.append(match.group(1))
+    return pins, missing
+
+
 def views(arguments):
     folder = Path(arguments.dir)
     level = arguments.level
@@ -92,6 +110,16 @@ def views(arguments):
         if obstruction != set(arguments.obstruction):
             problems.append(f"{lef.name}: obstructions on {' '.join(sorted(obstruction)) or 'no layer'},"
                             f" not {' '.join(arguments.obstruction)}")
+
+    for corner in ("slow", "typical", "fast"):
+        liberty = folder / f"{level}_{corner}.lib"
+        if liberty.is_file():
+            pins, missing = scan_in_without_setup(liberty)
+            if not pins:
+                problems.append(f"{liberty.name} has no scan_in pin")
+            elif missing:
+                problems.append(f"{liberty.name}: no setup arc on {len(missing)} of {len(pins)}"
+                                f" scan_in pins ({' '.join(missing)})")
 
     for problem in problems:
         print(f"handoff {level}: {problem}")
