@@ -54,6 +54,7 @@ struct Fault {
     vector<std::pair<int, int>> branch;  // (node, input position) of a pin fault
     int status;
     string cause;
+    bool tentative = false;  // blocked only through constants that the fault itself may upset
 };
 
 enum Status { UNDECIDED, DETECTED, CHAIN, TIED, UNOBSERVABLE, REDUNDANT, ABORTED };
@@ -489,22 +490,29 @@ struct Structure {
 
 // Whether a node's output can follow input k with the other inputs at their constants. Up to six
 // other free inputs are enumerated, so pins that meet again inside the cell are seen exactly.
-static bool passes(const Model &model, const Node &node, int k, const vector<int> &constant)
+// For a net (whole) every input on the same net follows k; for one pin the others keep their values.
+static bool passes(const Model &model, const Node &node, int k, const vector<int> &constant, bool whole)
 {
+    int net_k = model.node_inputs[node.first_input + k];
     static const Word columns[6] = {0xAAAAAAAAAAAAAAAAull, 0xCCCCCCCCCCCCCCCCull, 0xF0F0F0F0F0F0F0F0ull,
                                     0xFF00FF00FF00FF00ull, 0xFFFF0000FFFF0000ull, 0xFFFFFFFF00000000ull};
     Value inputs[64];
     int free_count = 0;
+    vector<int> following;
     for (int j = 0; j < node.input_count; j++) {
-        int c = constant[model.node_inputs[node.first_input + j]];
+        int net = model.node_inputs[node.first_input + j];
+        int c = constant[net];
         if (j == k) continue;
+        if (whole && net == net_k) { following.push_back(j); continue; }
         if (c >= 0) inputs[j] = c ? Value{~0ull, 0} : Value{0, ~0ull};
         else if (free_count < 6) { inputs[j] = {columns[free_count], ~columns[free_count]}; free_count++; }
         else inputs[j] = {0, 0};
     }
     inputs[k] = {0, ~0ull};
+    for (int j : following) inputs[j] = inputs[k];
     Value low = evaluate(model, node, inputs);
     inputs[k] = {~0ull, 0};
+    for (int j : following) inputs[j] = inputs[k];
     Value high = evaluate(model, node, inputs);
     return ((low.one & high.zero) | (low.zero & high.one) | ~(low.one | low.zero) | ~(high.one | high.zero)) != 0;
 }
@@ -620,7 +628,7 @@ static void analyse_structure(const Model &model, const Frame &frame, Structure 
                 continue;
             }
             // blocked when the other inputs' constants fix the output
-            if (!passes(model, node, k, st.constant)) {
+            if (!passes(model, node, k, st.constant, true)) {
                 if (st.blocked_by[net].empty())
                     for (int j = 0; j < node.input_count; j++) {
                         int side = model.node_inputs[node.first_input + j];
@@ -641,7 +649,7 @@ static bool branch_blocked(const Model &model, const Structure &st, int n, int p
     const Node &node = model.nodes[n];
     if (!st.observable[node.out])
         return true;
-    return !passes(model, node, position, st.constant);
+    return !passes(model, node, position, st.constant, false);
 }
 
 static void classify_structural(const Model &model, Structure &st, Fault &fault)
@@ -662,8 +670,9 @@ static void classify_structural(const Model &model, Structure &st, Fault &fault)
             fault.status = TIED;
             fault.cause = "tied by " + st.cause[net];
         } else if (!st.observable[net]) {
-            fault.status = UNOBSERVABLE;
             fault.cause = unobservable_cause(net);
+            if (!st.reach[net] || st.constant[net] < 0) fault.status = UNOBSERVABLE;
+            else fault.tentative = true;
         }
         return;
     }
@@ -687,7 +696,14 @@ static void classify_structural(const Model &model, Structure &st, Fault &fault)
         if (!branch_blocked(model, st, item.first, item.second))
             all_blocked = false;
     if (all_blocked) {
-        fault.status = UNOBSERVABLE;
+        // A fault that flips a constant can upset the constants that block it, so the solver decides.
+        bool sound = st.constant[first_net] < 0;
+        for (auto &item : fault.branch) {
+            const Node &node = model.nodes[item.first];
+            if (node.kind == NODE_SRAM || node.kind == NODE_SINK || !st.reach[node.out]) sound = true;
+        }
+        if (sound) fault.status = UNOBSERVABLE;
+        else fault.tentative = true;
         const Node &node = model.nodes[fault.branch[0].first];
         if (node.kind == NODE_SRAM) fault.cause = "feeds only SRAM inputs";
         else if (node.kind == NODE_SINK) fault.cause = "feeds only unscanned flops";
@@ -1068,17 +1084,17 @@ struct Generator {
         epoch++;
         uint32_t forward_mark = epoch;
         vector<int> forward;
-        int site_net;
+        int site_net = fault.stem >= 0 ? fault.stem
+                     : model.node_inputs[model.nodes[fault.branch[0].first].first_input + fault.branch[0].second];
+        // Where the fault flips a constant, the cone follows every structural path.
+        const vector<char> &useful = st.constant[site_net] >= 0 ? st.reach : st.observable;
         if (fault.stem >= 0) {
-            site_net = fault.stem;
             forward.push_back(site_net);
             mark_tfo[site_net] = forward_mark;
         } else {
-            const Node &node = model.nodes[fault.branch[0].first];
-            site_net = model.node_inputs[node.first_input + fault.branch[0].second];
             for (auto &item : fault.branch) {
                 int out = model.nodes[item.first].out;
-                if (mark_tfo[out] != forward_mark && st.observable[out]) {
+                if (mark_tfo[out] != forward_mark && useful[out]) {
                     mark_tfo[out] = forward_mark;
                     forward.push_back(out);
                 }
@@ -1090,7 +1106,7 @@ struct Generator {
             if (model.is_observed[net] && (int)nearest.size() < nearest_outputs) nearest.push_back(net);
             for (int f = model.fanout_start[net]; f < model.fanout_start[net + 1]; f += 2) {
                 int out = model.nodes[model.fanout[f]].out;
-                if (mark_tfo[out] != forward_mark && st.observable[out]) {
+                if (mark_tfo[out] != forward_mark && useful[out]) {
                     mark_tfo[out] = forward_mark;
                     forward.push_back(out);
                 }
@@ -1570,7 +1586,12 @@ int main(int argc, char **argv)
         vector<int> wanted;
         for (size_t i = 0; i < batch.size(); i++) {
             Fault &fault = model.faults[batch[i]];
-            if (results[i] == 0) { fault.status = REDUNDANT; fault.cause = "proven by the solver"; sat_unsat++; continue; }
+            if (results[i] == 0) {
+                fault.status = fault.tentative ? UNOBSERVABLE : REDUNDANT;
+                if (!fault.tentative) fault.cause = "proven by the solver";
+                sat_unsat++;
+                continue;
+            }
             if (results[i] < 0) { fault.status = ABORTED; sat_aborted++; continue; }
             sat_found++;
             wanted.push_back(batch[i]);
@@ -1679,26 +1700,32 @@ int main(int argc, char **argv)
     }
     double compact_time = seconds_since(compact_start);
 
-    // final fault simulation of the kept set over every fault that is not proven untestable
+    // Final fault simulation of the kept set over every fault. A detected fault must be found again,
+    // and a fault called untestable must not be found at all.
     auto final_start = std::chrono::steady_clock::now();
-    vector<int> graded;
+    vector<int> before_status(model.faults.size());
+    vector<int> left;
     for (size_t f = 0; f < model.faults.size(); f++) {
-        int s = model.faults[f].status;
-        if (s == DETECTED) model.faults[f].status = UNDECIDED;
-        if (s == DETECTED || s == ABORTED || s == REDUNDANT) graded.push_back(f);
+        before_status[f] = model.faults[f].status;
+        left.push_back(f);
     }
-    for (size_t b = 0; b < patterns.blocks.size(); b++) {
-        vector<int> left;
-        for (int f : graded)
-            if (model.faults[f].status != DETECTED) left.push_back(f);
+    vector<char> found(model.faults.size(), 0);
+    for (size_t b = 0; b < patterns.blocks.size() && !left.empty(); b++) {
         run.masks(Block{patterns.blocks[b]}, left, masks);
-        for (size_t k = 0; k < left.size(); k++)
-            if (masks[k] & used_mask(patterns.count[b])) model.faults[left[k]].status = DETECTED;
+        vector<int> still;
+        for (size_t k = 0; k < left.size(); k++) {
+            if (masks[k] & used_mask(patterns.count[b])) found[left[k]] = 1;
+            else still.push_back(left[k]);
+        }
+        left.swap(still);
     }
-    for (int f : graded) {
-        if (model.faults[f].status == UNDECIDED) fail("fault " + model.faults[f].label + " lost its detection");
-        if (model.faults[f].status == DETECTED && model.faults[f].cause == "proven by the solver")
-            fail("fault " + model.faults[f].label + " was proven untestable and is detected");
+    for (size_t f = 0; f < model.faults.size(); f++) {
+        Fault &fault = model.faults[f];
+        int s = before_status[f];
+        if (s == DETECTED && !found[f]) fail("fault " + fault.label + " lost its detection");
+        if ((s == TIED || s == UNOBSERVABLE || s == REDUNDANT) && found[f])
+            fail("fault " + fault.label + " was called untestable (" + fault.cause + ") and is detected");
+        if (found[f]) fault.status = DETECTED;
     }
     double final_time = seconds_since(final_start);
     printf("atpg: compaction %d to %d patterns (%.1f s), final fault simulation %.1f s\n", before,
