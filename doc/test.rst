@@ -49,6 +49,18 @@ Each figure below names its source, using these short names.
        sign-off run at commit 2eacb1d (the same files, by SHA-256, as in
        ``build/signoff/``), with ``SIGNOFF_OUT`` set to that run's sign-off
        folder
+   * - pattern run
+     - ``make atpg-cdec_slice`` (and ``make atpg-cdec_top``): stuck-at
+       pattern generation on the routed netlists with
+       ``scripts/atpg_model.py`` and ``scripts/atpg.cpp``, leaving the model,
+       report, undetected faults and patterns in ``build/own_checks/atpg/``.
+       The figures on this page are from 23 December 2026, on the routed
+       netlists of the clean-checkout sign-off run at commit 2eacb1d (the
+       same files, by SHA-256, as in ``build/signoff/``), with 6 threads
+   * - capture run
+     - ``make atpg-capture``, the first 64 patterns of the pattern run
+       loaded through the four chains of the routed slice netlist, captured
+       and unloaded in the simulator (``tb/atpg_capture_tb.sv``)
    * - bench
      - the top-level testbench on RTL in the top's last sign-off run, with
        ``+test=mbist``, ``+test=mbist_fault`` and ``+test=tap_reset``
@@ -278,7 +290,115 @@ whatever enables the chains hold, so their contents are arbitrary after scan.
 Nothing reads the macros back in test mode, so scan does not observe the
 address, data and enable logic in front of the macros or the BIST multiplexer,
 and those faults count as unobservable. MBIST covers the macros and the BIST
-side of the multiplexer. The functional side is covered by neither.
+side of the multiplexer. The functional side is covered by neither. In the
+slice these are 2,497 collapsed faults (7,120 uncollapsed), and the read-data
+masks make 5,367 more untestable behind the macros (see the next section).
+
+Stuck-at patterns
+~~~~~~~~~~~~~~~~~
+
+The pattern run treats one capture pulse in test mode as a combinational
+circuit. Every scan flop is an input that the load sets and an output that the
+unload reads, and the ports are inputs and outputs too. ``scan_en`` is held
+at 0, ``test_mode`` at 1 and ``rst_n`` at 1, as in the procedure above. A flop
+behind a clock gate captures only when the gate's enable (``ENA`` or ``SE``)
+is 1 and otherwise keeps its loaded value. Lockup latches are transparent,
+because ``clk`` is low before the capture edge. The macros' read pins are
+taken as 0, which is what the masks pass on, and their input pins are
+observed by nothing. The cell functions come from the kit's Liberty files.
+
+The fault list has a stuck-at-0 and a stuck-at-1 fault on every pin of every
+cell and on every port, except the clock network (451 cells in the slice and
+every clock pin). Faults are collapsed where they are equivalent: a pin alone
+on its net with the net's driver, and an input that fixes a cell's output with
+that output. The run then simulates random patterns 64 at a time, dropping
+each fault at its first detection, until 8 blocks in a row detect fewer than
+8 faults or 1,024 blocks have run. Each fault left is written as a
+satisfiability problem over its cone and solved with a limit of 20,000
+conflicts. The solver either gives a pattern, which is merged with others
+and confirmed by fault simulation, or proves that no pattern exists. A fault
+not decided within the limit counts as aborted, never as detected or
+untestable. The set is compacted by simulating it in reverse order, and the
+kept patterns are fault-simulated again for the figures below. Last, the
+faults that capture leaves are simulated with ``scan_en`` at 1, which is a
+shift cycle, and those detected there count as detected by the chain test.
+
+Results of the slice, in collapsed faults (uncollapsed in parentheses):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - class
+     - faults
+     - share
+   * - all faults
+     - 217,567 (269,322)
+     - 100%
+   * - detected by the capture patterns
+     - 160,800 (204,173)
+     - 73.91%
+   * - detected by the chain test, on scan inputs, ``SE`` pins and the
+       scan path
+     - 27,060 (28,236)
+     - 12.44%
+   * - untestable, two pins of one cell on the same net (synthesis left
+       6,693 such cells, mostly ``AO32``, ``AO332`` and ``OA332``)
+     - 20,945 (20,945)
+     - 9.63%
+   * - untestable, fixed or blocked by ``test_mode`` at 1, most of them
+       the read-data masks and the 2,048 register-file inputs that take read
+       data
+     - 4,981 (7,248)
+     - 2.29%
+   * - untestable, feed only the SRAM inputs
+     - 2,497 (7,120)
+     - 1.15%
+   * - untestable, proven by the solver (redundant logic)
+     - 626 (836)
+     - 0.29%
+   * - untestable, fixed or blocked by the read data at 0
+     - 386 (417)
+     - 0.18%
+   * - untestable, fixed by ``rst_n`` at 1
+     - 108 (119)
+     - 0.05%
+   * - untestable, cell outputs without a load
+     - 100 (100)
+     - 0.05%
+   * - untestable, tie cells
+     - 64 (128)
+     - 0.03%
+   * - aborted
+     - 0
+     - 0%
+
+This gives a fault coverage of 86.35% (detected over all faults) and a test
+coverage of 100.00% (detected over all faults less the untestable ones). The
+capture patterns alone give 73.91% and 85.60%. The set has 3,372 patterns,
+so a full test takes about 3,373 loads of 2,184 shift cycles, 7.4 million
+cycles or 74 ms at 10 ns. The run took 25 s to build the model and 463 s for
+the patterns on 6 threads. Before the solver's proofs are trusted, the run
+makes it find patterns for 200 faults that random patterns had detected, and
+it fails if any of them is called untestable. The final fault simulation
+also runs every fault called untestable and fails if a pattern detects one.
+
+Nearly all the untestable faults are so by construction. Where synthesis maps
+a two-input AND or OR onto a wider cell with two pins tied together, the
+tied pins' faults cannot change the output (in ``OA33`` with ``A2`` and ``A3``
+on one net, ``A2`` stuck at 0 leaves ``A1 + A3`` unchanged). Such faults are
+found per cell, before the solver. The faults behind the masks are the price
+of forcing read data to zero, and the faults in front of the macros are left
+to MBIST, as the section above says.
+
+The capture run checks the model against the simulator on the routed slice
+netlist with the kit's cell models. The first 64 patterns are shifted in
+through ``scan_in``, captured with one pulse and shifted out, and all
+580,160 port and chain values equalled the pattern set's (27 s).
+``make atpg-fail`` and ``make atpg-capture-fail`` show both checks failing on
+the slice with its first two-input AND changed to an OR. The pattern set
+read back against that netlist gave 28,102 mismatches in 1,671 of its 3,372
+patterns, and the capture run 446 mismatches in its 64 patterns.
 
 TAP
 ---
@@ -507,11 +627,20 @@ that a core reset has stopped must be started again.
 What was not run
 ----------------
 
-- No pattern generation was run, so the fault coverage, the pattern count and
-  the number of unobservable faults in front of the SRAMs are not known.
-- Capture was not simulated, and only its timing is checked. The capture
-  mode closes at speed at both corners in the top's last sign-off run and in
-  the flat timing run across both levels.
+- Stuck-at patterns were generated for the slice only. The pattern run of the
+  top is given in its own row once it has run.
+- No transition or other at-speed fault model was run, so launch on capture
+  with two pulses is checked only by its timing, which closes at both corners
+  in the top's last sign-off run and in the flat timing run across both
+  levels.
+- Capture was simulated without delays and with one pulse, on 64 of the
+  slice's 3,370 patterns. The patterns were not delivered to the top's
+  sixteen chains through the TAP sequence, and the chain test's credit rests
+  on a shift cycle of the model, not on a simulated chain test.
+- Faults that only a sequence of captures could detect, such as those in
+  front of the reset pipeline's unscanned flops, count as untestable. The
+  pattern set holds the load and expected unload of each pattern, but not in
+  a tester's format.
 - The scan shift run has no cell or wire delays. It shows order, polarity and
   connectivity, and the shift timing rests on the shift mode's sign-off.
 - MBIST was simulated without delays and only with ``clk`` at 943 ps. The wait
