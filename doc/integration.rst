@@ -322,9 +322,12 @@ Liberty arcs
 
 Every Liberty view is written from the level's flow constraints. These time
 the ``func`` mode at 943 ps and leave ``scan_en`` and ``test_mode`` free, so
-there is one view per corner and none per mode. Each view is written in a
-session of its own with one corner loaded. The clock is propagated on that
-session's own extraction of the routed database, and the 5% derates apply.
+there is one view per corner and none per mode. The views are written without
+the two at-speed false paths that take setup off ``scan_in`` and ``scan_out``,
+so that a chip flow timing shift with them checks setup into every chain.
+Each view is written in a session of its own with one corner loaded. The
+clock is propagated on that session's own extraction of the routed database,
+and the 5% derates apply.
 The SRAMs are timed by their typical view with the 10% derate at every corner,
 so every arc through an SRAM is an estimate. At the top, each slice is timed
 by its own view of the same corner. Against the slices read flat, these views
@@ -353,7 +356,9 @@ pins                                 arcs                             taken from
 data, handshake and MBIST inputs,    setup and hold to ``clk``        the functional budgets
 and the slice's ``rst_n``
 data, handshake and MBIST outputs    ``clk`` rise to output           the functional budgets
-``scan_in``, ``scan_en``             hold only                        at-speed timing, in which their setup is a false
+``scan_in``                          setup and hold to ``clk``        the chain's first shift input, at the top through
+                                                                      the slice's own view
+``scan_en``                          hold only                        at-speed timing, in which its setup is a false
                                                                       path (shift setup is in the ``shift`` SDC alone)
 ``scan_out``                         ``clk`` fall to output           the lockup latch at each chain end
 ``test_mode`` of the slice           setup only                       its 10 ns bound, with hold false

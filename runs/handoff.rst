@@ -231,3 +231,86 @@ Every mode of both levels agreed to within 0.001 ps. ``make
 handoff-readback-fail`` failed the changed clock period as before (func setup
 -33.677 against +9.323 ps). The chain tables now give 79 lockup latches in
 each slice chain set and 372 in the top's 16 chains.
+
+Setup arcs on scan_in
+---------------------
+
+The Liberty views of both levels had only a hold arc on every ``scan_in``
+pin, so a chip flow timing shift with them checked no setup into the chains.
+The views were written from the final SDC without ``set_driving_cell``, and
+that SDC holds the flow's at-speed exceptions, among them
+``set_false_path -setup -from [get_ports scan_in*]`` and
+``set_false_path -setup -to [get_ports scan_out*]`` (``ports.sdc`` of each
+level, outside the shift mode).
+
+The hand-off now writes the LEF and Liberty of each level in a flow run of its
+own under ``build/handoff_work/LEVEL/views``, with the same
+``abstract.tcl`` and one corner a session. Its SDC is the final one without
+driving cells and without those two false paths, written by
+``flow/handoff/liberty_constraints.py``. The script takes them out in the form
+that ``write_sdc`` gives them (at both levels ``scan_en`` shares the
+``scan_in`` list and keeps its false path), and fails when either is missing
+or names other chain pins than the port delays do. The top's run reads the
+slice's hand-off views, since each top ``scan_in`` pin feeds a slice's chain
+input: with the slice's flow views loaded, the top's view had no setup arc on
+``scan_in`` even without the false path. The slice's flow views, which
+the top's layout and sign-off read, are not changed. ``make handoff`` now also
+fails when a Liberty view has no setup arc on a ``scan_in`` pin.
+
+We moved the release checkout from 2eacb1d to 9a28e84 and ran
+``make -j 4 handoff handoff-readback`` on the build of its clean-checkout run.
+It rebuilt no flow stage and took 2.8 minutes. Only the views of both levels
+and the top's readback ran again. The readback is unchanged:
+
+::
+
+   cdec_slice  shift    setup SS          805.334      805.334   +0.000  PASS
+   handoff readback: PASS, 8 figures within 1 ps of sign-off's
+   cdec_top    shift    setup SS          433.650      433.650   +0.000  PASS
+   handoff readback: PASS, 10 figures within 1 ps of sign-off's
+
+Every view of both levels is present (22 in the slice's folder, 24 in the
+top's).
+
+==========  ==========================  ==========================
+level       ``scan_in`` pins with a     ``scan_in`` pins with a
+            setup arc, before           setup arc, now
+==========  ==========================  ==========================
+cdec_slice  0 of 4 in each view         4 of 4 in each view
+cdec_top    0 of 16 in each view        16 of 16 in each view
+==========  ==========================  ==========================
+
+The next table gives the arcs of ``scan_in[0]`` to ``clk``, at the smallest
+transitions of each table and, in parentheses, over the whole table. The setup
+is negative because the chain's first flop sees the clock after its insertion
+delay.
+
+==========  ========  ======================================  ==================================
+level       view      setup, rise and fall (ps)               hold, rise and fall (ps)
+==========  ========  ======================================  ==================================
+cdec_slice  slow      -67.42, -64.31 (-111.21 to +4.13)       135.75, 140.02 (76.92 to 188.45)
+cdec_slice  typical   -62.25, -58.93 (-93.78 to +1.14)        109.32, 116.25 (61.89 to 151.13)
+cdec_slice  fast      -56.24, -55.23 (-79.18 to -8.10)        93.79, 100.66 (58.04 to 125.97)
+cdec_top    slow      -134.77, -121.34 (-178.13 to -56.11)    226.43, 221.20 (162.26 to 274.33)
+cdec_top    typical   -118.37, -110.88 (-149.51 to -54.10)    182.65, 185.73 (134.44 to 220.07)
+cdec_top    fast      -105.82, -103.17 (-128.09 to -58.78)    157.16, 162.53 (122.44 to 186.99)
+==========  ========  ======================================  ==================================
+
+Apart from these arcs the new views are the old ones: with the ``scan_in``
+setup arcs taken out (``tests/cases/handoff_scan_in_setup.sed``) each of the
+six Liberty files is equal to the one the old rules wrote, and both LEF files
+are equal to the flow's. The ``scan_out`` arcs (``clk`` fall to output) did not
+change, because the model writer leaves out ``-to`` exceptions anyway.
+``make handoff-views-fail`` checks the slice's views with that edit and must
+see them fail:
+
+::
+
+   handoff cdec_slice: cdec_slice_slow.lib: no setup arc on 4 of 4 scan_in pins (scan_in[3] scan_in[2] scan_in[1] scan_in[0])
+   handoff cdec_slice: FAIL, 3 problems
+   handoff views: the views without scan_in setup fail, as they must
+
+Not checked: no chip flow has timed shift with the new views, and the new arcs
+were not compared against flat timing. The slice's flow views still have no
+setup arc on ``scan_in``, so the top's sign-off, which times the slices by
+those views, checks no shift setup into the slice chains.

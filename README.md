@@ -108,11 +108,13 @@ Known misses and weaknesses:
 - The deck runs on the windows that sign-off samples (36 of the slice's 150
   and 190 of the top's 946), not on the whole die.
 - The hand-off read-back compares only the worst setup at SS and the worst
-  hold at FF of each mode. No chip flow has read the views, and the slice's
-  Liberty views, within 2.5 ps of flat timing on the optimistic side on every
-  `clk` path across the slice boundary (`make liberty-vs-flat`,
-  `runs/liberty_vs_flat.rst`), hold no setup arc for `scan_in` in the shift
-  mode.
+  hold at FF of each mode. No chip flow has read the views. The slice's
+  Liberty views are within 2.5 ps of flat timing on the optimistic side on
+  every `clk` path across the slice boundary (`make liberty-vs-flat`,
+  `runs/liberty_vs_flat.rst`). The hand-off's Liberty views of both levels
+  have a setup arc on every `scan_in` pin (`runs/handoff.rst`), but the
+  slice's flow views, which the top's layout and sign-off read, still have
+  none.
 
 ## Building and testing
 
