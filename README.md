@@ -69,9 +69,12 @@ earlier clean run at commit e19785b had failed only the top's floorplan check,
 on a defect of the check that commit 2b50dc1 mended. Both runs are recorded in
 `runs/release.rst`.
 
-Later commits add checks and documents only. No RTL, constraint, flow
-setting or sign-off configuration changed, so the layouts and views of the
-release stand.
+Later commits add checks and documents, and give the hand-off's Liberty
+views a run of their own, which keeps the setup arcs on the `scan_in` pins. No
+RTL, constraint, flow setting or sign-off configuration changed, so the
+layouts of the release stand. The hand-off views were built again in the
+release checkout at commit 9a28e84, where no flow stage was rebuilt, and read
+back within 0.001 ps of sign-off in every mode (`runs/handoff.rst`).
 
 Closed: the slice outline at 53%, both levels re-closed on it, the top's
 outline following the slices, reproducible views, every hand-off view with
@@ -114,7 +117,8 @@ Known misses and weaknesses:
   `runs/liberty_vs_flat.rst`). The hand-off's Liberty views of both levels
   have a setup arc on every `scan_in` pin (`runs/handoff.rst`), but the
   slice's flow views, which the top's layout and sign-off read, still have
-  none.
+  none, so shift setup into the slices' chains is timed only flat (at least
+  5,077 ps of slack, `make liberty-vs-flat`).
 
 ## Building and testing
 
