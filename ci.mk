@@ -35,9 +35,9 @@ ci:
 # on the slice and then the top, one at a time, and the project's own checks.
 # Each part runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_STEPS := cdec_slice-final cdec_top-final signoff-cdec_slice signoff-cdec_top \
-  flat-timing-cdec_slice flat-timing-cdec_top cdec_slice-clock cdec_top-clock slvt-share \
+  flat-timing-cdec_slice flat-timing-cdec_top liberty-vs-flat cdec_slice-clock cdec_top-clock slvt-share \
   mbist-netlist mbist-netlist-wait scan-shift-cdec_slice scan-shift-cdec_top reset-unknowns \
-  cdec_slice-check cdec_top-check
+  atpg-cdec_slice cdec_slice-check cdec_top-check
 SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff signoff-cdec_slice signoff-cdec_top
