@@ -46,11 +46,14 @@ setup +9.3 ps and hold +5.9 ps, die 14,643 um2 at 53.1%, 30.79 mW, drop
 1.66%. The GDS and DEF of both levels are the same files, by SHA-256, as those
 of the working build and of the earlier release run.
 
-The three make targets added after commit 2eacb1d were run on this run's
-routed netlists: ``make mbist-netlist-wait`` (done at ``tck`` edge 66 and not
-at 65, a core reset in the middle of a run, a run in test mode) passed in
-16.7 s, and ``make unit-benches`` needs no layout. ``make signoff`` runs the
-first of them from commit 50f7280 on.
+Checks added after commit 2eacb1d were run on this run's routed netlists
+and parasitics, each on its own: ``make mbist-netlist-wait`` (done at ``tck``
+edge 66 and not at 65, a core reset in the middle of a run, a run in test
+mode) passed in 16.7 s, ``make liberty-vs-flat`` passed in 100 s
+(``runs/liberty_vs_flat.rst``) and ``make atpg-cdec_slice`` decided every
+fault of the slice in 463 s (``runs/atpg.rst``). ``make unit-benches`` needs
+no layout. ``make signoff`` runs all three from commit c8ca8c0 on, but no whole
+``make signoff`` has been run at that commit.
 
 The hand-off views were then built in the same checkout by
 ``make -j 4 handoff handoff-readback``, which rebuilt no stage of either level.
