@@ -312,8 +312,8 @@ cell and on every port, except the clock network (451 cells in the slice and
 every clock pin). Faults are collapsed where they are equivalent: a pin alone
 on its net with the net's driver, and an input that fixes a cell's output with
 that output. The run then simulates random patterns 64 at a time, dropping
-each fault at its first detection, until 8 blocks in a row detect fewer than
-8 faults or 1,024 blocks have run. Each fault left is written as a
+each fault at its first detection, until the last 8 blocks together detect
+fewer than 8 faults or 1,024 blocks have run. Each fault left is written as a
 satisfiability problem over its cone and solved with a limit of 20,000
 conflicts. The solver either gives a pattern, which is merged with others
 and confirmed by fault simulation, or proves that no pattern exists. A fault
@@ -399,6 +399,73 @@ through ``scan_in``, captured with one pulse and shifted out, and all
 the slice with its first two-input AND changed to an OR. The pattern set
 read back against that netlist gave 28,102 mismatches in 1,671 of its 3,372
 patterns, and the capture run 446 mismatches in its 64 patterns.
+
+The top runs flat, with its four slices, and with ``trst_n`` held at 1 as
+well. ``test_mode`` is the TAP's register there, so its flop
+(``u_tap.test_mode``) is held at the value that the ``TEST_MODE`` instruction
+leaves. The TAP's other 79 flops and the 48 of the result copy keep unknown
+values,
+because ``tck`` is stopped, and a pattern that needs one of them to detect a
+fault does not count. The reset pipeline's 8 unscanned flops on ``clk`` take
+their constant input (1 with ``rst_n`` held high). Results of the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - class
+     - faults
+     - share
+   * - all faults
+     - 933,378 (1,176,496)
+     - 100%
+   * - detected by the capture patterns
+     - 682,214 (879,983)
+     - 73.09%
+   * - detected by the chain test
+     - 120,401 (126,065)
+     - 12.90%
+   * - untestable, two pins of one cell on the same net
+     - 85,396 (85,396)
+     - 9.15%
+   * - untestable, fixed or blocked by ``test_mode`` at 1
+     - 22,554 (33,313)
+     - 2.42%
+   * - untestable, feed only the SRAM inputs
+     - 12,434 (34,444)
+     - 1.33%
+   * - untestable, feed only unscanned flops (the TAP and the result copy)
+     - 4,130 (9,216)
+     - 0.44%
+   * - untestable, proven by the solver
+     - 2,748 (3,820)
+     - 0.29%
+   * - untestable, fixed or blocked by the read data at 0
+     - 1,812 (1,954)
+     - 0.19%
+   * - untestable, tie cells
+     - 661 (1,179)
+     - 0.07%
+   * - untestable, fixed by unscanned flops, ``trst_n``, ``rst_n`` or
+       ``scan_en``
+     - 575 (649)
+     - 0.06%
+   * - untestable, cell outputs without a load
+     - 442 (442)
+     - 0.05%
+   * - aborted (5 over the conflict limit, 6 whose pattern needed an
+       unknown TAP value)
+     - 11 (35)
+     - 0.001%
+
+The fault coverage of the top is 85.99% and its test coverage 99.999%
+(capture alone 73.09% and 85.00%), with 12,566 patterns. A full test is then
+about 30.3 million shift cycles (303 ms at 10 ns) through chains of 2,409
+flops. The set reads back against the model with no mismatch over 497
+million responses. The run took 55 s for the model and 3,067 s for the
+patterns on 6 threads (52 minutes for the make target). The top's set is
+about 3.7 times the slice's, although the four slices could share their
+patterns, because cubes are merged only within a batch of 96 faults.
 
 TAP
 ---
@@ -627,16 +694,15 @@ that a core reset has stopped must be started again.
 What was not run
 ----------------
 
-- Stuck-at patterns were generated for the slice only. The pattern run of the
-  top is given in its own row once it has run.
 - No transition or other at-speed fault model was run, so launch on capture
   with two pulses is checked only by its timing, which closes at both corners
   in the top's last sign-off run and in the flat timing run across both
   levels.
 - Capture was simulated without delays and with one pulse, on 64 of the
-  slice's 3,370 patterns. The patterns were not delivered to the top's
-  sixteen chains through the TAP sequence, and the chain test's credit rests
-  on a shift cycle of the model, not on a simulated chain test.
+  slice's 3,372 patterns, and not on the top. The top's patterns were not
+  delivered to its sixteen chains through the TAP sequence, and the chain
+  test's credit rests on a shift cycle of the model, not on a simulated chain
+  test.
 - Faults that only a sequence of captures could detect, such as those in
   front of the reset pipeline's unscanned flops, count as untestable. The
   pattern set holds the load and expected unload of each pattern, but not in

@@ -68,6 +68,36 @@ patterns after compaction       3,185        3,370        3,372
 run time                        1,325 s      502 s        463 s
 ==============================  ===========  ===========  ===========
 
+Top
+---
+
+``make atpg-cdec_top`` ran next on the release run's routed top (SHA-256
+``5b917002...``) with the same slice netlist, flat, in 52 minutes on 6
+threads. The model traced 16 chains of 2,408 or 2,409 flops, as the chain
+trace gives them.
+
+::
+
+  atpg: collapsed stuck-at faults 933378 (uncollapsed 1176496)
+  atpg:   detected                      682214  (uncollapsed 879983)
+  atpg:   detected by the chain test    120401  (uncollapsed 126065)
+  atpg:   tied                           18087  (uncollapsed 27644)
+  atpg:   unobservable                   24521  (uncollapsed 53553)
+  atpg:   redundant                      88144  (uncollapsed 89216)
+  atpg:   aborted                           11  (uncollapsed 35)
+  atpg: fault coverage 85.99%, test coverage 100.00% (capture alone: 73.09% and 85.00%)
+  atpg: patterns 12566 after compaction, chain test 16 blocks of shift cycles
+  atpg: run time 3067.2 s (random 68.1 s, deterministic 2970.4 s)
+  atpg check: 12566 patterns, 497450242 responses compared, 0 mismatches in 0 patterns
+
+The printed test coverage is rounded, since 11 faults were aborted, so it is
+99.999%. Five ran over the limit of 20,000 conflicts, and six had patterns
+that relied on the value of a TAP flop, which is unknown with ``tck``
+stopped, and fault simulation did not confirm them. The run used 392% of the
+6 threads, because each batch of 96 faults waits for its slowest cone. The
+pattern count is 3.7 times the slice's, as cubes of the four slices meet only
+within a batch, so a merge across batches would shorten the top's test.
+
 Checks
 ------
 
@@ -82,6 +112,6 @@ atpg-capture-fail`` found 446 mismatches in the simulator.
 Not checked
 -----------
 
-The capture run covers 64 of the 3,372 patterns, without delays and with one
-capture pulse. The credit for the chain test comes from a shift cycle of the
+The capture run covers 64 of the slice's 3,372 patterns, without delays and
+with one capture pulse, and none of the top's. The credit for the chain test comes from a shift cycle of the
 model and not from a simulated chain test. No transition fault model was run.
