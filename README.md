@@ -96,7 +96,11 @@ Known misses and weaknesses:
   testbench runs it in `make unit-benches`.
 - The scan shift simulation runs without delays, so it shows order, polarity
   and connectivity but not shift timing, which the shift mode's timing covers.
-  No pattern generation was run, and capture is timed but not simulated.
+  Stuck-at patterns (`make atpg-cdec_slice atpg-cdec_top`, `runs/atpg.rst`)
+  reach 86.35% fault and 100.00% test coverage at the slice and 85.99% and
+  99.999% at the top (11 faults aborted), on the release run's netlists. Only
+  64 slice patterns were simulated through the chains, no transition faults
+  were run, and the top's 12,566 patterns are 3.7 times the slice's.
 - Reading `ERROR_COUNT` while the count changes is tested only in the TAP
   unit testbench, with each bit's crossing delay drawn within the one-period
   bound, not at the top or on a netlist.
