@@ -249,3 +249,6 @@ include $(ROOT)/ci.mk
 
 # hand-off views for chip integration
 include $(ROOT)/handoff.mk
+
+# release 1.1 ECO of the top
+include $(ROOT)/eco.mk
