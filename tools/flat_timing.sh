@@ -1,7 +1,8 @@
 #!/bin/sh
 # Flat timing of a level with its four slices, every sign-off mode at SS and FF
 # Usage: flat_timing.sh LEVEL [routed|placed] [CASE]
-# routed reads the sign-off run's netlists and parasitics of each level; placed
+# routed reads the sign-off run's netlists and parasitics of each level
+# (SLICE_SIGNOFF and TOP_SIGNOFF, by default under SIGNOFF_OUT); placed
 # takes the top from its placed database (or TOP_DB, a later stage) with
 # estimated wires and the slices as routed. With a sed script as CASE, the slice netlist is edited by it and the
 # func mode at SS must fail setup.
@@ -14,8 +15,10 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 LAYOUT_EXE=${LAYOUT_EXE:-laypnr}
 THREADS=${THREADS:-4}
 SIGNOFF_OUT=${SIGNOFF_OUT:-$ROOT/build/signoff}
+SLICE_SIGNOFF=${SLICE_SIGNOFF:-$SIGNOFF_OUT/cdec_slice}
+TOP_SIGNOFF=${TOP_SIGNOFF:-$SIGNOFF_OUT/cdec_top}
 SLICES="u_slice0 u_slice1 u_slice2 u_slice3"
-NAME=$LEVEL-$SOURCE
+NAME=${CHECK_LABEL:-$LEVEL}-$SOURCE
 if [ -n "$CASE" ]; then
   NAME=$NAME-case
 fi
@@ -34,10 +37,10 @@ mkdir -p "$OUT"
 start=$(date +%s)
 
 # slice netlist and parasitics from its sign-off run
-slice_netlist=$SIGNOFF_OUT/cdec_slice/layout/final.v
+slice_netlist=$SLICE_SIGNOFF/layout/final.v
 need "$slice_netlist"
 for corner in SS FF; do
-  need "$SIGNOFF_OUT/cdec_slice/parasitics/$corner.spef"
+  need "$SLICE_SIGNOFF/parasitics/$corner.spef"
 done
 if [ -n "$CASE" ]; then
   test -f "$CASE" || fail "no case $CASE"
@@ -61,8 +64,8 @@ if [ "$LEVEL" = cdec_top ]; then
     top_netlist=$OUT/cdec_top.v
     top_spef() { echo "$OUT/cdec_top.spef"; }
   elif [ "$SOURCE" = routed ]; then
-    top_netlist=$SIGNOFF_OUT/cdec_top/layout/final.v
-    top_spef() { echo "$SIGNOFF_OUT/cdec_top/parasitics/$1.spef"; }
+    top_netlist=$TOP_SIGNOFF/layout/final.v
+    top_spef() { echo "$TOP_SIGNOFF/parasitics/$1.spef"; }
   else
     fail "no source '$SOURCE' (routed or placed)"
   fi
@@ -103,10 +106,10 @@ session() {
   if [ "$LEVEL" = cdec_top ]; then
     spef="- $(top_spef $corner)"
     for slice in $SLICES; do
-      spef="$spef $slice $SIGNOFF_OUT/cdec_slice/parasitics/$corner.spef"
+      spef="$spef $slice $SLICE_SIGNOFF/parasitics/$corner.spef"
     done
   else
-    spef="- $SIGNOFF_OUT/cdec_slice/parasitics/$corner.spef"
+    spef="- $SLICE_SIGNOFF/parasitics/$corner.spef"
   fi
   FLAT_TOP=$LEVEL FLAT_NETLISTS="$netlists" FLAT_SPEF="$spef" FLAT_CORNER=$corner FLAT_MODE=$mode \
     FLAT_SDC=$sdc FLAT_PARTITIONS="$partitions" FLAT_CLOCK_LIMITS="600 100" \

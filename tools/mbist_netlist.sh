@@ -1,9 +1,11 @@
 #!/bin/sh
 # Memory BIST over the TAP on the top's final netlist with the slices' final netlists
 # Usage: mbist_netlist.sh [routed|placed] [signatures|wait] [CASE]
-# routed reads both levels' netlists from their sign-off runs; placed takes the
-# top from its placed database, or TOP_DB. A CASE is a bad input that the test
-# must fail on: a stuck macro for signatures, an early done edge for wait.
+# routed reads both levels' netlists from their sign-off runs (SLICE_SIGNOFF and
+# TOP_SIGNOFF, by default under SIGNOFF_OUT); placed takes the top from its
+# placed database, or TOP_DB. TESTBENCH replaces tb/mbist_netlist_tb.sv. A CASE
+# is a bad input that the test must fail on: a stuck macro for signatures, an
+# early done edge for wait.
 set -e
 SOURCE=${1:-routed}
 TEST=${2:-signatures}
@@ -15,10 +17,13 @@ LAYOUT_EXE=${LAYOUT_EXE:-laypnr}
 THREADS=${THREADS:-4}
 SIM_TIMEOUT=${SIM_TIMEOUT:-300}
 SIGNOFF_OUT=${SIGNOFF_OUT:-$ROOT/build/signoff}
+SLICE_SIGNOFF=${SLICE_SIGNOFF:-$SIGNOFF_OUT/cdec_slice}
+TOP_SIGNOFF=${TOP_SIGNOFF:-$SIGNOFF_OUT/cdec_top}
+TESTBENCH=${TESTBENCH:-$ROOT/tb/mbist_netlist_tb.sv}
 STUCK_CASE=${STUCK_CASE:-$ROOT/tests/cases/mbist_netlist_stuck.txt}
 DONE_EDGE_CASE=${DONE_EDGE_CASE:-$ROOT/tests/cases/mbist_done_edge.txt}
 CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell
-NAME=$SOURCE
+NAME=${CHECK_LABEL:+$CHECK_LABEL-}$SOURCE
 test "$TEST" = signatures || NAME=$NAME-$TEST
 test -z "$CASE" || NAME=$NAME-case
 OUT=${OUT:-$ROOT/build/own_checks/mbist_netlist/$NAME}
@@ -48,9 +53,10 @@ case $TEST in
     ;;
 esac
 need "$ROOT/tests/cases/mbist.hex"
+test -s "$TESTBENCH" || fail "$TESTBENCH is missing"
 
 # netlists
-slice_netlist=$SIGNOFF_OUT/cdec_slice/layout/final.v
+slice_netlist=$SLICE_SIGNOFF/layout/final.v
 need "$slice_netlist"
 if [ "$SOURCE" = placed ]; then
   placed=${TOP_DB:-$ROOT/build/flow/cdec_top/results/asap7/cdec_top/base/3_place.odb}
@@ -60,7 +66,7 @@ if [ "$SOURCE" = placed ]; then
     "$LAYOUT_EXE" -threads "$THREADS" -exit "$ROOT/scripts/placed_views.tcl" > "$OUT/placed_views.log" 2>&1 \
     || { tail -20 "$OUT/placed_views.log"; fail "no netlist from $placed"; }
 elif [ "$SOURCE" = routed ]; then
-  top_netlist=$SIGNOFF_OUT/cdec_top/layout/final.v
+  top_netlist=$TOP_SIGNOFF/layout/final.v
 else
   fail "no source '$SOURCE' (routed or placed)"
 fi
@@ -79,7 +85,7 @@ python3 "$ROOT/scripts/cell_variants.py" --models "$CELLS"/asap7sc7p5t_*.v --net
   echo "$ROOT/models/fakeram7_64x256.sv"
   echo "$top_netlist"
   echo "$slice_netlist"
-  echo "$ROOT/tb/mbist_netlist_tb.sv"
+  echo "$TESTBENCH"
 } > "$OUT/files.f"
 
 # One simulation, stopped after SIM_TIMEOUT seconds

@@ -2,6 +2,9 @@
 # Scan shift simulation of a placed level through every chain, after the chain trace
 # With a test case as second argument, the slice netlist gets the case's scan
 # inputs swapped, and both the trace and the simulation must find the fault.
+# SLICE_DB, SLICE_CHAINS, TOP_DB and TOP_CHAINS replace a level's placed
+# database and chain report, TESTBENCH replaces tb/scan_shift_tb.sv, and
+# CHECK_LABEL names the run.
 set -e
 LEVEL=$1
 CASE=$2
@@ -11,6 +14,8 @@ SIM_EXE=${SIM_EXE:-poppy}
 LAYOUT_EXE=${LAYOUT_EXE:-laypnr}
 THREADS=${THREADS:-4}
 CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell
+TESTBENCH=${TESTBENCH:-$ROOT/tb/scan_shift_tb.sv}
+NAME=${CHECK_LABEL:-$LEVEL}
 
 case "$LEVEL" in
   cdec_slice) parts=cdec_slice; chain_count=4; define= ;;
@@ -18,13 +23,23 @@ case "$LEVEL" in
   *) echo "scan_shift: no level '$LEVEL' (cdec_slice or cdec_top)"; exit 1 ;;
 esac
 if [ -n "$CASE" ]; then
-  OUT=${OUT:-$ROOT/build/scan_shift/${LEVEL}_case}
+  OUT=${OUT:-$ROOT/build/scan_shift/${NAME}_case}
   test -f "$CASE" || { echo "scan_shift: no case $CASE"; exit 1; }
 else
-  OUT=${OUT:-$ROOT/build/scan_shift/$LEVEL}
+  OUT=${OUT:-$ROOT/build/scan_shift/$NAME}
 fi
-placed() { echo "$ROOT/build/flow/$1/results/asap7/$1/base/3_place.odb"; }
-report() { echo "$ROOT/build/flow/$1/reports/asap7/$1/base/scan_chains.tsv"; }
+placed() {
+  case $1 in
+    cdec_slice) echo "${SLICE_DB:-$ROOT/build/flow/$1/results/asap7/$1/base/3_place.odb}" ;;
+    cdec_top) echo "${TOP_DB:-$ROOT/build/flow/$1/results/asap7/$1/base/3_place.odb}" ;;
+  esac
+}
+report() {
+  case $1 in
+    cdec_slice) echo "${SLICE_CHAINS:-$ROOT/build/flow/$1/reports/asap7/$1/base/scan_chains.tsv}" ;;
+    cdec_top) echo "${TOP_CHAINS:-$ROOT/build/flow/$1/reports/asap7/$1/base/scan_chains.tsv}" ;;
+  esac
+}
 seconds() { date +%s.%N; }
 
 # A flow run that rewrites a database or report during this run fails it.
@@ -88,7 +103,7 @@ cat "$OUT/chains.log"
   echo "$ROOT/models/fakeregfile_128x64.sv"
   echo "$ROOT/models/fakeram7_64x256.sv"
   for netlist in $netlists; do echo "$netlist"; done
-  echo "$ROOT/tb/scan_shift_tb.sv"
+  echo "$TESTBENCH"
 } > "$OUT/files.f"
 start=$(seconds)
 sim_status=1
@@ -103,7 +118,7 @@ else
 fi
 sim_time=$(echo "$(seconds) - $start" | bc)
 grep '^scan_shift: ' "$OUT/sim.log" | grep -v '^scan_shift: chain [0-9]*: ' || true
-printf 'scan_shift %s: trace and netlists %.1f s, simulation %.1f s\n' "$LEVEL" "$trace_time" "$sim_time"
+printf 'scan_shift %s: trace and netlists %.1f s, simulation %.1f s\n' "$NAME" "$trace_time" "$sim_time"
 
 if [ "$(stamps)" != "$before" ]; then
   echo "scan_shift: the flow rewrote a placed database or chain report during this run"
@@ -114,10 +129,10 @@ summary=$(grep '^scan_shift: [0-9]* chains, ' "$OUT/sim.log" || true)
 if [ -z "$CASE" ]; then
   if [ $trace_status -ne 0 ] || [ $sim_status -ne 0 ] || ! grep -q '^scan_shift: PASS$' "$OUT/sim.log"; then
     tail -20 "$OUT/sim.log"
-    echo "scan_shift $LEVEL: FAIL"
+    echo "scan_shift $NAME: FAIL"
     exit 1
   fi
-  echo "scan_shift $LEVEL: every chain shifts as described"
+  echo "scan_shift $NAME: every chain shifts as described"
   exit 0
 fi
 

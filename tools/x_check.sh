@@ -2,17 +2,23 @@
 # Four-state run of tb/x_check_tb.sv on the RTL
 # With a patch as argument, the patch is applied to a copy of rtl/ and the run must
 # report the output that the patch names on its line "Unknown output: NAME".
+# CHECK_RTL and TESTBENCH replace rtl/ and tb/x_check_tb.sv.
 set -e
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 OUT=${OUT:-$ROOT/build/x_check}
+CHECK_RTL=${CHECK_RTL:-$ROOT/rtl}
+TESTBENCH=${TESTBENCH:-$ROOT/tb/x_check_tb.sv}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 SIM_EXE=${SIM_EXE:-poppy}
 CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 PATCH=$1
 
+for source in "$CHECK_RTL/cdec_pkg.sv" "$CHECK_RTL/cdec_top.sv" "$TESTBENCH"; do
+  test -s "$source" || { echo "x_check: $source is missing"; exit 1; }
+done
 rm -rf "$OUT"
 mkdir -p "$OUT"
-cp -r "$ROOT/rtl" "$OUT/rtl"
+cp -r "$CHECK_RTL" "$OUT/rtl"
 if [ -n "$PATCH" ]; then
   patch --quiet -p1 -d "$OUT" < "$PATCH"
 fi
@@ -25,7 +31,7 @@ fi
   echo "$ROOT/models/fakeram7_64x256.sv"
   echo "$CELLS"
   ls "$OUT"/rtl/*.sv | grep -v '/cdec_pkg\.sv$'
-  echo "$ROOT/tb/x_check_tb.sv"
+  echo "$TESTBENCH"
 } > "$OUT/files.f"
 
 # The cell model's timing checks are off, since this run has no delays. The RTL's
