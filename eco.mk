@@ -20,3 +20,54 @@ $(ROOT)/build/eco/sources.done: $(ROOT)/build/eco/sources.sum
 
 .PHONY: eco-sources
 eco-sources: $(ROOT)/build/eco/sources.done
+
+# The ECO level runs the flow's programs in a work folder of its own, on
+# release 1.0's settings with the patched RTL.
+ECO_BUILD   := $(BUILD)/cdec_top_eco
+ECO_RESULTS := $(ECO_BUILD)/results/asap7/cdec_top/base
+ECO_OBJECTS := $(ECO_BUILD)/objects/asap7/cdec_top/base
+ECO_REPORTS := $(ECO_BUILD)/reports/asap7/cdec_top/base
+eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/cdec_top_eco/config.mk WORK_HOME=$(ECO_BUILD) \
+  SDC_FILE=$(ROOT)/$(cdec_top_SDC) NUM_CORES=$(THREADS) $(LAYOUT_FLOW_VARS)
+
+eco_synth_inputs = $(addprefix build/eco/src/,$(cdec_top_RTL)) $(wildcard $(dir $(cdec_top_SDC))*.sdc) \
+  $(cdec_slice_views) flow/cdec_top/rtl.mk flow/cdec_top/config.mk flow/cdec_top_eco/config.mk \
+  flow/cdec_top_eco/dump.tcl flow/cdec_top_eco/dump_synth.tcl $(TOOL_FILES)
+eco_layout_inputs = flow/cdec_top/config.mk flow/cdec_top/backend.mk flow/cdec_top_eco/config.mk \
+  flow/cdec_top_eco/eco.tcl flow/cdec_top_eco/dump.tcl scripts/eco_cone.py scripts/gds_fixed_dates.py \
+  $(call results,cdec_slice)/6_final.gds $(addprefix $(call results,cdec_top)/,6_final.odb 6_final.sdc) \
+  $(ECO_RESULTS)/1_synth_netlist.txt
+
+# synthesis of the patched RTL, as release 1.0's, and its netlist dump
+$(ECO_BUILD)/synth.sum: FORCE | $(ROOT)/build/eco/sources.done $(BUILD)/cdec_slice/abstract.done
+	$(call checksum,$(eco_synth_inputs),$(ECO_RESULTS)/1_synth_netlist.txt)
+$(ECO_BUILD)/synth.done: $(ECO_BUILD)/synth.sum
+	rm -f $(ECO_RESULTS)/1_* $(ECO_REPORTS)/synth_*
+	$(eco_flow) vars > $(ECO_BUILD)/synth.log 2>&1
+	($(call synthesize,$(ECO_OBJECTS)/vars.sh)) >> $(ECO_BUILD)/synth.log 2>&1
+	$(eco_flow) do-1_synth >> $(ECO_BUILD)/synth.log 2>&1
+	$(eco_flow) run RUN_SCRIPT=$(ROOT)/flow/cdec_top_eco/dump_synth.tcl >> $(ECO_BUILD)/synth.log 2>&1
+	touch $@
+
+# The change on the routed database, then the GDS with the slices merged in.
+# The merge reads the flow's name of the final DEF, which links to the ECO's.
+$(ECO_BUILD)/layout.sum: FORCE | $(ECO_BUILD)/synth.done $(BUILD)/cdec_top/final.done
+	$(call checksum,$(eco_layout_inputs),$(ECO_RESULTS)/7_eco.gds)
+$(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.sum
+	rm -f $(ECO_RESULTS)/7_eco* $(ECO_RESULTS)/start.* $(ECO_RESULTS)/6_*
+	ln -s $(call results,cdec_top)/6_final.odb $(ECO_RESULTS)/start.odb
+	ln -s $(call results,cdec_top)/6_final.sdc $(ECO_RESULTS)/start.sdc
+	$(eco_flow) vars > $(ECO_BUILD)/layout.log 2>&1
+	$(eco_flow) run RUN_SCRIPT=$(ROOT)/flow/cdec_top_eco/eco.tcl >> $(ECO_BUILD)/layout.log 2>&1
+	ln -s 7_eco.def $(ECO_RESULTS)/6_final.def
+	$(eco_flow) do-klayout_tech do-klayout do-gds-merged GDS_MERGED_FILE=$(ECO_RESULTS)/7_eco.gds >> $(ECO_BUILD)/layout.log 2>&1
+	rm -f $(ECO_RESULTS)/6_final.def
+	python3 scripts/gds_fixed_dates.py $(ECO_RESULTS)/7_eco.gds >> $(ECO_BUILD)/layout.log 2>&1
+	touch $@
+
+.PHONY: cdec_top_eco-synth cdec_top_eco-layout
+cdec_top_eco-synth: $(ECO_BUILD)/synth.done
+cdec_top_eco-layout: $(ECO_BUILD)/layout.done
+
+include $(ROOT)/checks_eco.mk
