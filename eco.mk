@@ -70,4 +70,3 @@ $(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.sum
 cdec_top_eco-synth: $(ECO_BUILD)/synth.done
 cdec_top_eco-layout: $(ECO_BUILD)/layout.done
 
-include $(ROOT)/checks_eco.mk
