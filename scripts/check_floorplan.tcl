@@ -1,7 +1,8 @@
 # Holds a placed level and its flow settings to the floorplan and scan targets.
 # Run in openroad with CHECK_LEVEL, CHECK_DEF and CHECK_VARS (the flow's vars.tcl,
 # and any files that change its settings after it); at the top also with
-# CHECK_PARTITION_CHAINS, the slice's scan_chains.tsv.
+# CHECK_PARTITION_CHAINS, the slice's scan_chains.tsv. CHECK_ROUTED=1 reads a
+# DEF after the clock tree and fill (see below).
 
 set targets {
   cdec_slice {
@@ -37,6 +38,7 @@ foreach name {CHECK_LEVEL CHECK_DEF CHECK_VARS} {
 }
 set level $::env(CHECK_LEVEL)
 set target [dict get $targets $level]
+set routed [expr { [info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1" }]
 foreach file $::env(CHECK_VARS) {
   source $file
 }
@@ -75,11 +77,18 @@ if { abs($aspect - [dict get $target aspect]) > 0.03 } {
 }
 
 # utilization: cells, taps and macros over the core
+# Fill cells come in after routing and are left out, so that a routed DEF is
+# held to the same range as the placed one.
 set area 0.0
 set macros {}
 set cells {}
+set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { $routed && [$master getType] eq "CORE_SPACER" } {
+    incr fill
+    continue
+  }
   set area [expr { $area + [um [$master getWidth]] * [um [$master getHeight]] }]
   if { [$master isBlock] } {
     lappend macros $inst
@@ -114,6 +123,9 @@ foreach inst $macros {
 
 set utilization [expr { 100.0 * $area / ($width * $height) }]
 puts [format "utilization %.1f%%" $utilization]
+if { $routed } {
+  puts "fill cells left out: $fill"
+}
 lassign [dict get $target utilization] low high
 if { $utilization < $low || $utilization > $high } {
   fail [format "utilization %.1f%% outside %s to %s%%" $utilization $low $high]
@@ -263,6 +275,29 @@ proc reaches { net name } {
   return 0
 }
 
+# After the clock tree, neighbouring flops hang on different leaf nets of one
+# clock, so a routed DEF compares the nets that the trees start from: through
+# buffers and inverters back to a port, a clock gate or another driver.
+proc clock_root { net } {
+  while { 1 } {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] && [regexp $::through_cells [[$inst getMaster] getName]] } {
+        foreach input [$inst getITerms] {
+          if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    if { $next eq "" } {
+      return $net
+    }
+    set net $next
+  }
+}
+
 # A chain that enters a partition goes on from the partition's output of the
 # same number, with that chain's flops. Coming from a flop and going on to one
 # each need a lockup latch, which for the way out is the partition's own at its
@@ -292,6 +327,7 @@ foreach inst $cells {
 }
 set lengths {}
 set seen 0
+set roots {}
 for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
   set head [format [dict get $target heads] $chain]
   set tail [format [dict get $target tails] $chain]
@@ -328,6 +364,10 @@ for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
       continue
     }
     set flop_clock [[$inst findITerm CLK] getNet]
+    if { $routed } {
+      set flop_clock [clock_root $flop_clock]
+      dict incr roots [$flop_clock getName]
+    }
     if { $partition ne "" && !$latch_since_flop } {
       fail "chain $chain leaves $partition without a lockup latch"
     }
@@ -354,6 +394,9 @@ for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
   lappend lengths $length
 }
 puts "chains: [join $lengths {, }] flops"
+if { $routed } {
+  puts "clock roots of the chains' flops: [lsort [dict keys $roots]]"
+}
 if { $seen != $scan_flops } {
   fail "$seen of $scan_flops scan flops are on the chains"
 }

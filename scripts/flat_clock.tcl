@@ -2,7 +2,8 @@
 # corner, from the routed netlists and parasitics of both levels.
 # Run in openroad with FLAT_TOP_VARS and FLAT_SLICE_VARS (the flow's vars.tcl),
 # FLAT_TOP_DIR and FLAT_SLICE_DIR (results), FLAT_CORNER (slow or fast) and
-# FLAT_LIMITS {insertion_ps skew_ps trunk_ps trunk_match_ps}.
+# FLAT_LIMITS {insertion_ps skew_ps trunk_ps trunk_match_ps}. FLAT_TOP_NETLIST
+# and FLAT_TOP_SPEF replace the top's 6_final.v and 6_final.spef.
 #
 # The trunk is read bare, as the plan counts it. Insertion and skew are read
 # with the port's driving cell and the 5% late derate, as the specification's
@@ -47,10 +48,18 @@ foreach lef $lefs {
   }
 }
 
+set top_netlist $::env(FLAT_TOP_DIR)/6_final.v
+set top_spef $::env(FLAT_TOP_DIR)/6_final.spef
+if { [info exists ::env(FLAT_TOP_NETLIST)] } {
+  set top_netlist $::env(FLAT_TOP_NETLIST)
+}
+if { [info exists ::env(FLAT_TOP_SPEF)] } {
+  set top_spef $::env(FLAT_TOP_SPEF)
+}
 read_verilog $::env(FLAT_SLICE_DIR)/6_final.v
-read_verilog $::env(FLAT_TOP_DIR)/6_final.v
+read_verilog $top_netlist
 link_design -hier cdec_top
-read_spef $::env(FLAT_TOP_DIR)/6_final.spef
+read_spef $top_spef
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_DIR)/6_final.spef
