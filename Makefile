@@ -247,8 +247,8 @@ include $(ROOT)/tools/equivalence.mk
 # continuous integration
 include $(ROOT)/ci.mk
 
-# hand-off views for chip integration
-include $(ROOT)/handoff.mk
-
 # release 1.1 ECO of the top
 include $(ROOT)/eco.mk
+
+# hand-off views for chip integration
+include $(ROOT)/handoff.mk

@@ -70,3 +70,28 @@ $(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.sum
 cdec_top_eco-synth: $(ECO_BUILD)/synth.done
 cdec_top_eco-layout: $(ECO_BUILD)/layout.done
 
+include $(ROOT)/checks_eco.mk
+
+# Release 1.0 must still build file for file: its GDS and DEF against the
+# checksums of a clean checkout's build (runs/release_1_0.sha256, written by
+# sha256sum in build/flow).
+.PHONY: release-1.0-checksums release-1.0-checksums-fail
+release-1.0-checksums: $(BUILD)/cdec_slice/final.done $(BUILD)/cdec_top/final.done
+	cd $(BUILD) && sha256sum --check --strict $(ROOT)/runs/release_1_0.sha256
+
+# A list with one checksum changed must fail.
+release-1.0-checksums-fail: $(BUILD)/cdec_slice/final.done $(BUILD)/cdec_top/final.done
+	mkdir -p $(ROOT)/build/own_checks/release_checksums
+	sed -f tests/cases/release_checksum_changed.sed runs/release_1_0.sha256 \
+	  > $(ROOT)/build/own_checks/release_checksums/changed.sha256
+	if cd $(BUILD) && sha256sum --check --strict $(ROOT)/build/own_checks/release_checksums/changed.sha256 \
+	    > $(ROOT)/build/own_checks/release_checksums/check.log 2>&1; then \
+	  echo "release-1.0-checksums: the changed list passed"; exit 1; \
+	fi
+	grep -x 'cdec_slice/results/asap7/cdec_slice/base/6_final.gds: FAILED' \
+	  $(ROOT)/build/own_checks/release_checksums/check.log
+
+# sign-off of the ECO'd top, after the slice's and the 1.0 top's
+.PHONY: signoff-cdec_top-eco
+signoff-cdec_top-eco: $(ECO_BUILD)/layout.done $(ROOT)/build/eco/sources.done
+	signoff run signoff/cdec_top_eco.toml -j $(SIGNOFF_JOBS)

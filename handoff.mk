@@ -21,6 +21,20 @@ handoff_timer = openroad -no_init -threads 1 -exit
 handoff: handoff-cdec_slice handoff-cdec_top
 handoff-readback: handoff-readback-cdec_slice handoff-readback-cdec_top
 
+# What each level hands off: the slice as release 1.0 built it, and the top
+# from the release 1.1 ECO's database and its own sign-off run.
+cdec_slice_handoff_done    := $(BUILD)/cdec_slice/final.done
+cdec_slice_handoff_results := $(call results,cdec_slice)
+cdec_slice_handoff_objects := $(call objects,cdec_slice)
+cdec_slice_handoff_stem    := 6_final
+cdec_slice_handoff_signoff := cdec_slice
+cdec_top_handoff_done      := $(ECO_BUILD)/layout.done
+cdec_top_handoff_results   := $(ECO_RESULTS)
+cdec_top_handoff_objects   := $(ECO_OBJECTS)
+cdec_top_handoff_stem      := 7_eco
+cdec_top_handoff_signoff   := cdec_top-eco
+handoff_file = $($(1)_handoff_results)/$($(1)_handoff_stem).$(2)
+
 # LEF layers from the plan. A slice routes on M1 to M5 and its M5 straps are
 # its supply pins. The top routes on M1 to M7 and carries power on M8 and M9.
 cdec_slice_lef_supply      := M5
@@ -52,12 +66,12 @@ cdec_top_view_settings    = SLICE_DIR=$(HANDOFF)/cdec_slice \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(SLICE_DIR)/cdec_slice_typical.lib'
 
 define handoff_views
-$(HANDOFF_WORK)/$(1)/views.done: $(BUILD)/$(1)/final.done $($(1)_block_views) $($(1)_view_scripts) \
+$(HANDOFF_WORK)/$(1)/views.done: $($(1)_handoff_done) $($(1)_block_views) $($(1)_view_scripts) \
     flow/handoff/liberty_constraints.py
 	rm -rf $(HANDOFF_WORK)/$(1)/views
 	mkdir -p $(call handoff_results,$(1))
-	ln -s $(call results,$(1))/6_final.odb $(call handoff_results,$(1))/6_final.odb
-	python3 flow/handoff/liberty_constraints.py $(call results,$(1))/6_final.sdc \
+	ln -s $(call handoff_file,$(1),odb) $(call handoff_results,$(1))/6_final.odb
+	python3 flow/handoff/liberty_constraints.py $(call handoff_file,$(1),sdc) \
 	  $(call handoff_results,$(1))/abstract.sdc
 	for corner in slow typical fast; do \
 	  $(call handoff_flow,$(1)) run RUN_SCRIPT=$(ROOT)/flow/$(1)/abstract.tcl CORNERS=$$$$corner \
@@ -88,11 +102,11 @@ mode_file = $(lastword $(subst :, ,$(1)))
 # hold read 1.8 ps off sign-off's.
 handoff_corners := SS FF
 define handoff_mode
-$(HANDOFF)/$(1)/sdc/$(2)_$(4).sdc: $(3) $(wildcard $(ROOT)/constraints/$(1)/*.sdc) $(BUILD)/$(1)/final.done \
+$(HANDOFF)/$(1)/sdc/$(2)_$(4).sdc: $(3) $(wildcard $(ROOT)/constraints/$(1)/*.sdc) $($(1)_handoff_done) \
     $(HANDOFF_WORK)/$(1)/signoff.checked flow/handoff/constraints.tcl flow/handoff/libraries.tcl
 	mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	HANDOFF_VARS=$(call objects,$(1))/vars.tcl HANDOFF_DEF=$(call results,$(1))/6_final.def \
-	  HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(4).spef HANDOFF_MODE=$(2) HANDOFF_SDC=$(ROOT)/$(3) \
+	HANDOFF_VARS=$($(1)_handoff_objects)/vars.tcl HANDOFF_DEF=$(call handoff_file,$(1),def) \
+	  HANDOFF_SPEF=$(SIGNOFF_OUT)/$($(1)_handoff_signoff)/parasitics/$(4).spef HANDOFF_MODE=$(2) HANDOFF_SDC=$(ROOT)/$(3) \
 	  HANDOFF_CORNER=$(4) HANDOFF_WORK=$(HANDOFF_WORK)/liberty HANDOFF_OUT=$$@.new \
 	  $(handoff_timer) flow/handoff/constraints.tcl > $(HANDOFF_WORK)/$(1)/constraints_$(2)_$(4).log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/$(1)/constraints_$(2)_$(4).log; exit 1; }
@@ -104,7 +118,7 @@ define handoff_session
 $(HANDOFF_WORK)/$(1)/readback/$(2)_$(3).log: $(HANDOFF)/$(1)/sdc/$(2)_$(3).sdc $(HANDOFF)/$(1)/$(1).v \
     $(HANDOFF)/$(1)/$(1).$(3).spef $($(1)_block_views) flow/handoff/readback.tcl flow/handoff/libraries.tcl
 	mkdir -p $$(@D)
-	HANDOFF_VARS=$(call objects,$(1))/vars.tcl HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_TOP=$(1) \
+	HANDOFF_VARS=$($(1)_handoff_objects)/vars.tcl HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_TOP=$(1) \
 	  HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_BLOCK_VIEWS="$($(1)_block_views)" \
 	  HANDOFF_WORK=$(HANDOFF_WORK)/liberty $(handoff_timer) flow/handoff/readback.tcl > $$@.new 2>&1 \
 	  || { tail -5 $$@.new; exit 1; }
@@ -125,26 +139,26 @@ handoff-$(1): $$($(1)_handoff_views)
 	  --supply $($(1)_lef_supply) --obstruction $($(1)_lef_obstruction)
 
 # The sign-off run must be of this layout, since the parasitics are its own.
-$(HANDOFF_WORK)/$(1)/signoff.checked: $(SIGNOFF_OUT)/$(1)/report.json $(BUILD)/$(1)/final.done
+$(HANDOFF_WORK)/$(1)/signoff.checked: $(SIGNOFF_OUT)/$($(1)_handoff_signoff)/report.json $($(1)_handoff_done)
 	mkdir -p $$(@D)
-	python3 scripts/handoff_check.py layout --report $(SIGNOFF_OUT)/$(1)/report.json \
-	  --def $(call results,$(1))/6_final.def --root $(ROOT)
+	python3 scripts/handoff_check.py layout --report $(SIGNOFF_OUT)/$($(1)_handoff_signoff)/report.json \
+	  --def $(call handoff_file,$(1),def) --root $(ROOT)
 	touch $$@
 
 # layout, database and abstract
-$(addprefix $(HANDOFF)/$(1)/$(1),.gds .odb .def) &: $(BUILD)/$(1)/final.done
+$(addprefix $(HANDOFF)/$(1)/$(1),.gds .odb .def) &: $($(1)_handoff_done)
 	mkdir -p $(HANDOFF)/$(1)
-	cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(call results,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb
-	cp $(call results,$(1))/6_final.def $(HANDOFF)/$(1)/$(1).def
+	cp $(call handoff_file,$(1),gds) $(HANDOFF)/$(1)/$(1).gds
+	cp $(call handoff_file,$(1),odb) $(HANDOFF)/$(1)/$(1).odb
+	cp $(call handoff_file,$(1),def) $(HANDOFF)/$(1)/$(1).def
 $(addprefix $(HANDOFF)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $(HANDOFF_WORK)/$(1)/views.done
 	mkdir -p $(HANDOFF)/$(1)
 	cd $(call handoff_results,$(1)) && cp $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(HANDOFF)/$(1)/
 
 # netlists of the final database
-$(addprefix $(HANDOFF)/$(1)/$(1),.v .pg.v) &: $(BUILD)/$(1)/final.done flow/handoff/netlist.tcl
+$(addprefix $(HANDOFF)/$(1)/$(1),.v .pg.v) &: $($(1)_handoff_done) flow/handoff/netlist.tcl
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
-	HANDOFF_DB=$(call results,$(1))/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	HANDOFF_DB=$(call handoff_file,$(1),odb) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	  HANDOFF_PG_NETLIST=$(HANDOFF)/$(1)/$(1).pg.v \
 	  $(call layout_script,$(ROOT)/flow/handoff/netlist.tcl) > $(HANDOFF_WORK)/$(1)/netlist.log 2>&1
 
@@ -152,7 +166,8 @@ $(addprefix $(HANDOFF)/$(1)/$(1),.v .pg.v) &: $(BUILD)/$(1)/final.done flow/hand
 $(addprefix $(HANDOFF)/$(1)/$(1),.SS.spef .TT.spef .FF.spef) &: $(HANDOFF_WORK)/$(1)/signoff.checked
 	mkdir -p $(HANDOFF)/$(1)
 	for corner in SS TT FF; do \
-	  cp $(SIGNOFF_OUT)/$(1)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1).$$$$corner.spef || exit 1; \
+	  cp $(SIGNOFF_OUT)/$($(1)_handoff_signoff)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1).$$$$corner.spef \
+	    || exit 1; \
 	done
 
 # chain order, lengths, inversions and lockups, traced through the routed netlists
@@ -176,7 +191,7 @@ $(foreach pair,$($(1)_mode_sdc),$(foreach corner,SS FF,$(call handoff_session,$(
 ))
 handoff-readback-$(1): $$(foreach mode,$$($(1)_handoff_modes),$(HANDOFF_WORK)/$(1)/readback/$$(mode)_SS.log \
     $(HANDOFF_WORK)/$(1)/readback/$$(mode)_FF.log)
-	python3 scripts/handoff_check.py slack --report $(SIGNOFF_OUT)/$(1)/report.json \
+	python3 scripts/handoff_check.py slack --report $(SIGNOFF_OUT)/$($(1)_handoff_signoff)/report.json \
 	  --logs $(HANDOFF_WORK)/$(1)/readback --modes $$($(1)_handoff_modes)
 endef
 $(eval $(call handoff_level,cdec_slice))
