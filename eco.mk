@@ -95,3 +95,5 @@ release-1.0-checksums-fail: $(BUILD)/cdec_slice/final.done $(BUILD)/cdec_top/fin
 .PHONY: signoff-cdec_top-eco
 signoff-cdec_top-eco: $(ECO_BUILD)/layout.done $(ROOT)/build/eco/sources.done
 	signoff run signoff/cdec_top_eco.toml -j $(SIGNOFF_JOBS)
+
+include $(ROOT)/eco_bench.mk
