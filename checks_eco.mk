@@ -1,7 +1,7 @@
 # The project's own checks on the ECO'd top, included by eco.mk
 #
-# The ECO'd top is checked with release 1.0's slice, as it is built. Every
-# folder below can be set on the command line to check other views.
+# The ECO'd top is checked with release 1.0's slice. Every folder below can
+# be set on the command line to check other views.
 
 ECO_RESULTS     ?= $(BUILD)/cdec_top_eco/results/asap7/cdec_top/base
 ECO_OBJECTS     ?= $(BUILD)/cdec_top_eco/objects/asap7/cdec_top/base
