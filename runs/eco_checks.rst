@@ -7,7 +7,9 @@ on the ECO'd top with release 1.0's slice, from the targets in
 ``checks_eco.mk``. ``make signoff`` runs them after the ECO's own sign-off
 run, in the order of ``ECO_CHECK_STEPS``. They use the scripts of the 1.0
 checks, which are given the ECO's views by environment variables, and each
-target fails before it runs when one of its inputs is missing.
+target fails before it runs when one of its inputs is missing. Without those
+variables, the flat timing, MBIST, scan shift and reset scripts printed the
+same as before the change on release 1.0's views, times aside.
 
 ==========================  ==========================================  ===============================
 target                      ECO'd top                                   slice (release 1.0)
