@@ -64,6 +64,11 @@ Each figure below names its source, using these short names.
    * - bench
      - the top-level testbench on RTL in the top's last sign-off run, with
        ``+test=mbist``, ``+test=mbist_fault`` and ``+test=tap_reset``
+   * - ECO bench
+     - the release 1.1 top-level testbench, which is release 1.0's with the
+       patch ``eco/cdec_top_tb.patch``, on the patched RTL, run
+       ``+test=errors +saturation`` in the ECO's bench check
+       (``signoff run signoff/cdec_top_eco.toml --only lock,design,bench``)
    * - RTL
      - counts read from the RTL in ``rtl/``
 
@@ -492,7 +497,8 @@ code  instruction       bits   use
 0100  ``MBIST_SELECT``  4      index of the macro whose signature ``MBIST_RESULT`` returns,
                                0 after a TAP reset
 0101  ``MBIST_RESULT``  45     done, pass flags and the selected signature, read only
-0110  ``ERROR_COUNT``   8      dropped packets, not used in test
+0110  ``ERROR_COUNT``   8      dropped packets, not used in test. From release 1.1 it
+                               holds at 255 until the core reset instead of wrapping
 1111  ``BYPASS``        1      also selected by every code not listed
 ====  ================  =====  ===========================================================
 
@@ -505,6 +511,17 @@ bits   field          meaning
 =====  =============  ===================================================================
 
 Done is the first bit out of ``tdo``.
+
+The hold of ``ERROR_COUNT`` at 255 is checked by the ECO bench. After the
+errors run it drops 392 packets between the 64 tiles of the workload case,
+mixing the three kinds of drop of the specification, section "Framing and
+errors". It reads the count with L2 held after drops 1, 100, 253 to 257, 300,
+301 and 392, and expects 255 from the 255th drop on. A second stream of 374
+drops is read back to back while packets arrive, and each read must lie
+between the bench's counts before and after its scan and never fall. After a
+core reset the count reads 0 and then counts the errors case's three drops.
+The same run fails on release 1.0's RTL (``make eco-bench-fail``), where the
+read after drop 256 gives 0.
 
 Memory BIST
 -----------
