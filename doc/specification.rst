@@ -135,8 +135,19 @@ eight beats is the second case.
 
 Framing restarts at the beat after ``l2_last``. A dropped tile takes no buffer
 slot and reaches no slice, and a dropped configuration packet changes nothing.
-The error counter has 8 bits, wraps from 255 to 0, is cleared by ``rst_n`` and
-is read through the TAP (instruction ``ERROR_COUNT``).
+The error counter has 8 bits, is cleared by ``rst_n`` and is read through the
+TAP (instruction ``ERROR_COUNT``). What it does at 255 depends on the release:
+
+=======  ====================================================================
+release  error counter at 255
+=======  ====================================================================
+1.0      wraps to 0 on the next dropped packet
+1.1      holds at 255 until ``rst_n``, so that a full count can't be read as a
+         low one
+=======  ====================================================================
+
+In release 1.1 the Gray code that crosses to ``tck`` still changes one bit per
+step, and stays still once the count holds (255 is Gray ``8'h80``).
 
 Top level
 ---------
