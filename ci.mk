@@ -26,7 +26,9 @@ reset-unknowns:
 CI_STEPS := model unit-benches bench-slice bench-top bench-top-eco cdec_slice-check equiv-cdec_slice-place \
   early-cdec_slice early-cdec_top scan-shift-cdec_slice reset-unknowns
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-ECO_BENCH_CHECKS ?= $(BENCH_CHECKS)
+# The ECO'd top's coverage and mutants add 10 minutes, so they run in make
+# signoff only.
+ECO_BENCH_CHECKS ?= lock,design,bench
 
 .PHONY: ci
 ci:
