@@ -97,3 +97,16 @@ signoff-cdec_top-eco: $(ECO_BUILD)/layout.done $(ROOT)/build/eco/sources.done
 	signoff run signoff/cdec_top_eco.toml -j $(SIGNOFF_JOBS)
 
 include $(ROOT)/eco_bench.mk
+
+# picture of the ECO's corner of the routed top, the new cells outlined in red
+eco_picture_area := 58 170 116 200
+runs/cdec_top_eco_detail.png: $(ECO_BUILD)/layout.done scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_VARS=$(ECO_OBJECTS)/vars.tcl PICTURE_DEF=$(ECO_RESULTS)/7_eco.def \
+	  PICTURE_AREA="$(eco_picture_area)" PICTURE_PNG=$(ECO_BUILD)/detail.png PICTURE_BOXES=$(ECO_BUILD)/detail.boxes \
+	  openroad -exit -no_init scripts/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1
+	size=$$(identify -format '%w %h' $(ECO_BUILD)/detail.png) && \
+	draw=$$(awk -v area="$(eco_picture_area)" -v size="$$size" 'BEGIN { split(area, a); split(size, s) } \
+	  { x0 = ($$1 - a[1]) / (a[3] - a[1]) * s[1]; x1 = ($$3 - a[1]) / (a[3] - a[1]) * s[1]; \
+	    y0 = (a[4] - $$4) / (a[4] - a[2]) * s[2]; y1 = (a[4] - $$2) / (a[4] - a[2]) * s[2]; \
+	    printf "rectangle %d,%d %d,%d ", x0 - 2, y0 - 2, x1 + 2, y1 + 2 }' $(ECO_BUILD)/detail.boxes) && \
+	convert $(ECO_BUILD)/detail.png -fill none -stroke red -strokewidth 2 -draw "$$draw" -colors 64 PNG8:$@

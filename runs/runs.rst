@@ -64,6 +64,14 @@ cdec_slice  sign-off    +9.3      0          +5.9      0         0      7,488   
                                                                                     2eacb1d, every step passed;
                                                                                     SIGNOFF PASS
 cdec_top    sign-off    +127.4    0          +11.2     0         0      62,450      same; SIGNOFF PASS
+cdec_top    ECO run 1   +70.3     0          +9.6      n/r       0, 0   62,451      Release 1.1 ECO, fillers
+            (routed)                                                                taken from a box, 6 cells
+                                                                                    moved (not kept)
+cdec_top    ECO run 2   +71.6     0          +9.6      n/r       0, 0   62,451      Release 1.1 ECO: 10 cells
+            (routed)                                                                added, 3 removed
+                                                                                    (``runs/eco.rst``)
+cdec_top    ECO         +103.9    0          +11.2     0         0      62,451      ECO sign-off 1; levels failed
+            sign-off                                                                without the slice's run
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took
