@@ -60,6 +60,11 @@ removed ``_12158_``     ``XOR2x1_ASAP7_75t_R``                              81.0
 removed ``_12159_``     ``AND2x4_ASAP7_75t_R``                              81.000, 190.350
 ======================  ==================================================  ======================
 
+.. image:: cdec_top_eco_detail.png
+
+The picture shows the ECO's corner of the top, west of the first tile-buffer
+register file, with the new cells outlined in red.
+
 Each new cell starts at the centre of the cells it connects to and takes the
 nearest run of filler cells in a row that is wide enough, in place of those
 fillers. No other cell moves. The 11 fillers that gave up their sites and the
@@ -100,7 +105,7 @@ figure                                      release 1.0     release 1.1     from
 cells added / removed / resized / moved                     10 / 3 / 0 / 0  ECO sign-off 1, frozen
 nets rerouted                                               35              ECO sign-off 1, frozen
 router markers                              0               0               ECO run 2
-setup, flow's corners                       +71.6 ps        +70.4 ps        top ECO stage of 1.0, ECO run 2
+setup, flow's corners                       +71.6 ps        +71.6 ps        top ECO stage of 1.0, ECO run 2
 hold, flow's corners                        +9.6 ps         +9.6 ps         top ECO stage of 1.0, ECO run 2
 setup at SS, sign-off                       +127.4 ps       +103.9 ps       1.0 release run, ECO sign-off 1
 hold at FF, sign-off                        +11.2 ps        +11.2 ps        1.0 release run, ECO sign-off 1
@@ -109,10 +114,14 @@ cell area                                   2,504.76 um2    2,505.3 um2     top 
 wire length                                 262,355 um      262,542 um      top sign-off, ECO sign-off 1
 ==========================================  ==============  ==============  =================================
 
-After the change the worst setup path of the flow's own timing ends at
-``error_count_gray[7]/D`` with +70.35 ps (1.0's worst, +71.54 ps into
-``u_slice0/in_data[209]``, is still there), and at sign-off the top's worst
-setup falls from +127.4 ps to +103.9 ps on the new cone. Hold is unchanged.
+In the flow's own timing after ECO run 2, the worst setup path is still
+1.0's, +71.56 ps into ``u_slice0/in_data[209]``, and the new cone's is
++79.21 ps into ``error_count_gray[7]/D`` (+70.35 ps in ECO run 1, where the
+cells stood further apart). Sign-off's timer, with its 5% derates, finds the
+new cone the worst setup path of the top: ``error_count_gray[7]`` to itself,
++103.9 ps in ``func`` at SS, where 1.0's worst was +127.4 ps. The new cone is
+deeper than the three gates it replaces, since it takes the hold term through
+the synthesized logic above the reused nets. Hold is unchanged.
 
 ECO sign-off 1 (``signoff run signoff/cdec_top_eco.toml -j 8 --record`` in
 the working build, 44 minutes) passed 29 checks, among them frozen (7 of 7),
