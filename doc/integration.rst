@@ -34,6 +34,41 @@ The release run (``make signoff`` in a clean checkout, ``runs/release.rst``)
 rebuilt the same layouts, file for file, and its sign-off runs and own checks
 gave the same figures as the runs above.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one change at the top: ``ERROR_COUNT`` holds
+at 255 until the core reset instead of wrapping to 0 (*Lakelet-CDEC
+specification*, section "Framing and errors"). It was made as an ECO on
+release 1.0's routed top, and the slices are those of release 1.0. The IDCODE
+is unchanged, so software can't tell the two releases apart by it. What
+differs in the 1.1 views is listed below, and everything else in these notes
+holds for both releases.
+
+==================  =============================================================================
+view                release 1.1 against release 1.0
+==================  =============================================================================
+slice views         unchanged, release 1.0's
+top GDS, DEF,       10 cells added and 3 removed beside the first tile-buffer register file, 11
+database            filler cells replaced and 35 nets routed again (``runs/eco.rst``); outline,
+                    pins, pin order, clock tree and the place of every other cell are release
+                    1.0's, as sign-off's frozen check found
+top netlists        the ECO'd netlist, with the new cells named ``eco_1`` to ``eco_10``
+top SPEF            from the ECO'd top's own sign-off run
+top LEF             the same file, byte for byte
+top Liberty         the same 1,624 arcs in each corner; 380 of them move, by at most 1.32 ps
+                    (slow), 0.73 ps (typical) and 0.50 ps (fast), most on ``scan_out[7]`` and
+                    the ``l2_data`` inputs
+top SDC             the same constraints and delays in every mode and corner, counted from
+                    another reference register (the one nearest the mean clock arrival)
+chain tables        the same files, byte for byte
+==================  =============================================================================
+
+The comparison is of the views that ``make handoff`` built from release 1.0's
+top and from the ECO'd top, each with its own sign-off run, in the release
+1.1 run's checkout and in the working build on the same layouts
+(``runs/handoff.rst``).
+
 Outline and pins
 ----------------
 
