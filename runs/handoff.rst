@@ -314,3 +314,30 @@ Not checked: no chip flow has timed shift with the new views, and the new arcs
 were not compared against flat timing. The slice's flow views still have no
 setup arc on ``scan_in``, so the top's sign-off, which times the slices by
 those views, checks no shift setup into the slice chains.
+
+Release 1.1
+-----------
+
+From release 1.1 on, ``make handoff`` takes the top from the ECO's database
+(``7_eco.*``) and the ECO's own sign-off run (``build/signoff/cdec_top-eco``),
+and the slice as before. The rules of each level name their results folder,
+file stem and sign-off run in ``handoff.mk``. In the working build, on the
+layout of ECO run 2 and its first sign-off run, ``make -j 4 handoff
+handoff-readback`` took 10.5 minutes and read every mode back within 0.001 ps
+of sign-off's worst setup at SS and worst hold at FF:
+
+::
+
+   func     setup SS          103.919      103.919   +0.000  PASS
+   func     hold  FF           11.228       11.228   +0.000  PASS
+   shift    setup SS          431.921      431.921   +0.000  PASS
+   handoff readback: PASS, 10 figures within 1 ps of sign-off's
+
+For the comparison in the integration notes, release 1.0's top views were
+built in the release 1.1 run's checkout by the same rules, with the top's
+variables pointed at 1.0's final database and sign-off run on the command
+line; they read back within 0.001 ps of 1.0's sign-off (setup +127.391 ps,
+hold +11.228 ps). Compared with them, the 1.1 top's LEF and chain tables are
+the same files, the Liberty files hold the same 1,624 arcs in each corner with
+380 moved by at most 1.32 ps (slow), and the SDC files keep every delay but
+count it from another reference register.
