@@ -146,3 +146,13 @@ What failed or was not checked on the way
 - The reference model still counts as release 1.0 does (it wraps). The
   testbench patch expects the held count from its own count of framing
   errors.
+
+Release run
+-----------
+
+The release 1.1 run (``make signoff`` at commit 111f73c in a clean checkout,
+``runs/release_1_1.rst``) rebuilt the ECO with the same GDS and DEF, by
+SHA-256, as ECO run 2, and its sign-off of the ECO'd top ended with SIGNOFF
+PASS on 31 checks, ``levels`` and ``record`` included: setup +103.9 ps,
+hold +11.2 ps, drop 1.61% and 1.66%, 181.94 mW, cells added 10, removed 3,
+nets rerouted 35.

@@ -72,6 +72,13 @@ cdec_top    ECO run 2   +71.6     0          +9.6      n/r       0, 0   62,451  
                                                                                     (``runs/eco.rst``)
 cdec_top    ECO         +103.9    0          +11.2     0         0      62,451      ECO sign-off 1; levels failed
             sign-off                                                                without the slice's run
+cdec_slice  sign-off    +9.3      0          +5.9      0         0      7,488       Release 1.1 run at 111f73c
+                                                                                    (``runs/release_1_1.rst``);
+                                                                                    SIGNOFF PASS
+cdec_top    sign-off    +127.4    0          +11.2     0         0      62,450      same, release 1.0 top;
+                                                                                    SIGNOFF PASS
+cdec_top    ECO         +103.9    0          +11.2     0         0      62,451      same, ECO'd top; drop 1.61%
+            sign-off                                                                and 1.66%; SIGNOFF PASS
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took

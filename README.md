@@ -11,42 +11,95 @@ and the top level `cdec_top`.
 
 ![Routed top level with its four slices](runs/cdec_top_final.png)
 
-**Release 1.0** is the design at commit 2eacb1d. One `make signoff` in a
-fresh clone with an empty build folder, at that commit, rebuilt both levels
-to GDS and ended with SIGNOFF PASS at the slice and at the top, the outline
-goals included, and every one of the project's own checks passed in the same
-run (see Release 1.0 below).
+**Release 1.1** is the design at commit 111f73c. It is release 1.0
+with one functional ECO at the top: `ERROR_COUNT` holds at 255 instead of
+wrapping to 0. The change is a patch in `eco/` and a scripted stage on release
+1.0's routed top (`runs/eco.rst`), and the slices are those of release 1.0.
+One `make signoff` in a fresh clone with an empty build folder, at that
+commit, rebuilt release 1.0 file for file, signed off the slice, the 1.0 top
+and the ECO'd top with SIGNOFF PASS, and passed the project's own checks on
+both tops (see Release 1.1 below).
+
+**Release 1.0** is the design at commit 2eacb1d, and `make` still rebuilds
+it: the GDS and DEF of both levels are checked by SHA-256 against its build
+(`make release-1.0-checksums`).
 
 ## Targets and results
 
-Every figure comes from that run (`make signoff` at commit 2eacb1d,
-`runs/release.rst`), unless the last column names another.
+Every figure is of release 1.1 and comes from its release run (`make signoff`
+at commit 111f73c, `runs/release_1_1.rst`), unless the last column
+names another. The top's figures are those of the ECO'd top.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock at SS, slice | 943 ps, every mode, both corners | setup +9.3 ps, hold +5.9 ps; SIGNOFF PASS | slice sign-off |
-| core clock at SS, top | 943 ps, every mode, both corners | setup +127.4 ps, hold +11.2 ps; SIGNOFF PASS | top sign-off |
-| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, 8 lanes | top sign-off, bench `+test=workload` |
+| core clock at SS, top | 943 ps, every mode, both corners | setup +103.9 ps, hold +11.2 ps; SIGNOFF PASS | ECO sign-off |
+| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, 8 lanes | ECO sign-off, bench `+test=workload` |
+| error count | holds at 255 until `rst_n` (1.1) | 255 from the 255th drop on, 0 after a core reset; the same run fails on 1.0's RTL | ECO sign-off, bench `+test=errors +saturation`; `make eco-bench-fail` |
 | slice size | about 24,000 cells | 24,637 synthesized, 29,552 placed | slice sign-off |
-| top own size | about 16,000 cells (plan) | 8,515 synthesized, 16,435 placed | top sign-off |
+| top own size | about 16,000 cells (plan) | 8,637 synthesized, 16,442 placed | ECO sign-off |
+| ECO | cells added, removed, resized, moved; nets rerouted | 10, 3, 0, 0; 35 (targets 10, 3, 0, 0; 40) | ECO sign-off, frozen and goals |
 | slice outline | 1.5:1, die 14,450 to 14,760 um2 | die 99.144 x 147.69 um (14,643 um2), core 96.984 x 145.53 um | slice sign-off, goals |
 | slice utilization | 53% | 53.1% (cells, taps and macros over the core) | slice sign-off |
-| top outline | 2:1, die at most 92,900 um2 | die 424.656 x 213.30 um (90,579 um2), core 422.496 x 211.14 um | top sign-off, goals |
-| top utilization | | 70.0% (slices and register files included) | top sign-off |
+| top outline | 2:1, die at most 92,900 um2 | die 424.656 x 213.30 um (90,579 um2), core 422.496 x 211.14 um, as 1.0's | ECO sign-off, goals and frozen |
+| top utilization | | 70.0% (slices and register files included) | ECO sign-off |
 | channels between slices | at most 12 um | 4.32 um | floorplan script |
 | slice clock tree | at most 270 ps (plan) | 249.4 ps insertion, 18.7 ps skew (slow) | `make cdec_slice-clock` |
-| flat insertion and skew | at most 600 ps, 100 ps | 420.6 ps and 43.1 ps (slow), trunk 109.5 ps matched within 3.6 ps (plan 220 ps, 20 ps) | `make cdec_top-clock` |
-| flat timing | every mode, both corners | worst setup +64.4 ps (capture, slow), worst hold +8.1 ps (fast) | `make flat-timing-cdec_top` |
-| static IR drop | 0.4% slice, 2.0% top | slice 0.29% VDD, 0.33% VSS; top 1.61% VDD, 1.66% VSS | slice and top sign-off |
-| power at the workload | | slice 30.79 mW, block 181.94 mW | slice and top sign-off |
+| flat insertion and skew | at most 600 ps, 100 ps | 420.6 ps and 43.1 ps (slow), trunk 109.5 ps matched within 3.6 ps (plan 220 ps, 20 ps) | `make cdec_top-eco-clock` |
+| flat timing | every mode, both corners | worst setup +64.4 ps (capture, slow), worst hold +8.6 ps (fast) | `make flat-timing-cdec_top-eco` |
+| static IR drop | 0.4% slice, 2.0% top | slice 0.29% VDD, 0.33% VSS; top 1.61% VDD, 1.66% VSS | slice and ECO sign-off |
+| power at the workload | | slice 30.79 mW, block 181.94 mW | slice and ECO sign-off |
 | scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%) | scan shift runs |
-| SLVT share | at most 25% of cells | slice 0.8%, top's own cells 0.6%, flat 0.8% of 134,643 cells | `make slvt-share` |
-| MBIST | pass, signatures as the model | pass, all 12 signatures equal to the model's on the routed netlists; the run with one macro stuck fails it; done first reads 1 at `tck` edge 66 after the start; a core reset stops a run, test mode reads 0x1 | `make mbist-netlist mbist-netlist-wait` |
-| DRC, LVS | clean | both levels pass the deck and LVS; 0 router markers | slice and top sign-off |
-| hand-off views | every view, timing as signed off | every view of both levels; each mode's SDC read back within 0.001 ps of sign-off's worst setup and hold | `make handoff handoff-readback` (runs/handoff.rst) |
+| SLVT share | at most 25% of cells | slice 0.8%, top's own cells 0.6%, flat 0.8% of 134,650 cells | `make slvt-share-eco` |
+| MBIST | pass, signatures as the model | pass, all 12 signatures equal to the model's on the routed netlists of the ECO'd top and the slices; the run with one macro stuck fails it | `make mbist-netlist-eco` |
+| DRC, LVS | clean | both levels and the ECO'd top pass the deck and LVS; 0 router markers | slice and ECO sign-off |
+| hand-off views | every view, timing as signed off | every view of release 1.1; each mode's SDC read back within 0.001 ps of sign-off's worst setup and hold | `make handoff handoff-readback` (`runs/handoff.rst`) |
 
 Figures that depend on the SRAMs rest on their typical-only timing views with
 a 10% derate and on 5 mW per macro, so they are estimates.
+
+## Release 1.1
+
+Commit 111f73c was cloned into a fresh folder with an empty build
+folder, and `make signoff` ran there once, end to end, in 179 minutes on
+8 threads (`runs/release_1_1.rst`). It rebuilt both levels of release 1.0 from
+RTL to GDS and found their GDS and DEF equal by SHA-256 to release 1.0's
+build, ran `signoff run` on the slice and on the 1.0 top, and the project's
+own checks of release 1.0. Then it ran the ECO stage on the 1.0 top's final
+database, `signoff run` on the ECO'd top with its own configuration
+(`signoff/cdec_top_eco.toml`: the same locked limits, a `[frozen]` table on
+1.0's final DEF and its own targets), and the own checks on the ECO'd top. It
+ended with:
+
+    SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cdec_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    28 passed, 0 failed
+
+`make handoff handoff-readback` in the same checkout then built every view of
+release 1.1, the slice's as in release 1.0 and the top's from the ECO's
+database, and read them back within 0.001 ps of the sign-off runs in every mode (335 s on
+6 jobs).
+
+The change is kept as patches that `make eco-sources` applies to a copy of
+`rtl/` and `tb/` under `build/`: `eco/cdec_ingress.patch` adds the hold to the
+error counter, and `eco/cdec_top_tb.patch` adds the saturation run to the
+testbench's errors run (`+test=errors +saturation`), which drops 766 packets
+of all three kinds and reads `ERROR_COUNT` through the TAP around 254, 255 and
+256 drops, with L2 held and in traffic (`runs/eco_bench.rst`). The run fails
+on release 1.0's RTL (`make eco-bench-fail`), and twelve mutants of the hold
+term all fail it (`make eco-bench-mutants`). The errors test's drops case,
+which dropped 260 packets and expected the wrap, now expects 255. The ECO
+stage takes in the fan-in cone of the one register whose next state changed,
+`u_ingress.error_count_gray[7]`, reuses every net of 1.0's database that
+carries a gate's function, and adds 10 cells on filler sites with no other
+cell moved (`runs/eco.rst`).
+
+Closed: the functional ECO with its patches, tests, scripted stage, own
+sign-off and own checks, release 1.0 rebuilt file for file, the hand-off
+views of release 1.1, and the documents (specification, interface,
+integration notes and test description). Nothing is listed in
+`signoff/pending`.
 
 ## Release 1.0
 
@@ -83,7 +136,38 @@ with the routed figures. Nothing is listed in `signoff/pending`. RTL freeze
 is at commit 3e2b435, and the benches cover all lines and branches of both
 levels.
 
-Known misses and weaknesses:
+## Known misses and weaknesses
+
+Of release 1.1:
+
+- The ECO stage chooses the registers to take in by random patterns
+  (16,384 of them) where synthesis rebuilt a cone, and it reuses four nets
+  matched by function on those patterns. A second set of patterns checks the
+  planned cone before it is applied, and the ECO'd netlist is proved equal to
+  the patched RTL's synthesis only by sign-off's `equiv`.
+- Sign-off's worst setup at the top is now the new cone of
+  `error_count_gray[7]`, +103.9 ps against 1.0's +127.4 ps, since the ten new
+  gates are deeper than the three they replace.
+- The reference model still wraps the count, as release 1.0 does. The patched
+  testbench expects the held count from its own count of framing errors and
+  compares the model's count with it modulo 256.
+- The Gray code's one bit a step and its standing still at 255 are seen only
+  through the TAP reads in traffic, since the testbench does not look inside
+  the design. The saturation streams come from the bench's one fixed seed.
+- The ECO'd top's coverage and mutants run in `make signoff` only, and not
+  in CI. None of the 50 mutants that sign-off draws falls in the hold term, so
+  `make eco-bench-mutants` runs twelve of its own.
+- The own checks on the ECO'd top run MBIST with its signatures but not the
+  done-edge, reset and test-mode runs of `make mbist-netlist-wait`. The
+  floorplan check reads the routed DEF, where its utilization band, a target
+  of the placed design, counts without fill. The scan shift traces the ECO's
+  chains against 1.0's chain report, which the ECO must leave as it was.
+- The stuck-at patterns were generated for release 1.0's netlists and were
+  not generated again for the ECO'd top.
+- Sign-off's timer can't read the layout program's databases, so the frozen
+  table starts from 1.0's final DEF, the file that 1.0's sign-off judged.
+
+Of release 1.0, and still of 1.1:
 
 - Three mutants survive that no port can show: the header base register
   loaded while idle (`cdec_header_decode.sv`), a bit of the MBIST drain counter
@@ -101,9 +185,10 @@ Known misses and weaknesses:
   99.999% at the top (11 faults aborted), on the release run's netlists. Only
   64 slice patterns were simulated through the chains, no transition faults
   were run, and the top's 12,566 patterns are 3.7 times the slice's.
-- Reading `ERROR_COUNT` while the count changes is tested only in the TAP
-  unit testbench, with each bit's crossing delay drawn within the one-period
-  bound, not at the top or on a netlist.
+- Reading `ERROR_COUNT` while the count changes is tested with each bit's
+  crossing delay drawn within the one-period bound only in the TAP unit
+  testbench. Release 1.1's saturation run reads it in traffic at the top, on
+  the RTL with zero-delay synchronizers, and no run does so on a netlist.
 - The MBIST netlist runs (`make mbist-netlist mbist-netlist-wait`) use one
   phase of `tck` against `clk`, a core reset at one point of the run, and
   `test_mode` set before the start. The sweep of 40 phases was an RTL
@@ -135,15 +220,20 @@ unit-benches`, each run with a time limit), `signoff run --only lock,design,benc
 (with coverage and mutants) on both levels, the slice's flow through
 placement with its floorplan and scan check, the equivalence step on the
 placed slice, `signoff run --early` on both levels, the scan shift simulation
-and the four-state reset run. `make all` builds both levels to placement,
-`make cdec_slice-final cdec_top-final` to GDS, and `make signoff` rebuilds
-every level and runs the sign-off command on the slice and then the top, with
-the project's own checks. After `make signoff`, `make handoff` builds every
-hand-off view of both levels under `build/handoff/` (GDS, LEF, Liberty of
-each corner, netlists with and without supply pins, SPEF of each extraction
-corner, SDC of each mode and corner, database, DEF and chain tables) and
-fails when one is missing, and `make handoff-readback` times the views again
-and compares them with the sign-off run. Runs and their records are in
+and the four-state reset run, and `signoff run --only lock,design,bench` on
+the ECO'd top of release 1.1. `make all` builds both levels to placement,
+`make cdec_slice-final cdec_top-final` to GDS, `make eco-sources` applies
+`eco/` to a copy of `rtl/` and `tb/`, and `make cdec_top_eco-layout` runs the
+ECO stage on the 1.0 top's final database. `make signoff` rebuilds every
+level, checks release 1.0's layouts by SHA-256, runs the sign-off command on
+the slice, the 1.0 top and then the ECO'd top, one at a time, with the
+project's own checks of both tops. After `make signoff`, `make handoff`
+builds every hand-off view of release 1.1 under `build/handoff/` (GDS, LEF,
+Liberty of each corner, netlists with and without supply pins, SPEF of each
+extraction corner, SDC of each mode and corner, database, DEF and chain
+tables), the top's from the ECO's database, and fails when one is missing,
+and `make handoff-readback` times the views again and compares them with the
+sign-off runs. Runs and their records are in
 [runs/runs.rst](runs/runs.rst).
 
 The project needs the sign-off command `signoff` (the project's sign-off, which
@@ -156,6 +246,7 @@ equivalence programs and the steps each one runs are listed in
 
 | folder | contents |
 |---|---|
+| `eco/` | release 1.1's changes, as patches to the RTL and the testbench |
 | `doc/` | specification, interface, integration notes, design review, scan and memory BIST for test engineering |
 | `rtl/` | RTL, one module per file |
 | `models/` | simulation models of the two SRAM macros |
