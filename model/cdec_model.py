@@ -14,7 +14,7 @@ MAX_COLORS = 32
 INDEX_BITS = 5
 SHARED_RECORD_BITS = 1 + INDEX_BITS
 UNSHARED_RECORD_BITS = 1 + 4 * INDEX_BITS
-ERROR_COUNT_MODULUS = 256
+ERROR_COUNT_LIMIT = 255
 
 WIDTH_OF_CODE = (0, 1, 2, 3, 4, 5, 6, 8)
 CODE_OF_WIDTH = {width: code for code, width in enumerate(WIDTH_OF_CODE)}
@@ -289,7 +289,7 @@ class Block:
         self.discarding = False
 
     def drop(self):
-        self.error_count = (self.error_count + 1) % ERROR_COUNT_MODULUS
+        self.error_count = min(self.error_count + 1, ERROR_COUNT_LIMIT)
 
     def push(self, last, data):
         if self.discarding:

@@ -195,7 +195,7 @@ def case_drops(rng):
     stream += packet(widest_tile(rng), last_at=0)
     stream += packet(random_tile(rng, 3, (1, 2, 3, 4), 30))
 
-    # 256 one-beat reserved packets wrap the error counter
+    # 256 one-beat reserved packets fill the error counter
     for number in range(256):
         stream += [(1, make_header(2 + number % 2, 0, base=rng.getrandbits(32)))]
     stream += config(True, False)

@@ -257,9 +257,19 @@ class BlockTest(unittest.TestCase):
         self.assertEqual((block.error_count, block.configs_accepted), (1, 0))
         self.assertEqual(block.outputs[0], cdec_model.decode_tile(tile))
 
-    def test_error_counter_wraps(self):
-        stream = [(1, cdec_model.make_header(2, 0))] * 257
-        self.assertEqual(Block().run(stream).error_count, 1)
+    def test_error_counter_holds_at_255(self):
+        drop = (1, cdec_model.make_header(2, 0))
+        block = Block()
+        for drops in range(1, 301):
+            block.push(*drop)
+            self.assertEqual(block.error_count, min(drops, 255), drops)
+        tile = self.tile()
+        block.run(stream_of(tile))
+        self.assertEqual((block.error_count, block.tiles_accepted), (255, 1))
+        self.assertEqual(block.outputs[0], cdec_model.decode_tile(tile))
+        block.reset()
+        block.run([drop] * 3)
+        self.assertEqual(block.error_count, 3)
 
     def test_tile_past_its_end_is_unspecified(self):
         short = gen_cases.one_beat_tile(self.rng)
@@ -396,6 +406,10 @@ class GeneratedCasesTest(unittest.TestCase):
     def test_errors_case_counts(self):
         _, meta = read_hex(CASES / "errors.meta.hex")
         self.assertEqual(meta, [3, 8, 1])
+
+    def test_drops_case_fills_the_counter(self):
+        _, meta = read_hex(CASES / "drops.meta.hex")
+        self.assertEqual(meta, [255, 9, 2])
 
     def test_workload_shape(self):
         _, entries = read_hex(CASES / "workload.l2.hex")
