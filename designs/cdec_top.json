@@ -74,7 +74,7 @@
       "+test=backpressure",
       "+test=random",
       "+test=config",
-      "+test=errors",
+      "+test=errors +saturation",
       "+test=reset",
       "+test=reset +seed=2",
       "+test=tap_reset",
