@@ -178,9 +178,14 @@ module cdec_top_units_tb;
     end
   endtask
 
+  // The count holds at 255 until core reset
+  function automatic int held_errors();
+    return (expected_errors > 255) ? 255 : expected_errors;
+  endfunction
+
   task automatic check_errors(input string phase);
-    if (error_count() != (expected_errors % 256)) begin
-      $display("FAIL %s: error count %0d, expected %0d", phase, error_count(), expected_errors % 256);
+    if (error_count() != held_errors()) begin
+      $display("FAIL %s: error count %0d, expected %0d", phase, error_count(), held_errors());
       failures++;
     end else begin
       $display("%s: error count %0d as expected", phase, error_count());
@@ -320,12 +325,15 @@ module cdec_top_units_tb;
     drain(5000);
     check_errors("reset");
 
-    // 7. error counter wraps
+    // 7. error counter holds at 255
     reset_all(16);
-    for (int i = 0; i < 260; i++) send_packet(2'd2, 0, 1, 2'b00);
+    for (int i = 0; i < 254; i++) send_packet(2'd2, 0, 1, 2'b00);
+    drain(5000);
+    check_errors("254 drops");
+    for (int i = 0; i < 6; i++) send_packet(2'd2, 0, 1, 2'b00);
     send_packet(2'd0, 0, 1, 2'b00);
     drain(5000);
-    check_errors("wrap");
+    check_errors("held");
 
     // 8. MBIST start in traffic: L2 and ROP stop until core reset
     reset_all(16);
