@@ -39,7 +39,7 @@ cdec_slice_synth_inputs = $(cdec_slice_RTL) $(wildcard $(dir $(cdec_slice_SDC))*
   flow/cdec_slice/rtl.mk flow/cdec_slice/config.mk $(TOOL_FILES)
 cdec_slice_floorplan_inputs = flow/cdec_slice/config.mk \
   flow/cdec_slice/floorplan.tcl flow/scan/swap.tcl flow/cdec_slice/macro_place.tcl \
-  flow/cdec_slice/pdn.tcl $(addprefix $(call results,cdec_slice)/,1_2_yosys.v 1_synth.sdc)
+  flow/cdec_slice/pdn.tcl flow/spares/place.tcl flow/cdec_slice/spare_plan.tcl $(addprefix $(call results,cdec_slice)/,1_2_yosys.v 1_synth.sdc)
 cdec_slice_place_inputs = flow/cdec_slice/config.mk flow/write_def.tcl flow/report_place.tcl \
   flow/cdec_slice/io_pins.tcl flow/cdec_slice/scan_stitch.tcl flow/scan/stitch.tcl tools/layout.mk \
   $(addprefix $(call results,cdec_slice)/,2_floorplan.odb 2_floorplan.sdc)
@@ -57,7 +57,7 @@ cdec_top_synth_inputs = $(cdec_top_RTL) $(wildcard $(dir $(cdec_top_SDC))*.sdc) 
   flow/cdec_top/rtl.mk flow/cdec_top/config.mk $(TOOL_FILES)
 cdec_top_floorplan_inputs = flow/cdec_top/config.mk tools/block_noise.mk tools/block_noise_off.tcl \
   flow/cdec_top/floorplan.tcl flow/scan/swap.tcl flow/cdec_top/macro_place.tcl \
-  flow/cdec_top/pdn.tcl flow/cdec_top/fastroute.tcl $(addprefix $(call results,cdec_top)/,1_2_yosys.v 1_synth.sdc)
+  flow/cdec_top/pdn.tcl flow/cdec_top/fastroute.tcl flow/spares/place.tcl flow/cdec_top/spare_plan.tcl $(addprefix $(call results,cdec_top)/,1_2_yosys.v 1_synth.sdc)
 cdec_top_place_inputs = flow/cdec_top/config.mk flow/write_def.tcl flow/report_place.tcl \
   flow/cdec_top/io_pins.tcl flow/cdec_top/scan_stitch.tcl flow/scan/stitch.tcl \
   $(addprefix $(call results,cdec_top)/,2_floorplan.odb 2_floorplan.sdc)
@@ -202,13 +202,14 @@ cdec_slice-clock: $(BUILD)/cdec_slice/final.done
 # from a session of its own
 cdec_slice_views = $(addprefix $(call results,cdec_slice)/,cdec_slice.lef \
   cdec_slice_slow.lib cdec_slice_typical.lib cdec_slice_fast.lib)
-cdec_slice_abstract_inputs = $(cdec_slice_backend) flow/cdec_slice/abstract.tcl \
+cdec_slice_abstract_inputs = $(cdec_slice_backend) flow/cdec_slice/abstract.tcl flow/handoff/liberty_constraints.py \
   $(addprefix $(call results,cdec_slice)/,6_final.odb 6_final.sdc)
 
 $(BUILD)/cdec_slice/abstract.sum: FORCE | $(BUILD)/cdec_slice/final.done
 	$(call checksum,$(cdec_slice_abstract_inputs),$(call results,cdec_slice)/cdec_slice_fast.lib)
 $(BUILD)/cdec_slice/abstract.done: $(BUILD)/cdec_slice/abstract.sum
-	grep -v set_driving_cell $(call results,cdec_slice)/6_final.sdc > $(call results,cdec_slice)/abstract.sdc
+	python3 flow/handoff/liberty_constraints.py $(call results,cdec_slice)/6_final.sdc \
+	  $(call results,cdec_slice)/abstract.sdc > $(BUILD)/cdec_slice/abstract_sdc.log
 	for corner in slow typical fast; do \
 	  $(call flow,cdec_slice) run RUN_SCRIPT=$(ROOT)/flow/cdec_slice/abstract.tcl CORNERS=$$corner \
 	    > $(BUILD)/cdec_slice/abstract_$$corner.log 2>&1 || exit 1; \

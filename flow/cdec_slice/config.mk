@@ -46,12 +46,16 @@ export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 
+# spare-cell groups, fixed before placement
+export POST_PDN_TCL = $(PROJECT)/flow/spares/place.tcl
+export SPARE_PLAN   = $(LEVEL_DIR)/spare_plan.tcl
+
 # placement
 # The gather's selections crowded M4 at the default demand target of 1.0 (2% of
 # the die over capacity). Cells swell where a trial route is crowded until its
 # demand is at most 85% of the tracks there.
 export PLACE_DENSITY                 = 0.62
-export ROUTE_DEMAND_TARGET           = 0.85
+export ROUTE_DEMAND_TARGET           = 0.80
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl

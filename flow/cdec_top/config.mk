@@ -43,6 +43,10 @@ export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 
+# spare-cell groups, fixed before placement
+export POST_PDN_TCL = $(PROJECT)/flow/spares/place.tcl
+export SPARE_PLAN   = $(LEVEL_DIR)/spare_plan.tcl
+
 # placement
 export PLACE_DENSITY                 = 0.60
 export ROUTE_DEMAND_TARGET           = 0.85

@@ -1,0 +1,27 @@
+# Slice spare-cell plan, derived in the specification, section Floorplan
+
+# kind, master and count of a group
+set spare_group {
+  inv   INVx1_ASAP7_75t_R    2
+  nand2 NAND2x1_ASAP7_75t_R  2
+  nor2  NOR2x1_ASAP7_75t_R   1
+  and2  AND2x2_ASAP7_75t_R   1
+  or2   OR2x2_ASAP7_75t_R    1
+  and4  AND4x1_ASAP7_75t_R   1
+  xor2  XOR2x1_ASAP7_75t_R   1
+  ao22  AO22x1_ASAP7_75t_R   1
+  buf   BUFx2_ASAP7_75t_R    1
+  dff   DFFHQNx1_ASAP7_75t_R 1
+}
+set spare_ties {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+
+# regions in um from the core's south-west corner, with columns and rows of groups
+set spare_regions {
+  {0      0      96.984 36.45  5 2}
+  {0      36.45  55.0   124.95 3 4}
+  {55.0   36.45  80.0   78.15  1 1}
+  {0      124.95 96.984 145.53 2 1}
+}
+
+set spare_keepout 2.0
+set spare_reach   78.0
