@@ -3,6 +3,7 @@
 # the project's own checks
 include $(ROOT)/tools/own_checks.mk
 include $(ROOT)/checks.mk
+include $(ROOT)/bench_saturation.mk
 
 SIGNOFF_OUT := $(ROOT)/build/signoff
 

@@ -96,8 +96,6 @@ release-1.0-checksums-fail: $(BUILD)/cdec_slice/final.done $(BUILD)/cdec_top/fin
 signoff-cdec_top-eco: $(ECO_BUILD)/layout.done $(ROOT)/build/eco/sources.done
 	signoff run signoff/cdec_top_eco.toml -j $(SIGNOFF_JOBS)
 
-include $(ROOT)/eco_bench.mk
-
 # picture of the ECO's corner of the routed top, the new cells outlined in red
 eco_picture_area := 58 170 116 200
 runs/cdec_top_eco_detail.png: $(ECO_BUILD)/layout.done scripts/eco_picture.tcl
