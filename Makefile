@@ -199,7 +199,8 @@ cdec_slice-clock: $(BUILD)/cdec_slice/final.done
 	done
 
 # Views of the routed slice for the top level: LEF, and Liberty for each corner
-# from a session of its own
+# from a session of its own. Their constraints are the hand-off views', which
+# keep the chain pins' setup, so that the top times shift into the slices.
 cdec_slice_views = $(addprefix $(call results,cdec_slice)/,cdec_slice.lef \
   cdec_slice_slow.lib cdec_slice_typical.lib cdec_slice_fast.lib)
 cdec_slice_abstract_inputs = $(cdec_slice_backend) flow/cdec_slice/abstract.tcl flow/handoff/liberty_constraints.py \

@@ -76,6 +76,25 @@ atpg-cdec_top: $(ATPG_OUT)/atpg
 	$(ATPG_OUT)/atpg --hold scan_en=0 --hold rst_n=1 --hold trst_n=1 --model $(ATPG_OUT)/cdec_top/model.txt \
 	  --check $(ATPG_OUT)/cdec_top/patterns.txt
 
+# Both levels' stuck-at runs take most of an hour together, so make signoff
+# starts them on the flow's final netlists once both levels are routed, beside
+# the sign-off runs, and collects them at its end.
+ATPG_BACKGROUND := $(ATPG_OUT)/background
+.PHONY: atpg-start atpg-wait
+atpg-start: $(BUILD)/cdec_slice/final.done $(BUILD)/cdec_top/final.done
+	rm -rf $(ATPG_BACKGROUND)
+	mkdir -p $(ATPG_BACKGROUND)
+	( $(MAKE) --no-print-directory atpg-cdec_slice atpg-cdec_top ATPG_THREADS=6 \
+	    ATPG_NETLIST_cdec_slice=$(call results,cdec_slice)/6_final.v \
+	    ATPG_NETLIST_cdec_top=$(call results,cdec_top)/6_final.v \
+	    > $(ATPG_BACKGROUND)/atpg.log 2>&1; echo $$? > $(ATPG_BACKGROUND)/status ) &
+
+atpg-wait:
+	test -d $(ATPG_BACKGROUND)
+	while [ ! -e $(ATPG_BACKGROUND)/status ]; do sleep 30; done
+	cat $(ATPG_BACKGROUND)/atpg.log
+	test "$$(cat $(ATPG_BACKGROUND)/status)" -eq 0
+
 # The slice's pattern set must fail against the slice with one gate changed.
 atpg-fail: $(ATPG_OUT)/atpg
 	test -s $(ATPG_OUT)/cdec_slice/patterns.txt

@@ -2,7 +2,8 @@
 #
 # With several corners loaded, every view would take the slow corner's clock
 # to output. The SDC has no driving cells, which would otherwise count into
-# every arc of the model. The clock is propagated on extracted wires, so the
+# every arc of the model, and no setup false path on the chain pins, so that
+# scan_in keeps its setup arc. The clock is propagated on extracted wires, so the
 # arcs carry the slice's own insertion delay, which the top's trunk balances.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb abstract.sdc
