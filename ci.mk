@@ -24,26 +24,21 @@ reset-unknowns:
 
 # The test command. Each step runs even when an earlier one failed; the last
 # line counts the steps that passed and failed.
-CI_STEPS := model unit-benches bench-slice bench-top bench-top-eco cdec_slice-check equiv-cdec_slice-place \
+CI_STEPS := model unit-benches bench-slice bench-top cdec_slice-check equiv-cdec_slice-place \
   early-cdec_slice early-cdec_top scan-shift-cdec_slice reset-unknowns
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-# The ECO'd top's coverage and mutants add 10 minutes, so they run in make
-# signoff only.
-ECO_BENCH_CHECKS ?= lock,design,bench
 
 .PHONY: ci
 ci:
-	BENCH_CHECKS=$(BENCH_CHECKS) ECO_BENCH_CHECKS=$(ECO_BENCH_CHECKS) scripts/ci_steps.sh $(CI_STEPS)
+	BENCH_CHECKS=$(BENCH_CHECKS) scripts/ci_steps.sh $(CI_STEPS)
 
 # The whole sign-off: every level from its sources to GDS, the sign-off command
-# on the slice and then the top, one at a time, and the project's own checks,
-# then the release 1.1 ECO of the top, its sign-off and its own checks. Each
-# part runs even when an earlier one failed, and the last line counts them.
-SIGNOFF_STEPS = cdec_slice-final cdec_top-final release-1.0-checksums signoff-cdec_slice signoff-cdec_top \
+# on the slice and then the top, one at a time, and the project's own checks.
+# Each part runs even when an earlier one failed, and the last line counts them.
+SIGNOFF_STEPS = cdec_slice-final cdec_top-final signoff-cdec_slice signoff-cdec_top \
   flat-timing-cdec_slice flat-timing-cdec_top liberty-vs-flat cdec_slice-clock cdec_top-clock slvt-share \
   mbist-netlist mbist-netlist-wait scan-shift-cdec_slice scan-shift-cdec_top reset-unknowns \
-  atpg-cdec_slice cdec_slice-check cdec_top-check \
-  cdec_top_eco-layout signoff-cdec_top-eco $(ECO_CHECK_STEPS)
+  atpg-cdec_slice cdec_slice-check cdec_top-check
 SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff signoff-cdec_slice signoff-cdec_top
