@@ -1,7 +1,7 @@
 # The project's own checks on the ECO'd top, included by eco.mk
 #
-# The ECO'd top is checked with release 1.0's slice. Every folder below can
-# be set on the command line to check other views.
+# The ECO'd top is checked with the slice of the same build. Every folder
+# below can be set on the command line to check other views.
 
 ECO_RESULTS     ?= $(BUILD)/cdec_top_eco/results/asap7/cdec_top/base
 ECO_OBJECTS     ?= $(BUILD)/cdec_top_eco/objects/asap7/cdec_top/base
@@ -9,7 +9,7 @@ ECO_SIGNOFF     ?= $(OWN_SIGNOFF_OUT)/cdec_top-eco
 RELEASE_FLOW    ?= $(BUILD)
 RELEASE_SIGNOFF ?= $(OWN_SIGNOFF_OUT)
 
-# release 1.0's slice, and the top's chain report that the ECO keeps
+# the slice, and the top's chain report that the ECO keeps
 eco_slice_results = $(RELEASE_FLOW)/cdec_slice/results/asap7/cdec_slice/base
 eco_slice_objects = $(RELEASE_FLOW)/cdec_slice/objects/asap7/cdec_slice/base
 eco_slice_chains  = $(RELEASE_FLOW)/cdec_slice/reports/asap7/cdec_slice/base/scan_chains.tsv
@@ -23,7 +23,7 @@ ECO_SLICE_DB     ?= $(eco_slice_results)/6_final.odb
 eco_inputs = for file in $(1); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
 eco_testbench = $(ECO_SRC)/tb/$(1)_tb.sv
 
-# In the order of make signoff, after the ECO's own sign-off run
+# In the order they run after the ECO's own sign-off run
 ECO_CHECK_STEPS := flat-timing-cdec_top-eco cdec_top-eco-clock slvt-share-eco mbist-netlist-eco \
   scan-shift-cdec_top-eco reset-unknowns-eco cdec_top-eco-check
 
@@ -63,7 +63,7 @@ mbist-netlist-eco:
 	  TESTBENCH=$(call eco_testbench,mbist_netlist) tools/mbist_netlist.sh routed
 
 # Scan shift through all 16 chains of the ECO's database. The chains are
-# traced against release 1.0's chain reports, because the ECO must leave
+# traced against the routed top's chain reports, because the ECO must leave
 # every chain as it was stitched.
 scan-shift-cdec_top-eco:
 	$(call eco_inputs,$(ECO_RESULTS)/7_eco.odb $(ECO_TOP_CHAINS) $(ECO_SLICE_DB) $(eco_slice_chains) \

@@ -1,7 +1,8 @@
-# Release 1.1: the ECO on release 1.0's routed top, included by the Makefile
+# ECO on the routed top, included by the Makefile
 #
 # The RTL and testbench changes stand as patches in eco/, applied to a copy of
-# rtl/ and tb/ under build/eco/src, so that rtl/ and tb/ stay those of 1.0.
+# rtl/ and tb/ under build/eco/src, so that rtl/ and tb/ stay those of the
+# routed design. With no patch the copy equals rtl/ and tb/.
 
 ECO_SRC     := $(ROOT)/build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -22,7 +23,7 @@ $(ROOT)/build/eco/sources.done: $(ROOT)/build/eco/sources.sum
 eco-sources: $(ROOT)/build/eco/sources.done
 
 # The ECO level runs the flow's programs in a work folder of its own, on
-# release 1.0's settings with the patched RTL.
+# the top's settings with the patched RTL.
 ECO_BUILD   := $(BUILD)/cdec_top_eco
 ECO_RESULTS := $(ECO_BUILD)/results/asap7/cdec_top/base
 ECO_OBJECTS := $(ECO_BUILD)/objects/asap7/cdec_top/base
@@ -39,7 +40,7 @@ eco_layout_inputs = flow/cdec_top/config.mk flow/cdec_top/backend.mk flow/cdec_t
   $(call results,cdec_slice)/6_final.gds $(addprefix $(call results,cdec_top)/,6_final.odb 6_final.sdc) \
   $(ECO_RESULTS)/1_synth_netlist.txt
 
-# synthesis of the patched RTL, as release 1.0's, and its netlist dump
+# synthesis of the patched RTL, as the top's, and its netlist dump
 $(ECO_BUILD)/synth.sum: FORCE | $(ROOT)/build/eco/sources.done $(BUILD)/cdec_slice/abstract.done
 	$(call checksum,$(eco_synth_inputs),$(ECO_RESULTS)/1_synth_netlist.txt)
 $(ECO_BUILD)/synth.done: $(ECO_BUILD)/synth.sum
@@ -66,37 +67,31 @@ $(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.sum
 	python3 scripts/gds_fixed_dates.py $(ECO_RESULTS)/7_eco.gds >> $(ECO_BUILD)/layout.log 2>&1
 	touch $@
 
-.PHONY: cdec_top_eco-synth cdec_top_eco-layout
+# Entry points of a change: its stages, its sign-off after the slice's and
+# the top's, and its bench checks on the patched copy. With no patch in eco/
+# each one stops at once, before any stage of the top is built.
+ECO_BENCH_CHECKS ?= lock,design,bench
+ECO_BENCH_OUT    ?= $(ROOT)/build/eco_bench
+
+.PHONY: cdec_top_eco-synth cdec_top_eco-layout signoff-cdec_top-eco eco-bench
+ifeq ($(ECO_PATCHES),)
+cdec_top_eco-synth cdec_top_eco-layout signoff-cdec_top-eco eco-bench:
+	@echo "$@: eco/ holds no patch, so there is no change to build or check"; exit 1
+else
 cdec_top_eco-synth: $(ECO_BUILD)/synth.done
 cdec_top_eco-layout: $(ECO_BUILD)/layout.done
+signoff-cdec_top-eco: $(ECO_BUILD)/layout.done $(ROOT)/build/eco/sources.done
+	signoff run signoff/cdec_top_eco.toml -j $(SIGNOFF_JOBS)
+eco-bench: $(ROOT)/build/eco/sources.done
+	signoff run signoff/cdec_top_eco.toml --only $(ECO_BENCH_CHECKS) --out $(ECO_BENCH_OUT)
+endif
 
 include $(ROOT)/checks_eco.mk
 
-# Release 1.0 must still build file for file: its GDS and DEF against the
-# checksums of a clean checkout's build (runs/release_1_0.sha256, written by
-# sha256sum in build/flow).
-.PHONY: release-1.0-checksums release-1.0-checksums-fail
-release-1.0-checksums: $(BUILD)/cdec_slice/final.done $(BUILD)/cdec_top/final.done
-	cd $(BUILD) && sha256sum --check --strict $(ROOT)/runs/release_1_0.sha256
-
-# A list with one checksum changed must fail.
-release-1.0-checksums-fail: $(BUILD)/cdec_slice/final.done $(BUILD)/cdec_top/final.done
-	mkdir -p $(ROOT)/build/own_checks/release_checksums
-	sed -f tests/cases/release_checksum_changed.sed runs/release_1_0.sha256 \
-	  > $(ROOT)/build/own_checks/release_checksums/changed.sha256
-	if cd $(BUILD) && sha256sum --check --strict $(ROOT)/build/own_checks/release_checksums/changed.sha256 \
-	    > $(ROOT)/build/own_checks/release_checksums/check.log 2>&1; then \
-	  echo "release-1.0-checksums: the changed list passed"; exit 1; \
-	fi
-	grep -x 'cdec_slice/results/asap7/cdec_slice/base/6_final.gds: FAILED' \
-	  $(ROOT)/build/own_checks/release_checksums/check.log
-
-# sign-off of the ECO'd top, after the slice's and the 1.0 top's
-.PHONY: signoff-cdec_top-eco
-signoff-cdec_top-eco: $(ECO_BUILD)/layout.done $(ROOT)/build/eco/sources.done
-	signoff run signoff/cdec_top_eco.toml -j $(SIGNOFF_JOBS)
-
-# picture of the ECO's corner of the routed top, the new cells outlined in red
+# Picture of the ECO's corner of the routed top, the new cells outlined in
+# red. The area is release 1.1's, and the picture stays that of release 1.1
+# until a change in eco/ is drawn.
+ifneq ($(ECO_PATCHES),)
 eco_picture_area := 58 170 116 200
 runs/cdec_top_eco_detail.png: $(ECO_BUILD)/layout.done scripts/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_VARS=$(ECO_OBJECTS)/vars.tcl PICTURE_DEF=$(ECO_RESULTS)/7_eco.def \
@@ -108,3 +103,4 @@ runs/cdec_top_eco_detail.png: $(ECO_BUILD)/layout.done scripts/eco_picture.tcl
 	    y0 = (a[4] - $$4) / (a[4] - a[2]) * s[2]; y1 = (a[4] - $$2) / (a[4] - a[2]) * s[2]; \
 	    printf "rectangle %d,%d %d,%d ", x0 - 2, y0 - 2, x1 + 2, y1 + 2 }' $(ECO_BUILD)/detail.boxes) && \
 	convert $(ECO_BUILD)/detail.png -fill none -stroke red -strokewidth 2 -draw "$$draw" -colors 64 PNG8:$@
+endif

@@ -7,8 +7,10 @@ synth = "build/flow/cdec_top_eco/results/asap7/cdec_top/base/1_2_yosys.v"
 def = "build/flow/cdec_top_eco/results/asap7/cdec_top/base/7_eco.def"
 gds = "build/flow/cdec_top_eco/results/asap7/cdec_top/base/7_eco.gds"
 
-# The change starts from release 1.0's signed-off top. The three gates that
-# fed only the old next state of error_count_gray[7] are removed.
+# The except list and the targets below are those of release 1.1's change on
+# release 1.0's signed-off top. A new change in eco/ sets its own from its cone.
+# The three gates that fed only the old next state of error_count_gray[7] are
+# removed.
 [frozen]
 start = "build/flow/cdec_top/results/asap7/cdec_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
