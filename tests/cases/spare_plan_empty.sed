@@ -1,0 +1,3 @@
+# expect: FAIL SPARE_PLAN:
+# The slice's plan emptied
+d
