@@ -12,7 +12,7 @@ saturation_design = python3 -c 'import json, sys; prefix = sys.argv[1]; \
   design["bench"]["plusargs"] = runs; json.dump(design, sys.stdout, indent=2)' $(1)
 
 # Its sign-off configuration, named $(2), for the design file $(1)
-saturation_config = sed 's\#^design = .*\#name = "$(2)"\ndesign = "$(1)"\#' signoff/cdec_top.toml
+saturation_config = sed "s\#^design = .*\#name = \"$(2)\"\ndesign = \"$(1)\"\#" signoff/cdec_top.toml
 
 # The errors run with +saturation must fail on the wrapping counter
 # (tests/cases/error_count_wraps.patch), at the read held after drop 256, which
