@@ -105,3 +105,11 @@ What was not run
   traffic, which must lie between the bench's counts and never fall.
 - Each stream was generated once, from the bench's fixed seed. The twelve
   saturation mutants are a hand-picked set and not the mutants check's draw.
+
+Release 2.0
+-----------
+
+Release 2.0 has the hold at 255 in ``rtl/`` and ``tb/``, and ``eco/`` no
+longer holds these patches. The run on the wrapping counter and the twelve
+mutants now run on the RTL as ``make bench-saturation-fail`` and ``make
+bench-saturation-mutants`` (``runs/error_count_in_rtl.rst``).
