@@ -3,6 +3,7 @@
 # the project's own checks
 include $(ROOT)/tools/own_checks.mk
 include $(ROOT)/checks.mk
+include $(ROOT)/spares.mk
 include $(ROOT)/bench_saturation.mk
 
 SIGNOFF_OUT := $(ROOT)/build/signoff
@@ -35,10 +36,10 @@ ci:
 # The whole sign-off: every level from its sources to GDS, the sign-off command
 # on the slice and then the top, one at a time, and the project's own checks.
 # Each part runs even when an earlier one failed, and the last line counts them.
-SIGNOFF_STEPS = cdec_slice-final cdec_top-final signoff-cdec_slice signoff-cdec_top \
+SIGNOFF_STEPS = cdec_slice-final cdec_top-final atpg-start signoff-cdec_slice signoff-cdec_top \
   flat-timing-cdec_slice flat-timing-cdec_top liberty-vs-flat cdec_slice-clock cdec_top-clock slvt-share \
   mbist-netlist mbist-netlist-wait scan-shift-cdec_slice scan-shift-cdec_top reset-unknowns \
-  atpg-cdec_slice cdec_slice-check cdec_top-check
+  cdec_slice-check cdec_top-check spare-check-cdec_slice spare-check-cdec_top atpg-wait
 SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff signoff-cdec_slice signoff-cdec_top
