@@ -805,6 +805,104 @@ top     M1 to M7        M6 and M7 straps over the slices join their M5 pins, and
                         M9 carry power only, fed from the bump array
 ======  ==============  ==============================================================
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 both levels carry groups of spare cells in their base
+layers, so that a fix found after the base layers are made can be done in
+metal alone. Each group holds the cells that this block's likely fixes need,
+all RVT at the kit's smallest drive that the flow uses:
+
+=====  ==========================  =====  =======================================
+kind   cell                        count  typical use
+=====  ==========================  =====  =======================================
+inv    ``INVx1_ASAP7_75t_R``       2      polarity of an enable or a select
+nand2  ``NAND2x1_ASAP7_75t_R``     2      general logic, with the inverters
+nor2   ``NOR2x1_ASAP7_75t_R``      1      general logic
+and2   ``AND2x2_ASAP7_75t_R``      1      a hold or qualify term on an enable
+or2    ``OR2x2_ASAP7_75t_R``       1      an added set or clear condition
+and4   ``AND4x1_ASAP7_75t_R``      1      a count or state compare, four bits
+xor2   ``XOR2x1_ASAP7_75t_R``      1      one bit of an equality compare
+ao22   ``AO22x1_ASAP7_75t_R``      1      a two-way mux with its select
+buf    ``BUFx2_ASAP7_75t_R``       1      a longer wire, or a hold delay
+dff    ``DFFHQNx1_ASAP7_75t_R``    1      a state or pipeline bit
+tielo  ``TIELOx1_ASAP7_75t_R``     1      ties every input of the group
+tiehi  ``TIEHIx1_ASAP7_75t_R``     1      a spare constant one
+=====  ==========================  =====  =======================================
+
+The mix follows release 1.1's ECO, whose hold term on the error counter
+took an 8-bit compare with 255, an AND into the counter's enable and a few
+gates of glue (AND2 to AND4, OR2 to OR4, AO and OA gates, inverters). With
+the group above, that fix needs two AND4, one AND2 and one inverter from one
+or two neighbouring groups. A group is 5.13 um wide in one row.
+
+About 1% of each level's own standard cells are spares, counted without
+fill, taps and the ties. The routed cell counts of release 1.1 give the
+number of groups:
+
+=======  ============  ==========  ======  =============  ==================
+level    routed cells  1% target   groups  spare cells    with ties (area)
+                       (cells)             (logic)
+=======  ============  ==========  ======  =============  ==================
+slice    29,552        296         25      300            350 (34.6 um2)
+top      16,435        164         14      168            196 (19.4 um2)
+=======  ============  ==========  ======  =============  ==================
+
+The spacing comes from how far a new gate may sit from the logic that it
+mends and still meet the period at the slow corner. A fix puts one spare
+gate into a path and a detour of wire out to the group and back, twice the
+distance d. At SS an x1 output of the mix adds about 6.4 ps per fF, and the
+platform's signal wire has 0.173 fF and 32 ohm per um, so the detour of
+length L = 2d costs about 1.1 L + 0.0028 L^2 ps. The slowest gate of the mix
+takes 46 ps at a light load. Sign-off derates by 5%, so the detour may take
+S / 1.05 - 46 ps on a path with slack S. We size for the paths with the
+least slack but one in ten, the tenth percentile of register endpoint slack
+at SS in the flow's timing of release 1.1's routed levels: 300 ps in the
+slice and 222 ps at the top. This gives a reach of 78 um in the slice and
+58 um at the top, the greatest Manhattan distance allowed from any register
+of the level's own logic to the nearest full group.
+
+The groups stand on a grid in regions of the floorplan, with more groups
+where the level's logic is dense. The points of the grid are the centres of
+equal cells in each region, and each group takes the nearest free run of a
+row, clear of taps, of the macros by 2 um and of the strips kept half free for
+the SRAMs' hold buffers. Runs shorter than a group, such as the channels
+between the top's slices, take none.
+
+=======  ==============================================  ==========  ======
+level    region (um from the core's south-west corner)   grid        groups
+=======  ==============================================  ==========  ======
+slice    gather, register file, output skid (0 to 36.45  5 x 2       10
+         north, full width)
+slice    decode and input buffer west of the macros      3 x 4       12
+         (36.45 to 124.95 north, 0 to 55 east)
+slice    between the macros (55 to 80 east)              1 x 1       1
+slice    north band above the color list                 2 x 1       2
+top      north band (168.48 to 211.14 north)             8 x 1       8
+top      output pipeline band (0 to 20.79 north)         6 x 1       6
+=======  ==============================================  ==========  ======
+
+In the slice the count, not the reach, sets the spacing: the grid's cells
+are about 19 by 22 um, so every register lies within about 21 um of a group.
+At the top the north band's cells are 52.8 by 42.7 um and the output band's
+70.4 by 20.8 um, so a register can lie up to about 48 um from a group, within
+the 58 um reach. The slice stays at 53% utilization with its 34.6 um2 of
+spares counted, because they fill 0.25% of its core.
+
+Every input of a spare gate and the spare register's clock and data are tied
+low through the group's ``TIELOx1``, and every output is left unconnected.
+The register's clock is tied rather than joined to a clock leaf, so it is not
+a sink of the tree, adds no load or skew and needs no exemption from the
+tree builder, which refuses cells that repair may not touch. A fix that uses
+it moves its clock pin onto the nearest leaf net in metal, about one load
+on a leaf of some 20. Spare registers are plain flops, not in any scan chain.
+Each spare cell is fixed in place and marked for repair to leave alone, so
+placement, the clock tree, timing repair and filling work around them. The
+cells are named ``spare_gNN_KIND_I`` (for example ``spare_g07_nand2_1``), with
+``spare_gNN_tielo``, ``spare_gNN_tiehi`` and the tie net ``spare_gNN_low``;
+groups are numbered from the south-west corner, row by row. The integration
+notes list every group with its place.
+
 Power and IR drop
 -----------------
 
