@@ -136,18 +136,11 @@ eight beats is the second case.
 Framing restarts at the beat after ``l2_last``. A dropped tile takes no buffer
 slot and reaches no slice, and a dropped configuration packet changes nothing.
 The error counter has 8 bits, is cleared by ``rst_n`` and is read through the
-TAP (instruction ``ERROR_COUNT``). What it does at 255 depends on the release:
-
-=======  ====================================================================
-release  error counter at 255
-=======  ====================================================================
-1.0      wraps to 0 on the next dropped packet
-1.1      holds at 255 until ``rst_n``, so that a full count can't be read as a
-         low one
-=======  ====================================================================
-
-In release 1.1 the Gray code that crosses to ``tck`` still changes one bit per
-step, and stays still once the count holds (255 is Gray ``8'h80``).
+TAP (instruction ``ERROR_COUNT``). It holds at 255 until ``rst_n``, so that a
+full count can't be read as a low one. The Gray code that crosses to ``tck``
+still changes one bit per step, and stays still once the count holds (255 is
+Gray ``8'h80``). Release 1.0 wrapped the count to 0 on the next dropped
+packet, and release 1.1 made the hold as an ECO on release 1.0's routed top.
 
 Top level
 ---------
@@ -612,8 +605,10 @@ and stitched in placement order after a first global placement. These flops
 have only a QN output, so the data inverts at every flop of a chain. Clock
 gates (``ICG*``) take ``scan_en`` on their test enable, so every gated flop is
 clocked in shift. Only these flops are left out of the chains: the TAP and the
-``tck``-side result copy, which hold the test mode during shift, and the reset
-synchronizer with its per-slice copies, which carry the core reset.
+``tck``-side result copy, which hold the test mode during shift, the reset
+synchronizer with its per-slice copies, which carry the core reset, and the
+spare registers of both levels, whose clock is tied low (section "Spare
+cells").
 
 Each slice has 4 chains, from ``scan_in[i]`` to ``scan_out[i]``, within 10% of
 each other in length. The top has 16. Chain i enters chain i mod 4 of slice
