@@ -232,10 +232,11 @@ register          bits    field                  Capture-DR loads               
 "After reset" is the value after ``trst_n`` or Test-Logic-Reset, except that
 ``ERROR_COUNT`` is cleared by the core reset, since the counter runs on
 ``clk``, and reads 0 after ``trst_n`` only until its synchronizers have
-refilled, two ``tck`` cycles. In release 1.0 the count wraps from 255 to 0. From
-release 1.1 it holds at 255 until the core reset, and a read of 255 means 255
-or more dropped packets. Macro indices are those of the specification, section
-"Memory BIST". A select above 11 reads a signature of zero.
+refilled, two ``tck`` cycles. The count holds at 255 until the core reset, so
+a read of 255 means 255 or more dropped packets. Release 1.0 wrapped the count
+from 255 to 0, and release 1.1 made the hold as an ECO. Macro indices are
+those of the specification, section "Memory BIST". A select above 11 reads a
+signature of zero.
 
 Capture, Shift and Update act on the rising edge of ``tck`` that leaves their
 state, so a data register is updated half a cycle later than the standard's
