@@ -137,9 +137,9 @@ release run's ``record`` compares with.
 What failed or was not checked on the way
 ------------------------------------------
 
-- Sign-off's timer could not read the laypnr database (a newer schema), so
-  the frozen table starts from 1.0's final DEF, the file that 1.0's sign-off
-  judged.
+- Sign-off's timer could not read the layout program's database (a newer
+  schema), so the frozen table starts from 1.0's final DEF, the file that
+  1.0's sign-off judged.
 - The random patterns stand for a proof only in choosing what to take. The
   ECO'd netlist is proved equal to the patched RTL's synthesis by sign-off's
   ``equiv``.
