@@ -167,6 +167,12 @@ cdec_top-check-fail: $(BUILD)/cdec_top/place.done
 	fi
 	grep -c 'leaves u_slice. without a lockup latch' $(ROOT)/build/own_checks/floorplan_case/check.log
 
+# setup slack percentiles of a routed level at SS, which size the spare cells' reach
+.PHONY: $(addprefix endpoint-slack-,$(LEVELS))
+$(addprefix endpoint-slack-,$(LEVELS)): endpoint-slack-%: $(BUILD)/%/final.done
+	$(call flow,$*) run RUN_SCRIPT=$(ROOT)/scripts/endpoint_slack.tcl > $(BUILD)/$*/endpoint_slack.log 2>&1
+	grep '^endpoint_slack' $(BUILD)/$*/endpoint_slack.log
+
 # pictures of the placed levels, reduced to 32 colours
 runs/%_place.png: $(BUILD)/%/place.done
 	QT_QPA_PLATFORM=offscreen PICTURE_VARS=$(call objects,$*)/vars.tcl \

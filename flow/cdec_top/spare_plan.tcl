@@ -19,7 +19,7 @@ set spare_ties {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
 # groups: the north band (ingress, dispatch, tile buffer, MBIST and TAP) and
 # the output pipeline's band under the slices
 set spare_regions {
-  {0 168.48 422.496 211.14 8 1}
+  {0 168.48 422.496 211.14 10 1}
   {0 0      422.496 20.79  6 1}
 }
 
