@@ -28,11 +28,71 @@ flat timing             the check of ``make flat-timing-cdec_top`` on the netlis
                         parasitics of the two sign-off runs
 chain trace             ``scripts/chain_description.py`` on the routed netlists of the   ``runs/handoff.rst``
                         two sign-off runs, against the flow's chain reports
+rebuild                 both levels of release 2.0 built from RTL to GDS with their      ``runs/spare_check.rst``
+                        spare cells at commit dc1df60
+spare check             ``make spare-check-cdec_slice spare-check-cdec_top`` on the      ``runs/spare_check.rst``
+                        routed levels of the rebuild
+rebuild scan shift      ``make scan-shift-cdec_slice scan-shift-cdec_top`` on the        none
+                        placed levels of the rebuild
 ======================  ===============================================================  ==============================
 
 The release run (``make signoff`` in a clean checkout, ``runs/release.rst``)
 rebuilt the same layouts, file for file, and its sign-off runs and own checks
 gave the same figures as the runs above.
+
+Release 2.0
+-----------
+
+Release 2.0 rebuilds both levels from RTL with two changes. The hold of
+``ERROR_COUNT`` at 255, which release 1.1 made as an ECO on the routed top, is
+now in the RTL (*Lakelet-CDEC specification*, section "Framing and errors").
+Both levels also carry groups of spare cells in their base layers, so that a
+later fix can be made in metal alone (see "Spare cells" below). The ports, the
+function and the IDCODE (0x1CDEC001) are those of release 1.1, so software
+can't tell the two releases apart by the IDCODE. What differs in the 2.0
+views is listed below.
+
+==================  =============================================================================
+view                release 2.0 against release 1.1
+==================  =============================================================================
+outlines            the same die and core at both levels, and the slices at the same places in
+                    the top (specification, section "Floorplan")
+pins, in the LEF    the same names, edges, layers and regions, set by the same pin scripts. The
+and DEF             pin placer places the pins again on every new placement, so most of them
+                    move along their edge. In the rebuild, 1,292 of the top's 1,335 pins sat
+                    elsewhere than in release 1.1, by up to 111.7 um, and 536 of the slice's
+                    609 signal pins, by up to 44.3 um. The places of release 2.0 are those of
+                    its own LEF
+GDS, DEF,           a new layout of both levels, placed and routed again with the spare cells
+database, SPEF
+netlists            the hold term in the ingress, and the spare cells: groups of 14 cells, 25 in
+                    each slice and as many at the top as its plan gives, named ``spare_*``,
+                    with every input on the group's tie-low net and every output open. They
+                    are FIXED in the DEF, and the floorplan hook marks them dont_touch in the
+                    database (the DEF has no such flag)
+chain tables        new files. In the rebuild the chains kept their lengths and polarities (16
+                    of 2,408 to 2,409 flops at the top, 4 of 2,184 in a slice), but the levels
+                    were stitched again on the new placement. 1,114 of a slice's 8,736 flops
+                    and 6,034 of the block's 38,539 were in another chain, and the lockup
+                    latches were 80 in each slice and 57 in the top's own logic, 377 in all
+                    (79, 56 and 372 in release 1.1). No spare register is on a chain
+==================  =============================================================================
+
+The chain figures come from the rebuild scan shift run and from the model of
+the slice's stuck-at run on the rebuild's routed netlist, which found the same
+4 chains of 2,184 scan flops (*Lakelet-CDEC scan and memory BIST*). The pin
+and chain order figures compare the rebuild's routed DEFs and the rebuild scan
+shift run's chain tables, pin by pin and flop by flop, with the DEFs and chain
+tables of release 1.1's hand-off views. Release 2.0's own hand-off views, and
+the figures taken from them, come from ``make handoff`` on release 2.0's
+build. Figures of the later sections that name a sign-off run are those of
+release 1.0's layouts and of release 1.1's ECO'd top, not of release 2.0's.
+
+Liberty and SDC views
+~~~~~~~~~~~~~~~~~~~~~
+
+The comparison of release 2.0's Liberty and SDC views with release 1.1's is
+in the hand-off record (``runs/handoff.rst``).
 
 Release 1.1
 -----------
@@ -84,8 +144,10 @@ top    424.656 x 213.30    422.496 x 211.14    70.0%        top sign-off 5
 =====  ==================  ==================  ===========  ==================
 
 The pins of the top are on three edges, as placed in the routed DEF of top
-sign-off 5. Positions are pin centres, measured from the die's south-west
-corner. The east edge has no pins.
+sign-off 5 (release 1.0 and 1.1). Positions are pin centres, measured from the
+die's south-west corner. The east edge has no pins. Release 2.0's pins lie on
+the same edges and layers, within the same regions, at the places that its
+own LEF gives (see "Release 2.0" above).
 
 =====  ======================================================  =====  ==============================
 edge   pins                                                    layer  span along the edge (um)
@@ -229,21 +291,102 @@ generation note that:
 - SRAM read data reads as zero in ``test_mode``, so the SRAMs are not observed
   by scan and are tested by MBIST;
 - the TAP is not scanned and keeps ``test_mode`` set through shift and
-  capture.
+  capture;
+- the spare registers (25 in each slice and one in each of the top's groups)
+  are on no chain, and their clock and data are tied low.
 
-==============================  ==================================  ===========
+==============================  ==================================  ==================
 figure                          measured                            run
-==============================  ==================================  ===========
-chains of the block             16 of 2,408 to 2,409 flops          chain trace
-chains of a slice               4 of 2,184 flops                    chain trace
-lockup latches                  79 in each slice, 56 in the top's   chain trace
-                                own logic, 372 in all
-==============================  ==================================  ===========
+==============================  ==================================  ==================
+chains of the block             16 of 2,408 to 2,409 flops          rebuild scan shift
+chains of a slice               4 of 2,184 flops                    rebuild scan shift
+lockup latches                  80 in each slice, 57 in the top's   rebuild scan shift
+                                own logic, 377 in all
+==============================  ==================================  ==================
 
 The chain tables of the hand-off give the order of the flops in each chain,
 traced from the routed netlist. Each chain's length, latches and polarity, and
 the MBIST program, are given for test engineering in *Lakelet-CDEC scan and
 memory BIST*.
+
+Spare cells
+-----------
+
+Both levels of release 2.0 carry groups of spare cells for metal-only ECOs.
+The mix of a group, the number of groups and their spacing are derived in the
+specification, section "Spare cells". A group is one run of 14 RVT cells in
+one row: two ``INVx1``, two ``NAND2x1``, and one each of ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``AND4x1``, ``XOR2x1``, ``AO22x1``, ``BUFx2``,
+``DFFHQNx1``, ``TIELOx1`` and ``TIEHIx1``. The cells are named
+``spare_gNN_KIND_I`` (for example ``spare_g07_nand2_1``), with
+``spare_gNN_tielo`` and ``spare_gNN_tiehi``, and the groups are numbered from
+the south-west corner, row by row. Every input of a group, the register's
+clock and data included, is on the net ``spare_gNN_low`` of the group's
+tie-low cell, and every output is open. The spare register has no reset and
+is on no scan chain.
+
+To use spares in a metal-only ECO, take a full group near the logic to be
+mended, within the reach that the specification gives for the level, and find
+its cells by name (``spare_gNN_*``). Disconnect each input
+that the fix uses from ``spare_gNN_low`` and connect it to its new net, then
+connect the output. Inputs that the fix leaves unused stay on the tie net.
+Because the register's clock is tied, a fix that uses the register must
+move its ``CLK`` from ``spare_gNN_low`` to the nearest leaf net of the
+``clk`` tree, which adds one load to a leaf of about 20. The tie-high cell
+``spare_gNN_tiehi`` is a spare constant one. Every spare cell is fixed, so
+the change is made in metal and vias alone. Note that a fix inside the slice
+changes the slice's layout, and so all four instances.
+
+The table below is generated by ``scripts/spare_table.py`` from the group
+table of the spare check on the routed slice of the rebuild, which passed.
+``x`` and ``y`` give the centre of a group, in um from the south-west corner
+of the slice's die, and ``row`` the orientation of its row. The slices are
+placed unrotated in the top, with their origins at x = 11.904, 115.344,
+218.832 and 322.272 um and y = 21.888 um, so ``spare_g13`` of ``u_slice2``
+lies at (287.439, 80.343) um in the block. The script refuses a level whose
+spare check did not pass. After a rebuild the tables of both levels are
+generated again by the commands below, and their output replaces the table
+here::
+
+    make spare-check-cdec_slice spare-check-cdec_top
+    python3 scripts/spare_table.py build/own_checks/spares/cdec_slice.tsv \
+      build/own_checks/spares/cdec_top.tsv
+
+``cdec_slice``: 25 groups, 350 cells
+
+=============  ======  =======  ===  ===  =====  ====  ====  ===  ====  ====  ====  ===  ===  =====  =====
+group          x (um)  y (um)   row  inv  nand2  nor2  and2  or2  and4  xor2  ao22  buf  dff  tielo  tiehi
+=============  ======  =======  ===  ===  =====  ====  ====  ===  ====  ====  ====  ===  ===  =====  =====
+``spare_g00``  10.773  10.125   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g01``  30.159  10.125   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g02``  49.599  10.395   N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g03``  68.985  10.125   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g04``  88.371  10.125   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g05``  10.773  28.485   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g06``  30.159  28.485   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g07``  49.599  28.215   N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g08``  68.985  28.485   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g09``  88.371  28.485   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g10``  10.233  48.465   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g11``  28.593  48.465   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g12``  46.899  48.465   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g13``  68.607  58.455   N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g14``  10.233  70.605   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g15``  28.593  70.605   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g16``  46.899  70.605   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g17``  10.233  92.745   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g18``  28.593  92.745   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g19``  46.899  92.745   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g20``  10.233  114.885  FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g21``  28.593  114.885  FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g22``  46.899  114.885  FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g23``  25.353  136.485  FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g24``  73.845  136.485  FS   2    2      1     1     1    1     1     1     1    1    1      1
+=============  ======  =======  ===  ===  =====  ====  ====  ===  ====  ====  ====  ===  ===  =====  =====
+
+The top's table is not given yet. Its plan has changed to 16 groups since the
+rebuild, and on the top rebuilt with that plan the spare check fails on one
+register beyond the reach (``signoff/pending``).
 
 Memory BIST
 -----------
@@ -442,3 +585,4 @@ Not measured
 - The scan shift simulation runs without delays, so shift timing rests on the
   ``shift`` mode's static timing.
 - No chip-level flow has read the hand-off views yet.
+- No metal-only ECO has been made with the spare cells yet.
