@@ -4,19 +4,19 @@ cdec_slice,bench_cycles_per_tile,8
 cdec_slice,bench_gather_lanes,8
 cdec_slice,bench_workload_end_ns,2852.1
 cdec_slice,bench_workload_start_ns,826.5
-cdec_slice,cell_area_um2,5598.4
+cdec_slice,cell_area_um2,5615.2
 cdec_slice,core_area_um2,14114.1
 cdec_slice,die_area_um2,14642.6
 cdec_slice,excepted_endpoints,8800
 cdec_slice,exceptions,8
-cdec_slice,hold_slack_ns,0.005856
+cdec_slice,hold_slack_ns,0.004012
 cdec_slice,max_delays_ns,10
 cdec_slice,period_ns,0.943
-cdec_slice,power_mw,30.79
-cdec_slice,setup_slack_ns,0.009323
+cdec_slice,power_mw,30.8322
+cdec_slice,setup_slack_ns,0.011125
 cdec_slice,synth_cells,24637
-cdec_slice,timed_endpoints,70956
-cdec_slice,wire_length_um,287097
+cdec_slice,timed_endpoints,70960
+cdec_slice,wire_length_um,295239
 cdec_top,bench_cycles,2149
 cdec_top,bench_cycles_per_tile,8
 cdec_top,bench_gather_lanes,8

@@ -1,0 +1,79 @@
+Release 2.0 rebuild
+===================
+
+Both levels were built again from the RTL with release 1.1's error count
+hold in ``rtl/cdec_ingress.sv`` and with spare-cell groups fixed in the
+floorplan (specification, section Floorplan, "Spare cells"). The runs below
+are in the development build on 24 December, on 8 threads. A clean
+``make signoff`` of release 2.0 was not run in this session, so release 2.0
+is not declared.
+
+Slice
+-----
+
+The first slice run with spares ended global route with 5 gcell edges one
+track over the adjusted capacity, all with free tracks, at the color list's
+south-west corner (62.1 to 65.0, 78.7 um) and on the routes east to the index
+map (49.6, 36.5 to 41.0 um). None of them lies at a spare group. Both places
+carried the index map's routes before and were at the margin (runs/outline_53.rst).
+The placer now swells cells until trial routes use at most 80% of the tracks
+(85% before), and the next run ended global route without overflow after
+repair.
+
+The sign-off run on that layout gave SIGNOFF PASS (28 checks), with
+``--record``:
+
+========================  ==============  ==============
+figure                    release 1.1     release 2.0
+========================  ==============  ==============
+spare cells (with ties)   0               350 (25 groups)
+cell area (um2)           5,598.4         5,615.2
+setup slack SS (ps)       +9.3            +11.1
+hold slack FF (ps)        +5.9            +4.0
+power (mW)                30.79           30.83
+wire length (um)          287,097         295,239
+timed endpoints           70,956          70,960
+========================  ==============  ==============
+
+The spares cost 34.6 um2 of cell area (0.25% of the core) and 2.8% of wire
+length, most of it from the placement with the lower route demand. The
+mutant run keeps the known survivor in the decode sequencer. The stuck-at run
+on the routed slice (``make atpg-cdec_slice`` on the flow's netlist) counted
+the 25 spare registers as unscanned flops with no clock, and read its 3,248
+patterns back with 0 mismatches.
+
+Top
+---
+
+With 8 groups in the north band the top routed with +112.7 ps of setup in
+the flow, and the spare check passed with the worst register 55.6 um from a
+group. Its tenth percentile of endpoint slack at SS was 187.5 ps, which by
+the specification's derivation allows only 48 um, so the north band got 10
+groups. That top routed with +140.1 ps in the flow (tenth percentile
+226.7 ps, a reach of 58.5 um), but one dispatch register,
+``u_dispatch.slice_data[245]``, was placed in the channel between slices 2
+and 3 at mid-height (319.8, 103.1 um), 90.0 um from the nearest group, where
+no group fits. This stands in ``signoff/pending``. Keeping registers out of
+the channels' rows, or groups at the channels' mouths, are the next steps.
+
+The top's sign-off run on this layout is recorded below.
+
+Checks run on the rebuilt levels
+--------------------------------
+
+=======================  ======  ===========================================
+check                    result  figures
+=======================  ======  ===========================================
+floorplan, slice         pass    utilization 51.3% placed
+floorplan, top           pass    16 chains of 2,408 to 2,409 flops
+spare check, slice       pass    25 groups, worst register 45.8 um of 78 um
+spare check, top         fail    16 groups, 1 register at 90.0 um of 58 um
+scan shift, both         pass    every chain shifts as described
+four-state reset         pass
+placed equivalence       pass    slice
+early sign-off, both     pass
+=======================  ======  ===========================================
+
+Not run in this session: the flat timing, flat clock, Liberty against flat
+timing, MBIST netlist and SLVT share checks on the rebuilt levels, the top's
+stuck-at run, the hand-off views of 2.0, and a clean ``make signoff``.

@@ -11,6 +11,16 @@ and the top level `cdec_top`.
 
 ![Routed top level with its four slices](runs/cdec_top_final.png)
 
+**Release 2.0** is in progress on main and is not signed off. Main's RTL now
+holds release 1.1's change (the error count holds at 255, `runs/error_count_in_rtl.rst`),
+and both levels carry spare-cell groups in their base layers for metal-only
+ECOs (specification, section Floorplan). Both levels were rebuilt from RTL to
+GDS in the development build: the slice gave SIGNOFF PASS, and the top's
+sign-off and the project's own checks are recorded in `runs/release_2_0.rst`
+with what is still open. `signoff/pending` lists the spare check's one miss
+at the top. A clean `make signoff` of main has not been run, so 2.0 is not
+declared, and `make handoff` has not been run on it.
+
 **Release 1.1** is the design at commit 111f73c. It is release 1.0
 with one functional ECO at the top: `ERROR_COUNT` holds at 255 instead of
 wrapping to 0. The change is a patch in `eco/` and a scripted stage on release
@@ -20,15 +30,17 @@ commit, rebuilt release 1.0 file for file, signed off the slice, the 1.0 top
 and the ECO'd top with SIGNOFF PASS, and passed the project's own checks on
 both tops (see Release 1.1 below).
 
-**Release 1.0** is the design at commit 2eacb1d, and `make` still rebuilds
-it: the GDS and DEF of both levels are checked by SHA-256 against its build
-(`make release-1.0-checksums`).
+**Release 1.0** is the design at commit 2eacb1d. Releases 1.0 and 1.1 are
+rebuilt from their own commits (there, `make release-1.0-checksums` checks
+1.0's GDS and DEF against `runs/release_1_0.sha256`); main builds 2.0.
 
 ## Targets and results
 
 Every figure is of release 1.1 and comes from its release run (`make signoff`
 at commit 111f73c, `runs/release_1_1.rst`), unless the last column
-names another. The top's figures are those of the ECO'd top.
+names another. Targets named here are those of that commit; on main,
+`make bench-saturation-fail` and `make bench-saturation-mutants` replace
+`make eco-bench-fail` and `make eco-bench-mutants`. The top's figures are those of the ECO'd top.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -220,18 +232,19 @@ unit-benches`, each run with a time limit), `signoff run --only lock,design,benc
 (with coverage and mutants) on both levels, the slice's flow through
 placement with its floorplan and scan check, the equivalence step on the
 placed slice, `signoff run --early` on both levels, the scan shift simulation
-and the four-state reset run, and `signoff run --only lock,design,bench` on
-the ECO'd top of release 1.1. `make all` builds both levels to placement,
-`make cdec_slice-final cdec_top-final` to GDS, `make eco-sources` applies
-`eco/` to a copy of `rtl/` and `tb/`, and `make cdec_top_eco-layout` runs the
-ECO stage on the 1.0 top's final database. `make signoff` rebuilds every
-level, checks release 1.0's layouts by SHA-256, runs the sign-off command on
-the slice, the 1.0 top and then the ECO'd top, one at a time, with the
-project's own checks of both tops. After `make signoff`, `make handoff`
-builds every hand-off view of release 1.1 under `build/handoff/` (GDS, LEF,
+and the four-state reset run. `make all` builds both levels to placement, `make cdec_slice-final cdec_top-final`
+to GDS, with the spare-cell groups placed in the floorplan, and
+`make spare-check-cdec_slice spare-check-cdec_top` measures the spares of the
+routed levels. `make eco-sources` applies the patches in `eco/` (none at
+present) to a copy of `rtl/` and `tb/`, and the ECO stage
+(`make cdec_top_eco-layout`) then works on main's routed top. `make signoff`
+rebuilds both levels, starts the stuck-at runs of both in the background, runs
+the sign-off command on the slice and then the top, one at a time, and the
+project's own checks. After `make signoff`, `make handoff`
+builds every hand-off view under `build/handoff/` (GDS, LEF,
 Liberty of each corner, netlists with and without supply pins, SPEF of each
 extraction corner, SDC of each mode and corner, database, DEF and chain
-tables), the top's from the ECO's database, and fails when one is missing,
+tables) and fails when one is missing,
 and `make handoff-readback` times the views again and compares them with the
 sign-off runs. Runs and their records are in
 [runs/runs.rst](runs/runs.rst).
@@ -246,7 +259,7 @@ equivalence programs and the steps each one runs are listed in
 
 | folder | contents |
 |---|---|
-| `eco/` | release 1.1's changes, as patches to the RTL and the testbench |
+| `eco/` | patches of the next ECO (release 1.1's are in the RTL since 2.0) |
 | `doc/` | specification, interface, integration notes, design review, scan and memory BIST for test engineering |
 | `rtl/` | RTL, one module per file |
 | `models/` | simulation models of the two SRAM macros |
@@ -254,7 +267,7 @@ equivalence programs and the steps each one runs are listed in
 | `tb/` | top-level testbench, unit testbenches, scan shift and reset benches |
 | `tests/` | model tests; `tests/cases/` holds generated cases and failing inputs |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, macros, power grid, scan and clock-tree hooks |
+| `flow/` | floorplan, pins, macros, power grid, spare cells, scan and clock-tree hooks |
 | `tools/` | synthesis, layout, simulation and equivalence tool files |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | table of runs, run records and layout pictures |
