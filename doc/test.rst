@@ -57,6 +57,12 @@ Each figure below names its source, using these short names.
        The figures on this page are from 23 December 2026, on the routed
        netlists of the clean-checkout sign-off run at commit 2eacb1d (the
        same files, by SHA-256, as in ``build/signoff/``), with 6 threads
+   * - rebuild pattern run
+     - ``make atpg-cdec_slice`` on the routed slice of the rebuild of release
+       2.0 at commit dc1df60 (``ATPG_NETLIST_cdec_slice`` set to the flow's
+       ``6_final.v``), with 4 threads
+   * - rebuild scan shift run
+     - the scan shift run on the placed levels of the same rebuild
    * - capture run
      - ``make atpg-capture``, the first 64 patterns of the pattern run
        loaded through the four chains of the routed slice netlist, captured
@@ -64,11 +70,12 @@ Each figure below names its source, using these short names.
    * - bench
      - the top-level testbench on RTL in the top's last sign-off run, with
        ``+test=mbist``, ``+test=mbist_fault`` and ``+test=tap_reset``
-   * - ECO bench
-     - the release 1.1 top-level testbench, which is release 1.0's with the
-       patch ``eco/cdec_top_tb.patch``, on the patched RTL, run
-       ``+test=errors +saturation`` in the ECO's bench check
-       (``signoff run signoff/cdec_top_eco.toml --only lock,design,bench``)
+   * - saturation run
+     - the top-level testbench's errors run with ``+saturation``
+       (``+test=errors +saturation``), one of the top's twelve bench runs, on
+       the RTL in ``rtl/``, in the top's bench check
+       (``signoff run signoff/cdec_top.toml --only lock,design,bench``,
+       ``runs/error_count_in_rtl.rst``)
    * - RTL
      - counts read from the RTL in ``rtl/``
 
@@ -244,13 +251,18 @@ file                 content
 A rebuilt layout is restitched, so its chains can differ from the table above
 by a few flops, and a chain's polarity changes with the parity of its length.
 Patterns for a layout are written from the chain tables that come with that
-layout's hand-off views.
+layout's hand-off views. In the rebuild of release 2.0 the 16 chains kept the
+lengths and polarities above, but their order changed, and the lockup latches
+were 80 in each slice and 57 in the top's segments, 377 in the block (rebuild
+scan shift run).
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slices have no unscanned flop. At the top 136 flops are left out, as
-counted in the top's routed netlist.
+The slices have no unscanned flop apart from their 25 spare registers (see
+"Spare cells" below). At the top 136 flops are left out, as counted in the
+top's routed netlist and again in the rebuild of release 2.0, and the spare
+registers of the top's groups as well.
 
 .. list-table::
    :header-rows: 1
@@ -472,6 +484,108 @@ patterns on 6 threads (52 minutes for the make target). The top's set is
 about 3.7 times the slice's, although the four slices could share their
 patterns, because cubes are merged only within a batch of 96 faults.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 both levels carry groups of spare cells for metal-only ECOs
+(*Lakelet-CDEC integration notes*, section "Spare cells"). Each group has one
+spare register, a plain ``DFFHQNx1`` whose clock and data are on the group's
+tie-low net ``spare_gNN_low``, like every other spare input, and every spare
+output is open. The spare registers are therefore on no chain, and no pattern
+can load or read them: 25 in each slice and one in each of the top's groups.
+The chain tables hold none of them.
+
+The rebuild pattern run shows how the spare cells count in the slice. Its
+model lists the spare registers as unscanned flops that no clock port reaches
+(``none``)::
+
+    atpg_model cdec_slice: 25 unscanned flops on none
+
+The model builds a gate only for a cell output that is on a net. The outputs
+of the spare gates and of the tie-high cell are open, so these cells add no
+fault to the list, and the run's model holds none of them. What is left of a
+group is its tie net, driven by the tie-low cell and read by the register's D
+pin (its clock pin is left out with every clock pin). That net collapses to
+one stuck-at-0 and one stuck-at-1 fault of two pins each. The run's list of
+undetected faults gives the same two classes for every group, for example::
+
+    spare_g00_tielo/L sa0 tied, tied by tie cell
+    spare_g00_tielo/L sa1 unobservable, feeds only unscanned flops
+
+So the spare cells add 50 collapsed faults (100 uncollapsed) to the slice's
+list, all untestable. They take 25 (50) of the 89 (178) faults tied by a tie
+cell, and all 25 (50) of those that feed only unscanned flops. The test
+coverage stays at 100.00%, and the fault coverage is 86.33% with them and
+86.35% without them (187,935 detected of 217,646). A pattern generator that
+puts faults on open outputs and on cells without a load will count the spare
+gates as well. It will find those faults untestable too, because every spare
+input is tied low and every output is open.
+
+Results of the rebuild pattern run beside those of release 1.0 above, in the
+same classes (the log prints ``test_mode`` and the read data apart as tied and
+as blocked, added here):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - class
+     - release 1.0
+     - rebuild of release 2.0
+   * - all faults
+     - 217,567 (269,322)
+     - 217,696 (270,638)
+   * - detected by the capture patterns
+     - 160,800 (204,173)
+     - 160,893 (204,770)
+   * - detected by the chain test
+     - 27,060 (28,236)
+     - 27,042 (28,612)
+   * - untestable, two pins of one cell on the same net
+     - 20,945 (20,945)
+     - 20,841 (20,841)
+   * - untestable, fixed or blocked by ``test_mode`` at 1
+     - 4,981 (7,248)
+     - 4,972 (7,276)
+   * - untestable, feed only the SRAM inputs
+     - 2,497 (7,120)
+     - 2,513 (7,332)
+   * - untestable, proven by the solver
+     - 626 (836)
+     - 725 (940)
+   * - untestable, fixed or blocked by the read data at 0
+     - 386 (417)
+     - 385 (415)
+   * - untestable, fixed by ``rst_n`` at 1
+     - 108 (119)
+     - 111 (124)
+   * - untestable, cell outputs without a load
+     - 100 (100)
+     - 100 (100)
+   * - untestable, tie cells
+     - 64 (128)
+     - 89 (178), 25 (50) of them spare tie nets
+   * - untestable, feed only unscanned flops
+     - none
+     - 25 (50), all spare tie nets
+   * - aborted
+     - 0
+     - 0
+   * - fault and test coverage
+     - 86.35%, 100.00%
+     - 86.33%, 100.00%
+   * - capture patterns alone
+     - 73.91%, 85.60%
+     - 73.91%, 85.61%
+   * - patterns
+     - 3,372
+     - 3,248
+
+The rebuild's pattern set read back against its model with no mismatch over
+29,443,120 responses, and the run took 474 s for the patterns on 4 threads.
+The classes that hold no spare cell moved little with the new placement and
+repair, the solver's proofs most (626 to 725).
+
 TAP
 ---
 
@@ -497,8 +611,8 @@ code  instruction       bits   use
 0100  ``MBIST_SELECT``  4      index of the macro whose signature ``MBIST_RESULT`` returns,
                                0 after a TAP reset
 0101  ``MBIST_RESULT``  45     done, pass flags and the selected signature, read only
-0110  ``ERROR_COUNT``   8      dropped packets, not used in test. From release 1.1 it
-                               holds at 255 until the core reset instead of wrapping
+0110  ``ERROR_COUNT``   8      dropped packets, not used in test. It holds at 255
+                               until the core reset
 1111  ``BYPASS``        1      also selected by every code not listed
 ====  ================  =====  ===========================================================
 
@@ -512,16 +626,19 @@ bits   field          meaning
 
 Done is the first bit out of ``tdo``.
 
-The hold of ``ERROR_COUNT`` at 255 is checked by the ECO bench. After the
-errors run it drops 392 packets between the 64 tiles of the workload case,
-mixing the three kinds of drop of the specification, section "Framing and
-errors". It reads the count with L2 held after drops 1, 100, 253 to 257, 300,
-301 and 392, and expects 255 from the 255th drop on. A second stream of 374
-drops is read back to back while packets arrive, and each read must lie
-between the bench's counts before and after its scan and never fall. After a
-core reset the count reads 0 and then counts the errors case's three drops.
-The same run fails on release 1.0's RTL (``make eco-bench-fail``), where the
-read after drop 256 gives 0.
+The hold of ``ERROR_COUNT`` at 255 is checked by the saturation run, which
+is part of the bench's errors run. After the errors cases it drops 392 packets
+between the 64 tiles of the workload case, mixing the three kinds of drop of
+the specification, section "Framing and errors". It reads the count with L2
+held after drops 1, 100, 253 to 257, 300, 301 and 392, and expects 255 from
+the 255th drop on. A second stream of 374 drops is read back to back while
+packets arrive, and each read must lie between the bench's counts before and
+after its scan and never fall. After a core reset the count reads 0 and then
+counts the errors case's three drops. ``make bench-saturation-fail`` applies
+``tests/cases/error_count_wraps.patch``, the wrapping counter of release 1.0,
+to a copy of ``rtl/`` and passes only if the run fails there at the read
+after drop 256, which gives 0. ``make bench-saturation-mutants`` runs it on
+twelve mutants of the hold term, and each one fails it.
 
 Memory BIST
 -----------
@@ -711,6 +828,9 @@ that a core reset has stopped must be started again.
 What was not run
 ----------------
 
+- The top's pattern run and the capture run were not repeated on the rebuild
+  of release 2.0, so the top's figures above are those of release 1.0's
+  layout, and the spare cells of the top are not in them.
 - No transition or other at-speed fault model was run, so launch on capture
   with two pulses is checked only by its timing, which closes at both corners
   in the top's last sign-off run and in the flat timing run across both
