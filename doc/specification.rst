@@ -840,7 +840,7 @@ level    routed cells  1% target   groups  spare cells    with ties (area)
                        (cells)             (logic)
 =======  ============  ==========  ======  =============  ==================
 slice    29,552        296         25      300            350 (34.6 um2)
-top      16,435        164         14      168            196 (19.4 um2)
+top      16,435        164         16      192            224 (22.2 um2)
 =======  ============  ==========  ======  =============  ==================
 
 The spacing comes from how far a new gate may sit from the logic that it
@@ -873,15 +873,21 @@ slice    decode and input buffer west of the macros      3 x 4       12
          (36.45 to 124.95 north, 0 to 55 east)
 slice    between the macros (55 to 80 east)              1 x 1       1
 slice    north band above the color list                 2 x 1       2
-top      north band (168.48 to 211.14 north)             8 x 1       8
+top      north band (168.48 to 211.14 north)             10 x 1      10
 top      output pipeline band (0 to 20.79 north)         6 x 1       6
 =======  ==============================================  ==========  ======
 
 In the slice the count, not the reach, sets the spacing: the grid's cells
 are about 19 by 22 um, so every register lies within about 21 um of a group.
-At the top the north band's cells are 52.8 by 42.7 um and the output band's
-70.4 by 20.8 um, so a register can lie up to about 48 um from a group, within
-the 58 um reach. The slice stays at 53% utilization with its 34.6 um2 of
+At the top the north band's cells are 42.2 by 42.7 um and the output band's
+70.4 by 20.8 um, so a register in a band lies within about 46 um of a group.
+The top first had 8 groups in the north band, which is about 1% of its cells
+exactly, but its rebuild had a tenth percentile of only 187.5 ps, which
+allows 48 um, so the band got 10. With them the rebuilt top's tenth
+percentile is 226.7 ps (58.5 um) and the slice's 313.3 ps
+(``make endpoint-slack-cdec_top``, ``make endpoint-slack-cdec_slice``). A
+register that the placer puts in a channel between slices lies farther from
+every group than the reach, since a channel takes none. The slice stays at 53% utilization with its 34.6 um2 of
 spares counted, because they fill 0.25% of its core.
 
 Every input of a spare gate and the spare register's clock and data are tied
