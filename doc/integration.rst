@@ -91,8 +91,10 @@ release 1.0's layouts and of release 1.1's ECO'd top, not of release 2.0's.
 Liberty and SDC views
 ~~~~~~~~~~~~~~~~~~~~~
 
-The comparison of release 2.0's Liberty and SDC views with release 1.1's is
-in the hand-off record (``runs/handoff.rst``).
+Release 2.0's hand-off views have not been built yet, so its Liberty and
+SDC views have not been compared with release 1.1's. The slice's flow views,
+which the top reads, now keep the setup arcs on ``scan_in`` that the hand-off
+views already had.
 
 Release 1.1
 -----------
