@@ -56,7 +56,34 @@ and 3 at mid-height (319.8, 103.1 um), 90.0 um from the nearest group, where
 no group fits. This stands in ``signoff/pending``. Keeping registers out of
 the channels' rows, or groups at the channels' mouths, are the next steps.
 
-The top's sign-off run on this layout is recorded below.
+The top's sign-off run on this layout (development build, 14:57 to 15:45,
+with ``--record`` and the slice's passing run in place) gave SIGNOFF PASS
+with 29 checks:
+
+========================  ==============  ==============
+figure                    release 1.0     release 2.0
+========================  ==============  ==============
+spare cells (with ties)   0               224 (16 groups)
+synthesized cells         8,515           8,503
+cell area (um2)           2,504.8         2,622.8
+setup slack SS (ps)       +127.4          +137.0
+hold slack FF (ps)        +11.2           +9.9
+power (mW)                181.94          182.49
+wire length (um)          262,355         255,576
+timed endpoints           49,538          49,559
+========================  ==============  ==============
+
+The left column is release 1.0's top, which release 1.1's ECO changed by ten
+cells (its own figures are in ``runs/eco.rst``). The spares take 22.2 um2 of
+the 118 um2 more cell area; the rest is repair on the new placement. Shift
+setup into the slices is now timed through the slice's views: sign-off's
+timing data of the shift mode at SS holds the line
+
+::
+
+  slack  max  setup  0  5.742956  u_slice0/scan_in[0]  scan_in[0]
+
+(5.743 ns of setup slack from the port to the slice's pin).
 
 Checks run on the rebuilt levels
 --------------------------------

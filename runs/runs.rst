@@ -79,6 +79,16 @@ cdec_top    sign-off    +127.4    0          +11.2     0         0      62,450  
                                                                                     SIGNOFF PASS
 cdec_top    ECO         +103.9    0          +11.2     0         0      62,451      same, ECO'd top; drop 1.61%
             sign-off                                                                and 1.66%; SIGNOFF PASS
+cdec_slice  global      n/r       n/r        n/r       5 edges   n/r    n/r         Release 2.0 rebuild with
+            route                                                                   spares (route demand 85%,
+                                                                                    not kept)
+cdec_slice  routed      +9.0      0          n/r       0         0, 0   n/r         same, route demand 80%
+            and ECO
+cdec_slice  sign-off    +11.1     0          +4.0      0         0      n/r         same; SIGNOFF PASS
+cdec_top    routed      +112.7    0          n/r       0         0, 0   n/r         same, 8 north-band groups
+            and ECO                                                                 (not kept)
+cdec_top    routed      +140.1    0          n/r       0         0, 0   n/r         same, 10 north-band groups
+cdec_top    sign-off    +137.0    0          +9.9      0         0      n/r         same; SIGNOFF PASS
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took
