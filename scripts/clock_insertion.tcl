@@ -37,8 +37,14 @@ set kinds {flop latch sram}
 foreach kind $kinds {
   set times($kind) {}
 }
+# Spare registers have their clock tied low and are no sinks of the tree.
+set spares 0
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
   set cell [get_cells -of_objects $pin]
+  if { [string match spare_* [get_full_name $cell]] } {
+    incr spares
+    continue
+  }
   set master [get_property [get_lib_cells -of_objects $cell] name]
   if { [string match fake* $master] } {
     set kind sram
@@ -48,13 +54,14 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
     set kind flop
   }
   set arrival [get_property $pin arrival_max_rise]
-  if { $arrival eq "" || $arrival > 1e6 } {
+  if { $arrival eq "" || $arrival > 1e6 || $arrival < -1e6 } {
     puts "FAIL no clock arrival at [get_full_name $pin]"
     exit 1
   }
   lappend times($kind) [list $arrival [get_full_name $pin]]
 }
 
+puts "spare registers left out: $spares"
 set all {}
 foreach kind $kinds {
   if { [llength $times($kind)] == 0 } {
