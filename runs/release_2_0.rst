@@ -99,8 +99,24 @@ scan shift, both         pass    every chain shifts as described
 four-state reset         pass
 placed equivalence       pass    slice
 early sign-off, both     pass
+flat timing, slice       pass
+flat timing, top         pass    every mode, both corners, 10 sessions
+flat clock, top          pass    400.4 ps insertion, 37.0 ps skew at SS;
+                                 trunk within 2.4 ps
+slice clock              pass    252.0 ps, 18.7 ps skew at SS (second run)
+SLVT share               pass    2.3% flat of 138,144 cells
+MBIST netlist            pass    routed netlists, with the done-edge run
+Liberty against flat     fail    u_slice2/mbist_fail[0] 5.57 ps against 5.0
+stuck-at, slice          pass    3,248 patterns, 0 mismatches read back
+hand-off and read-back   pass    every view built, 10 figures within 1 ps
 =======================  ======  ===========================================
 
-Not run in this session: the flat timing, flat clock, Liberty against flat
-timing, MBIST netlist and SLVT share checks on the rebuilt levels, the top's
-stuck-at run, the hand-off views of 2.0, and a clean ``make signoff``.
+The slice clock check failed first on the 25 spare registers, whose tied
+clock has no arrival (minimum -inf). It now leaves out cells named
+``spare_*`` and fails on any other sink without an arrival. The Liberty
+comparison's one miss stands in ``signoff/pending``.
+
+Not run in this session: the top's stuck-at run (started, not finished when
+the session ended) and a clean ``make signoff``. ``make handoff`` ran in the
+development build, not in a clean checkout, and its views were not compared
+with release 1.1's.

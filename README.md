@@ -15,11 +15,16 @@ and the top level `cdec_top`.
 holds release 1.1's change (the error count holds at 255, `runs/error_count_in_rtl.rst`),
 and both levels carry spare-cell groups in their base layers for metal-only
 ECOs (specification, section Floorplan). Both levels were rebuilt from RTL to
-GDS in the development build: the slice gave SIGNOFF PASS, and the top's
-sign-off and the project's own checks are recorded in `runs/release_2_0.rst`
-with what is still open. `signoff/pending` lists the spare check's one miss
-at the top. A clean `make signoff` of main has not been run, so 2.0 is not
-declared, and `make handoff` has not been run on it.
+GDS in the development build, and each gave SIGNOFF PASS from a whole
+sign-off run (slice 28 checks, top 29; top setup +137.0 ps at SS, hold
++9.9 ps at FF, 182.49 mW). Those runs and the project's own checks on the
+rebuilt levels are recorded in `runs/release_2_0.rst` with what is still
+open. `signoff/pending` lists two misses of the project's own
+checks: one top register out of the spare groups' reach, in a channel between
+slices, and one slice output 0.57 ps past the bound of the Liberty views'
+comparison with flat timing. A clean `make signoff` of main has not been run,
+so 2.0 is not declared; `make handoff` built and read back every view in the
+development build.
 
 **Release 1.1** is the design at commit 111f73c. It is release 1.0
 with one functional ECO at the top: `ERROR_COUNT` holds at 255 instead of
