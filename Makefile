@@ -59,7 +59,7 @@ cdec_top_floorplan_inputs = flow/cdec_top/config.mk tools/block_noise.mk tools/b
   flow/cdec_top/floorplan.tcl flow/scan/swap.tcl flow/cdec_top/macro_place.tcl \
   flow/cdec_top/pdn.tcl flow/cdec_top/fastroute.tcl flow/spares/place.tcl flow/cdec_top/spare_plan.tcl $(addprefix $(call results,cdec_top)/,1_2_yosys.v 1_synth.sdc)
 cdec_top_place_inputs = flow/cdec_top/config.mk flow/write_def.tcl flow/report_place.tcl \
-  flow/cdec_top/io_pins.tcl flow/cdec_top/scan_stitch.tcl flow/scan/stitch.tcl \
+  flow/cdec_top/io_pins.tcl flow/cdec_top/scan_stitch.tcl flow/scan/stitch.tcl flow/cdec_top/band_registers.tcl \
   $(addprefix $(call results,cdec_top)/,2_floorplan.odb 2_floorplan.sdc)
 
 # A checksum file is rewritten only when the inputs' contents change, so its

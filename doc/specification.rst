@@ -860,8 +860,8 @@ of the level's own logic to the nearest full group.
 The groups stand on a grid in regions of the floorplan, with more groups
 where the level's logic is dense. The points of the grid are the centres of
 equal cells in each region, and each group takes the nearest free run of a
-row, clear of taps, of the macros by 2 um and of the strips kept half free for
-the SRAMs' hold buffers. Runs shorter than a group, such as the channels
+row, clear of taps, of the macros by 2 um and of the strips kept for the
+SRAMs' hold buffers. Runs shorter than a group, such as the channels
 between the top's slices, take none.
 
 =======  ==============================================  ==========  ======
@@ -886,8 +886,16 @@ exactly, but its rebuild had a tenth percentile of only 187.5 ps, which
 allows 48 um, so the band got 10. With them the rebuilt top's tenth
 percentile is 226.7 ps (58.5 um) and the slice's 313.3 ps
 (``make endpoint-slack-cdec_top``, ``make endpoint-slack-cdec_slice``). A
-register that the placer puts in a channel between slices lies farther from
-every group than the reach, since a channel takes none. The slice stays at 53% utilization with its 34.6 um2 of
+register that the placer puts in a channel between slices can lie farther
+from every group than the reach, since a channel takes none: the global placer
+lets a register that feeds a pin on a slice's side edge stand over the slice,
+and legalization then moves it into the channel. So, ahead of detailed
+placement, the top's placement stage moves each register between the slices'
+south and north edges that lies farther than the reach less 10 um from every
+group, at the same x, into the nearer band, where detailed placement
+legalizes it; the others stay where the placer put them, and buffers and gates
+may still stand in the channels. In the rebuilt top it moved a dispatch
+register and a scan lockup latch. The slice stays at 53% utilization with its 34.6 um2 of
 spares counted, because they fill 0.25% of its core.
 
 Every input of a spare gate and the spare register's clock and data are tied

@@ -48,12 +48,17 @@ export POST_PDN_TCL = $(PROJECT)/flow/spares/place.tcl
 export SPARE_PLAN   = $(LEVEL_DIR)/spare_plan.tcl
 
 # placement
+# Cells swell where a trial route is crowded until its demand is at most 80%
+# of the tracks there. At 85%, the rebuilt top of release 2.0 kept one or two
+# gcell edges over after repair in the strip between the slices' north edge
+# and the register files, as soon as two registers moved out of a channel.
 export PLACE_DENSITY                 = 0.60
-export ROUTE_DEMAND_TARGET           = 0.85
+export ROUTE_DEMAND_TARGET           = 0.80
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/io_pins.tcl
+export PRE_DETAIL_PLACE_TCL          = $(LEVEL_DIR)/band_registers.tcl
 
 # Repair adds no buffers against crosstalk on the nets into and over the
 # slices, which no sign-off check asks for. At global route they were 6,900

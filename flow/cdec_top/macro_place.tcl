@@ -61,8 +61,11 @@ foreach ram $rams {
   incr index
 }
 
-# Room for hold buffers: a strip 6 um wide west of each register file is kept
-# half free.
+# Room for hold buffers: a strip 6 um wide west of each register file, given a
+# density of half. The global placer fills half of it; the detailed placer
+# takes any blockage that is not soft as a full one, so the strip ends free of
+# cells (none in it in the routed top of release 2.0) and its buffers stand
+# beside it.
 foreach ram $rams {
   set box [$ram getBBox]
   set strip [odb::dbBlockage_create $block \
