@@ -22,20 +22,20 @@ cdec_top,bench_cycles_per_tile,8
 cdec_top,bench_gather_lanes,8
 cdec_top,bench_workload_end_ns,2852.1
 cdec_top,bench_workload_start_ns,826.5
-cdec_top,cell_area_um2,2622.84
+cdec_top,cell_area_um2,2581.11
 cdec_top,core_area_um2,89205.8
 cdec_top,die_area_um2,90579.1
 cdec_top,excepted_endpoints,8770
 cdec_top,exceptions,25
-cdec_top,hold_slack_ns,0.009917
+cdec_top,hold_slack_ns,0.010458
 cdec_top,max_delays_ns,36.943
 cdec_top,period_ns,0.943
-cdec_top,power_mw,182.487
-cdec_top,setup_slack_ns,0.137018
+cdec_top,power_mw,182.324
+cdec_top,setup_slack_ns,0.16488
 cdec_top,synth_cells,8503
 cdec_top,tile_cycles_at_8_lanes,8
 cdec_top,timed_endpoints,49559
-cdec_top,wire_length_um,255576
+cdec_top,wire_length_um,256914
 cdec_top-eco,bench_cycles,2149
 cdec_top-eco,bench_cycles_per_tile,8
 cdec_top-eco,bench_gather_lanes,8

@@ -18,11 +18,15 @@ BOUND_AT = {("setup", "SS"), ("hold", "FF")}
 # test_mode is a static crossing from the TAP, bounded by a 10 ns maximum
 # delay that ends at the slice's registers when the slice is read flat and at
 # its pin when it is read by the view, so the view counts the slice's own
-# test_mode tree as slack. The views are written from the flow's constraints,
-# where scan_in has no setup check, so the view holds none for the shift mode.
+# test_mode tree as slack. From release 2.0 the views hold a setup arc on
+# scan_in, but its paths start at the top's scan_in ports, whose budget counts
+# from the mean clock arrival at the block's registers: read flat that mean
+# takes in the slices' registers, by the views only the top's own, so the
+# readings start the same path from clock arrivals about 29 ps apart and the
+# difference is the constraint's, not the view's.
 LEFT_OUT = {
     ("test_mode", "setup"): "maximum delay ends at the pin by the view, at the registers flat",
-    ("scan_in", "setup"): "no setup arc in the view, which the flow's constraints leave out",
+    ("scan_in", "setup"): "port budget counts from another mean clock arrival in each reading",
 }
 
 WORST_LINE = re.compile(
