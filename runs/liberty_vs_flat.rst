@@ -174,6 +174,71 @@ expects:
    liberty_compare: FAIL 10 problems
    liberty_vs_flat-case: tests/cases/liberty_view_setup_arc.sed fails the bound, as expected
 
+Release 2.0
+-----------
+
+Release 2.0 rebuilt both levels with spare cells, and the slice's flow views,
+which the top reads, are now written from the hand-off constraints, so they
+hold a setup arc on ``scan_in``.
+
+On the first top of the rebuild the check failed once: setup at SS out of
+``u_slice2/mbist_fail[0]`` into ``u_mbist.pass[8]`` read 5.57 ps more
+optimistic by the view (385.09 ps flat, 390.66 ps by the view), while the same
+pin of the other three slices read 2.6 to 3.9 ps pessimistic. The cause is the
+one described above for ``mbist_fail[1]`` at FF, on a longer top wire: read
+flat, the slice's ``BUFx2`` output buffer drives its own and the top's wire as
+one net (60.4 ps of wire delay and 196.4 ps of slew at the first top
+inverter), while the view gives the slice's pin a later arrival (23.5 ps) and
+a slew from the lumped load, and the top's wire from the pin then costs only
+39.6 ps and degrades the slew to 167.9 ps. The top was placed again to keep
+its registers within the spare groups' reach (``runs/release_2_0.rst``), and
+on that top the net is shorter and the check passes.
+
+The setup arc on ``scan_in`` showed a second difference. Read by the views,
+every ``scan_in`` pin had 27.7 to 29.5 ps more setup slack in ``shift`` at SS
+than flat. The top's ``scan_in`` ports carry a budget that counts from the mean
+clock arrival at the block's registers (*Lakelet-CDEC specification*, section
+"Timing budgets"), and that mean takes in the slices' registers when they
+are read flat and only the top's own when the slices are views. On the worst
+pin, ``u_slice1/scan_in[1]``, the budget starts from a register clocked at
+400.10 ps flat and from one clocked at 370.91 ps by the views, 29.19 ps
+apart, which leaves 0.26 ps of the 29.45 ps to the view itself. So ``scan_in``
+setup stays out of the bound, now for that reason, and is listed apart with
+``test_mode``. By the same token, sign-off's top run with the slice views
+reads paths from the ``scan_in`` ports into the slices about 29 ps more
+optimistically than flat timing; they have more than 5.2 ns of slack.
+
+On the re-placed top (development build, the sign-off runs of the slice at
+12:18 and of the top at 17:10 on 24 December; ``make liberty-vs-flat``, 20
+sessions, 99 s on 4 threads) the check passed:
+
+::
+
+   liberty_compare: PASS, no view more than 5.0 ps more optimistic than flat
+   liberty_vs_flat: PASS
+
+=============  ======  =====  ========  ===========================  =========  =================================
+class, check   corner  pins   optimism  at                           pessimism  at
+=============  ======  =====  ========  ===========================  =========  =================================
+into, setup    SS      1,092  +3.15     ``u_slice2/in_data[254]``    -6.28      ``u_slice1/out_ready``
+out of, setup  SS      1,300  -1.26     ``u_slice1/out_data[81]``    -271.61    ``u_slice1/mbist_signature[21]``
+into, hold     FF      1,108  +1.53     ``u_slice0/out_ready``       -15.19     ``u_slice2/scan_in[1]``
+out of, hold   FF      1,060  +2.54     ``u_slice2/scan_out[2]``     -1.56      ``u_slice3/mbist_fail[1]``
+=============  ======  =====  ========  ===========================  =========  =================================
+
+These are the ``func`` rows; ``shift`` adds the ``scan_out`` pins to the
+output setup rows (most optimistic -0.16 ps, ``u_slice0/scan_out[0]``). The
+worst paths of each class are within +0.76 ps (hold into the slices at FF)
+and -3.64 ps (setup out of them at SS). Left out of the bound:
+
+====================  ====  =========  =========  ================================================================
+pin and check         pins  flat (ps)  view (ps)  reason
+====================  ====  =========  =========  ================================================================
+``test_mode``, setup  24    +8,502.34  +8,708.33  maximum delay ends at the registers flat, at the pin by the view
+``scan_in``, setup    32    +5,243.72  +5,271.37  the port budget counts from another mean clock arrival in each
+                                                  reading
+====================  ====  =========  =========  ================================================================
+
 Not compared
 ------------
 

@@ -50,13 +50,44 @@ the flow, and the spare check passed with the worst register 55.6 um from a
 group. Its tenth percentile of endpoint slack at SS was 187.5 ps, which by
 the specification's derivation allows only 48 um, so the north band got 10
 groups. That top routed with +140.1 ps in the flow (tenth percentile
-226.7 ps, a reach of 58.5 um), but one dispatch register,
+226.7 ps, a reach of 58.5 um), and its sign-off run (14:57 to 15:45) gave
+SIGNOFF PASS with 29 checks, but one dispatch register,
 ``u_dispatch.slice_data[245]``, was placed in the channel between slices 2
 and 3 at mid-height (319.8, 103.1 um), 90.0 um from the nearest group, where
-no group fits. This stands in ``signoff/pending``. Keeping registers out of
-the channels' rows, or groups at the channels' mouths, are the next steps.
+no group fits, so the spare check failed.
 
-The top's sign-off run on this layout (development build, 14:57 to 15:45,
+The cause is in placement. The register feeds one of the three ``in_data``
+pins on slice 3's west edge. The global placer put it over slice 2, whose
+cells it may overlap, and legalization moved it to the nearest free row, in
+the channel. We tried three changes, each judged at global route:
+
+==================================================  ========================================
+change                                              result
+==================================================  ========================================
+soft blockages over the three channels              the global placer kept them free, but
+                                                    legalization, which ignores soft
+                                                    blockages, still put three registers at
+                                                    mid-height; 2 gcell edges over at global
+                                                    route (not kept)
+before detailed placement, every register between   15 registers moved, 13 of them from the
+the slices' south and north edges moved into the    channels' north mouths, within reach;
+nearer band                                         2 edges over (not kept)
+only registers farther than the reach less 10 um    2 registers moved (the dispatch register
+from every group moved, route demand 85%            and ``scan_lockup_2_7``); 4,709 hold
+                                                    buffers and 1 edge over (not kept)
+the same at route demand 80%                        no edge over; kept
+==================================================  ========================================
+
+The edges over capacity were 1 or 2 of the strip between the slices' north
+edge and the register files, at x = 109 and 179 um, each by one track and
+with free tracks on the layer; the first top of 2.0 had routed clean there by
+a small margin. The kept run (``flow/cdec_top/band_registers.tcl`` as a hook
+ahead of detailed placement, ``ROUTE_DEMAND_TARGET`` 0.80) placed identically
+up to global placement, routed with +151.6 ps of setup and +9.4 ps of hold in
+the flow, and its spare check passed with the worst register 46.9 um from a
+group (``u_dispatch.slice_data[57]``, to ``spare_g08``).
+
+The top's sign-off run on this layout (development build, 17:10 to 18:03,
 with ``--record`` and the slice's passing run in place) gave SIGNOFF PASS
 with 29 checks:
 
@@ -65,25 +96,27 @@ figure                    release 1.0     release 2.0
 ========================  ==============  ==============
 spare cells (with ties)   0               224 (16 groups)
 synthesized cells         8,515           8,503
-cell area (um2)           2,504.8         2,622.8
-setup slack SS (ps)       +127.4          +137.0
-hold slack FF (ps)        +11.2           +9.9
-power (mW)                181.94          182.49
-wire length (um)          262,355         255,576
+cell area (um2)           2,504.8         2,581.1
+setup slack SS (ps)       +127.4          +164.9
+hold slack FF (ps)        +11.2           +10.5
+power (mW)                181.94          182.32
+wire length (um)          262,355         256,910
 timed endpoints           49,538          49,559
 ========================  ==============  ==============
 
 The left column is release 1.0's top, which release 1.1's ECO changed by ten
 cells (its own figures are in ``runs/eco.rst``). The spares take 22.2 um2 of
-the 118 um2 more cell area; the rest is repair on the new placement. Shift
+the 76 um2 more cell area; the rest is repair on the new placement. Shift
 setup into the slices is now timed through the slice's views: sign-off's
-timing data of the shift mode at SS holds the line
+timing data of the shift mode at SS holds the view's setup arcs and, for
+example, the line
 
 ::
 
-  slack  max  setup  0  5.742956  u_slice0/scan_in[0]  scan_in[0]
+  slack  max  setup  0  5.502358  u_slice3/scan_in[0]  scan_in[12]
 
-(5.743 ns of setup slack from the port to the slice's pin).
+(5.502 ns of setup slack from the port to the slice's pin; 5.743 ns at
+``u_slice0/scan_in[0]`` in the first top's run).
 
 Checks run on the rebuilt levels
 --------------------------------

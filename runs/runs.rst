@@ -88,7 +88,22 @@ cdec_slice  sign-off    +11.1     0          +4.0      0         0      n/r     
 cdec_top    routed      +112.7    0          n/r       0         0, 0   n/r         same, 8 north-band groups
             and ECO                                                                 (not kept)
 cdec_top    routed      +140.1    0          n/r       0         0, 0   n/r         same, 10 north-band groups
-cdec_top    sign-off    +137.0    0          +9.9      0         0      n/r         same; SIGNOFF PASS
+cdec_top    sign-off    +137.0    0          +9.9      0         0      n/r         same; SIGNOFF PASS; spare
+                                                                                    check fails (90.0 um)
+cdec_top    global      n/r       n/r        n/r       2 edges   n/r    n/r         same, soft blockages over the
+            route                                                                   channels (not kept)
+cdec_top    global      n/r       n/r        n/r       2 edges   n/r    n/r         same, no blockages; 15
+            route                                                                   registers between the slices'
+                                                                                    edges moved into the bands
+                                                                                    (not kept)
+cdec_top    global      n/r       n/r        n/r       1 edge    n/r    n/r         same, only the 2 registers
+            route                                                                   beyond reach moved (not kept)
+cdec_top    global      +112.3    0          n/r       0         n/r    n/r         same, route demand 80%
+            route
+cdec_top    routed      +151.6    0          +9.4      0         0, 0   n/r         same
+            and ECO
+cdec_top    sign-off    +164.9    0          +10.5     0         0      n/r         same; SIGNOFF PASS; spare
+                                                                                    check passes (46.9 um)
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took
