@@ -163,9 +163,24 @@ def compare_sdc(old_path, new_path):
         kinds[(line.split()[0], "new")] += count
     summary = ", ".join(f"{name} {kinds[(name, 'old')]}/{kinds[(name, 'new')]}"
                         for name in sorted({name for name, _ in kinds}))
+    # The port budgets count from the register nearest the mean clock arrival,
+    # which a new layout may change: compare once more with that pin set aside.
+    reference = re.compile(r"-reference_pin \[get_pins \{[^}]*\}\]")
+    new_rest = Counter()
+    for line, count in new.items():
+        new_rest[reference.sub("-reference_pin REF", line)] += count
+    old_rest = Counter()
+    for line, count in old.items():
+        old_rest[reference.sub("-reference_pin REF", line)] += count
+    pins_old = {match.group(0) for line in old for match in [reference.search(line)] if match}
+    pins_new = {match.group(0) for line in new for match in [reference.search(line)] if match}
     print(f"{new_path.name}: {sum(old.values())} -> {sum(new.values())} commands, "
           f"{sum(removed.values())} only in the old, {sum(added.values())} only in the new"
-          f"{'; by command, old/new: ' + summary if summary else ''}")
+          f"{'; by command, old/new: ' + summary if summary else ''}; "
+          f"reference pins {len(pins_old)} -> {len(pins_new)}, "
+          f"{'the same' if pins_old == pins_new else 'other'}; with the reference pin set aside, "
+          f"{sum((old_rest - new_rest).values())} only in the old and {sum((new_rest - old_rest).values())} "
+          f"only in the new")
 
 
 def main():
