@@ -91,10 +91,40 @@ release 1.0's layouts and of release 1.1's ECO'd top, not of release 2.0's.
 Liberty and SDC views
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's hand-off views have not been built yet, so its Liberty and
-SDC views have not been compared with release 1.1's. The slice's flow views,
-which the top reads, now keep the setup arcs on ``scan_in`` that the hand-off
-views already had.
+``scripts/view_compare.py`` compares each level's Liberty views and SDC files
+of release 2.0 with release 1.1's. The 2.0 views here are those of ``make
+handoff`` on the layouts of the release run (runs/release_2_0.rst); release
+1.1's are those of its release checkout at 111f73c. Both levels keep every
+pin, direction and timing arc: 609 pins and 889 arcs in the slice's views,
+1,335 pins and 1,624 arcs in the top's, each arc of the same kind on the same
+pins. The delays and checks moved with the new layouts. By the mean of each
+table, in ps, 2.0 minus 1.1 at the slow corner:
+
+=====  =========================  ======  ======  ======  ==================================
+level  arcs                       median  least   most    most at
+=====  =========================  ======  ======  ======  ==================================
+slice  clock to output (650)      -3.2    -37.3   +77.7   ``mbist_signature[31]``
+slice  setup (278)                +1.1    -29.8   +60.2   ``rst_n``
+slice  hold (278)                 +0.6    -38.2   +29.7   ``in_data[2]``
+slice  clock insertion, max (1)   +2.7    +2.7    +2.7    ``clk``
+top    clock to output (2,066)    -24.2   -94.6   +50.9   ``rop3_data[187]``
+top    setup (282)                -13.6   -467.8  +362.9  ``scan_in[15]``
+top    hold (281)                 +17.4   -317.9  +427.3  ``scan_in[14]``
+top    clock insertion, max (3)   +10.3   -3.8    +14.1   ``tck``
+=====  =========================  ======  ======  ======  ==================================
+
+The rows are the rising tables (``cell_rise``, ``rise_constraint``).
+The medians show the views of 2.0 a few ps different in the slice and up to
+about 25 ps faster at the top's outputs; the largest moves at the top are on
+the ``scan_in`` pins, whose chains were stitched again on the new placement,
+which we did not trace further. A table's mean stands for the whole table,
+and the two releases' tables may have other index points, so these are
+guides and not point-by-point differences. The SDC files of each mode and
+corner have the same commands and values in both releases, except the
+register that the port budgets count from (``-reference_pin``), the register
+nearest the mean clock arrival, which the new layouts changed at both
+levels. The slice's flow views, which the top reads, now keep the setup arcs
+on ``scan_in`` that the hand-off views already had.
 
 Release 1.1
 -----------

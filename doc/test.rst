@@ -586,6 +586,20 @@ The rebuild's pattern set read back against its model with no mismatch over
 The classes that hold no spare cell moved little with the new placement and
 repair, the solver's proofs most (626 to 725).
 
+The top's rebuild pattern run (``make atpg-cdec_top`` on the flow's final
+netlists of both rebuilt levels, with the top placed again to keep its
+registers within the spare groups' reach; development build, 24 December)
+counts 116 unscanned flops without
+a clock, the 4 x 25 spare registers of the slices and the 16 of the top's
+groups, beside the 8 on ``clk`` and 128 on ``tck`` of release 1.0. Of its
+934,100 collapsed faults (1,182,828 uncollapsed) it detects 682,686 by the
+capture patterns and 120,358 by the chain test, proves the rest untestable
+but 7, which it aborts (1 over the conflict limit, 6 whose pattern was not
+confirmed by simulation), and gives a fault coverage of 85.97% and a test
+coverage of 100.00% (capture alone 73.08% and 85.01%), with 12,130 patterns.
+The set read back against its model with no mismatch over 480,190,310
+responses; the patterns took 2,990 s on 6 threads.
+
 TAP
 ---
 
