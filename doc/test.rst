@@ -598,7 +598,10 @@ but 7, which it aborts (1 over the conflict limit, 6 whose pattern was not
 confirmed by simulation), and gives a fault coverage of 85.97% and a test
 coverage of 100.00% (capture alone 73.08% and 85.01%), with 12,130 patterns.
 The set read back against its model with no mismatch over 480,190,310
-responses; the patterns took 2,990 s on 6 threads.
+responses; the patterns took 2,990 s on 6 threads. Release run 2.0
+(``runs/release_2_0.rst``) gave the same figures for the top; its slice run
+kept 3,195 patterns with the same coverages (86.33% and 100.00%), read back
+with no mismatch.
 
 TAP
 ---

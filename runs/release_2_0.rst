@@ -4,9 +4,9 @@ Release 2.0 rebuild
 Both levels were built again from the RTL with release 1.1's error count
 hold in ``rtl/cdec_ingress.sv`` and with spare-cell groups fixed in the
 floorplan (specification, section Floorplan, "Spare cells"). The runs below
-are in the development build on 24 December, on 8 threads. A clean
-``make signoff`` of release 2.0 was not run in this session, so release 2.0
-is not declared.
+up to the section "Release run" are in the development build on 24
+December, on 8 threads. The release run, a clean ``make signoff`` of commit
+75f0669, signed off release 2.0 (last section).
 
 Slice
 -----
@@ -127,7 +127,8 @@ check                    result  figures
 floorplan, slice         pass    utilization 51.3% placed
 floorplan, top           pass    16 chains of 2,408 to 2,409 flops
 spare check, slice       pass    25 groups, worst register 45.8 um of 78 um
-spare check, top         fail    16 groups, 1 register at 90.0 um of 58 um
+spare check, top         pass    16 groups, worst register 46.9 um of 58 um
+                                 (re-placed top; 90.0 um on the first)
 scan shift, both         pass    every chain shifts as described
 four-state reset         pass
 placed equivalence       pass    slice
@@ -139,17 +140,113 @@ flat clock, top          pass    400.4 ps insertion, 37.0 ps skew at SS;
 slice clock              pass    252.0 ps, 18.7 ps skew at SS (second run)
 SLVT share               pass    2.3% flat of 138,144 cells
 MBIST netlist            pass    routed netlists, with the done-edge run
-Liberty against flat     fail    u_slice2/mbist_fail[0] 5.57 ps against 5.0
+Liberty against flat     pass    +3.15 ps at most (5.57 ps on the first top)
 stuck-at, slice          pass    3,248 patterns, 0 mismatches read back
+stuck-at, top            pass    12,130 patterns, 0 mismatches read back
 hand-off and read-back   pass    every view built, 10 figures within 1 ps
 =======================  ======  ===========================================
 
 The slice clock check failed first on the 25 spare registers, whose tied
 clock has no arrival (minimum -inf). It now leaves out cells named
-``spare_*`` and fails on any other sink without an arrival. The Liberty
-comparison's one miss stands in ``signoff/pending``.
+``spare_*`` and fails on any other sink without an arrival. The spare check of
+the first top and the Liberty comparison on it failed; both pass on the
+re-placed top, and the table gives the figures of the re-placed top where it
+differs. The other rows were run on the first top, and the release run below
+repeats all of them on the re-placed one.
 
-Not run in this session: the top's stuck-at run (started, not finished when
-the session ended) and a clean ``make signoff``. ``make handoff`` ran in the
-development build, not in a clean checkout, and its views were not compared
-with release 1.1's.
+Release run
+-----------
+
+Commit 75f0669 was cloned into a fresh folder with an empty build folder, and
+``make signoff`` ran there once with an empty HOME, on 8 threads, from 18:12
+to 20:07 on 24 December (6,887 s). Both levels' GDS, DEF and final netlists
+came out equal by SHA-256 to those of the development build above, and the
+sign-off runs compared their figures with ``runs/signoff.csv``, as recorded
+there, and met them.
+
+::
+
+   SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   21 passed, 0 failed
+
+==========================  =======  ==================================================
+step                        seconds  result
+==========================  =======  ==================================================
+``cdec_slice-final``        235      slice from RTL to GDS
+``cdec_top-final``          440      slice views, top from RTL to GDS
+``atpg-start``              2        stuck-at runs of both levels in the background
+``signoff-cdec_slice``      1,753    SIGNOFF PASS
+``signoff-cdec_top``        3,479    SIGNOFF PASS
+``flat-timing-cdec_slice``  17       pass, worst setup +11.6 ps, hold +4.6 ps
+``flat-timing-cdec_top``    101      pass, worst setup +45.4 ps (capture, SS), hold
+                                     +9.3 ps (FF)
+``liberty-vs-flat``         100      pass, at most +3.15 ps optimistic
+``cdec_slice-clock``        220      pass, 252.0 ps, 18.7 ps skew (SS)
+``cdec_top-clock``          388      pass, 415.0 ps, 53.1 ps skew (SS); trunk 122.2 ps
+                                     within 7.4 ps
+``slvt-share``              2        pass, slice 2.6%, top 0.9%, flat 2.4%
+``mbist-netlist``           14       pass, 12 signatures as the model's
+``mbist-netlist-wait``      18       pass, done-edge run
+``scan-shift-cdec_slice``   8        pass, 4 chains of 2,184
+``scan-shift-cdec_top``     20       pass, 16 chains of 2,408 to 2,409, 377 lockups
+``reset-unknowns``          1        pass
+``cdec_slice-check``        8        pass
+``cdec_top-check``          6        pass
+``spare-check-cdec_slice``  48       pass, worst register 45.8 um of 78 um
+``spare-check-cdec_top``    25       pass, worst register 46.9 um of 58 um
+``atpg-wait``               1        pass; slice 3,195 patterns, top 12,130, both read
+                                     back with 0 mismatches
+==========================  =======  ==================================================
+
+The slice's stuck-at run here kept 3,195 patterns, against 3,248 in the
+development build's run on the same netlist, with the same coverage; the top's
+run gave the development build's figures. The top's patterns took 3,475 s
+beside the sign-off runs.
+
+Release 2.0 against release 1.1, from the release runs of both (1.1's top is
+its ECO'd top; its slice is release 1.0's):
+
+==============================  ====================  ====================
+figure                          release 1.1           release 2.0
+==============================  ====================  ====================
+slice cells, synthesized        24,637                24,637
+slice cells, placed             29,552                30,188
+slice spare cells               0                     350 (25 groups)
+slice utilization               53.1%                 53.2%
+slice setup SS, hold FF (ps)    +9.3, +5.9            +11.1, +4.0
+slice insertion, skew SS (ps)   249.4, 18.7           252.0, 18.7
+slice drop                      0.33%                 0.27%
+slice power (mW)                30.79                 30.83
+top cells, synthesized          8,637                 8,503
+top cells, placed               16,442                16,939
+top spare cells                 0                     224 (16 groups)
+top utilization                 70.0%                 70.1%
+top setup SS, hold FF (ps)      +103.9, +11.2         +164.9, +10.5
+flat insertion, skew SS (ps)    420.6, 43.1           415.0, 53.1
+top drop                        1.66%                 1.66%
+block power (mW)                181.94                182.32
+router markers                  0                     0
+slice fault, test coverage      86.35%, 100.00%       86.33%, 100.00%
+top fault, test coverage        85.99%, 99.999%       85.97%, 100.00%
+==============================  ====================  ====================
+
+Drops are of the worse rail. 1.1's coverage figures are of release 1.0's
+netlists, which its ECO did not rerun.
+
+What the spares cost: 34.6 um2 of cell area in each slice (0.25% of its core)
+and 22.2 um2 at the top, 0.1 point of slice utilization (53.1% to 53.2%), no setup (the slice's slack rose by 1.8 ps; the top's
+rose by 61 ps, mostly from its new placement), 1.9 ps of slice hold margin,
+0.04 mW of slice power and 0.38 mW of block power, and 2.8% more slice wire,
+most of it from the lower route demand.
+No router marker and no chain length changed.
+
+``make handoff handoff-readback`` in the same checkout: every view built (22 of the slice,
+24 of the top, 20:07 to 20:46) and read back in every mode with the worst
+setup at SS and hold at FF equal to sign-off's within 0.001 ps (8 figures of
+the slice, 10 of the top). ``scripts/view_compare.py`` on these views and
+release 1.1's gave the comparison in the integration notes, the same output
+as on the development build's views.
+
+A CI run (``.ci/run`` in another clean clone of commit 80dee84, empty HOME)
+shared the machine with the hand-off build and passed: 10 passed, 0 failed.

@@ -11,20 +11,25 @@ and the top level `cdec_top`.
 
 ![Routed top level with its four slices](runs/cdec_top_final.png)
 
-**Release 2.0** is in progress on main and is not signed off. Main's RTL now
-holds release 1.1's change (the error count holds at 255, `runs/error_count_in_rtl.rst`),
-and both levels carry spare-cell groups in their base layers for metal-only
-ECOs (specification, section Floorplan). Both levels were rebuilt from RTL to
-GDS in the development build, and each gave SIGNOFF PASS from a whole
-sign-off run (slice 28 checks, top 29; top setup +137.0 ps at SS, hold
-+9.9 ps at FF, 182.49 mW). Those runs and the project's own checks on the
-rebuilt levels are recorded in `runs/release_2_0.rst` with what is still
-open. `signoff/pending` lists two misses of the project's own
-checks: one top register out of the spare groups' reach, in a channel between
-slices, and one slice output 0.57 ps past the bound of the Liberty views'
-comparison with flat timing. A clean `make signoff` of main has not been run,
-so 2.0 is not declared; `make handoff` built and read back every view in the
-development build.
+**Release 2.0** is the design at commit 75f0669, signed off by the release
+run: `make signoff` in a fresh clone of that commit with an empty build folder
+and an empty HOME, on 24 December (115 minutes on 8 threads, `runs/release_2_0.rst`). It
+rebuilt both levels from RTL to GDS, and ended with SIGNOFF PASS for
+`cdec_slice` and `cdec_top`, with the recorded figures met, and every own
+check passing:
+
+    SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    21 passed, 0 failed
+
+`make handoff handoff-readback` in the same checkout then built every view of
+2.0 and read each mode back within 1 ps of the sign-off runs. Release 2.0
+holds release 1.1's change in the RTL (the error count holds at 255,
+`runs/error_count_in_rtl.rst`) and puts spare-cell groups into the base layers
+of both levels for metal-only ECOs: 25 groups in each slice and 16 at the top,
+of 12 gates and a register each (specification, section Floorplan, "Spare
+cells"; their table is in the integration notes). Later commits change
+documents, records and the script that compares views between releases.
 
 **Release 1.1** is the design at commit 111f73c. It is release 1.0
 with one functional ECO at the top: `ERROR_COUNT` holds at 255 instead of
@@ -37,44 +42,43 @@ both tops (see Release 1.1 below).
 
 **Release 1.0** is the design at commit 2eacb1d. Releases 1.0 and 1.1 are
 rebuilt from their own commits (there, `make release-1.0-checksums` checks
-1.0's GDS and DEF against `runs/release_1_0.sha256`); main builds 2.0.
+1.0's GDS and DEF against `runs/release_1_0.sha256`); main's `make` builds 2.0.
 
 ## Targets and results
 
-Every figure is of release 1.1 and comes from its release run (`make signoff`
-at commit 111f73c, `runs/release_1_1.rst`), unless the last column
-names another. Targets named here are those of that commit; on main,
-`make bench-saturation-fail` and `make bench-saturation-mutants` replace
-`make eco-bench-fail` and `make eco-bench-mutants`. The top's figures are those of the ECO'd top.
+Every figure is of release 2.0 and comes from its release run (`make signoff`
+at commit 75f0669, `runs/release_2_0.rst`) or from `make handoff
+handoff-readback` in the same checkout, unless the last column names another.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, slice | 943 ps, every mode, both corners | setup +9.3 ps, hold +5.9 ps; SIGNOFF PASS | slice sign-off |
-| core clock at SS, top | 943 ps, every mode, both corners | setup +103.9 ps, hold +11.2 ps; SIGNOFF PASS | ECO sign-off |
-| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, 8 lanes | ECO sign-off, bench `+test=workload` |
-| error count | holds at 255 until `rst_n` (1.1) | 255 from the 255th drop on, 0 after a core reset; the same run fails on 1.0's RTL | ECO sign-off, bench `+test=errors +saturation`; `make eco-bench-fail` |
-| slice size | about 24,000 cells | 24,637 synthesized, 29,552 placed | slice sign-off |
-| top own size | about 16,000 cells (plan) | 8,637 synthesized, 16,442 placed | ECO sign-off |
-| ECO | cells added, removed, resized, moved; nets rerouted | 10, 3, 0, 0; 35 (targets 10, 3, 0, 0; 40) | ECO sign-off, frozen and goals |
+| core clock at SS, slice | 943 ps, every mode, both corners | setup +11.1 ps, hold +4.0 ps; SIGNOFF PASS | slice sign-off |
+| core clock at SS, top | 943 ps, every mode, both corners | setup +164.9 ps, hold +10.5 ps; SIGNOFF PASS | top sign-off |
+| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, 8 lanes | top sign-off, bench `+test=workload` |
+| error count | holds at 255 until `rst_n` (since 1.1) | 255 from the 255th drop on, 0 after a core reset; the same run fails on a wrapping counter | top sign-off, bench `+test=errors +saturation`; `make bench-saturation-fail` |
+| slice size | about 24,000 cells | 24,637 synthesized, 30,188 placed | slice sign-off |
+| top own size | about 16,000 cells (plan) | 8,503 synthesized, 16,939 placed | top sign-off |
+| spare cells | about 1% of each level's cells, within reach of every register | slice 25 groups of 14 cells (350), worst register 45.8 um from a group (reach 78 um); top 16 groups (224), worst 46.9 um (reach 58 um); every input tied, every output open, none moved since placement | `make spare-check-cdec_slice spare-check-cdec_top` |
 | slice outline | 1.5:1, die 14,450 to 14,760 um2 | die 99.144 x 147.69 um (14,643 um2), core 96.984 x 145.53 um | slice sign-off, goals |
-| slice utilization | 53% | 53.1% (cells, taps and macros over the core) | slice sign-off |
-| top outline | 2:1, die at most 92,900 um2 | die 424.656 x 213.30 um (90,579 um2), core 422.496 x 211.14 um, as 1.0's | ECO sign-off, goals and frozen |
-| top utilization | | 70.0% (slices and register files included) | ECO sign-off |
+| slice utilization | 53% | 53.2% (cells, taps and macros over the core, spares counted) | slice sign-off |
+| top outline | 2:1, die at most 92,900 um2 | die 424.656 x 213.30 um (90,579 um2), core 422.496 x 211.14 um | top sign-off, goals |
+| top utilization | | 70.1% (slices and register files included) | top sign-off |
 | channels between slices | at most 12 um | 4.32 um | floorplan script |
-| slice clock tree | at most 270 ps (plan) | 249.4 ps insertion, 18.7 ps skew (slow) | `make cdec_slice-clock` |
-| flat insertion and skew | at most 600 ps, 100 ps | 420.6 ps and 43.1 ps (slow), trunk 109.5 ps matched within 3.6 ps (plan 220 ps, 20 ps) | `make cdec_top-eco-clock` |
-| flat timing | every mode, both corners | worst setup +64.4 ps (capture, slow), worst hold +8.6 ps (fast) | `make flat-timing-cdec_top-eco` |
-| static IR drop | 0.4% slice, 2.0% top | slice 0.29% VDD, 0.33% VSS; top 1.61% VDD, 1.66% VSS | slice and ECO sign-off |
-| power at the workload | | slice 30.79 mW, block 181.94 mW | slice and ECO sign-off |
-| scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%) | scan shift runs |
-| SLVT share | at most 25% of cells | slice 0.8%, top's own cells 0.6%, flat 0.8% of 134,650 cells | `make slvt-share-eco` |
-| MBIST | pass, signatures as the model | pass, all 12 signatures equal to the model's on the routed netlists of the ECO'd top and the slices; the run with one macro stuck fails it | `make mbist-netlist-eco` |
-| DRC, LVS | clean | both levels and the ECO'd top pass the deck and LVS; 0 router markers | slice and ECO sign-off |
-| hand-off views | every view, timing as signed off | every view of release 1.1; each mode's SDC read back within 0.001 ps of sign-off's worst setup and hold | `make handoff handoff-readback` (`runs/handoff.rst`) |
+| slice clock tree | at most 270 ps (plan) | 252.0 ps insertion, 18.7 ps skew (slow); 151.1 ps, 14.2 ps (fast) | `make cdec_slice-clock` |
+| flat insertion and skew | at most 600 ps, 100 ps | 415.0 ps and 53.1 ps (slow), 248.8 ps and 39.2 ps (fast); trunk 122.2 ps matched within 7.4 ps | `make cdec_top-clock` |
+| flat timing | every mode, both corners | slice worst setup +11.6 ps, hold +4.6 ps; top with its slices worst setup +45.4 ps (capture, slow), hold +9.3 ps (fast) | `make flat-timing-cdec_slice flat-timing-cdec_top` |
+| Liberty views against flat | at most 5 ps optimistic (own bound) | at most +3.15 ps optimistic at any pin held to the bound; `scan_in` setup listed apart (`runs/liberty_vs_flat.rst`) | `make liberty-vs-flat` |
+| static IR drop | 0.4% slice, 2.0% top | slice 0.27%, top 1.66% (worse rail) | slice and top sign-off |
+| power at the workload | | slice 30.83 mW, block 182.32 mW | slice and top sign-off |
+| scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%); no spare register on a chain | scan shift runs |
+| stuck-at patterns | | slice 86.33% fault, 100.00% test coverage, 3,195 patterns; top 85.97% and 100.00% (7 of 934,100 faults aborted), 12,130 patterns; both read back with 0 mismatches | `make atpg-start atpg-wait` |
+| SLVT share | at most 25% of cells | slice 2.6%, top's own cells 0.9%, flat 2.4% of 137,691 cells | `make slvt-share` |
+| MBIST | pass, signatures as the model | pass, all 12 signatures equal to the model's on the routed netlists, with the done-edge, reset and test-mode runs; the run with one macro stuck fails it | `make mbist-netlist mbist-netlist-wait` |
+| DRC, LVS | clean | both levels pass the deck and LVS; 0 router markers | slice and top sign-off |
+| hand-off views | every view, timing as signed off | every view of release 2.0 (22 of the slice, 24 of the top); each mode read back within 0.001 ps of sign-off's worst setup and hold; Liberty and SDC compared with 1.1's in the integration notes | `make handoff handoff-readback` |
 
 Figures that depend on the SRAMs rest on their typical-only timing views with
 a 10% derate and on 5 mW per macro, so they are estimates.
-
 ## Release 1.1
 
 Commit 111f73c was cloned into a fresh folder with an empty build
@@ -118,6 +122,42 @@ views of release 1.1, and the documents (specification, interface,
 integration notes and test description). Nothing is listed in
 `signoff/pending`.
 
+### Release 1.1's targets and results
+
+Every figure is of release 1.1 and comes from its release run (`make signoff`
+at commit 111f73c, `runs/release_1_1.rst`), unless the last column
+names another. Targets named here are those of that commit; on main,
+`make bench-saturation-fail` and `make bench-saturation-mutants` replace
+`make eco-bench-fail` and `make eco-bench-mutants`. The top's figures are those of the ECO'd top.
+
+| target | specification | measured | from |
+|---|---|---|---|
+| core clock at SS, slice | 943 ps, every mode, both corners | setup +9.3 ps, hold +5.9 ps; SIGNOFF PASS | slice sign-off |
+| core clock at SS, top | 943 ps, every mode, both corners | setup +103.9 ps, hold +11.2 ps; SIGNOFF PASS | ECO sign-off |
+| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, 8 lanes | ECO sign-off, bench `+test=workload` |
+| error count | holds at 255 until `rst_n` (1.1) | 255 from the 255th drop on, 0 after a core reset; the same run fails on 1.0's RTL | ECO sign-off, bench `+test=errors +saturation`; `make eco-bench-fail` |
+| slice size | about 24,000 cells | 24,637 synthesized, 29,552 placed | slice sign-off |
+| top own size | about 16,000 cells (plan) | 8,637 synthesized, 16,442 placed | ECO sign-off |
+| ECO | cells added, removed, resized, moved; nets rerouted | 10, 3, 0, 0; 35 (targets 10, 3, 0, 0; 40) | ECO sign-off, frozen and goals |
+| slice outline | 1.5:1, die 14,450 to 14,760 um2 | die 99.144 x 147.69 um (14,643 um2), core 96.984 x 145.53 um | slice sign-off, goals |
+| slice utilization | 53% | 53.1% (cells, taps and macros over the core) | slice sign-off |
+| top outline | 2:1, die at most 92,900 um2 | die 424.656 x 213.30 um (90,579 um2), core 422.496 x 211.14 um, as 1.0's | ECO sign-off, goals and frozen |
+| top utilization | | 70.0% (slices and register files included) | ECO sign-off |
+| channels between slices | at most 12 um | 4.32 um | floorplan script |
+| slice clock tree | at most 270 ps (plan) | 249.4 ps insertion, 18.7 ps skew (slow) | `make cdec_slice-clock` |
+| flat insertion and skew | at most 600 ps, 100 ps | 420.6 ps and 43.1 ps (slow), trunk 109.5 ps matched within 3.6 ps (plan 220 ps, 20 ps) | `make cdec_top-eco-clock` |
+| flat timing | every mode, both corners | worst setup +64.4 ps (capture, slow), worst hold +8.6 ps (fast) | `make flat-timing-cdec_top-eco` |
+| static IR drop | 0.4% slice, 2.0% top | slice 0.29% VDD, 0.33% VSS; top 1.61% VDD, 1.66% VSS | slice and ECO sign-off |
+| power at the workload | | slice 30.79 mW, block 181.94 mW | slice and ECO sign-off |
+| scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%) | scan shift runs |
+| SLVT share | at most 25% of cells | slice 0.8%, top's own cells 0.6%, flat 0.8% of 134,650 cells | `make slvt-share-eco` |
+| MBIST | pass, signatures as the model | pass, all 12 signatures equal to the model's on the routed netlists of the ECO'd top and the slices; the run with one macro stuck fails it | `make mbist-netlist-eco` |
+| DRC, LVS | clean | both levels and the ECO'd top pass the deck and LVS; 0 router markers | slice and ECO sign-off |
+| hand-off views | every view, timing as signed off | every view of release 1.1; each mode's SDC read back within 0.001 ps of sign-off's worst setup and hold | `make handoff handoff-readback` (`runs/handoff.rst`) |
+
+Figures that depend on the SRAMs rest on their typical-only timing views with
+a 10% derate and on 5 mW per macro, so they are estimates.
+
 ## Release 1.0
 
 Commit 2eacb1d was cloned into a fresh folder with an empty build folder, and
@@ -155,6 +195,32 @@ levels.
 
 ## Known misses and weaknesses
 
+Of release 2.0:
+
+- The spare registers' clocks are tied low, so a fix that uses one moves its
+  clock pin onto a leaf net in metal, one load more on a leaf of about 20; the
+  tree's skew after such a change is left to that ECO's sign-off.
+- The spares' reach is a Manhattan distance from a register's centre to a
+  group's centre, from the slack at SS of the routed levels; it is not a
+  routed wire. The top's placement moves registers that lie beyond it out of
+  the channels before legalization (two in the release build), so the
+  channels hold buffers and gates but no spare group.
+- The Liberty comparison leaves setup on `scan_in` out of its bound: the top's
+  `scan_in` port budgets count from the mean clock arrival at the block's
+  registers, which differs between the two readings, so sign-off's top run
+  with the slice views reads those paths about 29 ps more optimistically than
+  flat timing (they have more than 5.2 ns of slack, `runs/liberty_vs_flat.rst`).
+  On the first top of the rebuild, a long top wire on a slice's `mbist_fail`
+  output read 5.57 ps optimistic by the views; the re-placed top passes.
+- The comparison of 2.0's views with 1.1's (integration notes) sums each
+  Liberty table by its mean, so it is a guide, not a point-by-point
+  difference, and the large moves on the top's `scan_in` arcs were not traced.
+- The strips kept for the register files' hold buffers are given a density of
+  half, but the detailed placer takes any blockage that is not soft as a full
+  one, so they end free of cells.
+- The top's stuck-at run aborts 7 of its 934,100 collapsed faults, and its
+  12,130 patterns were not delivered through the TAP sequence.
+
 Of release 1.1:
 
 - The ECO stage chooses the registers to take in by random patterns
@@ -184,7 +250,7 @@ Of release 1.1:
 - Sign-off's timer can't read the layout program's databases, so the frozen
   table starts from 1.0's final DEF, the file that 1.0's sign-off judged.
 
-Of release 1.0, and still of 1.1:
+Of release 1.0, and still of 1.1 and 2.0 unless said:
 
 - Three mutants survive that no port can show: the header base register
   loaded while idle (`cdec_header_decode.sv`), a bit of the MBIST drain counter
@@ -199,9 +265,11 @@ Of release 1.0, and still of 1.1:
   and connectivity but not shift timing, which the shift mode's timing covers.
   Stuck-at patterns (`make atpg-cdec_slice atpg-cdec_top`, `runs/atpg.rst`)
   reach 86.35% fault and 100.00% test coverage at the slice and 85.99% and
-  99.999% at the top (11 faults aborted), on the release run's netlists. Only
-  64 slice patterns were simulated through the chains, no transition faults
-  were run, and the top's 12,566 patterns are 3.7 times the slice's.
+  99.999% at the top (11 faults aborted), on release 1.0's netlists, and
+  86.33% and 100.00% at the slice and 85.97% and 100.00% at the top (7
+  aborted) on 2.0's. Only 64 slice patterns were simulated through the
+  chains, no transition faults were run, and the top's patterns are 3.7 times
+  the slice's.
 - Reading `ERROR_COUNT` while the count changes is tested with each bit's
   crossing delay drawn within the one-period bound only in the TAP unit
   testbench. Release 1.1's saturation run reads it in traffic at the top, on
@@ -217,14 +285,10 @@ Of release 1.0, and still of 1.1:
 - The deck runs on the windows that sign-off samples (36 of the slice's 150
   and 190 of the top's 946), not on the whole die.
 - The hand-off read-back compares only the worst setup at SS and the worst
-  hold at FF of each mode. No chip flow has read the views. The slice's
-  Liberty views are within 2.5 ps of flat timing on the optimistic side on
-  every `clk` path across the slice boundary (`make liberty-vs-flat`,
-  `runs/liberty_vs_flat.rst`). The hand-off's Liberty views of both levels
-  have a setup arc on every `scan_in` pin (`runs/handoff.rst`), but the
-  slice's flow views, which the top's layout and sign-off read, still have
-  none, so shift setup into the slices' chains is timed only flat (at least
-  5,077 ps of slack, `make liberty-vs-flat`).
+  hold at FF of each mode. No chip flow has read the views. In 1.0 and 1.1
+  the slice's flow views, which the top's layout and sign-off read, had no
+  setup arc on `scan_in`, so shift setup into the slices' chains was timed
+  only flat; from 2.0 they have it.
 
 ## Building and testing
 
