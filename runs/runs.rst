@@ -104,6 +104,12 @@ cdec_top    routed      +151.6    0          +9.4      0         0, 0   n/r     
             and ECO
 cdec_top    sign-off    +164.9    0          +10.5     0         0      n/r         same; SIGNOFF PASS; spare
                                                                                     check passes (46.9 um)
+cdec_slice  release     +11.1     0          +4.0      0         0      n/r         Release run 2.0 at 75f0669
+            sign-off                                                                (``runs/release_2_0.rst``);
+                                                                                    SIGNOFF PASS, layouts equal to
+                                                                                    the development build's
+cdec_top    release     +164.9    0          +10.5     0         0      n/r         same; SIGNOFF PASS; 21 of 21
+            sign-off                                                                steps pass
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took

@@ -31,6 +31,13 @@ of 12 gates and a register each (specification, section Floorplan, "Spare
 cells"; their table is in the integration notes). Later commits change
 documents, records and the script that compares views between releases.
 
+Closed: the RTL change with its saturation run and exact model compare, the
+spare-cell plan, placement, tie-off and own check at both levels, both levels
+rebuilt and signed off, every own check on them, stuck-at patterns of both
+levels, the hand-off views of 2.0 with their comparison against 1.1's, and
+the documents. Nothing is listed in `signoff/pending`. Open items are the
+weaknesses listed under "Known misses and weaknesses".
+
 **Release 1.1** is the design at commit 111f73c. It is release 1.0
 with one functional ECO at the top: `ERROR_COUNT` holds at 255 instead of
 wrapping to 0. The change is a patch in `eco/` and a scripted stage on release
