@@ -1,6 +1,9 @@
 Release run
 ===========
 
+Release 1.0 is the design at commit 2eacb1d, signed off by the run below. It
+reads ``IDCODE`` 0x1CDEC001.
+
 Commit 2eacb1d was cloned into a fresh folder with an empty build folder, and
 ``make signoff`` ran there once, from 19:53 to 21:29 on 23 December 2026
 (5,722 s), with 8 threads for the flow and 8 jobs for the sign-off command.
@@ -44,7 +47,8 @@ so no figure moved. The sign-off figures are those of the earlier runs: slice
 setup +9.3 ps and hold +5.9 ps, die 14,643 um2 at 53.1%, 30.79 mW, drop
 0.33%; top setup +127.4 ps and hold +11.2 ps, die 90,579 um2, 181.94 mW, drop
 1.66%. The GDS and DEF of both levels are the same files, by SHA-256, as those
-of the working build and of the earlier release run.
+of the working build and of the earlier release run, and so of a second clean
+clone (run record *Views rebuilt from unchanged inputs*).
 
 Checks added after commit 2eacb1d were run on this run's routed netlists
 and parasitics, each on its own: ``make mbist-netlist-wait`` (done at ``tck``
@@ -67,6 +71,132 @@ It took 427 s and printed::
 Every mode's SDC of both levels, read back with the hand-off netlist and
 SPEF, gave the sign-off run's worst setup (SS) and hold (FF) to within
 0.001 ps (top: +127.391 ps and +11.228 ps; slice: +9.323 ps and +5.856 ps).
+
+After the release
+-----------------
+
+Later commits add checks and documents, and give the hand-off's Liberty
+views a run of their own, which keeps the setup arcs on the ``scan_in`` pins. No
+RTL, constraint, flow setting or sign-off configuration changed, so the
+layouts of the release stand. The hand-off views were built again in the
+release checkout at commit 9a28e84, where no flow stage was rebuilt, and read
+back within 0.001 ps of sign-off in every mode (run record *Hand-off views and
+their readback*).
+
+Targets and results
+-------------------
+
+Every figure comes from that run (``make signoff`` at commit 2eacb1d, above),
+unless the last column names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - target
+     - specification
+     - measured
+     - from
+   * - core clock at SS, slice
+     - 943 ps, every mode, both corners
+     - setup +9.3 ps, hold +5.9 ps; SIGNOFF PASS
+     - slice sign-off
+   * - core clock at SS, top
+     - 943 ps, every mode, both corners
+     - setup +127.4 ps, hold +11.2 ps; SIGNOFF PASS
+     - top sign-off
+   * - block throughput
+     - 1 tile / 8 cycles at 8 lanes
+     - 8 cycles a tile, 8 lanes
+     - top sign-off, bench ``+test=workload``
+   * - slice size
+     - about 24,000 cells
+     - 24,637 synthesized, 29,552 placed
+     - slice sign-off
+   * - top own size
+     - about 16,000 cells (plan)
+     - 8,515 synthesized, 16,435 placed
+     - top sign-off
+   * - slice outline
+     - 1.5:1, die 14,450 to 14,760 um2
+     - die 99.144 x 147.69 um (14,643 um2), core 96.984 x 145.53 um
+     - slice sign-off, goals
+   * - slice utilization
+     - 53%
+     - 53.1% (cells, taps and macros over the core)
+     - slice sign-off
+   * - top outline
+     - 2:1, die at most 92,900 um2
+     - die 424.656 x 213.30 um (90,579 um2), core 422.496 x 211.14 um
+     - top sign-off, goals
+   * - top utilization
+     -
+     - 70.0% (slices and register files included)
+     - top sign-off
+   * - channels between slices
+     - at most 12 um
+     - 4.32 um
+     - floorplan script
+   * - slice clock tree
+     - at most 270 ps (plan)
+     - 249.4 ps insertion, 18.7 ps skew (slow)
+     - ``make cdec_slice-clock``
+   * - flat insertion and skew
+     - at most 600 ps, 100 ps
+     - 420.6 ps and 43.1 ps (slow), trunk 109.5 ps matched within 3.6 ps (plan
+       220 ps, 20 ps)
+     - ``make cdec_top-clock``
+   * - flat timing
+     - every mode, both corners
+     - worst setup +64.4 ps (capture, slow), worst hold +8.1 ps (fast)
+     - ``make flat-timing-cdec_top``
+   * - static IR drop
+     - 0.4% slice, 2.0% top
+     - slice 0.29% VDD, 0.33% VSS; top 1.61% VDD, 1.66% VSS
+     - slice and top sign-off
+   * - power at the workload
+     -
+     - slice 30.79 mW, block 181.94 mW
+     - slice and top sign-off
+   * - scan chains
+     - balanced within 10%
+     - slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%)
+     - scan shift runs
+   * - SLVT share
+     - at most 25% of cells
+     - slice 0.8%, top's own cells 0.6%, flat 0.8% of 134,643 cells
+     - ``make slvt-share``
+   * - MBIST
+     - pass, signatures as the model
+     - pass, all 12 signatures equal to the model's on the routed netlists; the
+       run with one macro stuck fails it; done first reads 1 at ``tck`` edge 66
+       after the start; a core reset stops a run, test mode reads 0x1
+     - ``make mbist-netlist mbist-netlist-wait``
+   * - DRC, LVS
+     - clean
+     - both levels pass the deck and LVS; 0 router markers
+     - slice and top sign-off
+   * - hand-off views
+     - every view, timing as signed off
+     - every view of both levels; each mode's SDC read back within 0.001 ps of
+       sign-off's worst setup and hold
+     - ``make handoff handoff-readback`` (runs/handoff.rst)
+
+Figures that depend on the SRAMs rest on their typical-only timing views with
+a 10% derate and on 5 mW per macro, so they are estimates.
+
+What release 1.0 closed
+-----------------------
+
+Closed: the slice outline at 53%, both levels re-closed on it, the top's
+outline following the slices, reproducible views, every hand-off view with
+its read-back, the test engineering description and the integration notes
+with the routed figures. Nothing was listed in ``signoff/pending``. RTL freeze
+is at commit 3e2b435, and the benches cover all lines and branches of both
+levels.
+
+Its weaknesses, most of which releases 1.1 and 2.0 share, are in the run
+record *Release 2.0 rebuild*, section "Known weaknesses".
 
 Earlier release run
 -------------------

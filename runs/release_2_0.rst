@@ -250,3 +250,91 @@ as on the development build's views.
 
 A CI run (``.ci/run`` in another clean clone of commit 80dee84, empty HOME)
 shared the machine with the hand-off build and passed: 10 passed, 0 failed.
+
+The commits after 75f0669 up to 69db3e7 change documents, records, layout
+pictures and the script that compares views between releases, and no input of
+either layout. Release 2.0 reads ``IDCODE`` 0x1CDEC001, as releases
+1.0 and 1.1 do.
+
+Known weaknesses
+----------------
+
+These are the weaknesses of release 2.0 and those that it shares with
+releases 1.0 and 1.1. Release 1.1's own are in the run record *Release 1.1
+run*, section "Known weaknesses".
+
+Of release 2.0:
+
+- The spare registers' clocks are tied low, so a fix that uses one moves its
+  clock pin onto a leaf net in metal, one load more on a leaf of about 20; the
+  tree's skew after such a change is left to that ECO's sign-off.
+- The spares' reach is a Manhattan distance from a register's centre to a
+  group's centre, from the slack at SS of the routed levels; it is not a
+  routed wire. The top's placement moves registers that lie beyond it out of
+  the channels before legalization (two in the release build), so the
+  channels hold buffers and gates but no spare group.
+- The Liberty comparison leaves setup on ``scan_in`` out of its bound: the top's
+  ``scan_in`` port budgets count from the mean clock arrival at the block's
+  registers, which differs between the two readings, so sign-off's top run
+  with the slice views reads those paths about 29 ps more optimistically than
+  flat timing (they have more than 5.2 ns of slack, run record
+  *Slice Liberty views against flat timing*).
+  On the first top of the rebuild, a long top wire on a slice's ``mbist_fail``
+  output read 5.57 ps optimistic by the views; the re-placed top passes.
+- The comparison of 2.0's views with 1.1's (integration notes) sums each
+  Liberty table by its mean, so it is a guide, not a point-by-point
+  difference, and the large moves on the top's ``scan_in`` arcs were not traced.
+- The strips kept for the register files' hold buffers are given a density of
+  half, but the detailed placer takes any blockage that is not soft as a full
+  one, so they end free of cells.
+- The top's stuck-at run aborts 7 of its 934,100 collapsed faults, and its
+  12,130 patterns were not delivered through the TAP sequence.
+
+Of release 1.0, and still of 1.1 and 2.0 unless said:
+
+- Three mutants survive that no port can show: the header base register
+  loaded while idle (``cdec_header_decode.sv``), a bit of the MBIST drain counter
+  changed outside its drain state (``cdec_mbist_controller.sv``) and the decode
+  counter running while idle (``cdec_decode_sequencer.sv``, whose only effect is
+  on an index-map SRAM address while its write enable is low). Both levels
+  still meet the mutant bars.
+- ``GATHER_LANES`` = 4 is not simulated at the top, because the bench may not
+  override parameters and ``cdec_top`` has none for the slices; the gather unit
+  testbench runs it in ``make unit-benches``.
+- The scan shift simulation runs without delays, so it shows order, polarity
+  and connectivity but not shift timing, which the shift mode's timing covers.
+  Stuck-at patterns (``make atpg-cdec_slice atpg-cdec_top``, run record *Stuck-at pattern
+  generation*)
+  reach 86.35% fault and 100.00% test coverage at the slice and 85.99% and
+  99.999% at the top (11 faults aborted), on release 1.0's netlists, and
+  86.33% and 100.00% at the slice and 85.97% and 100.00% at the top (7
+  aborted) on 2.0's. Only 64 slice patterns were simulated through the
+  chains, no transition faults were run, and the top's patterns are 3.7 times
+  the slice's.
+- Reading ``ERROR_COUNT`` while the count changes is tested with each bit's
+  crossing delay drawn within the one-period bound only in the TAP unit
+  testbench. Release 1.1's saturation run reads it in traffic at the top, on
+  the RTL with zero-delay synchronizers, and no run does so on a netlist.
+- The MBIST netlist runs (``make mbist-netlist mbist-netlist-wait``) use one
+  phase of ``tck`` against ``clk``, a core reset at one point of the run, and
+  ``test_mode`` set before the start. The sweep of 40 phases was an RTL
+  simulation made once, whose testbench is not kept.
+- The drop analysis draws a hardened block's current at the middle of each
+  of its supply pins, so the top's M6 pair is set across the slices' middle
+  line. Each register file counts with 5 mW on top of its Liberty power, so the
+  drop is pessimistic there.
+- The deck runs on the windows that sign-off samples (36 of the slice's 150
+  and 190 of the top's 946), not on the whole die.
+- The hand-off read-back compares only the worst setup at SS and the worst
+  hold at FF of each mode. No chip flow has read the views. In 1.0 and 1.1
+  the slice's flow views, which the top's layout and sign-off read, had no
+  setup arc on ``scan_in``, so shift setup into the slices' chains was timed
+  only flat; from 2.0 they have it.
+
+Of releases 1.0, 1.1 and 2.0:
+
+- All three read ``IDCODE`` 0x1CDEC001, although their netlists and stuck-at
+  pattern sets differ (12,566 top patterns for release 1.0's netlists and
+  12,130 for 2.0's), so a tester can't tell their dies apart by ``IDCODE`` and
+  must take the release from the lot records (test description, section
+  "Identifying the release").
