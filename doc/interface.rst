@@ -218,7 +218,7 @@ register          bits    field                  Capture-DR loads               
 ``IDCODE``        0       fixed 1                1                                   none                constant
                   11:1    manufacturer           0x000
                   27:12   part number            0xCDEC
-                  31:28   version                0x1
+                  31:28   version                the release's, below
 ``TEST_MODE``     0       ``test_mode``          current value                       sets ``test_mode``  0
 ``MBIST_START``   0       start                  0                                   1 sends a start     0
 ``MBIST_SELECT``  3:0     macro index            current value                       sets the select     0
@@ -228,6 +228,23 @@ register          bits    field                  Capture-DR loads               
 ``ERROR_COUNT``   7:0     count                  binary value of the Gray count      none                0
 ``BYPASS``        0       bypass                 0                                   none                0
 ================  ======  =====================  ==================================  ==================  =============
+
+``IDCODE`` reads the value of the release that the die carries:
+
+=======  ==========  =======
+release  ``IDCODE``  version
+=======  ==========  =======
+1.0      0x1CDEC001  0x1
+1.1      0x1CDEC001  0x1
+2.0      0x1CDEC001  0x1
+2.1      0x2CDEC001  0x2
+=======  ==========  =======
+
+A metal revision or a new base sets a new version in bits 31:28, and the part
+number and manufacturer bits stay. Releases 1.0, 1.1 and 2.0 read alike. This
+is a known weakness of those releases, because their netlists differ and a
+tester can't tell their dies apart by ``IDCODE``. Release 2.1 is not declared
+yet.
 
 "After reset" is the value after ``trst_n`` or Test-Logic-Reset, except that
 ``ERROR_COUNT`` is cleared by the core reset, since the counter runs on

@@ -536,6 +536,38 @@ reads as failing, never as a pass.
 The error counter runs on ``clk`` in Gray code and crosses bit by bit through
 two-flop synchronizers, and the TAP converts it to binary at Capture-DR.
 
+Identification
+~~~~~~~~~~~~~~
+
+``IDCODE`` tells a tester which silicon it holds, so that it can pick the
+patterns made for that netlist. Bit 0 is 1, bits 11:1 hold the manufacturer
+(0x000), bits 27:12 the part number (0xCDEC) and bits 31:28 the version. The
+value is a constant of the TAP (``IDCODE_VALUE`` in ``cdec_tap``).
+
+=======  ============  ===============================================  =======  ==============
+release  commit        silicon                                          version  ``IDCODE``
+=======  ============  ===============================================  =======  ==============
+1.0      2eacb1d       first base layers                                0x1      0x1CDEC001
+1.1      111f73c       release 1.0 with an ECO in all layers at the     0x1      0x1CDEC001
+                       top (cells added on filler sites)
+2.0      75f0669       new base layers of both levels, with the spare   0x1      0x1CDEC001
+                       cells
+2.1      not declared  release 2.0 with a metal-only ECO on the top's   0x2      0x2CDEC001
+                       spare cells, which sets the version
+=======  ============  ===============================================  =======  ==============
+
+Every later release that changes the silicon, whether a metal revision or a
+new base, sets a new version in bits 31:28, one that no earlier release reads.
+The part number and the manufacturer bits stay as they are. In a metal
+revision the new constant is made in metal alone, from spare cells within
+reach (section "Spare cells"), as release 2.1 does.
+
+Releases 1.0, 1.1 and 2.0 all read 0x1CDEC001, although their netlists and
+their stuck-at pattern sets differ. This is a known weakness of those
+releases: a tester can't tell their dies apart by ``IDCODE`` and needs the
+lot records to choose the pattern set (*Lakelet-CDEC scan and memory BIST*,
+section "Identifying the release").
+
 Resets
 ------
 
