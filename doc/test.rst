@@ -76,6 +76,10 @@ Each figure below names its source, using these short names.
        the RTL in ``rtl/``, in the top's bench check
        (``signoff run signoff/cdec_top.toml --only lock,design,bench``,
        ``runs/error_count_in_rtl.rst``)
+   * - release run 2.0
+     - ``make signoff`` in a clean checkout of commit 75f0669, which signed
+       off release 2.0, with the stuck-at runs of both levels on its routed
+       netlists (run record *Release 2.0 rebuild*, section "Release run")
    * - RTL
      - counts read from the RTL in ``rtl/``
 
@@ -121,6 +125,54 @@ zero (see "SRAMs in test mode" below).
      - TAP parked in Run-Test/Idle, ``tck`` may stop
      - as in shift
      - 20 ns (50 MHz)
+
+Identifying the release
+-----------------------
+
+The releases differ in their netlists, so each needs the stuck-at pattern
+set made for its own netlist. ``IDCODE`` carries a version in bits 31:28, and
+the tester reads it before it loads any pattern:
+
+#. Hold ``trst_n`` low for at least two ``tck`` cycles and release it. The
+   TAP is then in Test-Logic-Reset, which selects ``IDCODE``.
+#. Go through Run-Test/Idle, Select-DR-Scan and Capture-DR to Shift-DR and
+   shift out the 32 bits, least significant bit first.
+#. Check bit 0 (1), the manufacturer in bits 11:1 (0x000) and the part
+   number in bits 27:12 (0xCDEC), and take the pattern set of the version.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 64
+
+   * - release
+     - commit
+     - ``IDCODE``
+     - top pattern set
+   * - 1.0
+     - 2eacb1d
+     - 0x1CDEC001
+     - 12,566 patterns for release 1.0's netlists (pattern run)
+   * - 1.1
+     - 111f73c
+     - 0x1CDEC001
+     - none of its own. The top's set was not generated again for the ECO'd
+       top, so only release 1.0's set exists for these dies
+   * - 2.0
+     - 75f0669
+     - 0x1CDEC001
+     - 12,130 patterns for release 2.0's netlists (release run 2.0)
+   * - 2.1
+     - not declared
+     - 0x2CDEC001
+     - generated again for the 2.1 top netlist, flat with its four slices
+
+A die that reads 0x2CDEC001 is of release 2.1 and takes its set. Releases
+1.0, 1.1 and 2.0 all read 0x1CDEC001, although their sets differ, so
+``IDCODE`` can't tell their dies apart. This is a known weakness of those
+releases (*Lakelet-CDEC specification*, section "Identification"). For a die
+that reads 0x1CDEC001 the release must be taken from its lot records, and the
+set of that release is loaded. Every later release that changes the silicon
+reads a version of its own.
 
 Scan
 ----
@@ -599,7 +651,7 @@ confirmed by simulation), and gives a fault coverage of 85.97% and a test
 coverage of 100.00% (capture alone 73.08% and 85.01%), with 12,130 patterns.
 The set read back against its model with no mismatch over 480,190,310
 responses; the patterns took 2,990 s on 6 threads. Release run 2.0
-(``runs/release_2_0.rst``) gave the same figures for the top; its slice run
+gave the same figures for the top; its slice run
 kept 3,195 patterns with the same coverages (86.33% and 100.00%), read back
 with no mismatch.
 
@@ -622,7 +674,7 @@ captures and updates is given in the interface, section "TAP".
 ====  ================  =====  ===========================================================
 code  instruction       bits   use
 ====  ================  =====  ===========================================================
-0001  ``IDCODE``        32     reads 0x1CDEC001
+0001  ``IDCODE``        32     reads the release's value ("Identifying the release")
 0010  ``TEST_MODE``     1      Update-DR sets ``test_mode`` to bit 0, Capture-DR reads it
 0011  ``MBIST_START``   1      Update-DR with bit 0 at 1 sends one start pulse
 0100  ``MBIST_SELECT``  4      index of the macro whose signature ``MBIST_RESULT`` returns,
@@ -730,8 +782,8 @@ Running MBIST
 #. With ``clk`` running at 943 ps, hold ``rst_n`` low for at least 16 ``clk``
    cycles and release it at least one ``tck`` cycle before the start below,
    because a start that falls inside the core reset is lost.
-#. If wanted, read ``IDCODE`` (0x1CDEC001) and ``TEST_MODE`` (0). MBIST must
-   run with ``test_mode`` at 0.
+#. If wanted, read ``IDCODE`` (the release's value) and ``TEST_MODE`` (0).
+   MBIST must run with ``test_mode`` at 0.
 #. Load ``MBIST_START`` (0011), shift a 1 and pass Update-DR. From the start
    until the next core reset, ``l2_ready`` and the ROP valids are low and the
    tiles in flight are lost.
@@ -845,9 +897,12 @@ that a core reset has stopped must be started again.
 What was not run
 ----------------
 
-- The top's pattern run and the capture run were not repeated on the rebuild
-  of release 2.0, so the top's figures above are those of release 1.0's
-  layout, and the spare cells of the top are not in them.
+- The capture run was not repeated on the rebuild of release 2.0. The top's
+  results table above is of release 1.0's layout, without the top's spare
+  cells, and release 2.0's top is given only by the totals in section "Spare
+  cells".
+- No pattern set was generated for release 1.1's ECO'd top, so its dies have
+  only release 1.0's set, which was not made for their netlist.
 - No transition or other at-speed fault model was run, so launch on capture
   with two pulses is checked only by its timing, which closes at both corners
   in the top's last sign-off run and in the flat timing run across both

@@ -336,5 +336,5 @@ Of releases 1.0, 1.1 and 2.0:
 - All three read ``IDCODE`` 0x1CDEC001, although their netlists and stuck-at
   pattern sets differ (12,566 top patterns for release 1.0's netlists and
   12,130 for 2.0's), so a tester can't tell their dies apart by ``IDCODE`` and
-  must take the release from the lot records (test description, section
-  "Identifying the release").
+  must take the release from the lot records (*Lakelet-CDEC scan and memory
+  BIST*, section "Identifying the release").

@@ -96,9 +96,9 @@ one in full, with its figures and runs (section "Known weaknesses").
 Of releases 1.0, 1.1 and 2.0:
 
 - Releases 1.0, 1.1 and 2.0 all read `IDCODE` 0x1CDEC001, although their
-  netlists and stuck-at pattern sets differ, so a tester can't tell their dies
-  apart and must take the release from the lot records (test description,
-  section "Identifying the release").
+  netlists and stuck-at pattern sets differ, so a tester can't tell their
+  dies apart and must take the release from the lot records (*Lakelet-CDEC
+  scan and memory BIST*, section "Identifying the release").
 - Three mutants survive that no port can show. Both levels still meet the
   mutant bars.
 - `GATHER_LANES` = 4 is simulated only in the gather unit testbench, not at
