@@ -73,8 +73,8 @@ declared, and no figure of it is given here yet.
 | release | commit | what it is | `IDCODE` | run record with its figures |
 |---|---|---|---|---|
 | 1.0 | 2eacb1d | the first signed-off design | 0x1CDEC001 | [Release run](runs/release.rst) |
-| 1.1 | 111f73c | release 1.0 with one functional ECO at the top, in which `ERROR_COUNT` holds at 255 instead of wrapping to 0; the slices are 1.0's | 0x1CDEC001 | [Release 1.1 run](runs/release_1_1.rst), and the ECO in [Release 1.1 ECO of the top](runs/eco.rst) |
-| 2.0 | 75f0669 | both levels rebuilt, with 1.1's change in the RTL ([Release 2.0: the error count's hold at 255 in the RTL](runs/error_count_in_rtl.rst)) and spare-cell groups in the base layers for metal-only ECOs: 25 in each slice and 16 at the top, of 12 gates and a register each (specification, section "Spare cells"; their table is in the integration notes) | 0x1CDEC001 | [Release 2.0 rebuild](runs/release_2_0.rst) |
+| 1.1 | 111f73c | release 1.0 with one functional ECO at the top, in which `ERROR_COUNT` holds at 255 instead of wrapping to 0, with 1.0's slices | 0x1CDEC001 | [Release 1.1 run](runs/release_1_1.rst), and the ECO in [Release 1.1 ECO of the top](runs/eco.rst) |
+| 2.0 | 75f0669 | both levels rebuilt, with 1.1's change in the RTL ([Release 2.0: the error count's hold at 255 in the RTL](runs/error_count_in_rtl.rst)) and spare-cell groups in the base layers for metal-only ECOs: 25 in each slice and 16 at the top, of 12 gates and a register each (specification, section "Spare cells", with their table in the integration notes) | 0x1CDEC001 | [Release 2.0 rebuild](runs/release_2_0.rst) |
 
 Releases 1.0 and 1.1 are rebuilt from their own commits (there, `make
 release-1.0-checksums` checks 1.0's GDS and DEF against
