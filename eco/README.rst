@@ -15,5 +15,21 @@ here the copy equals ``rtl/`` and ``tb/``, and the ECO stage, its sign-off
 (``make signoff-cdec_top-eco``) and its bench run (``make eco-bench``) stop
 at once, since there is no change to build.
 
+The patches here now are those of release 2.1. ``idcode_version.patch`` sets
+the version field of ``IDCODE`` (bits 31:28) to 0x2, and
+``idcode_version_bench.patch`` makes every ``IDCODE`` read of the top's
+testbench, the MBIST netlist bench and the TAP's unit bench expect
+0x2CDEC001. ``make bench-idcode-fail`` runs the patched testbench on release
+2.0's RTL and must see it fail on the ``IDCODE`` read.
+
+From release 2.0 the ECO stage builds a change from the spare cells of the
+routed top alone (specification, section "Spare cells"). It takes the
+changed register inputs from the new synthesis, joins each old input net with
+a term of existing nets by one or two spare gates of the nearest group within
+reach, and routes again only the nets that the change touches
+(``scripts/eco_spares.py``, ``flow/cdec_top_eco/eco.tcl``). No cell is
+added, removed, resized or moved.
+
 Release 1.1's change, the error counter's hold at 255, was kept here until
-release 2.0 took it into the RTL and the testbench (``runs/eco.rst``).
+release 2.0 took it into the RTL and the testbench (run record "Release 1.1
+ECO of the top").
