@@ -36,7 +36,8 @@ eco_synth_inputs = $(addprefix build/eco/src/,$(cdec_top_RTL)) $(wildcard $(dir 
   $(cdec_slice_views) flow/cdec_top/rtl.mk flow/cdec_top/config.mk flow/cdec_top_eco/config.mk \
   flow/cdec_top_eco/dump.tcl flow/cdec_top_eco/dump_synth.tcl $(TOOL_FILES)
 eco_layout_inputs = flow/cdec_top/config.mk flow/cdec_top/backend.mk flow/cdec_top_eco/config.mk \
-  flow/cdec_top_eco/eco.tcl flow/cdec_top_eco/dump.tcl scripts/eco_cone.py scripts/gds_fixed_dates.py \
+  flow/cdec_top_eco/eco.tcl flow/cdec_top_eco/dump.tcl scripts/eco_cone.py scripts/eco_spares.py scripts/eco_layers.py \
+  flow/cdec_top/spare_plan.tcl scripts/gds_fixed_dates.py \
   $(call results,cdec_slice)/6_final.gds $(addprefix $(call results,cdec_top)/,6_final.odb 6_final.sdc) \
   $(ECO_RESULTS)/1_synth_netlist.txt
 
@@ -61,6 +62,10 @@ $(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.sum
 	ln -s $(call results,cdec_top)/6_final.sdc $(ECO_RESULTS)/start.sdc
 	$(eco_flow) vars > $(ECO_BUILD)/layout.log 2>&1
 	$(eco_flow) run RUN_SCRIPT=$(ROOT)/flow/cdec_top_eco/eco.tcl >> $(ECO_BUILD)/layout.log 2>&1
+	. $(ECO_OBJECTS)/vars.sh && python3 scripts/eco_layers.py --lef $$TECH_LEF \
+	  --start $(call results,cdec_top)/6_final.def --eco $(ECO_RESULTS)/7_eco.def \
+	  --changes $(ECO_REPORTS)/7_eco_changes.txt > $(ECO_REPORTS)/7_eco_layers.txt
+	cat $(ECO_REPORTS)/7_eco_layers.txt >> $(ECO_BUILD)/layout.log
 	ln -s 7_eco.def $(ECO_RESULTS)/6_final.def
 	$(eco_flow) do-klayout_tech do-klayout do-gds-merged GDS_MERGED_FILE=$(ECO_RESULTS)/7_eco.gds >> $(ECO_BUILD)/layout.log 2>&1
 	rm -f $(ECO_RESULTS)/6_final.def
@@ -104,3 +109,58 @@ runs/cdec_top_eco_detail.png: $(ECO_BUILD)/layout.done scripts/eco_picture.tcl
 	    printf "rectangle %d,%d %d,%d ", x0 - 2, y0 - 2, x1 + 2, y1 + 2 }' $(ECO_BUILD)/detail.boxes) && \
 	convert $(ECO_BUILD)/detail.png -fill none -stroke red -strokewidth 2 -draw "$$draw" -colors 64 PNG8:$@
 endif
+
+# Release 2.0 must still build file for file: its GDS and DEF against the
+# checksums of its release run's build (runs/release_2_0.sha256, written by
+# sha256sum in that run's build/flow).
+.PHONY: release-2.0-checksums release-2.0-checksums-fail
+release-2.0-checksums: $(BUILD)/cdec_slice/final.done $(BUILD)/cdec_top/final.done
+	cd $(BUILD) && sha256sum --check --strict $(ROOT)/runs/release_2_0.sha256
+
+# A list with one checksum changed must fail.
+release-2.0-checksums-fail: $(BUILD)/cdec_slice/final.done $(BUILD)/cdec_top/final.done
+	mkdir -p $(ROOT)/build/own_checks/release_checksums
+	sed -f tests/cases/release_checksum_changed.sed runs/release_2_0.sha256 \
+	  > $(ROOT)/build/own_checks/release_checksums/changed.sha256
+	if cd $(BUILD) && sha256sum --check --strict $(ROOT)/build/own_checks/release_checksums/changed.sha256 \
+	    > $(ROOT)/build/own_checks/release_checksums/check.log 2>&1; then \
+	  echo "release-2.0-checksums: the changed list passed"; exit 1; \
+	fi
+	grep -x 'cdec_slice/results/asap7/cdec_slice/base/6_final.gds: FAILED' \
+	  $(ROOT)/build/own_checks/release_checksums/check.log
+
+# The patched testbench on release 2.0's RTL must fail its tap run on the
+# first IDCODE read (0x1CDEC001 read where 0x2CDEC001 is expected). Any other
+# end, a build error or a crash among them, fails the target.
+IDCODE_FAIL := build/eco_idcode_fail
+idcode_fail_design = python3 -c 'import json, sys; prefix = sys.argv[1]; \
+  design = json.load(open("designs/cdec_top.json")); \
+  design["files"] = [prefix + name for name in design["files"]]; \
+  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+  runs = [run for run in design["bench"]["plusargs"] if run == "+test=tap"]; \
+  assert len(runs) == 1, "no single tap run"; \
+  design["bench"]["plusargs"] = runs; json.dump(design, sys.stdout, indent=2)' $(1)
+
+.PHONY: bench-idcode-fail
+bench-idcode-fail:
+	rm -rf $(ROOT)/$(IDCODE_FAIL)
+	mkdir -p $(ROOT)/$(IDCODE_FAIL)/src
+	cp -r rtl tb $(ROOT)/$(IDCODE_FAIL)/src/
+	patch -p1 -s --no-backup-if-mismatch -d $(ROOT)/$(IDCODE_FAIL)/src < eco/idcode_version_bench.patch
+	grep -q "IDCODE = 32'h2CDEC001" $(ROOT)/$(IDCODE_FAIL)/src/tb/cdec_top_tb.sv
+	grep -q "32'h1CDE_C001" $(ROOT)/$(IDCODE_FAIL)/src/rtl/cdec_tap.sv
+	$(call idcode_fail_design,$(IDCODE_FAIL)/src/) > $(ROOT)/$(IDCODE_FAIL)/design.json
+	sed "s#^design = .*#name = \"cdec_top-idcode-fail\"\ndesign = \"$(IDCODE_FAIL)/design.json\"#" \
+	  signoff/cdec_top.toml > $(ROOT)/$(IDCODE_FAIL)/config.toml
+	grep -q '^design = "$(IDCODE_FAIL)/design.json"' $(ROOT)/$(IDCODE_FAIL)/config.toml
+	signoff run $(IDCODE_FAIL)/config.toml --only design,bench -j 4 \
+	  --out $(IDCODE_FAIL)/signoff > $(ROOT)/$(IDCODE_FAIL)/signoff.out 2>&1; \
+	  echo $$? > $(ROOT)/$(IDCODE_FAIL)/signoff.status
+	cat $(ROOT)/$(IDCODE_FAIL)/signoff.out
+	test "$$(cat $(ROOT)/$(IDCODE_FAIL)/signoff.status)" = 1
+	grep -q '^PASS  design' $(ROOT)/$(IDCODE_FAIL)/signoff.out
+	grep -q '^FAIL  bench' $(ROOT)/$(IDCODE_FAIL)/signoff.out
+	grep -h 'IDCODE\|^BENCH ' $(ROOT)/$(IDCODE_FAIL)/signoff/bench/run.*.log | head -5
+	grep -q '^BENCH FAIL: test=tap' $(ROOT)/$(IDCODE_FAIL)/signoff/bench/run.*.log
+	grep -q 'IDCODE 1cdec001 read after power-up, not 2cdec001' $(ROOT)/$(IDCODE_FAIL)/signoff/bench/run.*.log
+	@echo "bench-idcode-fail: the patched testbench fails on release 2.0's RTL as it must"

@@ -246,28 +246,8 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--database", required=True, help="dump of the routed database")
-    parser.add_argument("--synthesis", required=True, help="dump of the new synthesis")
-    parser.add_argument("--tcl", required=True, help="edit script to write")
-    parser.add_argument("--report", required=True, help="JSON report to write")
-    parser.add_argument("--prefix", default="eco_", help="prefix of new cells and nets")
-    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the cells")
-    parser.add_argument("--ignore", action="append", default=[],
-                        help="INST/PIN or port pattern that the layout rewires on purpose (scan)")
-    arguments = parser.parse_args()
-
-    database = Netlist(arguments.database)
-    synthesis = Netlist(arguments.synthesis)
-    masters = {cell["master"] for netlist in (database, synthesis) for cell in netlist.insts.values()
-               if cell["kind"] in ("comb", "buf")}
-    functions = Functions(arguments.liberty, masters)
-
-    def ignored(name):
-        return any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.ignore)
-
-    # changed endpoints: register and macro inputs, output ports
+def changed_endpoints(database, synthesis, functions, ignored):
+    """Register and macro inputs and output ports whose function differs."""
     changed = []
     restructured = []
     for inst, cell in sorted(synthesis.insts.items()):
@@ -300,6 +280,31 @@ def main():
                 restructured.append(port)
             else:
                 changed.append(("port", port, ""))
+    return changed, restructured
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--database", required=True, help="dump of the routed database")
+    parser.add_argument("--synthesis", required=True, help="dump of the new synthesis")
+    parser.add_argument("--tcl", required=True, help="edit script to write")
+    parser.add_argument("--report", required=True, help="JSON report to write")
+    parser.add_argument("--prefix", default="eco_", help="prefix of new cells and nets")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the cells")
+    parser.add_argument("--ignore", action="append", default=[],
+                        help="INST/PIN or port pattern that the layout rewires on purpose (scan)")
+    arguments = parser.parse_args()
+
+    database = Netlist(arguments.database)
+    synthesis = Netlist(arguments.synthesis)
+    masters = {cell["master"] for netlist in (database, synthesis) for cell in netlist.insts.values()
+               if cell["kind"] in ("comb", "buf")}
+    functions = Functions(arguments.liberty, masters)
+
+    def ignored(name):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.ignore)
+
+    changed, restructured = changed_endpoints(database, synthesis, functions, ignored)
     if not changed:
         sys.exit("eco_cone: no register, macro input or output differs")
 

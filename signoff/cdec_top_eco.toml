@@ -7,27 +7,26 @@ synth = "build/flow/cdec_top_eco/results/asap7/cdec_top/base/1_2_yosys.v"
 def = "build/flow/cdec_top_eco/results/asap7/cdec_top/base/7_eco.def"
 gds = "build/flow/cdec_top_eco/results/asap7/cdec_top/base/7_eco.gds"
 
-# The except list and the targets below are those of release 1.1's change on
-# release 1.0's signed-off top. A new change in eco/ sets its own from its cone.
-# The three gates that fed only the old next state of error_count_gray[7] are
-# removed.
+# Release 2.1 on release 2.0's routed top: a metal-only change on spare
+# cells, so every base layer, the placement, the clock tree and the pins stay,
+# and the change routes on M1 to M5 with their vias alone.
 [frozen]
 start = "build/flow/cdec_top/results/asap7/cdec_top/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_12157_", "_12158_", "_12159_"]
-reason = "the gates of the old next state of error_count_gray[7], left without a load by the change"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
-# Targets from the synthesized cone of error_count_gray[7]: 10 of its gates
-# have no net of equal function in 1.0's database, and 3 gates of 1.0 lose
-# their only load. Their pins touch 33 nets; the router may move up to 7
-# neighbours aside.
+# Targets from the change's plan: the IDCODE version moves bit 28's captured
+# value from 1 to 0 and bit 29's from 0 to 1. Each is the old next state of its
+# register joined with the Capture-DR decode of IDCODE by one spare gate (an
+# AND2 and an AO22 of one group). Their pins touch five nets of 2.0's top, the
+# group's tie net, its tie-high output and the two new outputs.
 [[goal]]
 figure = "cells_added"
-max = 10
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 3
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -39,4 +38,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 9

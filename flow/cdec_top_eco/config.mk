@@ -1,4 +1,4 @@
-# Release 1.1 top: release 1.0's settings on the patched RTL copy
+# ECO top: the routed top's settings on the patched RTL copy
 include $(dir $(DESIGN_CONFIG))/../cdec_top/config.mk
 
 export VERILOG_FILES = $(addprefix $(PROJECT)/build/eco/src/,$(cdec_top_RTL))
