@@ -93,14 +93,13 @@ endif
 
 include $(ROOT)/checks_eco.mk
 
-# Picture of the ECO's corner of the routed top, the new cells outlined in
-# red. The area is release 1.1's, and the picture stays that of release 1.1
-# until a change in eco/ is drawn.
+# Picture of the ECO's corner of the routed top, the spare cells that the
+# change uses outlined in red, with the TAP's data registers below them.
 ifneq ($(ECO_PATCHES),)
-eco_picture_area := 58 170 116 200
+eco_picture_area := 52 176 70 194
 runs/cdec_top_eco_detail.png: $(ECO_BUILD)/layout.done scripts/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_VARS=$(ECO_OBJECTS)/vars.tcl PICTURE_DEF=$(ECO_RESULTS)/7_eco.def \
-	  PICTURE_AREA="$(eco_picture_area)" PICTURE_PNG=$(ECO_BUILD)/detail.png PICTURE_BOXES=$(ECO_BUILD)/detail.boxes \
+	  PICTURE_AREA="$(eco_picture_area)" PICTURE_CELLS=$(ECO_REPORTS)/7_eco_spares_used.tsv PICTURE_PNG=$(ECO_BUILD)/detail.png PICTURE_BOXES=$(ECO_BUILD)/detail.boxes \
 	  openroad -exit -no_init scripts/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1
 	size=$$(identify -format '%w %h' $(ECO_BUILD)/detail.png) && \
 	draw=$$(awk -v area="$(eco_picture_area)" -v size="$$size" 'BEGIN { split(area, a); split(size, s) } \
