@@ -7,7 +7,8 @@ arcs that both have, how far the delay and constraint tables moved. A table is
 summed up by the mean of its values: the two releases' tables may have other
 index points, so the figure is a guide, not a point-by-point difference. For
 each constraint file it counts the commands that only one release has, by
-command name.
+command name. Every other view is compared file by file: the same bytes, or the
+lines that only one release has (the size, for a binary file).
 """
 
 import argparse
@@ -183,6 +184,31 @@ def compare_sdc(old_path, new_path):
           f"only in the new")
 
 
+# views other than Liberty and SDC, by their file names in the level's folder
+TEXT_VIEWS = (".v", ".def", ".spef", ".lef", ".tsv")
+
+
+def compare_files(old_folder, new_folder):
+    old_names = {path.name for path in old_folder.iterdir() if path.is_file() and path.suffix != ".lib"}
+    new_names = {path.name for path in new_folder.iterdir() if path.is_file() and path.suffix != ".lib"}
+    if not old_names or old_names != new_names:
+        raise ViewError(f"view files differ, only in the old: {' '.join(sorted(old_names - new_names)) or 'none'}, "
+                        f"only in the new: {' '.join(sorted(new_names - old_names)) or 'none'}")
+    for name in sorted(old_names):
+        old_bytes = (old_folder / name).read_bytes()
+        new_bytes = (new_folder / name).read_bytes()
+        if old_bytes == new_bytes:
+            print(f"{name}: the same file, {len(new_bytes):,} bytes")
+        elif name.endswith(TEXT_VIEWS):
+            old_lines = Counter(old_bytes.decode().splitlines())
+            new_lines = Counter(new_bytes.decode().splitlines())
+            print(f"{name}: {sum(old_lines.values()):,} -> {sum(new_lines.values()):,} lines, "
+                  f"{sum((old_lines - new_lines).values()):,} only in the old, "
+                  f"{sum((new_lines - old_lines).values()):,} only in the new")
+        else:
+            print(f"{name}: differs, {len(old_bytes):,} -> {len(new_bytes):,} bytes")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("old", type=Path, help="the earlier release's hand-off folder of the level")
@@ -203,6 +229,7 @@ def main():
             raise ViewError(f"constraint files differ: {[p.name for p in old_sdc]} and {[p.name for p in new_sdc]}")
         for old_path, new_path in zip(old_sdc, new_sdc):
             compare_sdc(old_path, new_path)
+        compare_files(args.old, args.new)
     except (ViewError, OSError, ValueError) as error:
         print(f"view_compare: FAIL {error}")
         return 1
