@@ -14,13 +14,17 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="the kit's RVT cell models")
     parser.add_argument("--netlist", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--timed", action="store_true",
+                        help="copy each RVT model whole, specify block included, for annotated delays")
     arguments = parser.parse_args()
 
     # ports and directions of each RVT model
     models = {}
+    bodies = {}
     for path in arguments.models:
         text = Path(path).read_text(errors="replace")
         for match in re.finditer(r"\bmodule\s+(\w+)_ASAP7_75t_R\s*\(([^)]*)\)\s*;(.*?)endmodule", text, re.S):
+            bodies[match.group(1)] = match.group(0)
             directions = {}
             for kind, names in re.findall(r"\b(input|output)\b([^;]*);", match.group(3)):
                 for name in re.findall(r"\w+", names):
@@ -42,6 +46,11 @@ def main():
     with open(arguments.out, "w") as out:
         out.write("// Written by scripts/cell_variants.py: LVT and SLVT cells as their RVT models\n")
         for cell, vt in sorted(used):
+            if arguments.timed:
+                # The annotated delays and checks act on the specify block of the copy.
+                body = bodies[cell].replace(f"{cell}_ASAP7_75t_R", f"{cell}_ASAP7_75t_{vt}", 1)
+                out.write(f"\n{body}\n")
+                continue
             ports, directions = models[cell]
             out.write(f"\nmodule {cell}_ASAP7_75t_{vt} ({', '.join(ports)});\n")
             for port in ports:
