@@ -27,16 +27,35 @@ module mbist_netlist_tb;
   wire  tdo;
   wire  l2_ready;
 
+  function automatic int plusarg_int(string name, int fallback);
+    int value = fallback;
+    void'($value$plusargs({name, "=%d"}, value));
+    return value;
+  endfunction
+
+  // Clock periods and the core clock's first edge can be moved for the
+  // timed runs, which hold clk low until the netlist has settled.
+  int clk_period_ps = plusarg_int("clk_ps", CLK_PERIOD_PS);
+  int clk_start_ps = plusarg_int("clk_start_ps", 0);
+  int tck_period_ps = plusarg_int("tck_ps", int'(TCK_PERIOD * 1000.0));
+  realtime tck_period = tck_period_ps * 1ps;
+
   // Whole picoseconds for each phase, because half of 943 ps would round to
-  // 472 ps at this precision and give a 944 ps period.
-  always begin
-    #((CLK_PERIOD_PS - CLK_PERIOD_PS / 2) * 1ps);
-    clk = 1'b1;
-    #((CLK_PERIOD_PS / 2) * 1ps);
-    clk = 1'b0;
+  // 472 ps at this precision and give a 944 ps period. Clearing clk_enable
+  // holds clk low.
+  bit clk_enable = 1'b1;
+
+  initial begin
+    #(clk_start_ps * 1ps);
+    forever begin
+      #((clk_period_ps - clk_period_ps / 2) * 1ps);
+      clk = clk_enable;
+      #((clk_period_ps / 2) * 1ps);
+      clk = 1'b0;
+    end
   end
 
-  always #(TCK_PERIOD / 2) tck = ~tck;
+  always #(tck_period / 2) tck = ~tck;
 
   // L2 idle, every ROP port ready, scan off
   cdec_top dut (
@@ -141,7 +160,7 @@ module mbist_netlist_tb;
 
   // tck edges from the one that left Update-DR of MBIST_START
   function automatic int edges_after_start(realtime when);
-    return int'((when - start_time) / TCK_PERIOD);
+    return int'((when - start_time) / tck_period);
   endfunction
 
   // Expected results: the reference model's signatures, and for a macro whose
@@ -216,7 +235,7 @@ module mbist_netlist_tb;
     wait_clk(RESET_CYCLES);
     @(negedge clk);
     rst_n = 1'b1;
-    #(2 * TCK_PERIOD);
+    #(2 * tck_period);
     @(negedge tck);
     trst_n = 1'b1;
     tap_reset_by_tms();
@@ -376,7 +395,7 @@ module mbist_netlist_tb;
     ready_expected = 1'b1;
     ready_watch = 1'b1;
     tap_ir(IR_MBIST_RESULT);
-    watch_end = start_time + 3 * RUN_CYCLES * CLK_PERIOD_PS / 1000.0;
+    watch_end = start_time + 3 * RUN_CYCLES * clk_period_ps / 1000.0;
     while ($realtime < watch_end) begin
       tap_dr(45, '0, value);
       scans++;
@@ -423,6 +442,58 @@ module mbist_netlist_tb;
     end
   endtask
 
+  // Every data register read at Capture-DR and shifted through from tdi to
+  // tdo, and the writable ones read back after Update-DR. PAD bits follow
+  // each register, so the first PAD bits shifted in must come out at its end.
+  localparam int PAD = 16;
+  localparam logic [PAD-1:0] PAD_PATTERN = 16'hA5C3;
+
+  task automatic register_access(string name, logic [3:0] code, int length, logic [63:0] written,
+                                 logic [63:0] expected);
+    logic [63:0] value;
+    logic [63:0] mask;
+    tap_ir(code);
+    tap_dr(length + PAD, (written << PAD) | 64'(PAD_PATTERN), value);
+    mask = (64'd1 << length) - 1;
+    $display("mbist_netlist: %s reads 0x%0h, then 0x%0h after its %0d bits", name, value & mask,
+             (value >> length) & 64'hFFFF, length);
+    if ((value & mask) !== (expected & mask)) begin
+      error($sformatf("%s reads 0x%0h, expected 0x%0h", name, value & mask, expected & mask));
+    end
+    if (((value >> length) & 64'hFFFF) !== 64'(PAD_PATTERN)) begin
+      error($sformatf("%s shifted 0x%0h through from tdi, expected 0x%0h", name, (value >> length) & 64'hFFFF,
+                      PAD_PATTERN));
+    end
+  endtask
+
+  task automatic run_registers();
+    localparam logic [3:0] IR_ERROR_COUNT = 4'b0110;
+    localparam logic [3:0] IR_BYPASS = 4'b1111;
+    localparam logic [3:0] IR_UNUSED = 4'b0111;
+    register_access("IDCODE", IR_IDCODE, 32, 64'h0, 64'(IDCODE));
+    register_access("BYPASS", IR_BYPASS, 1, 64'h1, 64'h0);
+    register_access("BYPASS (code 0111)", IR_UNUSED, 1, 64'h1, 64'h0);
+
+    // test_mode reaches core registers without a synchronizer and must not
+    // change while clk runs, so clk stops around its updates as in a tester.
+    @(negedge clk);
+    clk_enable = 1'b0;
+    register_access("TEST_MODE", IR_TEST_MODE, 1, 64'h1, 64'h0);
+    register_access("TEST_MODE", IR_TEST_MODE, 1, 64'h0, 64'h1);
+    register_access("TEST_MODE", IR_TEST_MODE, 1, 64'h0, 64'h0);
+    #(2 * tck_period);
+    clk_enable = 1'b1;
+
+    register_access("MBIST_SELECT", IR_MBIST_SELECT, 4, 64'hA, 64'h0);
+    register_access("MBIST_SELECT", IR_MBIST_SELECT, 4, 64'h5, 64'hA);
+    register_access("MBIST_SELECT", IR_MBIST_SELECT, 4, 64'h0, 64'h5);
+    register_access("MBIST_SELECT", IR_MBIST_SELECT, 4, 64'h0, 64'h0);
+    register_access("MBIST_START", IR_MBIST_START, 1, 64'h0, 64'h0);
+    register_access("MBIST_RESULT", IR_MBIST_RESULT, 45, 64'h1FFF_FFFF_FFFF, 64'h0);
+    register_access("ERROR_COUNT", IR_ERROR_COUNT, 8, 64'hFF, 64'h0);
+    register_access("IDCODE", IR_IDCODE, 32, 64'hFFFF_FFFF, 64'(IDCODE));
+  endtask
+
   string scenario = "signatures";
 
   initial begin
@@ -436,6 +507,7 @@ module mbist_netlist_tb;
       "done_edge":  run_done_edge();
       "core_reset": run_core_reset();
       "test_mode":  run_test_mode();
+      "registers":  run_registers();
       default: begin
         error($sformatf("no scenario '%s'", scenario));
       end

@@ -77,6 +77,17 @@ module scan_shift_tb;
   int          pattern_bits;
   int          errors = 0;
 
+  // The shift clock's period can be set for the timed runs (+shift_ps). The
+  // strobe is 1 ns before the rising edge, or a tenth of a shorter period.
+  function automatic realtime shift_period_given();
+    int shift_ps = int'(PERIOD * 1000.0);
+    void'($value$plusargs("shift_ps=%d", shift_ps));
+    return shift_ps * 1ps;
+  endfunction
+
+  realtime shift_period = shift_period_given();
+  realtime strobe_lead = shift_period / 10 < 1.0 ? shift_period / 10 : 1.0;
+
   logic stream [CHAINS][];
 
 `ifdef SCAN_SHIFT_TOP
@@ -188,7 +199,7 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = cycle < pattern_bits ? stream[chain][cycle] : 1'b0;
       end
-      #(PERIOD / 2 - 1.0);
+      #(shift_period / 2 - strobe_lead);
       for (int chain = 0; chain < CHAINS; chain++) begin
         int index;
         logic want;
@@ -208,9 +219,9 @@ module scan_shift_tb;
           errors++;
         end
       end
-      #1.0;
+      #(strobe_lead);
       clk = 1'b1;
-      #(PERIOD / 2);
+      #(shift_period / 2);
     end
 
     // a chain whose output never toggled fails, whatever it matched
