@@ -63,18 +63,21 @@ atpg-cdec_slice: $(ATPG_OUT)/atpg
 # held at 1 as the TEST_MODE instruction leaves it (its flop's QN at 0), and
 # trst_n is held high. The TAP's other flops hold unknown values, since tck
 # is stopped, and the reset pipeline settles at its constant input.
+# $(1): output folder, $(2): top netlist, $(3): slice netlist
 ATPG_TOP_STATES := --state 'u_tap.test_mode$$_DFFE_PN0P_:QN=0'
+define atpg_top
+	rm -rf $(1)
+	mkdir -p $(1)
+	echo $(2) $(3) > $(1)/netlists.txt
+	sha256sum $(2) $(3)
+	$(atpg_model) --netlist $(2) --netlist $(3) --top cdec_top --clock tck $(ATPG_TOP_STATES) --out $(1)/model.txt
+	$(atpg_run) --hold trst_n=1 --model $(1)/model.txt --out $(1) > $(1)/atpg.log || { cat $(1)/atpg.log; exit 1; }
+	cat $(1)/atpg.log
+	$(ATPG_OUT)/atpg --hold scan_en=0 --hold rst_n=1 --hold trst_n=1 --model $(1)/model.txt --check $(1)/patterns.txt
+endef
+
 atpg-cdec_top: $(ATPG_OUT)/atpg
-	rm -rf $(ATPG_OUT)/cdec_top
-	mkdir -p $(ATPG_OUT)/cdec_top
-	sha256sum $(ATPG_NETLIST_cdec_top) $(ATPG_NETLIST_cdec_slice)
-	$(atpg_model) --netlist $(ATPG_NETLIST_cdec_top) --netlist $(ATPG_NETLIST_cdec_slice) --top cdec_top \
-	  --clock tck $(ATPG_TOP_STATES) --out $(ATPG_OUT)/cdec_top/model.txt
-	$(atpg_run) --hold trst_n=1 --model $(ATPG_OUT)/cdec_top/model.txt --out $(ATPG_OUT)/cdec_top \
-	  > $(ATPG_OUT)/cdec_top/atpg.log || { cat $(ATPG_OUT)/cdec_top/atpg.log; exit 1; }
-	cat $(ATPG_OUT)/cdec_top/atpg.log
-	$(ATPG_OUT)/atpg --hold scan_en=0 --hold rst_n=1 --hold trst_n=1 --model $(ATPG_OUT)/cdec_top/model.txt \
-	  --check $(ATPG_OUT)/cdec_top/patterns.txt
+	$(call atpg_top,$(ATPG_OUT)/cdec_top,$(ATPG_NETLIST_cdec_top),$(ATPG_NETLIST_cdec_slice))
 
 # Both levels' stuck-at runs take most of an hour together, so make signoff
 # starts them on the flow's final netlists once both levels are routed, beside
