@@ -236,7 +236,11 @@ module mbist_netlist_tb;
     @(negedge clk);
     rst_n = 1'b1;
     #(2 * tck_period);
+
+    // trst_n rises in the middle of the low phase of tck, clear of the
+    // removal and recovery windows of the TAP's flops on either edge.
     @(negedge tck);
+    #(tck_period / 4);
     trst_n = 1'b1;
     tap_reset_by_tms();
 

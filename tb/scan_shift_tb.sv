@@ -129,6 +129,10 @@ module scan_shift_tb;
     logic [31:0] unused;
     logic [31:0] captured;
     repeat (2) tap_step(1'b1, 1'b0, unused[0]);
+
+    // trst_n rises a quarter period after the rising edge of tck, clear of
+    // the TAP flops' removal and recovery windows.
+    #(TCK_PERIOD / 4);
     trst_n = 1'b1;
     repeat (5) tap_step(1'b1, 1'b0, unused[0]);
     tap_step(1'b0, 1'b0, unused[0]);
