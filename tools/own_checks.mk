@@ -63,3 +63,6 @@ atpg-capture-fail:
 	  echo "atpg_capture: the changed gate passed"; exit 1; \
 	fi
 	grep -q '^atpg_capture: FAIL$$' $(ROOT)/build/own_checks/atpg/capture_fail/sim.log
+
+# Timed simulation of the final netlists
+include $(ROOT)/tools/sdf_sim.mk
