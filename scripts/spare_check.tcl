@@ -1,6 +1,7 @@
 # Holds a routed level's spare-cell groups to its plan and to its placed DEF.
 # Run in openroad with SPARE_PLAN, SPARE_VARS, SPARE_DEF (routed),
-# SPARE_PLACED_DEF and SPARE_TABLE.
+# SPARE_PLACED_DEF and SPARE_TABLE. After a metal-only ECO, SPARE_USED is the
+# ECO's table of the spares that it used.
 
 set failures 0
 proc fail { message } {
@@ -45,6 +46,45 @@ foreach region $spare_regions {
 if { $planned_groups == 0 } {
   puts "FAIL the plan $::env(SPARE_PLAN) places no group"
   exit 1
+}
+
+# Spares used by an ECO: spare, group, kind, output net, input pins with their
+# nets (PIN=NET), and the register pin that the output feeds
+set used_table [dict create]
+if { [info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne "" } {
+  if { ![file readable $::env(SPARE_USED)] || [file size $::env(SPARE_USED)] == 0 } {
+    puts "FAIL SPARE_USED: $::env(SPARE_USED) is missing or empty"
+    exit 1
+  }
+  set channel [open $::env(SPARE_USED)]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  if { [lindex $lines 0] ne "spare\tgroup\tkind\toutput_net\tinput_nets\tregister" } {
+    puts "FAIL SPARE_USED: $::env(SPARE_USED) has no header spare, group, kind, output_net, input_nets, register"
+    exit 1
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line "\t"]
+    lassign $fields name group kind output input_nets register
+    set inputs [dict create]
+    set readable [expr { [llength $fields] == 6 && $name ne "" && $output ne "" }]
+    foreach pair [split $input_nets " "] {
+      if { ![regexp {^([^=]+)=(.+)$} $pair -> pin net] || [dict exists $inputs $pin] } {
+        set readable 0
+        continue
+      }
+      dict set inputs $pin $net
+    }
+    if { !$readable || [dict size $inputs] == 0 || [dict exists $used_table $name] } {
+      puts "FAIL SPARE_USED: the row '$line' cannot be read"
+      exit 1
+    }
+    dict set used_table $name [dict create group $group kind $kind output $output inputs $inputs register $register]
+  }
+  if { [dict size $used_table] == 0 } {
+    puts "FAIL SPARE_USED: $::env(SPARE_USED) lists no spare"
+    exit 1
+  }
 }
 
 # cells of a group: name suffix, master and kind
@@ -145,13 +185,108 @@ set tied 0
 set inputs 0
 set open 0
 set outputs 0
+set tie_feeds 0
 set used [dict create]
+set partial [dict create]
+set unlisted ""
+if { [dict size $used_table] > 0 } {
+  set unlisted {, and SPARE_USED does not list $name}
+}
 proc other_pins { net } {
   return [expr { [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] }]
 }
+
+# An input pin that the used table puts on this net
+proc listed_input { iterm net } {
+  global used_table
+  set name [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  return [expr { [[$iterm getMTerm] getIoType] eq "INPUT" && [dict exists $used_table $name inputs $pin]
+                 && [dict get $used_table $name inputs $pin] eq [$net getName] }]
+}
+
+# Each used spare must have its pins on exactly the nets of its row, one
+# driver on its output net, and the row's register pin among the loads.
+dict for { name row } $used_table {
+  if { ![dict exists $spares $name] } {
+    fail "$name of SPARE_USED is not a spare cell of the level"
+    continue
+  }
+  regexp {^(spare_g[0-9][0-9])_(.+)$} $name -> prefix suffix
+  set kind [lindex [dict get $plan_cells $suffix] 1]
+  if { [dict get $row group] ne $prefix || [dict get $row kind] ne $kind } {
+    fail "$name is a $kind of $prefix, SPARE_USED gives a [dict get $row kind] of [dict get $row group]"
+  }
+  dict set used $prefix 1
+  dict lappend partial $prefix $suffix
+  set inst [dict get $spares $name]
+  set expected [dict get $row inputs]
+  set wired {}
+  set output_net NULL
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pin [$mterm getName]
+    set net [$iterm getNet]
+    set on [expr { $net eq "NULL" ? "no net" : "net [$net getName]" }]
+    if { [$mterm getIoType] eq "INPUT" } {
+      if { ![dict exists $expected $pin] } {
+        fail "input $pin of $name is on $on, SPARE_USED gives no net"
+        continue
+      }
+      set want [dict get $expected $pin]
+      dict unset expected $pin
+    } else {
+      set want [dict get $row output]
+      set output_net $net
+    }
+    if { $net eq "NULL" || [$net getName] ne $want } {
+      fail "[string tolower [$mterm getIoType]] $pin of $name is on $on, SPARE_USED gives $want"
+      set output_net NULL
+      continue
+    }
+    lappend wired $pin=$want
+  }
+  foreach pin [dict keys $expected] {
+    fail "SPARE_USED gives $name an input $pin that its master does not have"
+  }
+  if { $output_net eq "NULL" } {
+    continue
+  }
+  set loads {}
+  set drivers 0
+  foreach other [$output_net getITerms] {
+    if { [[$other getMTerm] getIoType] eq "INPUT" } {
+      lappend loads [[$other getInst] getName]/[[$other getMTerm] getName]
+    } else {
+      incr drivers
+    }
+  }
+  foreach bterm [$output_net getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" } {
+      lappend loads [$bterm getName]
+    } else {
+      incr drivers
+    }
+  }
+  if { $drivers != 1 } {
+    fail "net [$output_net getName] of $name has $drivers drivers"
+  }
+  set register [dict get $row register]
+  if { [llength $loads] == 0 } {
+    fail "output of $name drives nothing"
+  } elseif { $register ne "" && $register ni $loads } {
+    fail "$register is not on net [$output_net getName] of $name"
+  }
+  puts "used spare: $name in $prefix, [join $wired { }], loads [join $loads { }]"
+}
+
+# unused spares
 dict for { name inst } $spares {
   regexp {^(spare_g[0-9][0-9])_(.+)$} $name -> prefix suffix
-  if { $suffix eq "tielo" } {
+  if { $suffix eq "tielo" || [dict exists $used_table $name] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -164,7 +299,7 @@ dict for { name inst } $spares {
     if { [$mterm getIoType] eq "INPUT" } {
       incr inputs
       if { $net eq "NULL" } {
-        fail "input $pin of $name is not tied (no net)"
+        fail "input $pin of $name is not tied (no net)[subst $unlisted]"
         dict set used $prefix 1
         continue
       }
@@ -182,27 +317,46 @@ dict for { name inst } $spares {
            && [regexp $tie_pattern [$driver_master getName]] } {
         incr tied
       } else {
-        fail "input $pin of $name is on net [$net getName], driven by [llength $drivers] cell pins and [llength [$net getBTerms]] ports, not by one tie cell"
+        fail "input $pin of $name is on net [$net getName], driven by [llength $drivers] cell pins and [llength [$net getBTerms]] ports, not by one tie cell[subst $unlisted]"
         dict set used $prefix 1
       }
+      continue
+    }
+    incr outputs
+    if { $net eq "NULL" || [other_pins $net] == 0 } {
+      incr open
+      continue
+    }
+
+    # A group's tie cell may feed the inputs that the used table puts on its net.
+    set feeds 0
+    foreach other [$net getITerms] {
+      if { $other ne $iterm && [listed_input $other $net] } {
+        incr feeds
+      }
+    }
+    if { [regexp $tie_pattern [[$inst getMaster] getName]] && [llength [$net getBTerms]] == 0
+         && $feeds == [other_pins $net] } {
+      incr tie_feeds
+      puts "tie output: $name drives net [$net getName] to $feeds used spare inputs"
     } else {
-      incr outputs
-      if { $net eq "NULL" || [other_pins $net] == 0 } {
-        incr open
-      } else {
-        fail "output $pin of $name is on net [$net getName] with [other_pins $net] other pins"
-        dict set used $prefix 1
-      }
+      fail "output $pin of $name is on net [$net getName] with [other_pins $net] other pins[subst $unlisted]"
+      dict set used $prefix 1
     }
   }
 }
+if { [dict size $used_table] > 0 } {
+  puts "used spares: [dict size $used_table] of [dict size $spares] in [dict size $partial] groups, as SPARE_USED lists"
+}
 puts "tied inputs: $tied of $inputs"
-puts "unconnected outputs: $open of $outputs"
+puts "unconnected outputs: $open of $outputs[expr { $tie_feeds > 0 ? ", $tie_feeds tie outputs feeding used spares" : "" }]"
 set spare_registers [expr { [dict exists $present dff] ? [llength [dict get $present dff]] : 0 }]
 puts "spare registers: $spare_registers, every pin on a tie net (counted in the tied inputs), so none is on a scan chain"
 
-# full groups and their centres
+# Full groups and their centres. A group with a used spare is partial, and
+# its row of the group table lists only the cells left free.
 set full {}
+set present_groups {}
 set table {}
 set rows_by_y [dict create]
 foreach row [$block getRows] {
@@ -240,15 +394,22 @@ for { set group 0 } { $group < $planned_groups } { incr group } {
   set center_y [expr { ($y0 + $y1) / 2.0 }]
   set orient [expr { [dict exists $rows_by_y $y0] ? $def_orient([dict get $rows_by_y $y0]) : "none" }]
   set names {}
+  set taken [expr { [dict exists $partial $prefix] ? [dict get $partial $prefix] : {} }]
   foreach entry [lsort -integer -index 0 $order] {
-    lappend names [lindex $entry 1]
+    if { [lindex $entry 1] ni $taken } {
+      lappend names [lindex $entry 1]
+    }
   }
   lappend table [list $prefix [expr { $center_x / $dbu }] [expr { $center_y / $dbu }] $orient [join $names " "]]
+  lappend present_groups [list $prefix $center_x $center_y]
   if { $complete && ![dict exists $used $prefix] } {
     lappend full [list $prefix $center_x $center_y]
   }
 }
 puts "full groups: [llength $full] of $planned_groups"
+dict for { prefix taken } $partial {
+  puts "partial group: $prefix, [llength $taken] of [dict size $plan_cells] cells used ([join $taken { }])"
+}
 
 set channel [open $::env(SPARE_TABLE) w]
 puts $channel "group\tx_um\ty_um\trow\tcells"
@@ -303,39 +464,71 @@ if { [llength $registers] == 0 } {
   fail "no registers found"
 }
 
-# distance to the nearest full group
+# Distance from each register to the nearest full group. Once an ECO has
+# used a group, registers near it can lie beyond the reach of every full
+# group. They are listed, and fail only when no group of the plan, full or
+# partial, lies within the reach, since the groups' places still hold.
+proc nearest_group { x y groups } {
+  set nearest inf
+  set nearest_prefix ""
+  foreach group $groups {
+    lassign $group prefix center_x center_y
+    set distance [expr { abs($x - $center_x) + abs($y - $center_y) }]
+    if { $distance < $nearest } {
+      set nearest $distance
+      set nearest_prefix $prefix
+    }
+  }
+  return [list $nearest $nearest_prefix]
+}
 if { [llength $full] == 0 } {
   fail "no full group"
 } elseif { [llength $registers] > 0 } {
   set worst -1
-  set farther 0
+  set farther {}
+  set beyond 0
   set reach [expr { $spare_reach * $dbu }]
   foreach inst $registers {
     set box [$inst getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
-    set nearest inf
-    foreach group $full {
-      lassign $group prefix center_x center_y
-      set distance [expr { abs($x - $center_x) + abs($y - $center_y) }]
-      if { $distance < $nearest } {
-        set nearest $distance
-        set nearest_group $prefix
-      }
-    }
+    lassign [nearest_group $x $y $full] nearest nearest_prefix
     if { $nearest > $reach } {
-      incr farther
+      lassign [nearest_group $x $y $present_groups] any any_prefix
+      lappend farther [list [$inst getName] [expr { $nearest / $dbu }] $nearest_prefix [expr { $any / $dbu }] $any_prefix]
+      if { $any > $reach } {
+        incr beyond
+      }
     }
     if { $nearest > $worst } {
       set worst $nearest
       set worst_register [$inst getName]
-      set worst_group $nearest_group
+      set worst_group $nearest_prefix
     }
   }
   puts [format "worst distance: %.2f um from %s to %s, reach %.1f um, %d registers farther" \
-    [expr { $worst / $dbu }] $worst_register $worst_group $spare_reach $farther]
-  if { $farther > 0 } {
-    fail "$farther registers are farther than $spare_reach um from a full group"
+    [expr { $worst / $dbu }] $worst_register $worst_group $spare_reach [llength $farther]]
+  if { [dict size $partial] == 0 } {
+    if { [llength $farther] > 0 } {
+      fail "[llength $farther] registers are farther than $spare_reach um from a full group"
+    }
+  } else {
+    set units [dict create]
+    foreach entry [lsort -real -decreasing -index 1 $farther] {
+      lassign $entry name nearest nearest_prefix any any_prefix
+      puts [format "farther: %s %.2f um from full %s, %.2f um from %s" $name $nearest $nearest_prefix $any $any_prefix]
+      set unit top
+      regexp {^([^.]+)\.} $name -> unit
+      dict incr units $unit
+    }
+    set counts {}
+    dict for { unit count } $units {
+      lappend counts "$unit $count"
+    }
+    puts "farther registers by unit: [expr { [llength $counts] > 0 ? [join $counts {, }] : "none" }]"
+    if { $beyond > 0 } {
+      fail "$beyond registers are farther than $spare_reach um from every group, full or partial"
+    }
   }
 }
 
