@@ -24,22 +24,41 @@ reset-unknowns:
 	sh tools/x_check.sh
 
 # The test command. Each step runs even when an earlier one failed; the last
-# line counts the steps that passed and failed.
-CI_STEPS := model unit-benches bench-slice bench-top cdec_slice-check equiv-cdec_slice-place \
-  early-cdec_slice early-cdec_top scan-shift-cdec_slice reset-unknowns
+# line counts the steps that passed and failed. The ECO configuration's bench
+# run needs under two cores, so it runs beside the levels' benches and flow
+# steps (ci-start-eco-bench), and its result is collected at the end.
+CI_STEPS := model unit-benches ci-start-eco-bench bench-slice bench-top cdec_slice-check equiv-cdec_slice-place \
+  early-cdec_slice early-cdec_top scan-shift-cdec_slice reset-unknowns ci-wait-eco-bench
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci
 ci:
 	BENCH_CHECKS=$(BENCH_CHECKS) scripts/ci_steps.sh $(CI_STEPS)
 
+# A make target as a CI step in the background, and the step that waits for it
+CI_BACKGROUND := $(ROOT)/build/ci/background
+ci-start-%:
+	rm -rf $(CI_BACKGROUND)/$*
+	mkdir -p $(CI_BACKGROUND)/$*
+	( $(MAKE) --no-print-directory $* > $(CI_BACKGROUND)/$*/step.log 2>&1; \
+	  echo $$? > $(CI_BACKGROUND)/$*/status ) &
+
+ci-wait-%:
+	test -d $(CI_BACKGROUND)/$*
+	while [ ! -e $(CI_BACKGROUND)/$*/status ]; do sleep 10; done
+	cat $(CI_BACKGROUND)/$*/step.log
+	test "$$(cat $(CI_BACKGROUND)/$*/status)" -eq 0
+
 # The whole sign-off: every level from its sources to GDS, the sign-off command
-# on the slice and then the top, one at a time, and the project's own checks.
-# Each part runs even when an earlier one failed, and the last line counts them.
+# on the slice and then the top, one at a time, and the project's own checks;
+# then the ECO stage on the routed top, its sign-off and its own checks
+# (checks_eco.mk). Each part runs even when an earlier one failed, and the last
+# line counts them.
 SIGNOFF_STEPS = cdec_slice-final cdec_top-final atpg-start signoff-cdec_slice signoff-cdec_top \
   flat-timing-cdec_slice flat-timing-cdec_top liberty-vs-flat cdec_slice-clock cdec_top-clock slvt-share \
   mbist-netlist mbist-netlist-wait scan-shift-cdec_slice scan-shift-cdec_top reset-unknowns \
-  cdec_slice-check cdec_top-check spare-check-cdec_slice spare-check-cdec_top atpg-wait
+  cdec_slice-check cdec_top-check spare-check-cdec_slice spare-check-cdec_top atpg-wait \
+  cdec_top_eco-layout atpg-eco-start signoff-cdec_top-eco $(ECO_CHECK_STEPS) atpg-eco-wait
 SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff signoff-cdec_slice signoff-cdec_top
