@@ -144,11 +144,13 @@ atpg-cdec_top-eco: $(ATPG_OUT)/atpg
 	$(call atpg_top,$(ATPG_ECO_OUT),$(ATPG_NETLIST_cdec_top_eco),$(ATPG_NETLIST_eco_slice))
 
 # The run takes most of an hour, so make signoff starts it on the ECO stage's
-# netlist as soon as the stage ends, beside the ECO's sign-off run.
+# netlist as soon as the stage ends, beside the ECO's sign-off run. An earlier
+# run's result is removed first, so that a start that fails is not collected
+# as a pass.
 ATPG_ECO_BACKGROUND := $(ATPG_OUT)/background-eco
 atpg-eco-start:
-	$(call eco_inputs,$(ECO_RESULTS)/7_eco.v $(eco_slice_results)/6_final.v)
 	rm -rf $(ATPG_ECO_BACKGROUND)
+	$(call eco_inputs,$(ECO_RESULTS)/7_eco.v $(eco_slice_results)/6_final.v)
 	mkdir -p $(ATPG_ECO_BACKGROUND)
 	( $(MAKE) --no-print-directory atpg-cdec_top-eco ATPG_THREADS=6 \
 	    ATPG_NETLIST_cdec_top_eco=$(ECO_RESULTS)/7_eco.v ATPG_NETLIST_eco_slice=$(eco_slice_results)/6_final.v \
