@@ -21,18 +21,18 @@ handoff_timer = openroad -no_init -threads 1 -exit
 handoff: handoff-cdec_slice handoff-cdec_top
 handoff-readback: handoff-readback-cdec_slice handoff-readback-cdec_top
 
-# What each level hands off: the routed levels of the flow and their own
-# sign-off runs
+# What each level hands off: the slice as release 2.0 built it, and the top
+# from the release 2.1 ECO's database and its own sign-off run
 cdec_slice_handoff_done    := $(BUILD)/cdec_slice/final.done
 cdec_slice_handoff_results := $(call results,cdec_slice)
 cdec_slice_handoff_objects := $(call objects,cdec_slice)
 cdec_slice_handoff_stem    := 6_final
 cdec_slice_handoff_signoff := cdec_slice
-cdec_top_handoff_done      := $(BUILD)/cdec_top/final.done
-cdec_top_handoff_results   := $(call results,cdec_top)
-cdec_top_handoff_objects   := $(call objects,cdec_top)
-cdec_top_handoff_stem      := 6_final
-cdec_top_handoff_signoff   := cdec_top
+cdec_top_handoff_done      := $(ECO_BUILD)/layout.done
+cdec_top_handoff_results   := $(ECO_RESULTS)
+cdec_top_handoff_objects   := $(ECO_OBJECTS)
+cdec_top_handoff_stem      := 7_eco
+cdec_top_handoff_signoff   := cdec_top-eco
 handoff_file = $($(1)_handoff_results)/$($(1)_handoff_stem).$(2)
 
 # LEF layers from the plan. A slice routes on M1 to M5 and its M5 straps are
