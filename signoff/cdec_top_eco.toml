@@ -19,7 +19,7 @@ layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 # value from 1 to 0 and bit 29's from 0 to 1. Each is the old next state of its
 # register joined with the Capture-DR decode of IDCODE by one spare gate (an
 # AND2 and an AO22 of one group). Their pins touch five nets of 2.0's top, the
-# group's tie net, its tie-high output and the two new outputs.
+# group's tie net and the two new outputs.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -38,4 +38,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 9
+max = 8
