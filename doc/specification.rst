@@ -629,6 +629,12 @@ before scan and stays constant while it is used. It bypasses the reset
 synchronizer and forces the SRAMs' read data to zero, because the macros'
 outputs are unknown in capture.
 
+``test_mode`` reaches core registers without a synchronizer (through the
+SRAMs' read-data mask, for example), so the tester changes it only with
+``clk`` stopped. The timed netlist simulation showed setup misses of 1 to
+4 ps at the slice's gather registers when it changed with ``clk`` running.
+``trst_n`` is likewise released away from the rising edges of ``tck``.
+
 Scan
 ~~~~
 
