@@ -41,17 +41,17 @@ cdec_top-eco,bench_cycles_per_tile,8
 cdec_top-eco,bench_gather_lanes,8
 cdec_top-eco,bench_workload_end_ns,2852.1
 cdec_top-eco,bench_workload_start_ns,826.5
-cdec_top-eco,cell_area_um2,2505.3
+cdec_top-eco,cell_area_um2,2581.11
 cdec_top-eco,core_area_um2,89205.8
 cdec_top-eco,die_area_um2,90579.1
 cdec_top-eco,excepted_endpoints,8770
 cdec_top-eco,exceptions,25
-cdec_top-eco,hold_slack_ns,0.011228
+cdec_top-eco,hold_slack_ns,0.010458
 cdec_top-eco,max_delays_ns,36.943
 cdec_top-eco,period_ns,0.943
-cdec_top-eco,power_mw,181.94
-cdec_top-eco,setup_slack_ns,0.103919
-cdec_top-eco,synth_cells,8637
+cdec_top-eco,power_mw,182.324
+cdec_top-eco,setup_slack_ns,0.164877
+cdec_top-eco,synth_cells,8627
 cdec_top-eco,tile_cycles_at_8_lanes,8
-cdec_top-eco,timed_endpoints,49538
-cdec_top-eco,wire_length_um,262542
+cdec_top-eco,timed_endpoints,49559
+cdec_top-eco,wire_length_um,257005
