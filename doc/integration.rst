@@ -37,11 +37,117 @@ spare check             ``make spare-check-cdec_slice spare-check-cdec_top`` on 
                         routed levels of the rebuild
 rebuild scan shift      ``make scan-shift-cdec_slice scan-shift-cdec_top`` on the        none
                         placed levels of the rebuild
+ECO sign-off 2.1        the whole sign-off run of release 2.1's ECO'd top                ``runs/eco_2_1.rst``
+                        (``cdec_top-eco``), SIGNOFF PASS
+hand-off 2.1            ``make -j 4 handoff handoff-readback`` on release 2.0's slice    ``runs/handoff.rst``
+                        and the ECO'd top of ECO sign-off 2.1, in the development build
+spare check 2.1         ``make spare-check-cdec_top-eco`` on the ECO'd top of ECO        ``runs/eco_2_1.rst``
+                        sign-off 2.1
 ======================  ===============================================================  ==============================
 
 The release run (``make signoff`` in a clean checkout, ``runs/release.rst``)
 rebuilt the same layouts, file for file, and its sign-off runs and own checks
 gave the same figures as the runs above.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one change at the top: the version field of
+``IDCODE`` (bits 31:28) reads 0x2. A block of release 2.1 therefore reads
+``IDCODE`` **0x2CDEC001**, where releases 1.0, 1.1 and 2.0 read 0x1CDEC001
+(*Lakelet-CDEC interface*, section "TAP"). A tester reads it to pick the
+pattern set of the release (*Lakelet-CDEC scan and memory BIST*, section
+"Identifying the release"). The change was made as a metal-only ECO on release
+2.0's routed top with two spare cells of group ``spare_g07``. No cell was
+added, removed, resized or moved, 8 nets were routed again, and only M1 to M5
+and the vias V1 to V4 changed (run record *Release 2.1 ECO of the top*). The
+slices are release 2.0's.
+
+We compared the views of hand-off 2.1 with the hand-off views of release run
+2.0 (``RELEASE_2_0`` below) by::
+
+    python3 scripts/view_compare.py RELEASE_2_0/cdec_top build/handoff/cdec_top cdec_top
+    python3 scripts/view_compare.py RELEASE_2_0/cdec_slice build/handoff/cdec_slice cdec_slice
+
+==================  =============================================================================
+view                release 2.1 against release 2.0
+==================  =============================================================================
+slice views         release 2.0's, byte for byte, apart from the SPEF's date line and the order
+                    of two derate commands in ``capture_FF.sdc``
+top LEF             the same file, byte for byte, so the same outline, pins and layers
+top chain tables    the same files, byte for byte
+top netlists        the two registers of ``IDCODE`` bits 28 and 29 (``u_tap.dr_shift[28]`` and
+                    ``[29]``) take their D input from ``spare_g07_and2_0`` and
+                    ``spare_g07_ao22_0``, whose inputs leave the tie net ``spare_g07_low``,
+                    and two nets are new (``eco_net_1``, ``eco_net_2``). 8 lines of 2.0's
+                    netlist are replaced by 12
+top DEF, GDS,       the same 115,444 components at the same places, with the 8 nets routed
+database            again (162 lines of 2.0's DEF are replaced by 234)
+top SPEF            from the ECO's own sign-off run. The nets are numbered again, so most
+                    lines differ
+top Liberty         the same 1,335 pins and 1,624 arcs in each corner. No clock-to-output arc
+                    moved, and no table's mean moved by more than 0.33 ps (slow), 0.22 ps
+                    (typical) or 0.14 ps (fast), most on ``trst_n`` and ``scan_en``
+top SDC             the same commands and values in every mode and corner, except 6 port
+                    delays (4 input, 2 output) that count from another reference register
+==================  =============================================================================
+
+The reference register is the one nearest the mean clock arrival at the port
+registers. Sign-off's setup at SS and hold at FF of the ECO'd top are those of
+release 2.0 in every mode (hand-off 2.1 read them back within 0.001 ps).
+
+Spares left after release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO used 2 of the top's 224 spare cells, both in ``spare_g07``, which is
+now partial. The slices' spares are all free, as in the table of "Spare cells"
+below.
+
+======================  =====================  ===================================================
+spare                   new output net         inputs (register it drives)
+======================  =====================  ===================================================
+``spare_g07_and2_0``    ``eco_net_1``          ``_07441_``, ``_07399_`` (``u_tap.dr_shift[28]``)
+``spare_g07_ao22_0``    ``eco_net_2``          ``_07324_``, ``_07349_``, ``_07443_`` on B1 and B2
+                                               (``u_tap.dr_shift[29]``)
+======================  =====================  ===================================================
+
+The table below gives the free cells of each group of the top after 2.1,
+generated by ``scripts/spare_table.py`` from spare check 2.1, which passed,
+with ``spare_g07`` marked partial by hand. Its AND2 and AO22 are used and its
+other 12 cells are free, with their inputs still on ``spare_g07_low``.
+
+``cdec_top`` after release 2.1: 16 groups, 222 free cells
+
+=========================  =======  =======  ===  ===  =====  ====  ====  ===  ====  ====  ====  ===  ===  =====  =====
+group                      x (um)   y (um)   row  inv  nand2  nor2  and2  or2  and4  xor2  ao22  buf  dff  tielo  tiehi
+=========================  =======  =======  ===  ===  =====  ====  ====  ===  ====  ====  ====  ===  ===  =====  =====
+``spare_g00``              36.315   11.475   N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g01``              106.731  11.475   N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g02``              177.147  11.205   FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g03``              247.563  11.475   N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g04``              317.979  11.475   N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g05``              388.395  11.475   N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g06``              22.221   190.755  N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g07`` (partial)    60.885   190.755  N    2    2      1     0     1    1     1     0     1    1    1      1
+``spare_g08``              106.731  191.025  FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g09``              148.959  190.755  N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g10``              191.187  190.755  N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g11``              233.469  190.755  N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g12``              267.813  190.755  N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g13``              317.979  190.755  N    2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g14``              360.207  191.025  FS   2    2      1     1     1    1     1     1     1    1    1      1
+``spare_g15``              402.435  190.755  N    2    2      1     1     1    1     1     1     1    1    1      1
+=========================  =======  =======  ===  ===  =====  ====  ====  ===  ====  ====  ====  ===  ===  =====  =====
+
+Spare check 2.1 found 15 of 16 groups full, every unused input on its tie
+net, every unused output open and all 224 spare cells where placement left
+them. Counted to the full groups alone, the worst register lies 60.16 um from
+one (``scan_lockup_2_7`` to ``spare_g08``), beyond the top's reach of 58 um.
+Four registers lie beyond it, all near the TAP (``scan_lockup_2_7``,
+``u_tap.dr_shift[23]`` and ``u_tap_results.signature_copy[7]`` and ``[9]``),
+and each lies within 23.3 um of ``spare_g07``. A later fix there takes its
+cells from the 12 that ``spare_g07`` has left, or from a full group beyond
+the reach, which costs setup margin.
 
 Release 2.0
 -----------
@@ -638,4 +744,3 @@ Not measured
 - The scan shift simulation runs without delays, so shift timing rests on the
   ``shift`` mode's static timing.
 - No chip-level flow has read the hand-off views yet.
-- No metal-only ECO has been made with the spare cells yet.

@@ -341,3 +341,55 @@ hold +11.228 ps). Compared with them, the 1.1 top's LEF and chain tables are
 the same files, the Liberty files hold the same 1,624 arcs in each corner with
 380 moved by at most 1.32 ps (slow), and the SDC files keep every delay but
 count it from another reference register.
+
+Release 2.1
+-----------
+
+From release 2.1 on, ``make handoff`` again takes the top from the ECO's
+database (``7_eco.*``) and the ECO's own sign-off run (``cdec_top-eco``), as
+for release 1.1, and the slice as release 2.0 built it. On the ECO'd top of
+the ECO's sign-off run that passed (report written at 00:07) and release 2.0's
+slice, ``make -j 4 handoff handoff-readback`` in the development build took
+194 s. It rebuilt no flow stage, built every view (22 of the slice, 24 of the
+top) and read every mode back with sign-off's worst setup at SS and hold at
+FF:
+
+==========  =======  ========  =============  =============  =========
+level       mode     check     readback (ps)  sign-off (ps)  diff (ps)
+==========  =======  ========  =============  =============  =========
+cdec_slice  func     setup SS  +11.125        +11.125        0.000
+cdec_slice  func     hold FF   +4.221         +4.221         0.000
+cdec_slice  shift    setup SS  +808.991       +808.991       0.000
+cdec_slice  shift    hold FF   +4.012         +4.012         0.000
+cdec_top    func     setup SS  +164.877       +164.877       0.000
+cdec_top    func     hold FF   +10.681        +10.681        0.000
+cdec_top    shift    setup SS  +499.355       +499.355       0.000
+cdec_top    shift    hold FF   +10.458        +10.458        0.000
+==========  =======  ========  =============  =============  =========
+
+``capture``, ``mbist`` and, at the top, ``tap`` read as ``func``, also with
+no difference. The chain trace found 16 chains of 2,408 to 2,409 flops
+with 377 lockup latches and 11 inverted, each matching its report.
+
+A first try ran on an earlier ECO'd top, whose sign-off run failed its goal
+of no added cell (1 against 0) with every check passing and the same
+components in both DEFs. That layout also connected the group's tie-high
+cell, which 2.0 left with no connection. While the views were built, the ECO
+was built again without the tie-high and its sign-off run restarted, so the top's readback of that try found no report and stopped.
+Its views were all built again from the passing run above. The slice's views
+of the first try equalled release 2.0's and read back as above.
+
+``scripts/view_compare.py`` now also compares every other view file by file.
+Against release 2.0's hand-off views, the slice's views are the same files
+apart from the SPEF's date line and the order of two derate commands in
+``capture_FF.sdc``. At the top the LEF and chain tables are the same files,
+the Liberty views keep every pin and arc with no table's mean moved by more
+than 0.33 ps, and the SDC files differ only in 6 port delays counted from
+another reference register. The integration notes, section "Release 2.1",
+give the whole comparison. With ``chains.tsv`` taken out of a copy of the
+top's folder, the script failed as it must::
+
+   view_compare: FAIL view files differ, only in the old: chains.tsv, only in the new: none
+
+Not checked: the typical corner and paths other than the worst were not read
+back, and no chip flow has read the 2.1 views.
