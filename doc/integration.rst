@@ -93,8 +93,10 @@ top SDC             the same commands and values in every mode and corner, excep
 ==================  =============================================================================
 
 The reference register is the one nearest the mean clock arrival at the port
-registers. Sign-off's setup at SS and hold at FF of the ECO'd top are those of
-release 2.0 in every mode (hand-off 2.1 read them back within 0.001 ps).
+registers. In every mode, ECO sign-off 2.1 read the worst setup at SS and hold
+at FF of the development build's sign-off of release 2.0's top to within
+0.003 ps (setup +164.877 ps, hold +10.458 ps), and hand-off 2.1 read them back
+within 0.001 ps.
 
 Spares left after release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,7 +147,7 @@ them. Counted to the full groups alone, the worst register lies 60.16 um from
 one (``scan_lockup_2_7`` to ``spare_g08``), beyond the top's reach of 58 um.
 Four registers lie beyond it, all near the TAP (``scan_lockup_2_7``,
 ``u_tap.dr_shift[23]`` and ``u_tap_results.signature_copy[7]`` and ``[9]``),
-and each lies within 23.3 um of ``spare_g07``. A later fix there takes its
+and each lies within 23.22 um of ``spare_g07``. A later fix there takes its
 cells from the 12 that ``spare_g07`` has left, or from a full group beyond
 the reach, which costs setup margin.
 
