@@ -67,7 +67,7 @@ Runs
 
 The checks first ran on the ECO stage's output of 21:54 UTC on 24 December,
 whose AO22 took its last input from the group's tie-high cell. Every check
-passed there, but the ECO's sign-off run on it (22:02 to 23:03) ended with
+passed there, but the ECO's sign-off run on it (report at 23:03) ended with
 SIGNOFF FAIL on one goal, 1 cell added where none is allowed, and the stage
 now gives that input the old next-state net of ``dr_shift[29]``, as its
 other pair already has. Every target then ran again on the stage's output of
@@ -76,7 +76,7 @@ the stuck-at run), in the development build. The figures below are from that
 second round. The machine was shared with the ECO's second sign-off run and
 other simulations. The targets that read the sign-off run took its netlist
 and SPEF as that run wrote them at 23:14, before its verdict. That run
-(23:14 to 00:07) ended with SIGNOFF PASS, with 0 cells added, removed,
+(its report written at 00:07) ended with SIGNOFF PASS, with 0 cells added, removed,
 resized or moved and 8 nets rerouted, on the same files. The slice's files
 are those of release 2.0's sign-off run in the same build.
 
