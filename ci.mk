@@ -54,11 +54,12 @@ ci-wait-%:
 # then the ECO stage on the routed top, its sign-off and its own checks
 # (checks_eco.mk). Each part runs even when an earlier one failed, and the last
 # line counts them.
-SIGNOFF_STEPS = cdec_slice-final cdec_top-final atpg-start signoff-cdec_slice signoff-cdec_top \
+SIGNOFF_STEPS = cdec_slice-final cdec_top-final release-2.0-checksums atpg-start signoff-cdec_slice signoff-cdec_top \
   flat-timing-cdec_slice flat-timing-cdec_top liberty-vs-flat cdec_slice-clock cdec_top-clock slvt-share \
   mbist-netlist mbist-netlist-wait scan-shift-cdec_slice scan-shift-cdec_top reset-unknowns \
   cdec_slice-check cdec_top-check spare-check-cdec_slice spare-check-cdec_top atpg-wait \
-  cdec_top_eco-layout atpg-eco-start signoff-cdec_top-eco $(ECO_CHECK_STEPS) atpg-eco-wait
+  cdec_top_eco-layout atpg-eco-start signoff-cdec_top-eco sdf-sim-eco-start $(ECO_CHECK_STEPS) \
+  sdf-sim-eco-wait atpg-eco-wait
 SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff signoff-cdec_slice signoff-cdec_top

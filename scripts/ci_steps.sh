@@ -29,9 +29,6 @@ for step_spec in "$@"; do
     model)        step model python3 -m unittest discover -s tests -p 'test_model.py' ;;
     bench-slice)  step bench-slice signoff run signoff/cdec_slice.toml --only "$BENCH_CHECKS" --out "$LOGS/signoff_slice" ;;
     bench-top)    step bench-top signoff run signoff/cdec_top.toml --only "$BENCH_CHECKS" --out "$LOGS/signoff_top" ;;
-    bench-top-eco)
-      step bench-top-eco sh -c "make --no-print-directory eco-sources && signoff run signoff/cdec_top_eco.toml \
-        --only '${ECO_BENCH_CHECKS:-$BENCH_CHECKS}' --out '$LOGS/signoff_top_eco'" ;;
     *)            step "$step_spec" make --no-print-directory "$step_spec" ;;
   esac
 done
