@@ -164,9 +164,16 @@ the tester reads it before it loads any pattern:
    * - 2.1
      - not declared
      - 0x2CDEC001
-     - generated again for the 2.1 top netlist, flat with its four slices
+     - 12,130 patterns generated again for the 2.1 top netlist, flat with its
+       four slices, in the development build (``make atpg-eco-start
+       atpg-eco-wait``), read back with 0 mismatches. The file is byte for
+       byte 2.0's set
 
-A die that reads 0x2CDEC001 is of release 2.1 and takes its set. Releases
+A die that reads 0x2CDEC001 is of release 2.1 and takes its set. That set
+equals 2.0's because the ECO changes only the capture values of two TAP
+data register bits. The TAP's flops are not on the chains, so the 12 new
+stuck-at faults of the two spare gates are unobservable (10) or redundant
+(2), and no pattern changes. Releases
 1.0, 1.1 and 2.0 all read 0x1CDEC001, although their sets differ, so
 ``IDCODE`` can't tell their dies apart. This is a known weakness of those
 releases (*Lakelet-CDEC specification*, section "Identification"). For a die
@@ -185,8 +192,10 @@ Entering shift and capture
 #. Load the instruction ``TEST_MODE`` (0010), shift a 1 into its one-bit
    register and pass Update-DR. ``test_mode`` changes at the ``tck`` edge that
    leaves Update-DR, and the constraints give it 10 ns to reach its loads, so
-   the first ``clk`` edge of the test comes at least 10 ns later. A Capture-DR
-   of the same register reads the value back.
+   the first ``clk`` edge of the test comes at least 10 ns later. Keep
+   ``clk`` stopped while it changes, because it reaches core registers
+   without a synchronizer. A Capture-DR of the same register reads the value
+   back.
 #. Leave the TAP in Run-Test/Idle, where ``tck`` may stop. Keep ``trst_n``
    high and keep the TAP out of Test-Logic-Reset for the whole scan test,
    because either clears ``test_mode``.

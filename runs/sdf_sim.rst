@@ -143,6 +143,28 @@ scan   SS      PASS    0           841.7     16 chains, 2,473-bit streams, 0 mis
 scan   FF      PASS    0           865.2     as at SS
 =====  ======  ======  ==========  ========  ===============================================
 
+Release 2.1
+~~~~~~~~~~~
+
+The same runs on the 2.1 top, from its ECO sign-off run with the patched
+benches (``make sdf-sim-eco``, 00:11 to 00:35 on 25 December, with the
+ECO's second sign-off run of 23:21 to 00:11). Every run passed with no
+timing-check violation, and the TAP and MBIST runs read ``IDCODE`` as
+0x2CDEC001.
+
+=====  ======  ======  ==========  ========
+run    corner  result  violations  time (s)
+=====  ======  ======  ==========  ========
+tap    SS      PASS    0           8.6
+tap    FF      PASS    0           11.0
+mbist  SS      PASS    0           24.2
+mbist  FF      PASS    0           32.7
+scan   SS      PASS    0           840.0
+scan   FF      PASS    0           841.7
+=====  ======  ======  ==========  ========
+
+The failing cases were run on 2.0's sign-off runs only.
+
 Failing cases
 -------------
 
