@@ -65,8 +65,21 @@ for both, with the recorded figures met and every own check passing:
 
 Release 2.1 is release 2.0 with one change, made in metal alone on the spare
 cells of 2.0's routed top: the version field of `IDCODE` (bits 31:28) reads
-0x2, so the block reads 0x2CDEC001 (interface, section "TAP"). It is not
-declared, and no figure of it is given here yet.
+0x2, so the block reads 0x2CDEC001 (interface, section "TAP"). The change is
+built and signed off in the development build at commit c886923 and later,
+but no clean `make signoff` of it has run yet, so 2.1 is not declared. The
+figures below are of that build, from the runs that the last column names.
+
+| target | specification | measured in the development build | from |
+|---|---|---|---|
+| metal-only change | spare cells alone, no cell added, removed, resized or moved | an AND2 and an AO22 of group `spare_g07`, 10.3 and 12.1 um from their registers; 8 nets routed again on M1 to M5 (9 masks), 0 router markers; SIGNOFF PASS with `frozen` (base layers, placement, clock tree, pins, outline, V5 to V9) and goals of 0 cells added, removed, resized and moved | ECO sign-off, 23:21 to 00:11 ([Release 2.1 ECO of the top](runs/eco_2_1.rst)) |
+| core clock at SS, 2.1 top | 943 ps, every mode, both corners | setup +164.9 ps, hold +10.5 ps, 182.32 mW, drop 1.66%; equivalence with the patched RTL's synthesis | ECO sign-off |
+| `IDCODE` | 0x2CDEC001 | read so by the top's bench on the patched RTL, the MBIST netlist runs and the timed runs; the patched bench fails on 2.0's RTL | ECO sign-off, `make bench-idcode-fail` |
+| timed netlist simulation | TAP at 50 MHz, MBIST at 943 ps, scan shift at 100 MHz, SS and FF, no timing-check violation | all six runs pass with 0 violations, every signature as the model's; each bench fails on a clock too fast (run on 2.0) | `make sdf-sim-eco`, [timed simulation](runs/sdf_sim.rst) |
+| own checks on the 2.1 top | as 2.0's | flat timing +45.4 / +9.3 ps, flat clock 415.0 ps and 53.1 ps skew, SLVT 2.4% flat, Liberty against flat +3.15 ps, MBIST with the done-edge, reset and test-mode runs, scan shift, reset run, floorplan check, spare check (1 group partial, worst register 60.16 um from a full group) | [2.1 own checks](runs/release_2_1_checks.rst) |
+| stuck-at patterns | generated again for 2.1 | 12,130 patterns, 85.97% fault and 100.00% test coverage, read back with 0 mismatches; the same set as 2.0's | `make atpg-eco-start atpg-eco-wait` |
+| hand-off views | every view, within 1 ps | 22 slice and 24 top views, each mode read back within 0.001 ps; same pins and arcs as 2.0's | `make handoff handoff-readback` ([hand-off](runs/handoff.rst)) |
+| 2.0's layouts | equal to its release run's | GDS and DEF of both levels equal by SHA-256 | `make release-2.0-checksums` |
 
 ## Releases
 
@@ -118,6 +131,19 @@ Of releases 1.0, 1.1 and 2.0:
 - The hand-off read-back compares only the worst setup and hold of each mode,
   and no chip flow has read the views.
 
+Of release 2.1 (development build):
+
+- No clean `make signoff` of 2.1 has run, so it is not declared.
+- The used group `spare_g07` is partial, and four registers near the TAP
+  are now beyond the 58 um reach of a full group (at most 60.16 um), each
+  within 24 um of `spare_g07`'s free cells.
+- The stuck-at set is 2.0's, since the new gates feed unscanned TAP flops.
+- The timed runs carry no OCV derate or clock uncertainty, time the SRAMs
+  from typical Liberty, read `ERROR_COUNT` only as zero and sweep no
+  `tck`/`clk` phase.
+- `test_mode` reaches core registers without a synchronizer, so the tester
+  changes it only with `clk` stopped (specification, section "Test modes").
+
 Of release 2.0:
 
 - The spare registers' clocks are tied low, so a fix that uses one adds a
@@ -156,21 +182,24 @@ It runs the reference model's tests, the unit testbenches (`make
 unit-benches`, each run with a time limit), `signoff run --only lock,design,bench`
 (with coverage and mutants) on both levels, the slice's flow through
 placement with its floorplan and scan check, the equivalence step on the
-placed slice, `signoff run --early` on both levels, the scan shift simulation
-and the four-state reset run.
+placed slice, `signoff run --early` on both levels, the scan shift simulation,
+the four-state reset run and, in the background, `signoff run --only
+lock,design,bench` of the ECO configuration on the patched copy.
 
 `make` (`make all`) builds both levels to placement, and `make cdec_slice-final
 cdec_top-final` to GDS, with the spare-cell groups placed in the floorplan.
 `make spare-check-cdec_slice spare-check-cdec_top` measures the spares of the
 routed levels. `make eco-sources` applies the patches in `eco/` to a copy of
-`rtl/` and `tb/`, and the ECO stage (`make cdec_top_eco-layout`) then works on
-main's routed top. `make signoff` rebuilds both levels, starts the stuck-at
-runs of both in the background, runs the sign-off command on the slice and
-then the top, one at a time, and the project's own checks. After `make
+`rtl/` and `tb/`, and the ECO stage (`make cdec_top_eco-layout`) then builds
+the change on main's routed top from its spare cells. `make signoff` rebuilds
+both levels, checks their GDS and DEF against release 2.0's checksums, starts
+the stuck-at runs in the background, runs the sign-off command on the slice,
+the top and the ECO'd top, one at a time, and the project's own checks,
+among them the timed netlist simulation of the ECO'd top. After `make
 signoff`, `make handoff` builds every hand-off view under `build/handoff/`
 (GDS, LEF, Liberty of each corner, netlists with and without supply pins, SPEF
 of each extraction corner, SDC of each mode and corner, database, DEF and
-chain tables) and fails when one is missing, and `make handoff-readback` times
+chain tables), the top's from the ECO's database, and fails when one is missing, and `make handoff-readback` times
 the views again and compares them with the sign-off runs. Runs and their
 records are in [runs/runs.rst](runs/runs.rst).
 
@@ -187,7 +216,7 @@ simulation and equivalence programs and the steps each one runs are listed in
 
 | folder | contents |
 |---|---|
-| `eco/` | patches of the next ECO (release 1.1's are in the RTL since 2.0) |
+| `eco/` | patches of release 2.1's ECO (release 1.1's are in the RTL since 2.0) |
 | `doc/` | specification, interface, integration notes, design review, scan and memory BIST for test engineering |
 | `rtl/` | RTL, one module per file |
 | `models/` | simulation models of the two SRAM macros |
