@@ -110,6 +110,19 @@ cdec_slice  release     +11.1     0          +4.0      0         0      n/r     
                                                                                     the development build's
 cdec_top    release     +164.9    0          +10.5     0         0      n/r         same; SIGNOFF PASS; 21 of 21
             sign-off                                                                steps pass
+cdec_top    ECO 2.1     +151.6    0          +9.4      0         0, 0   n/r         Release 2.1 ECO on spares, any
+            run 1                                                                   layer: drew on M1 to M6 (not
+                                                                                    kept)
+cdec_top    ECO 2.1     n/r       n/r        n/r       n/r       n/r    n/r         same, M5 as the detailed
+            run 2                                                                   router's top layer: 24,027
+                                                                                    markers (stopped)
+cdec_top    ECO 2.1     +151.6    0          +9.4      0         0, 0   n/r         same, guides up to M5: M1 to M5
+            run 3                                                                   (``runs/eco_2_1.rst``)
+cdec_top    ECO 2.1     +164.9    0          +10.5     0         0      n/r         same; SIGNOFF FAIL on goal
+            sign-off 1                                                              cells_added 1 (the tie-high)
+cdec_top    ECO 2.1     +164.9    0          +10.5     0         0      n/r         AO22 on the old net in place of
+            sign-off 2                                                              the tie-high; SIGNOFF PASS,
+                                                                                    drop 1.66%, recorded
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took
