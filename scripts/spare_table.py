@@ -68,12 +68,22 @@ def level_table(path):
         kinds += [kind for kind in counts if kind not in kinds and kind not in TIES]
     kinds += TIES
 
+    # The check lists a used group's free cells only, so a group with fewer
+    # cells of a kind than the fullest group is partial.
+    full = {kind: max(counts.get(kind, 0) for *_, counts in groups) for kind in kinds}
     rows = []
+    partial = 0
     for name, x, y, orient, counts in groups:
-        rows.append([f"``{name}``", f"{x:.3f}", f"{y:.3f}", orient] + [counts.get(kind, 0) for kind in kinds])
+        label = f"``{name}``"
+        if any(counts.get(kind, 0) < full[kind] for kind in kinds):
+            label += " (partial)"
+            partial += 1
+        rows.append([label, f"{x:.3f}", f"{y:.3f}", orient] + [counts.get(kind, 0) for kind in kinds])
     header = ["group", "x (um)", "y (um)", "row"] + kinds
     cells = sum(sum(counts.values()) for *_, counts in groups)
     title = f"``{path.stem}``: {len(groups)} groups, {cells} cells"
+    if partial:
+        title = f"``{path.stem}``: {len(groups)} groups ({partial} partial), {cells} free cells"
     return f"{title}\n\n{simple_table(header, rows)}"
 
 
