@@ -87,6 +87,35 @@ The ECO's sign-off configuration keeps V5 to V9 and M6 to M9 under
 pins and outline of 2.0's final DEF, so that a wire on any other layer fails
 it.
 
+Before and after
+----------------
+
+From the top's recorded sign-off figures (2.0 from the development build's
+top sign-off, which equals its release run's, and 2.1 from the ECO's second
+sign-off run, 23:21 to 00:11, both with their slices' views):
+
+========================  ==============  ==============
+figure                    2.0             2.1
+========================  ==============  ==============
+worst setup (SS)          +164.880 ps     +164.877 ps
+worst hold (FF)           +10.458 ps      +10.458 ps
+power at the workload     182.32 mW       182.32 mW
+static drop (worse rail)  1.66%           1.66%
+cell area                 2,581.1 um2     2,581.1 um2
+wire length               256,914 um      257,005 um
+timed endpoints           49,559          49,559
+synthesized cells         8,503           8,627
+cells added, removed      (start)         0, 0
+nets rerouted             (start)         8
+========================  ==============  ==============
+
+The synthesized cells count the patched RTL's synthesis, which serves the
+equivalence check and the plan only. The layout keeps 2.0's cells. The two
+spare gates sit on ``tck`` paths, which the stage's own timing on extracted
+wires gives 19.29 ns of setup slack and 49.3 ps of hold slack at the least
+(paths through each used spare, flow's timer), so no worst path moves. The flat timing, clock, MBIST, scan and stuck-at figures of the
+2.1 top are in the run record of its own checks.
+
 The first sign-off run
 ----------------------
 
