@@ -67,8 +67,19 @@ Release 2.1 is release 2.0 with one change, made in metal alone on the spare
 cells of 2.0's routed top: the version field of `IDCODE` (bits 31:28) reads
 0x2, so the block reads 0x2CDEC001 (interface, section "TAP"). The change is
 built and signed off in the development build at commit c886923 and later,
-but no clean `make signoff` of it has run yet, so 2.1 is not declared. The
-figures below are of that build, from the runs that the last column names.
+but no clean `make signoff` of it has finished yet, so 2.1 is not declared.
+The figures below are of that build, from the runs that the last column
+names.
+
+A clean `make signoff` of commit 7f7f8d5 with an empty HOME started at 00:37
+on 25 December and was still in the ECO's sign-off at 03:17, when the
+session stopped it. By then its first 24 steps had passed: both levels
+rebuilt with GDS and DEF equal to release 2.0's checksums, SIGNOFF PASS for
+`cdec_slice` and `cdec_top`, every own check of 2.0, the ECO stage (its DEF,
+GDS and netlist equal by SHA-256 to the development build's) and the start
+of the 2.1 stuck-at run. The ECO's sign-off had passed 29 of its checks with
+none failed. Its DRC, goals and record, the ECO's own checks and the timed
+runs had not ended.
 
 | target | specification | measured in the development build | from |
 |---|---|---|---|
