@@ -43,6 +43,11 @@ hand-off 2.1            ``make -j 4 handoff handoff-readback`` on release 2.0's 
                         and the ECO'd top of ECO sign-off 2.1, in the development build
 spare check 2.1         ``make spare-check-cdec_top-eco`` on the ECO'd top of ECO        ``runs/eco_2_1.rst``
                         sign-off 2.1
+release run 2.1         ``make signoff`` in a clean checkout of commit 5592783, which    ``runs/release_2_1.rst``
+                        signed off release 2.1, and ``make handoff handoff-readback``
+                        there; 33 of its 46 views equal hand-off 2.1's by SHA-256, the
+                        SPEF differ in the date line, the slice's SDC in the order of
+                        the SRAM derate commands
 ======================  ===============================================================  ==============================
 
 The release run (``make signoff`` in a clean checkout, ``runs/release.rst``)

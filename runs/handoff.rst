@@ -391,5 +391,13 @@ top's folder, the script failed as it must::
 
    view_compare: FAIL view files differ, only in the old: chains.tsv, only in the new: none
 
+In release run 2.1, a clean checkout of commit 5592783 after its ``make
+signoff`` (run record *Release 2.1 run*), ``make -j 4 handoff
+handoff-readback`` took 505 s with an empty HOME, built the same 46 views and
+read every mode back with the same figures as the table above, each within
+0.001 ps. 33 of the views are the same files as the development build's
+above; the six SPEF files differ in their date line and seven of the slice's
+SDC files in the order of the SRAM derate commands.
+
 Not checked: the typical corner and paths other than the worst were not read
 back, and no chip flow has read the 2.1 views.

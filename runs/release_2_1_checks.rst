@@ -247,9 +247,11 @@ time, and the levels' steps still run one after another.
 Not run
 -------
 
-``make signoff`` itself was not run, since only one whole sign-off runs at a
-time on this machine. Its new steps were run one by one with make, in its
-order, as listed above. The lock check of the clone's bench runs
+``make signoff`` itself was not run for this record, since only one whole
+sign-off runs at a time on this machine. Its new steps were run one by one
+with make, in its order, as listed above. Release run 2.1 (run record
+*Release 2.1 run*) later ran every one of them in ``make signoff`` on the same
+ECO files, and each passed with the figures above. The lock check of the clone's bench runs
 was not applicable, as no shared lock folder stands beside a clone in the
 build folder. The timed simulations of the final netlist are not part of
 this record.

@@ -123,6 +123,16 @@ cdec_top    ECO 2.1     +164.9    0          +10.5     0         0      n/r     
 cdec_top    ECO 2.1     +164.9    0          +10.5     0         0      n/r         AO22 on the old net in place of
             sign-off 2                                                              the tie-high; SIGNOFF PASS,
                                                                                     drop 1.66%, recorded
+cdec_slice  release     +11.1     0          +4.0      0         0      n/r         Release run 2.1 at 5592783
+            sign-off                                                                (run record *Release 2.1 run*);
+                                                                                    SIGNOFF PASS, layouts equal to
+                                                                                    release 2.0's checksums
+cdec_top    release     +164.9    0          +10.5     0         0      n/r         same, release 2.0 top; SIGNOFF
+            sign-off                                                                PASS
+cdec_top    release     +164.9    0          +10.5     0         0      n/r         same, 2.1 top; SIGNOFF PASS,
+            ECO 2.1                                                                 ECO files equal to the
+            sign-off                                                                development build's; 38 of 38
+                                                                                    steps pass
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took

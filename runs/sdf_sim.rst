@@ -163,6 +163,13 @@ scan   SS      PASS    0           840.0
 scan   FF      PASS    0           841.7
 =====  ======  ======  ==========  ========
 
+In release run 2.1 (run record *Release 2.1 run*), ``make signoff``
+started the same six runs in the background after the ECO's sign-off run
+and collected them with ``sdf-sim-eco-wait``, beside the ECO's own checks.
+Every run passed with 0 timing-check violations and ``IDCODE`` 0x2CDEC001;
+the simulator took 11.5 and 12.6 s (TAP, SS and FF), 23.9 and 25.1 s
+(MBIST) and 825.9 and 795.6 s (scan shift).
+
 The failing cases were run on 2.0's sign-off runs only.
 
 Failing cases
