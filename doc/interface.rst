@@ -243,8 +243,7 @@ release  ``IDCODE``  version
 A metal revision or a new base sets a new version in bits 31:28, and the part
 number and manufacturer bits stay. Releases 1.0, 1.1 and 2.0 read alike. This
 is a known weakness of those releases, because their netlists differ and a
-tester can't tell their dies apart by ``IDCODE``. Release 2.1 is not declared
-yet.
+tester can't tell their dies apart by ``IDCODE``.
 
 "After reset" is the value after ``trst_n`` or Test-Logic-Reset, except that
 ``ERROR_COUNT`` is cleared by the core reset, since the counter runs on

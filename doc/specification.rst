@@ -552,7 +552,7 @@ release  commit        silicon                                          version 
                        top (cells added on filler sites)
 2.0      75f0669       new base layers of both levels, with the spare   0x1      0x1CDEC001
                        cells
-2.1      not declared  release 2.0 with a metal-only ECO on the top's   0x2      0x2CDEC001
+2.1      5592783       release 2.0 with a metal-only ECO on the top's   0x2      0x2CDEC001
                        spare cells, which sets the version
 =======  ============  ===============================================  =======  ==============
 

@@ -162,10 +162,10 @@ the tester reads it before it loads any pattern:
      - 0x1CDEC001
      - 12,130 patterns for release 2.0's netlists (release run 2.0)
    * - 2.1
-     - not declared
+     - 5592783
      - 0x2CDEC001
      - 12,130 patterns generated again for the 2.1 top netlist, flat with its
-       four slices, in the development build (``make atpg-eco-start
+       four slices, in release run 2.1 (``make atpg-eco-start
        atpg-eco-wait``), read back with 0 mismatches. The file is byte for
        byte 2.0's set
 

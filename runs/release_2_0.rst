@@ -256,6 +256,122 @@ pictures and the script that compares views between releases, and no input of
 either layout. Release 2.0 reads ``IDCODE`` 0x1CDEC001, as releases
 1.0 and 1.1 do.
 
+Targets at release
+------------------
+
+Until release 2.1 this table stood in the README. Every figure is of release
+2.0 and comes from its release run above or from ``make handoff
+handoff-readback`` in the same checkout, unless the last column names
+another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 40 20
+
+   * - target
+     - specification
+     - measured
+     - from
+   * - core clock at SS, slice
+     - 943 ps, every mode, both corners
+     - setup +11.1 ps, hold +4.0 ps; SIGNOFF PASS
+     - slice sign-off
+   * - core clock at SS, top
+     - 943 ps, every mode, both corners
+     - setup +164.9 ps, hold +10.5 ps; SIGNOFF PASS
+     - top sign-off
+   * - block throughput
+     - 1 tile / 8 cycles at 8 lanes
+     - 8 cycles a tile, 8 lanes
+     - top sign-off, bench ``+test=workload``
+   * - error count
+     - holds at 255 until ``rst_n`` (since 1.1)
+     - 255 from the 255th drop on, 0 after a core reset; the same run fails on a wrapping counter
+     - top sign-off, bench ``+test=errors +saturation``; ``make bench-saturation-fail``
+   * - slice size
+     - about 24,000 cells
+     - 24,637 synthesized, 30,188 placed
+     - slice sign-off
+   * - top own size
+     - about 16,000 cells (plan)
+     - 8,503 synthesized, 16,939 placed
+     - top sign-off
+   * - spare cells
+     - about 1% of each level's cells, within reach of every register
+     - slice 25 groups of 14 cells (350), worst register 45.8 um from a group (reach 78 um); top 16 groups (224), worst 46.9 um (reach 58 um); every input tied, every output open, none moved since placement
+     - ``make spare-check-cdec_slice spare-check-cdec_top``
+   * - slice outline
+     - 1.5:1, die 14,450 to 14,760 um2
+     - die 99.144 x 147.69 um (14,643 um2), core 96.984 x 145.53 um
+     - slice sign-off, goals
+   * - slice utilization
+     - 53%
+     - 53.2% (cells, taps and macros over the core, spares counted)
+     - slice sign-off
+   * - top outline
+     - 2:1, die at most 92,900 um2
+     - die 424.656 x 213.30 um (90,579 um2), core 422.496 x 211.14 um
+     - top sign-off, goals
+   * - top utilization
+     - none given
+     - 70.1% (slices and register files included)
+     - top sign-off
+   * - channels between slices
+     - at most 12 um
+     - 4.32 um
+     - floorplan script
+   * - slice clock tree
+     - at most 270 ps (plan)
+     - 252.0 ps insertion, 18.7 ps skew (slow); 151.1 ps, 14.2 ps (fast)
+     - ``make cdec_slice-clock``
+   * - flat insertion and skew
+     - at most 600 ps, 100 ps
+     - 415.0 ps and 53.1 ps (slow), 248.8 ps and 39.2 ps (fast); trunk 122.2 ps matched within 7.4 ps
+     - ``make cdec_top-clock``
+   * - flat timing
+     - every mode, both corners
+     - slice worst setup +11.6 ps, hold +4.6 ps; top with its slices worst setup +45.4 ps (capture, slow), hold +9.3 ps (fast)
+     - ``make flat-timing-cdec_slice flat-timing-cdec_top``
+   * - Liberty views against flat
+     - at most 5 ps optimistic (own bound)
+     - at most +3.15 ps optimistic at any pin held to the bound; ``scan_in`` setup listed apart (run record "Slice Liberty views against flat timing")
+     - ``make liberty-vs-flat``
+   * - static IR drop
+     - 0.4% slice, 2.0% top
+     - slice 0.27%, top 1.66% (worse rail)
+     - slice and top sign-off
+   * - power at the workload
+     - none given
+     - slice 30.83 mW, block 182.32 mW
+     - slice and top sign-off
+   * - scan chains
+     - balanced within 10%
+     - slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%); no spare register on a chain
+     - scan shift runs
+   * - stuck-at patterns
+     - none given
+     - slice 86.33% fault, 100.00% test coverage, 3,195 patterns; top 85.97% and 100.00% (7 of 934,100 faults aborted), 12,130 patterns; both read back with 0 mismatches
+     - ``make atpg-start atpg-wait``
+   * - SLVT share
+     - at most 25% of cells
+     - slice 2.6%, top's own cells 0.9%, flat 2.4% of 137,691 cells
+     - ``make slvt-share``
+   * - MBIST
+     - pass, signatures as the model
+     - pass, all 12 signatures equal to the model's on the routed netlists, with the done-edge, reset and test-mode runs; the run with one macro stuck fails it
+     - ``make mbist-netlist mbist-netlist-wait``
+   * - DRC, LVS
+     - clean
+     - both levels pass the deck and LVS; 0 router markers
+     - slice and top sign-off
+   * - hand-off views
+     - every view, timing as signed off
+     - every view of release 2.0 (22 of the slice, 24 of the top); each mode read back within 0.001 ps of sign-off's worst setup and hold; Liberty and SDC compared with 1.1's in the integration notes
+     - ``make handoff handoff-readback``
+
+Figures that depend on the SRAMs rest on their typical-only timing views with
+a 10% derate and on 5 mW per macro, so they are estimates.
+
 Known weaknesses
 ----------------
 

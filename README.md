@@ -11,86 +11,66 @@ and the top level `cdec_top`.
 
 ![Routed top level with its four slices](runs/cdec_top_final.png)
 
-The latest declared release is 2.0, the design at commit 75f0669. Release 2.1
-(`IDCODE` version 0x2, a metal-only ECO on 2.0's spare cells) is in progress and
-not declared.
+The latest declared release is 2.1, the design at commit 5592783. It is
+release 2.0 with the version field of `IDCODE` (bits 31:28) set to 0x2, made in
+metal alone on the spare cells of 2.0's routed top, so the block reads
+0x2CDEC001 (interface, section "TAP"). Its slices and the top's base layers are
+release 2.0's.
 
 ## Targets and results
 
-Every figure is of release 2.0 and comes from its release run (`make signoff`
-at commit 75f0669, run record [Release 2.0 rebuild](runs/release_2_0.rst),
-section "Release run") or from `make handoff handoff-readback` in the same
-checkout, unless the last column names another.
+Every figure is of release 2.1 and comes from its release run (`make signoff`
+at commit 5592783, run record [Release 2.1 run](runs/release_2_1.rst)) or from
+`make handoff handoff-readback` in the same checkout. The run rebuilt release
+2.0's levels, equal by SHA-256 to 2.0's release run, and signed them off
+(`cdec_slice`, `cdec_top`) before the ECO stage built 2.1's top on them
+(`cdec_top-eco`). Where the last column names a make target, the figure is
+that target's step in the run.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock at SS, slice | 943 ps, every mode, both corners | setup +11.1 ps, hold +4.0 ps; SIGNOFF PASS | slice sign-off |
-| core clock at SS, top | 943 ps, every mode, both corners | setup +164.9 ps, hold +10.5 ps; SIGNOFF PASS | top sign-off |
-| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, 8 lanes | top sign-off, bench `+test=workload` |
-| error count | holds at 255 until `rst_n` (since 1.1) | 255 from the 255th drop on, 0 after a core reset; the same run fails on a wrapping counter | top sign-off, bench `+test=errors +saturation`; `make bench-saturation-fail` |
+| core clock at SS, top | 943 ps, every mode, both corners | setup +164.9 ps, hold +10.5 ps; SIGNOFF PASS, with equivalence to the patched RTL's synthesis | ECO sign-off |
+| metal-only change | spare cells alone; no cell added, removed, resized or moved | an AND2 and an AO22 of group `spare_g07`, 10.3 and 12.1 um from their registers; 8 nets routed again on M1 to M5 with V1 to V4 (9 masks); base layers, placement, clock tree, pins, outline and V5 to V9 frozen; 0 router markers | ECO sign-off, goals and `frozen`; [Release 2.1 ECO of the top](runs/eco_2_1.rst) |
+| `IDCODE` | 0x2CDEC001 | 0x2CDEC001 in the top's bench, the MBIST netlist runs and the timed runs | ECO sign-off, `mbist-netlist-eco`, `sdf-sim-eco-wait` |
+| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, 8 lanes | ECO sign-off, bench `+test=workload` |
+| error count | holds at 255 until `rst_n` (since 1.1) | 255 from the 255th drop on, 0 after a core reset | ECO sign-off, bench `+test=errors +saturation` |
 | slice size | about 24,000 cells | 24,637 synthesized, 30,188 placed | slice sign-off |
-| top own size | about 16,000 cells (plan) | 8,503 synthesized, 16,939 placed | top sign-off |
-| spare cells | about 1% of each level's cells, within reach of every register | slice 25 groups of 14 cells (350), worst register 45.8 um from a group (reach 78 um); top 16 groups (224), worst 46.9 um (reach 58 um); every input tied, every output open, none moved since placement | `make spare-check-cdec_slice spare-check-cdec_top` |
+| top own size | about 16,000 cells (plan) | 8,627 synthesized from the patched RTL, 16,939 placed (as 2.0) | ECO sign-off |
+| spare cells | about 1% of each level's cells, within reach of every register | slice as 2.0: 25 groups of 14 cells, worst register 45.8 um from a group (reach 78 um); top: 2 of `spare_g07`'s cells used, 15 groups full and `spare_g07` partial, worst register 60.16 um from a full group (reach 58 um, 4 registers beyond it, each within 24 um of `spare_g07`) | `spare-check-cdec_slice`, `spare-check-cdec_top-eco` |
 | slice outline | 1.5:1, die 14,450 to 14,760 um2 | die 99.144 x 147.69 um (14,643 um2), core 96.984 x 145.53 um | slice sign-off, goals |
 | slice utilization | 53% | 53.2% (cells, taps and macros over the core, spares counted) | slice sign-off |
-| top outline | 2:1, die at most 92,900 um2 | die 424.656 x 213.30 um (90,579 um2), core 422.496 x 211.14 um | top sign-off, goals |
-| top utilization | | 70.1% (slices and register files included) | top sign-off |
-| channels between slices | at most 12 um | 4.32 um | floorplan script |
-| slice clock tree | at most 270 ps (plan) | 252.0 ps insertion, 18.7 ps skew (slow); 151.1 ps, 14.2 ps (fast) | `make cdec_slice-clock` |
-| flat insertion and skew | at most 600 ps, 100 ps | 415.0 ps and 53.1 ps (slow), 248.8 ps and 39.2 ps (fast); trunk 122.2 ps matched within 7.4 ps | `make cdec_top-clock` |
-| flat timing | every mode, both corners | slice worst setup +11.6 ps, hold +4.6 ps; top with its slices worst setup +45.4 ps (capture, slow), hold +9.3 ps (fast) | `make flat-timing-cdec_slice flat-timing-cdec_top` |
-| Liberty views against flat | at most 5 ps optimistic (own bound) | at most +3.15 ps optimistic at any pin held to the bound; `scan_in` setup listed apart (`runs/liberty_vs_flat.rst`) | `make liberty-vs-flat` |
-| static IR drop | 0.4% slice, 2.0% top | slice 0.27%, top 1.66% (worse rail) | slice and top sign-off |
-| power at the workload | | slice 30.83 mW, block 182.32 mW | slice and top sign-off |
-| scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%); no spare register on a chain | scan shift runs |
-| stuck-at patterns | | slice 86.33% fault, 100.00% test coverage, 3,195 patterns; top 85.97% and 100.00% (7 of 934,100 faults aborted), 12,130 patterns; both read back with 0 mismatches | `make atpg-start atpg-wait` |
-| SLVT share | at most 25% of cells | slice 2.6%, top's own cells 0.9%, flat 2.4% of 137,691 cells | `make slvt-share` |
-| MBIST | pass, signatures as the model | pass, all 12 signatures equal to the model's on the routed netlists, with the done-edge, reset and test-mode runs; the run with one macro stuck fails it | `make mbist-netlist mbist-netlist-wait` |
-| DRC, LVS | clean | both levels pass the deck and LVS; 0 router markers | slice and top sign-off |
-| hand-off views | every view, timing as signed off | every view of release 2.0 (22 of the slice, 24 of the top); each mode read back within 0.001 ps of sign-off's worst setup and hold; Liberty and SDC compared with 1.1's in the integration notes | `make handoff handoff-readback` |
+| top outline | 2:1, die at most 92,900 um2 | die 424.656 x 213.30 um (90,579 um2), core 422.496 x 211.14 um | ECO sign-off |
+| top utilization | none given | 70.1% (slices and register files included) | `cdec_top-eco-check` |
+| channels between slices | at most 12 um | 4.32 um | floorplan script; placement frozen in the ECO sign-off |
+| slice clock tree | at most 270 ps (plan) | 252.0 ps insertion, 18.7 ps skew (slow); 151.1 ps, 14.2 ps (fast) | `cdec_slice-clock` |
+| flat insertion and skew | at most 600 ps, 100 ps | 415.0 ps and 53.1 ps (slow), 248.8 ps and 39.2 ps (fast); trunk 122.2 ps matched within 7.4 ps | `cdec_top-eco-clock` |
+| flat timing | every mode, both corners | slice worst setup +11.6 ps, hold +4.6 ps; top with its slices worst setup +45.4 ps (capture, slow), hold +9.3 ps (fast) | `flat-timing-cdec_slice`, `flat-timing-cdec_top-eco` |
+| Liberty views against flat | at most 5 ps optimistic (own bound) | at most +3.15 ps optimistic at any pin held to the bound; `scan_in` setup listed apart | `liberty-vs-flat-eco` |
+| timed netlist simulation | TAP at 50 MHz, MBIST at 943 ps, scan shift at 100 MHz, SS and FF, no timing-check violation | all six runs pass with 0 violations and no unknown on a checked output; every pass flag and signature as the model's; 11 first synchronizer flops without checks, by a list with reasons ([timed simulation](runs/sdf_sim.rst)) | `sdf-sim-eco-start`, `sdf-sim-eco-wait` |
+| static IR drop | 0.4% slice, 2.0% top | slice 0.27%, top 1.66% (worse rail) | slice and ECO sign-off |
+| power at the workload | none given | slice 30.83 mW, block 182.32 mW | slice and ECO sign-off |
+| scan chains | balanced within 10% | slice 4 x 2,184 flops (0%), top 16 of 2,408 to 2,409 (0.04%); no spare register on a chain | `scan-shift-cdec_slice`, `scan-shift-cdec_top-eco` |
+| stuck-at patterns | none given | slice 86.33% fault, 100.00% test coverage, 3,195 patterns; 2.1 top 85.97% and 100.00%, 12,130 patterns, the same set as 2.0's; both read back with 0 mismatches | `atpg-wait`, `atpg-eco-wait` |
+| SLVT share | at most 25% of cells | slice 2.6%, top's own cells 0.9%, flat 2.4% of 137,691 cells | `slvt-share-eco` |
+| MBIST | pass, signatures as the model | pass, all 12 signatures equal to the model's on the routed netlists, with the done-edge, reset and test-mode runs; the run with one macro stuck fails it | `mbist-netlist-eco`, `mbist-netlist-wait-eco` |
+| DRC, LVS | clean | both levels pass the deck and LVS; 0 router markers | slice and ECO sign-off |
+| hand-off views | every view, timing as signed off | every view of release 2.1 (22 of the slice, 24 of the top, the top's from the ECO database); each mode read back within 0.001 ps of sign-off's worst setup and hold; compared with 2.0's in the integration notes | `make handoff handoff-readback` |
+| 2.0's layouts | equal to its release run's | GDS and DEF of both levels equal by SHA-256 to `runs/release_2_0.sha256` | `release-2.0-checksums` |
 
 Figures that depend on the SRAMs rest on their typical-only timing views with
 a 10% derate and on 5 mW per macro, so they are estimates.
 
-The release run was `make signoff` in a fresh clone of commit 75f0669 with an
-empty build folder and an empty HOME, on 24 December (115 minutes on 8
-threads). It rebuilt both levels from RTL to GDS and ended with SIGNOFF PASS
-for both, with the recorded figures met and every own check passing:
+The release run was `make signoff` in a fresh clone of commit 5592783 with an
+empty build folder and an empty HOME, on 25 December (168 minutes on 8
+threads). It rebuilt release 2.0's levels from RTL to GDS, checked them
+against 2.0's checksums, signed them off, built the ECO on the top and signed
+it off, with the recorded figures met and every own check passing:
 
     SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS cdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    21 passed, 0 failed
-
-## Release 2.1
-
-Release 2.1 is release 2.0 with one change, made in metal alone on the spare
-cells of 2.0's routed top: the version field of `IDCODE` (bits 31:28) reads
-0x2, so the block reads 0x2CDEC001 (interface, section "TAP"). The change is
-built and signed off in the development build at commit c886923 and later,
-but no clean `make signoff` of it has finished yet, so 2.1 is not declared.
-The figures below are of that build, from the runs that the last column
-names.
-
-A clean `make signoff` of commit 7f7f8d5 with an empty HOME started at 00:37
-on 25 December and was still in the ECO's sign-off at 03:17, when the
-session stopped it. By then its first 24 steps had passed: both levels
-rebuilt with GDS and DEF equal to release 2.0's checksums, SIGNOFF PASS for
-`cdec_slice` and `cdec_top`, every own check of 2.0, the ECO stage (its DEF,
-GDS and netlist equal by SHA-256 to the development build's) and the start
-of the 2.1 stuck-at run. The ECO's sign-off had passed 29 of its checks with
-none failed. Its DRC, goals and record, the ECO's own checks and the timed
-runs had not ended.
-
-| target | specification | measured in the development build | from |
-|---|---|---|---|
-| metal-only change | spare cells alone, no cell added, removed, resized or moved | an AND2 and an AO22 of group `spare_g07`, 10.3 and 12.1 um from their registers; 8 nets routed again on M1 to M5 (9 masks), 0 router markers; SIGNOFF PASS with `frozen` (base layers, placement, clock tree, pins, outline, V5 to V9) and goals of 0 cells added, removed, resized and moved | ECO sign-off, 23:21 to 00:11 ([Release 2.1 ECO of the top](runs/eco_2_1.rst)) |
-| core clock at SS, 2.1 top | 943 ps, every mode, both corners | setup +164.9 ps, hold +10.5 ps, 182.32 mW, drop 1.66%; equivalence with the patched RTL's synthesis | ECO sign-off |
-| `IDCODE` | 0x2CDEC001 | read so by the top's bench on the patched RTL, the MBIST netlist runs and the timed runs; the patched bench fails on 2.0's RTL | ECO sign-off, `make bench-idcode-fail` |
-| timed netlist simulation | TAP at 50 MHz, MBIST at 943 ps, scan shift at 100 MHz, SS and FF, no timing-check violation | all six runs pass with 0 violations, every signature as the model's; each bench fails on a clock too fast (run on 2.0) | `make sdf-sim-eco`, [timed simulation](runs/sdf_sim.rst) |
-| own checks on the 2.1 top | as 2.0's | flat timing +45.4 / +9.3 ps, flat clock 415.0 ps and 53.1 ps skew, SLVT 2.4% flat, Liberty against flat +3.15 ps, MBIST with the done-edge, reset and test-mode runs, scan shift, reset run, floorplan check, spare check (1 group partial, worst register 60.16 um from a full group) | [2.1 own checks](runs/release_2_1_checks.rst) |
-| stuck-at patterns | generated again for 2.1 | 12,130 patterns, 85.97% fault and 100.00% test coverage, read back with 0 mismatches; the same set as 2.0's | `make atpg-eco-start atpg-eco-wait` |
-| hand-off views | every view, within 1 ps | 22 slice and 24 top views, each mode read back within 0.001 ps; same pins and arcs as 2.0's | `make handoff handoff-readback` ([hand-off](runs/handoff.rst)) |
-| 2.0's layouts | equal to its release run's | GDS and DEF of both levels equal by SHA-256 | `make release-2.0-checksums` |
+    SIGNOFF PASS cdec_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    38 passed, 0 failed
 
 ## Releases
 
@@ -98,36 +78,55 @@ runs had not ended.
 |---|---|---|---|---|
 | 1.0 | 2eacb1d | the first signed-off design | 0x1CDEC001 | [Release run](runs/release.rst) |
 | 1.1 | 111f73c | release 1.0 with one functional ECO at the top, in which `ERROR_COUNT` holds at 255 instead of wrapping to 0, with 1.0's slices | 0x1CDEC001 | [Release 1.1 run](runs/release_1_1.rst), and the ECO in [Release 1.1 ECO of the top](runs/eco.rst) |
-| 2.0 | 75f0669 | both levels rebuilt, with 1.1's change in the RTL ([Release 2.0: the error count's hold at 255 in the RTL](runs/error_count_in_rtl.rst)) and spare-cell groups in the base layers for metal-only ECOs: 25 in each slice and 16 at the top, of 12 gates and a register each (specification, section "Spare cells", with their table in the integration notes) | 0x1CDEC001 | [Release 2.0 rebuild](runs/release_2_0.rst) |
+| 2.0 | 75f0669 | both levels rebuilt, with 1.1's change in the RTL ([Release 2.0: the error count's hold at 255 in the RTL](runs/error_count_in_rtl.rst)) and spare-cell groups in the base layers for metal-only ECOs: 25 in each slice and 16 at the top, of 12 gates and a register each (specification, section "Spare cells", with their table in the integration notes) | 0x1CDEC001 | [Release 2.0 rebuild](runs/release_2_0.rst), with its targets table in section "Targets at release" |
+| 2.1 | 5592783 | release 2.0 with the `IDCODE` version 0x2, a metal-only ECO on two spare cells of the top, with 2.0's slices | 0x2CDEC001 | [Release 2.1 run](runs/release_2_1.rst), the ECO in [Release 2.1 ECO of the top](runs/eco_2_1.rst), its own checks in [Own checks on the release 2.1 top](runs/release_2_1_checks.rst) and its timed runs in [Timed simulation of the final netlists](runs/sdf_sim.rst) |
 
 Releases 1.0 and 1.1 are rebuilt from their own commits (there, `make
 release-1.0-checksums` checks 1.0's GDS and DEF against
-`runs/release_1_0.sha256`); main's `make` builds 2.0. The run records of 1.0
-and 1.1 give those releases' targets tables and what each closed.
+`runs/release_1_0.sha256`); main's `make` builds 2.0, and the ECO stage builds
+2.1 on it. The run records of 1.0, 1.1 and 2.0 give those releases' targets
+tables and what each closed.
 
 ## Closed and open
 
-Closed in release 2.0: the RTL change with its saturation run and exact model
-compare, the spare-cell plan, placement, tie-off and own check at both levels,
-both levels rebuilt and signed off, every own check on them, stuck-at
-patterns of both levels, the hand-off views of 2.0 with their comparison
-against 1.1's, and the documents. Nothing was listed in `signoff/pending` at
-the release.
+Closed in release 2.1: the `IDCODE` version in the RTL patch and the bench
+patch, with the patched bench seen failing on 2.0's RTL (`make
+bench-idcode-fail`); the metal-only ECO stage on 2.0's spares with its own
+sign-off configuration (`frozen` layers and goals of no cell added, removed,
+resized or moved); the spare check on the ECO'd top; the timed simulation of
+the final netlists at SS and FF, with each bench seen failing on a clock too
+fast; every own check on the 2.1 top; stuck-at patterns generated again for
+it; 2.0's layouts checked against its checksums; the hand-off views of 2.1
+with their comparison against 2.0's; and the documents. Nothing is listed in
+`signoff/pending`.
 
-Open are the known weaknesses below. The run records of 2.0 and 1.1 give each
-one in full, with its figures and runs (section "Known weaknesses").
+Open are the known weaknesses below. The run records of 2.1, 2.0 and 1.1 give
+each one in full, with its figures and runs (section "Known weaknesses").
 
-Of releases 1.0, 1.1 and 2.0:
+Of release 2.1:
 
+- The used group `spare_g07` is partial, and four registers near the TAP
+  are now beyond the 58 um reach of a full group (at most 60.16 um), each
+  within 24 um of `spare_g07`'s free cells.
+- The stuck-at set is 2.0's, since the new gates feed unscanned TAP flops.
+- The timed runs carry no OCV derate or clock uncertainty, time the SRAMs
+  from typical Liberty, read `ERROR_COUNT` only as zero and sweep no
+  `tck`/`clk` phase.
+- `test_mode` reaches core registers without a synchronizer, so the tester
+  changes it only with `clk` stopped (specification, section "Test modes").
 - Releases 1.0, 1.1 and 2.0 all read `IDCODE` 0x1CDEC001, although their
-  netlists and stuck-at pattern sets differ, so a tester can't tell their
-  dies apart and must take the release from the lot records (*Lakelet-CDEC
-  scan and memory BIST*, section "Identifying the release").
+  netlists and stuck-at pattern sets differ, so for their dies a tester must
+  take the release from the lot records (*Lakelet-CDEC scan and memory
+  BIST*, section "Identifying the release").
+
+Of releases 1.0, 1.1 and 2.0, and still of 2.1:
+
 - Three mutants survive that no port can show. Both levels still meet the
   mutant bars.
 - `GATHER_LANES` = 4 is simulated only in the gather unit testbench, not at
   the top.
-- The scan shift simulation has no delays. Only 64 slice patterns were
+- The scan shift simulation of 1.0 to 2.0 has no delays (2.1's timed runs
+  shift every chain with delays, but no pattern). Only 64 slice patterns were
   simulated through the chains, no transition faults were run, the top's
   pattern set is 3.7 times the slice's, and the top's patterns were not
   delivered through the TAP sequence.
@@ -141,19 +140,6 @@ Of releases 1.0, 1.1 and 2.0:
 - The deck runs on the windows that sign-off samples, not on the whole die.
 - The hand-off read-back compares only the worst setup and hold of each mode,
   and no chip flow has read the views.
-
-Of release 2.1 (development build):
-
-- No clean `make signoff` of 2.1 has run, so it is not declared.
-- The used group `spare_g07` is partial, and four registers near the TAP
-  are now beyond the 58 um reach of a full group (at most 60.16 um), each
-  within 24 um of `spare_g07`'s free cells.
-- The stuck-at set is 2.0's, since the new gates feed unscanned TAP flops.
-- The timed runs carry no OCV derate or clock uncertainty, time the SRAMs
-  from typical Liberty, read `ERROR_COUNT` only as zero and sweep no
-  `tck`/`clk` phase.
-- `test_mode` reaches core registers without a synchronizer, so the tester
-  changes it only with `clk` stopped (specification, section "Test modes").
 
 Of release 2.0:
 
