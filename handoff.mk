@@ -90,8 +90,8 @@ cdec_top_chain_netlists   := $(HANDOFF)/cdec_slice/cdec_slice.v $(HANDOFF)/cdec_
 cdec_top_chain_blocks     := --partition cdec_slice=$(call reports,cdec_slice)/scan_chains.tsv
 
 # modes of each level's sign-off settings, as NAME:SDC
-cdec_slice_mode_sdc := $(shell python3 $(ROOT)/scripts/handoff_check.py modes $(ROOT)/signoff/cdec_slice.timing.toml)
-cdec_top_mode_sdc   := $(shell python3 $(ROOT)/scripts/handoff_check.py modes $(ROOT)/signoff/cdec_top.timing.toml)
+cdec_slice_mode_sdc := $(shell python3 $(ROOT)/scripts/handoff_check.py modes $(ROOT)/signoff/cdec_slice.modes.toml)
+cdec_top_mode_sdc   := $(shell python3 $(ROOT)/scripts/handoff_check.py modes $(ROOT)/signoff/cdec_top.modes.toml)
 mode_name = $(firstword $(subst :, ,$(1)))
 mode_file = $(lastword $(subst :, ,$(1)))
 

@@ -1,26 +1,4 @@
-# timing settings of cdec_top
-
-# Modes, functional first. Each SDC holds the mode's case analysis on scan_en, the TAP's
-# test_mode register and, in capture, rst_n.
-[[mode]]
-name = "func"
-sdc = ["constraints/cdec_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cdec_top/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/cdec_top/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/cdec_top/mbist.sdc"]
-
-[[mode]]
-name = "tap"
-sdc = ["constraints/cdec_top/tap.sdc"]
+# timing settings of cdec_top that hold at every speed grade
 
 # Port delays outside the specification's modes. The functional ports keep their at-speed budgets
 # in shift, and the scan pins keep their shift budgets at speed, where only their hold is timed.

@@ -1,4 +1,4 @@
-include = ["signoff/cdec_top.limits.toml", "signoff/cdec_top.bench.toml", "signoff/cdec_top.timing.toml", "signoff/cdec_top.layout.toml"]
+include = ["signoff/cdec_top.limits.toml", "signoff/cdec_top.bench.toml", "signoff/cdec_top.modes.toml", "signoff/cdec_top.timing.toml", "signoff/cdec_top.layout.toml"]
 name = "cdec_top-eco"
 design = "designs/cdec_top_eco.json"
 

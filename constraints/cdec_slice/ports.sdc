@@ -6,17 +6,28 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# A path across the slice boundary runs flop to flop over the top's wires and has about 670 ps
-# of logic and wire. Where the slice end is a register at the pin, the slice keeps 150 ps of it
-# and the top 520 ps. The outside side also carries the 126 ps clock-to-Q (inputs) or the 33 ps
-# setup and 15 ps margin (outputs), all late-derated by 5%, and the ~31 ps of derate on the clock
-# path that the two ends do not share:
-#   inputs:  1.05 * (126 + 520) + 31 = 710 ps
-#   outputs: 1.05 * 520 + 33 + 15 + 31 = 625 ps
-# which leaves the slice 943 - 28 - 710 = 205 ps (33 + 15 + 1.05 * 150) after an input and
-# 943 - 28 - 625 = 290 ps (1.05 * (126 + 150)) before an output.
-set register_input_delay 710
-set register_output_delay 625
+# A path across the slice boundary runs flop to flop over the top's wires. At period T it has
+# (T - 28 - 33 - 15) / 1.05 - 126 - 30 ps of logic and wire: about 670 ps at 943 ps and 565 ps
+# at 833 ps. Where the slice end is a register at the pin, the slice keeps 150 ps of it and the
+# top the rest (520 or 415 ps). The outside side also carries the 126 ps clock-to-Q (inputs) or
+# the 33 ps setup and 15 ps margin (outputs), all late-derated by 5%, and the ~31 ps of derate on
+# the clock path that the two ends do not share:
+#   inputs:  1.05 * (126 + 520) + 31 = 710 ps    1.05 * (126 + 415) + 31 = 600 ps
+#   outputs: 1.05 * 520 + 33 + 15 + 31 = 625 ps  1.05 * 415 + 33 + 15 + 31 = 515 ps
+# which leaves the slice 205 ps (33 + 15 + 1.05 * 150) after an input and 290 ps
+# (1.05 * (126 + 150)) before an output at either period.
+# The reset keeps 350 ps inside the slice for its tree, so the top has 320 or 215 ps:
+#   1.05 * (126 + 320) + 31 = 500 ps            1.05 * (126 + 215) + 31 = 390 ps
+set boundary_budgets {
+  943 {register_input 710 register_output 625 reset_input 500}
+  833 {register_input 600 register_output 515 reset_input 390}
+}
+if {![dict exists $boundary_budgets $::sdc_core_period]} {
+  error "ports.sdc: no boundary budgets for a core period of $::sdc_core_period ps"
+}
+set budgets [dict get $boundary_budgets $::sdc_core_period]
+set register_input_delay [dict get $budgets register_input]
+set register_output_delay [dict get $budgets register_output]
 
 # Tile input from dispatch
 set tile_inputs [get_ports {in_valid in_data* in_config*}]
@@ -32,7 +43,8 @@ set_output_delay {*}$outside -min 0 $sample_outputs
 
 # out_ready drives the skid buffer's load enables directly, and comes from the registered ready of
 # the top's output register slice just below the slice's south edge. Its split is turned round:
-# 150 ps of top wire and 520 ps inside the slice, so 1.05 * (126 + 150) + 31 = 320 ps outside.
+# 150 ps of top wire and the rest inside the slice, so 1.05 * (126 + 150) + 31 = 320 ps outside
+# at either period.
 set_input_delay {*}$outside -max 320 [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
 
@@ -46,9 +58,8 @@ set_output_delay {*}$outside -min 0 $mbist_outputs
 
 # Reset
 # rst_n comes from the top's per-slice reset register and fans out to the synchronous reset of
-# every functional flop, so the slice keeps 350 ps for its reset tree and the top 320 ps:
-# 1.05 * (126 + 320) + 31 = 500 ps outside.
-set_input_delay {*}$outside -max 500 [get_ports rst_n]
+# every functional flop.
+set_input_delay {*}$outside -max [dict get $budgets reset_input] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan chains

@@ -6,7 +6,7 @@
 # A one-tck pulse into a two-flop synchronizer. One clk period keeps the start latency as
 # simulated, within a cycle.
 set start_sync [get_cells u_mbist.u_start_sync.meta*]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to $start_sync
+set_max_delay $::sdc_core_period -ignore_clock_latency -from [get_clocks tck] -to $start_sync
 set_false_path -hold -from [get_clocks tck] -to $start_sync
 
 # Test mode, tck to clk
@@ -26,7 +26,7 @@ if {[llength $slice_test_mode]} {
 # MBIST done, clk to tck
 # A level into a two-flop synchronizer; it rises once a run ends and falls only at core reset.
 set done_sync [get_cells u_tap_results.u_done_sync.meta*]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $done_sync
+set_max_delay $::sdc_core_period -ignore_clock_latency -from [get_clocks clk] -to $done_sync
 set_false_path -hold -from [get_clocks clk] -to $done_sync
 
 # MBIST results, clk to tck
@@ -41,5 +41,5 @@ set_false_path -hold -from [get_clocks clk] -to $result_copy
 # Gray-coded, one bit a synchronizer. Bits of successive codes must not overtake each other, so
 # the bound is one clk period, the shortest time between two increments.
 set error_sync [get_cells u_tap.g_error_sync*u_sync.meta*]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $error_sync
+set_max_delay $::sdc_core_period -ignore_clock_latency -from [get_clocks clk] -to $error_sync
 set_false_path -hold -from [get_clocks clk] -to $error_sync

@@ -64,7 +64,7 @@ if {$::sdc_free_test} {
 # Through the test-mode bypass the tester drives the core reset at shift speed, with the scan
 # pins' 4 ns outside, so the bypass is bounded to the other 6 ns of the shift period.
 set_max_delay 6000 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_reset.sync_stage*]
+set_max_delay $::sdc_core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_reset.sync_stage*]
 set_false_path -hold -from [get_ports rst_n]
 
 # TAP reset
