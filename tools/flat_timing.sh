@@ -1,6 +1,8 @@
 #!/bin/sh
 # Flat timing of a level with its four slices, every sign-off mode at SS and FF
 # Usage: flat_timing.sh LEVEL [routed|placed] [CASE]
+# The modes and their variables come from MODES_FILE (by default the level's
+# signoff/LEVEL.modes.toml; a speed grade's file gives its period).
 # routed reads the sign-off run's netlists and parasitics of each level
 # (SLICE_SIGNOFF and TOP_SIGNOFF, by default under SIGNOFF_OUT); placed
 # takes the top from its placed database (or TOP_DB, a later stage) with
@@ -17,6 +19,7 @@ THREADS=${THREADS:-4}
 SIGNOFF_OUT=${SIGNOFF_OUT:-$ROOT/build/signoff}
 SLICE_SIGNOFF=${SLICE_SIGNOFF:-$SIGNOFF_OUT/cdec_slice}
 TOP_SIGNOFF=${TOP_SIGNOFF:-$SIGNOFF_OUT/cdec_top}
+MODES_FILE=${MODES_FILE:-$ROOT/signoff/$LEVEL.modes.toml}
 SLICES="u_slice0 u_slice1 u_slice2 u_slice3"
 NAME=${CHECK_LABEL:-$LEVEL}-$SOURCE
 if [ -n "$CASE" ]; then
@@ -85,24 +88,25 @@ fi
 
 # modes of the level's sign-off configuration, or func alone for a case
 if [ -n "$CASE" ]; then
-  modes="func constraints/$LEVEL/func.sdc"
+  modes="func - constraints/$LEVEL/func.sdc"
   corners=SS
 else
   modes=$(python3 -c 'import sys, tomllib
 for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]:
-    print(mode["name"], *mode["sdc"])' "$ROOT/signoff/$LEVEL.timing.toml") || fail "no modes in signoff/$LEVEL.timing.toml"
+    variables = ",".join(f"{key}={value}" for key, value in mode.get("vars", {}).items())
+    print(mode["name"], variables or "-", *mode["sdc"])' "$MODES_FILE") || fail "no modes in $MODES_FILE"
   corners="SS FF"
 fi
 
 # one session for each mode and corner
-echo "$modes" | while read -r mode sdc; do
+echo "$modes" | while read -r mode variables sdc; do
   for corner in $corners; do
-    echo "$mode $corner $ROOT/$sdc"
+    echo "$mode $corner $variables $ROOT/$sdc"
   done
 done > "$OUT/sessions"
 test -s "$OUT/sessions" || fail "no sessions"
 session() {
-  mode=$1 corner=$2 sdc=$3
+  mode=$1 corner=$2 variables=$3 sdc=$4
   if [ "$LEVEL" = cdec_top ]; then
     spef="- $(top_spef $corner)"
     for slice in $SLICES; do
@@ -111,15 +115,16 @@ session() {
   else
     spef="- $SLICE_SIGNOFF/parasitics/$corner.spef"
   fi
-  FLAT_TOP=$LEVEL FLAT_NETLISTS="$netlists" FLAT_SPEF="$spef" FLAT_CORNER=$corner FLAT_MODE=$mode \
+  test "$variables" = - && variables=
+  env $(echo "$variables" | tr , ' ') FLAT_TOP=$LEVEL FLAT_NETLISTS="$netlists" FLAT_SPEF="$spef" FLAT_CORNER=$corner FLAT_MODE=$mode \
     FLAT_SDC=$sdc FLAT_PARTITIONS="$partitions" FLAT_CLOCK_LIMITS="600 100" \
     FLAT_REPORT=$OUT/${mode}_$corner.rpt \
     "$LAYOUT_EXE" -threads 1 -exit "$ROOT/scripts/flat_timing.tcl" > "$OUT/${mode}_$corner.log" 2>&1
   echo $? > "$OUT/${mode}_$corner.status"
 }
 running=0
-while read -r mode corner sdc; do
-  session "$mode" "$corner" "$sdc" &
+while read -r mode corner variables sdc; do
+  session "$mode" "$corner" "$variables" "$sdc" &
   running=$((running + 1))
   if [ $running -ge "$THREADS" ]; then
     wait
@@ -134,7 +139,7 @@ failed=0
 boundary_lines=0
 test "$LEVEL" = cdec_top && boundary_lines=4
 printf '%-8s %-3s %10s %10s %10s %8s  %s\n' mode cor setup_ps hold_ps insert_ps skew_ps result
-while read -r mode corner sdc; do
+while read -r mode corner variables sdc; do
   log=$OUT/${mode}_$corner.log
   setup=$(sed -n "s/^flat: setup $mode $corner worst \([-0-9.]*\) ps.*/\1/p" "$log")
   hold=$(sed -n "s/^flat: hold $mode $corner worst \([-0-9.]*\) ps.*/\1/p" "$log")

@@ -51,8 +51,8 @@ fi
 # one session for each mode, corner and reading of the slices
 python3 -c 'import sys, tomllib
 for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]:
-    print(mode["name"], *mode["sdc"])' "$ROOT/signoff/cdec_top.timing.toml" > "$OUT/modes" \
-  || fail "no modes in signoff/cdec_top.timing.toml"
+    print(mode["name"], *mode["sdc"])' "$ROOT/signoff/cdec_top.modes.toml" > "$OUT/modes" \
+  || fail "no modes in signoff/cdec_top.modes.toml"
 test -s "$OUT/modes" || fail "no modes"
 while read -r mode sdc; do
   for corner in SS FF; do
