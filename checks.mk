@@ -127,3 +127,41 @@ liberty-vs-flat:
 # Views with one input's setup arc set early must fail the bound.
 liberty-vs-flat-fail:
 	$(liberty_vs_flat) tests/cases/liberty_view_setup_arc.sed
+
+# The top's testbench expects IDCODE 0x3CDEC001, and on release 2.0's RTL
+# (commit 75f0669, taken from the repository's history) its tap run must fail
+# at the first IDCODE read. Any other end, a missing commit, a build error or
+# a crash among them, fails the target.
+IDCODE_FAIL := build/bench_idcode_fail
+IDCODE_FAIL_RTL := 75f0669
+idcode_fail_design = python3 -c 'import json, sys; prefix = sys.argv[1]; \
+  design = json.load(open("designs/cdec_top.json")); \
+  design["files"] = [prefix + name for name in design["files"]]; \
+  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+  runs = [run for run in design["bench"]["plusargs"] if run == "+test=tap"]; \
+  assert len(runs) == 1, "no single tap run"; \
+  design["bench"]["plusargs"] = runs; json.dump(design, sys.stdout, indent=2)' $(1)
+
+.PHONY: bench-idcode-fail
+bench-idcode-fail:
+	rm -rf $(ROOT)/$(IDCODE_FAIL)
+	mkdir -p $(ROOT)/$(IDCODE_FAIL)/src
+	git archive --format=tar $(IDCODE_FAIL_RTL) rtl | tar -x -C $(ROOT)/$(IDCODE_FAIL)/src
+	cp -r tb $(ROOT)/$(IDCODE_FAIL)/src/
+	grep -q "IDCODE_VALUE = 32'h1CDE_C001" $(ROOT)/$(IDCODE_FAIL)/src/rtl/cdec_tap.sv
+	grep -q "IDCODE = 32'h3CDEC001" $(ROOT)/$(IDCODE_FAIL)/src/tb/cdec_top_tb.sv
+	$(call idcode_fail_design,$(IDCODE_FAIL)/src/) > $(ROOT)/$(IDCODE_FAIL)/design.json
+	sed "s#^design = .*#name = \"cdec_top-idcode-fail\"\ndesign = \"$(IDCODE_FAIL)/design.json\"#" \
+	  signoff/cdec_top.toml > $(ROOT)/$(IDCODE_FAIL)/config.toml
+	grep -q '^design = "$(IDCODE_FAIL)/design.json"' $(ROOT)/$(IDCODE_FAIL)/config.toml
+	signoff run $(IDCODE_FAIL)/config.toml --only design,bench -j 4 \
+	  --out $(IDCODE_FAIL)/signoff > $(ROOT)/$(IDCODE_FAIL)/signoff.out 2>&1; \
+	  echo $$? > $(ROOT)/$(IDCODE_FAIL)/signoff.status
+	cat $(ROOT)/$(IDCODE_FAIL)/signoff.out
+	test "$$(cat $(ROOT)/$(IDCODE_FAIL)/signoff.status)" = 1
+	grep -q '^PASS  design' $(ROOT)/$(IDCODE_FAIL)/signoff.out
+	grep -q '^FAIL  bench' $(ROOT)/$(IDCODE_FAIL)/signoff.out
+	grep -h 'IDCODE\|^BENCH ' $(ROOT)/$(IDCODE_FAIL)/signoff/bench/run.*.log | head -5
+	grep -q '^BENCH FAIL: test=tap' $(ROOT)/$(IDCODE_FAIL)/signoff/bench/run.*.log
+	grep -q 'IDCODE 1cdec001 read after power-up, not 3cdec001' $(ROOT)/$(IDCODE_FAIL)/signoff/bench/run.*.log
+	@echo "bench-idcode-fail: the testbench fails on release 2.0's RTL as it must"

@@ -183,7 +183,7 @@ atpg-cdec_top-eco-fail: $(ATPG_OUT)/atpg
 	grep -q '^atpg check: FAIL$$' $(atpg_eco_case)/check.log
 
 # Timed simulation of the ECO'd top with its slices, in the background from
-# the ECO's sign-off run on, with the patched benches that expect 0x2CDEC001
+# the ECO's sign-off run on, with the patched benches
 eco_sdf_sim_vars = CHECK_LABEL=cdec_top-eco TOP_SIGNOFF=$(ECO_SIGNOFF) SLICE_SIGNOFF=$(eco_slice_signoff) \
   MBIST_TESTBENCH=$(call eco_testbench,mbist_netlist) SCAN_TESTBENCH=$(call eco_testbench,scan_shift)
 .PHONY: sdf-sim-eco sdf-sim-eco-start sdf-sim-eco-wait

@@ -18,17 +18,21 @@ early-cdec_top: $(BUILD)/cdec_top/synth.done
 	signoff run signoff/cdec_top.toml --early $(call results,cdec_top)/1_2_yosys.v \
 	  --out $(SIGNOFF_OUT)/early_cdec_top
 
+# The 1.2 GHz speed grade's configurations include its locked limits.
+.PHONY: lock-1200
+lock-1200:
+	signoff run signoff/cdec_slice_1200.toml --only lock --out $(SIGNOFF_OUT)/lock_cdec_slice_1200
+	signoff run signoff/cdec_top_1200.toml --only lock --out $(SIGNOFF_OUT)/lock_cdec_top_1200
+
 # four-state run in which no control output is unknown after reset
 .PHONY: reset-unknowns
 reset-unknowns:
 	sh tools/x_check.sh
 
 # The test command. Each step runs even when an earlier one failed; the last
-# line counts the steps that passed and failed. The ECO configuration's bench
-# run needs under two cores, so it runs beside the levels' benches and flow
-# steps (ci-start-eco-bench), and its result is collected at the end.
-CI_STEPS := model unit-benches ci-start-eco-bench bench-slice bench-top cdec_slice-check equiv-cdec_slice-place \
-  early-cdec_slice early-cdec_top scan-shift-cdec_slice reset-unknowns ci-wait-eco-bench
+# line counts the steps that passed and failed.
+CI_STEPS := model unit-benches lock-1200 bench-slice bench-top cdec_slice-check equiv-cdec_slice-place \
+  early-cdec_slice early-cdec_top scan-shift-cdec_slice reset-unknowns
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci
@@ -50,16 +54,14 @@ ci-wait-%:
 	test "$$(cat $(CI_BACKGROUND)/$*/status)" -eq 0
 
 # The whole sign-off: every level from its sources to GDS, the sign-off command
-# on the slice and then the top, one at a time, and the project's own checks;
-# then the ECO stage on the routed top, its sign-off and its own checks
-# (checks_eco.mk). Each part runs even when an earlier one failed, and the last
-# line counts them.
-SIGNOFF_STEPS = cdec_slice-final cdec_top-final release-2.0-checksums atpg-start signoff-cdec_slice signoff-cdec_top \
+# on the slice and then the top, one at a time, and the project's own checks,
+# among them the timed simulation of the final netlists in the background.
+# Each part runs even when an earlier one failed, and the last line counts
+# them.
+SIGNOFF_STEPS = cdec_slice-final cdec_top-final atpg-start signoff-cdec_slice signoff-cdec_top sdf-sim-start \
   flat-timing-cdec_slice flat-timing-cdec_top liberty-vs-flat cdec_slice-clock cdec_top-clock slvt-share \
   mbist-netlist mbist-netlist-wait scan-shift-cdec_slice scan-shift-cdec_top reset-unknowns \
-  cdec_slice-check cdec_top-check spare-check-cdec_slice spare-check-cdec_top atpg-wait \
-  cdec_top_eco-layout atpg-eco-start signoff-cdec_top-eco sdf-sim-eco-start $(ECO_CHECK_STEPS) \
-  sdf-sim-eco-wait atpg-eco-wait
+  cdec_slice-check cdec_top-check spare-check-cdec_slice spare-check-cdec_top atpg-wait sdf-sim-wait
 SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff signoff-cdec_slice signoff-cdec_top

@@ -15,12 +15,10 @@ here the copy equals ``rtl/`` and ``tb/``, and the ECO stage, its sign-off
 (``make signoff-cdec_top-eco``) and its bench run (``make eco-bench``) stop
 at once, since there is no change to build.
 
-The patches here now are those of release 2.1. ``idcode_version.patch`` sets
-the version field of ``IDCODE`` (bits 31:28) to 0x2, and
-``idcode_version_bench.patch`` makes every ``IDCODE`` read of the top's
-testbench, the MBIST netlist bench and the TAP's unit bench expect
-0x2CDEC001. ``make bench-idcode-fail`` runs the patched testbench on release
-2.0's RTL and must see it fail on the ``IDCODE`` read.
+Release 2.1's patches, which set the version field of ``IDCODE`` to 0x2 on
+release 2.0's top, were kept here until main's RTL moved on to release 3.0
+with a later version (0x3). Release 2.1 is rebuilt from its own commit
+(5592783), where they stand.
 
 From release 2.0 the ECO stage builds a change from the spare cells of the
 routed top alone (specification, section "Spare cells"). It takes the

@@ -7,9 +7,11 @@ synth = "build/flow/cdec_top_eco/results/asap7/cdec_top/base/1_2_yosys.v"
 def = "build/flow/cdec_top_eco/results/asap7/cdec_top/base/7_eco.def"
 gds = "build/flow/cdec_top_eco/results/asap7/cdec_top/base/7_eco.gds"
 
-# Release 2.1 on release 2.0's routed top: a metal-only change on spare
-# cells, so every base layer, the placement, the clock tree and the pins stay,
-# and the change routes on M1 to M5 with their vias alone.
+# The frozen table and the targets below are those of release 2.1's change on
+# release 2.0's routed top. A new change in eco/ sets its own from its plan.
+# Release 2.1 was a metal-only change on spare cells, so every base layer, the
+# placement, the clock tree and the pins stayed, and the change routed on M1
+# to M5 with their vias alone.
 [frozen]
 start = "build/flow/cdec_top/results/asap7/cdec_top/base/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]

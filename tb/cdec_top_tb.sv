@@ -11,7 +11,7 @@ module cdec_top_tb;
   localparam int ROP_DEPTH = 8192;
   localparam int TILE_BEATS = 32;
   localparam int GATHER_LANES = 8;
-  localparam logic [31:0] IDCODE = 32'h1CDEC001;
+  localparam logic [31:0] IDCODE = 32'h3CDEC001;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam int MBIST_OPERATIONS = 1280;
 

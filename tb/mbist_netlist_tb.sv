@@ -11,7 +11,7 @@ module mbist_netlist_tb;
   localparam int RUN_CYCLES = 1296;
   localparam int READY_SETTLE = 16;
   localparam realtime TIME_LIMIT = 200_000.0;
-  localparam logic [31:0] IDCODE = 32'h1CDEC001;
+  localparam logic [31:0] IDCODE = 32'h3CDEC001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_TEST_MODE = 4'b0010;
   localparam logic [3:0] IR_MBIST_START = 4'b0011;

@@ -364,7 +364,7 @@ module cdec_tap_tb;
     // IDCODE after Test-Logic-Reset
     reset_to_idle();
     shift_dr(32, 64'h0, out);
-    check(out[31:0] == 32'h1CDE_C001, $sformatf("IDCODE %08x", out[31:0]));
+    check(out[31:0] == 32'h3CDE_C001, $sformatf("IDCODE %08x", out[31:0]));
 
     // Capture-IR and BYPASS, also for an unlisted code
     shift_ir(4'b1111, captured);
@@ -376,7 +376,7 @@ module cdec_tap_tb;
     check(out[8:0] == 9'h15A, $sformatf("code 1010 shifted %03x", out[8:0]));
     set_ir(4'b0001);
     shift_dr(32, 64'h0, out);
-    check(out[31:0] == 32'h1CDE_C001, "IDCODE after instruction scan");
+    check(out[31:0] == 32'h3CDE_C001, "IDCODE after instruction scan");
 
     // TEST_MODE, cleared by Test-Logic-Reset
     set_ir(4'b0010);
