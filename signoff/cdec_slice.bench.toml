@@ -9,9 +9,3 @@ model = ["models/cdec_sram_fault_pkg.sv", "models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
-
-# Power over the workload's traffic, without its resets and TAP reads
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"

@@ -1,4 +1,4 @@
-# modes of cdec_slice and the port budgets that follow the core period, base product (943 ps)
+# modes of cdec_slice, the port budgets that follow the core period and the workload for power, base product (943 ps)
 
 # Modes, functional first. Each SDC holds the mode's case analysis on scan_en and test_mode.
 [[mode]]
@@ -42,3 +42,8 @@ input_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Power over the workload's traffic, without its resets and TAP reads
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -1,4 +1,4 @@
-# modes of cdec_slice and the port budgets that follow the core period, 1.2 GHz speed grade (833 ps)
+# modes of cdec_slice, the port budgets that follow the core period and the workload for power, 1.2 GHz speed grade (833 ps)
 
 # Modes, functional first. Each SDC holds the mode's case analysis on scan_en and test_mode.
 [[mode]]
@@ -46,3 +46,8 @@ input_ns = [0.0, 0.390]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Power over the workload's traffic, without its resets and TAP reads, with clk at the grade's period
+[power]
+workload = "test=workload +period_ns=0.833"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

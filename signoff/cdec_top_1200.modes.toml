@@ -1,4 +1,4 @@
-# modes of cdec_top, 1.2 GHz speed grade (833 ps)
+# modes of cdec_top and the workload for power, 1.2 GHz speed grade (833 ps)
 
 # Modes, functional first. Each SDC holds the mode's case analysis on scan_en, the TAP's
 # test_mode register and, in capture, rst_n.
@@ -26,3 +26,9 @@ vars = { CORE_PERIOD_PS = "833" }
 name = "tap"
 sdc = ["constraints/cdec_top/tap.sdc"]
 vars = { CORE_PERIOD_PS = "833" }
+
+# Power over the workload's traffic, without its resets and TAP reads, with clk at the grade's period
+[power]
+workload = "test=workload +period_ns=0.833"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
