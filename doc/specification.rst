@@ -11,7 +11,8 @@ partition.
 
 The block is built in ASAP7 and runs at 1.06 GHz (943 ps) at the slow corner
 (SS, 0.63 V, 100 C). It has full scan, memory BIST on all twelve SRAMs and an
-IEEE 1149.1 TAP.
+IEEE 1149.1 TAP. From release 3.0 the same layouts also serve a 1.2 GHz
+(833 ps) speed grade (section "Speed grades").
 
 Levels and clocks
 -----------------
@@ -554,10 +555,15 @@ release  commit        silicon                                          version 
                        cells
 2.1      5592783       release 2.0 with a metal-only ECO on the top's   0x2      0x2CDEC001
                        spare cells, which sets the version
+3.0      in            new base layers of both levels, for both speed   0x3      0x3CDEC001
+         development   grades
 =======  ============  ===============================================  =======  ==============
 
 Every later release that changes the silicon, whether a metal revision or a
 new base, sets a new version in bits 31:28, one that no earlier release reads.
+Release 3.0 is a new base and sets 0x3 in the RTL. Both speed grades of one
+release are the same silicon and read the same ``IDCODE``, so the grade of a
+die is known only from its speed sort at test.
 The part number and the manufacturer bits stay as they are. In a metal
 revision the new constant is made in metal alone, from spare cells within
 reach (section "Spare cells"), as release 2.1 does.
@@ -624,8 +630,9 @@ mode           ``clk``       ``scan_en``  what is live
                                           outputs into the core live
 =============  ============  ===========  ===================================================
 
-The slice has the first four modes. ``test_mode`` is set through the TAP
-before scan and stays constant while it is used. It bypasses the reset
+The slice has the first four modes. In the 1.2 GHz grade the four at-speed
+modes run ``clk`` at 833 ps (section "Speed grades"). ``test_mode`` is set
+through the TAP before scan and stays constant while it is used. It bypasses the reset
 synchronizer and forces the SRAMs' read data to zero, because the macros'
 outputs are unknown in capture.
 
@@ -741,6 +748,97 @@ slice measures 255 ps of insertion at the slow corner, which gives
 Flops and clock buffers are RVT or LVT. SLVT is kept for the few critical
 gates, because flops alone are over a quarter of a slice's cells and the share
 of SLVT cells must stay at or below 25%.
+
+Speed grades
+------------
+
+The block is sold in two speed grades with the same function, pins, outline
+and layouts. The base product runs ``clk`` at 1.06 GHz (943 ps). The 1.2 GHz
+grade (833 ps) serves the chip's top SKU. Both are signed off at SS, 0.63 V
+and 100 C, each with its own sign-off configuration and locked limits, on one
+set of layouts from release 3.0 on. Releases 1.0 to 2.1 are built and signed
+off for the base product only.
+
+Only the at-speed core clock differs between the grades:
+
+=================================================  ===================  ===================
+figure                                             base product         1.2 GHz grade
+=================================================  ===================  ===================
+``clk`` in ``func``, ``capture``, ``mbist``        943 ps               833 ps
+and ``tap``
+``clk`` in ``shift``                               10 ns                10 ns
+``tck``                                            20 ns                20 ns
+block throughput, one tile per 8 cycles            132.5 million        150 million
+                                                   tiles a second       tiles a second
+one slice, one tile per 32 cycles                  33.1 million         37.5 million
+=================================================  ===================  ===================
+
+Everything else holds for the grade as it does for the base product. That
+covers the uncertainty (28 ps for setup, 8 ps for hold), the 5% on-chip
+variation, and the port budgets of section "Port budgets" in picoseconds
+(425 ps on the L2 side, 380 ps on the ROP side, 8 ns on the TAP pins, 4 ns on
+the scan pins). It also covers the clock limits of section "Clock latency"
+(insertion at most 600 ps, skew at most 100 ps), the SLVT share of at most
+25% of cells, the outlines and layers of section "Floorplan", full scan with
+chains within 10%, and memory BIST, which must pass with the model's
+signatures on the final netlist with ``clk`` at 833 ps. The static drop limit
+of section "Power and IR drop" is taken at 1.25 times the grade's own
+workload power, so it is again 2.0% for the top level and 0.4% inside a slice
+at that power. Since the dynamic power grows with the clock rate, the same
+grid sees about 13% more current at the grade.
+
+The latency rules are counted in cycles and stay. The gather crossbar is one
+stage, the index-map read reaches the slice's ``out_data`` within 6 cycles
+(5.0 ns at 833 ps), and the color rebuild is a one-cycle loop. A stage may be
+added elsewhere in a slice or in the top, because the ports promise content,
+order and rate, and no fixed latency from an L2 beat to a ROP beat.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's budgets come from the same terms as those of section "Timing
+budgets", with 110 ps less period:
+
+    (833 - 28 - 33 - 15) / 1.05 - 126 = 595 ps
+
+for the logic and wire of a register-to-register stage inside a slice, and
+about 565 ps for a path that crosses a partition boundary. At the slice's
+ports the slice keeps the same share as in the base product and the top level
+takes the 105 ps that are lost:
+
+=========================================  ===========  =========  ============================
+slice ports                                slice        top        outside delay in the
+                                                                   slice's constraints
+=========================================  ===========  =========  ============================
+inputs into a port register and outputs    150 ps       415 ps     inputs 600 ps, outputs
+from one                                                           515 ps (710 and 625 ps at
+                                                                   the base product)
+``out_ready``                              415 ps       150 ps     320 ps, as at the base
+                                                                   product
+``rst_n``                                  350 ps       215 ps     390 ps (500 ps)
+=========================================  ===========  =========  ============================
+
+The outside delays are derived as for the base product: the top's share plus
+126 ps of clock-to-Q, late-derated, and 31 ps of derate on the unshared clock
+path for an input, so 1.05 * (126 + 415) + 31 = 600 ps, and the top's share,
+late-derated, plus the 33 ps setup, the 15 ps margin and the 31 ps for an
+output, so 1.05 * 415 + 79 = 515 ps. A slice then has 833 - 28 - 600 = 205 ps from
+an input pin to its register and 833 - 28 - 515 = 290 ps from a register to
+an output pin, as at the base product. The scan and test pins keep their
+budgets.
+
+At the block's pins the outside delays stay in picoseconds, so the block's
+own share of a port path shrinks by the 110 ps that the period loses. An L2
+input has 833 - 28 - 425 = 380 ps inside the block (490 ps at the base
+product), and a ROP output 425 ps (535 ps). The crossings between ``clk`` and
+``tck`` that are bounded to one ``clk`` period (MBIST start and done, the
+error count) and the bound on ``rst_n`` into the reset synchronizer follow
+the period, to 833 ps. The ``tck`` crossings bounded in nanoseconds keep their
+bounds.
+
+The clock limits do not depend on the period, so the split of 270 ps inside a
+slice and 220 ps of trunk stands. The port budgets of the chip's neighbours
+count from the mean clock arrival at the block's port registers, as before.
 
 Floorplan
 ---------
