@@ -120,6 +120,8 @@ set out [open $report w]
 foreach {side check} {max setup min hold} {
   set slack [worst_slack -$side]
   puts [format "flat: %s %s %s worst %.1f ps" $check $mode $corner $slack]
+  puts [format "flat: %s %s %s tns %.1f ps, %d failing endpoints" $check $mode $corner \
+    [total_negative_slack -$side] [sta::endpoint_violation_count $side]]
   with_output_to_variable text {
     report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 1
   }
@@ -164,6 +166,147 @@ if { $partitions ne "" } {
   }
 }
 close $out
+
+# Failing endpoints, one line each with the make-up of its worst path
+proc endpoint_place {pin} {
+  if { [get_property $pin is_port] } {
+    return [list port {} 0]
+  }
+  set cell [get_cells -of_objects $pin]
+  set names [split [get_full_name $cell] /]
+  set scope $::env(FLAT_TOP)
+  set partition {}
+  if { [llength $names] > 1 && $::partitions ne "" && [string match $::partitions [lindex $names 0]] } {
+    set partition [lindex $names 0]
+    set scope $partition
+    set names [lrange $names 1 end]
+  }
+  set dot [string first . [lindex $names 0]]
+  if { [llength $names] > 1 } {
+    set unit [lindex $names 0]
+  } elseif { $dot > 0 } {
+    set unit [string range [lindex $names 0] 0 [expr { $dot - 1 }]]
+  } else {
+    set unit {}
+  }
+  if { $unit eq "" } {
+    set unit $scope
+  } elseif { $partition ne "" } {
+    set unit $partition/$unit
+  }
+  return [list $unit $partition [string match fake* [get_property $cell ref_name]]]
+}
+proc either {start end} {
+  return [lindex {no end start both} [expr { 2 * $start + $end }]]
+}
+
+if { [info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne "" } {
+  set path_limit 1000000
+  set lines {}
+  foreach {side check} {max setup min hold} {
+    set expected($check) [sta::endpoint_violation_count $side]
+    set written($check) 0
+    set ends [find_timing_paths -path_delay $side -group_path_count $path_limit -endpoint_path_count 1 \
+      -slack_max 0 -sort_by_slack]
+    if { [llength $ends] >= $path_limit } {
+      fail "more than $path_limit paths at or below 0 ps for $check"
+    }
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if { $slack >= 0 } {
+        continue
+      }
+      set start [get_property $end startpoint]
+      set finish [get_property $end endpoint]
+      set finish_name [get_full_name $finish]
+      if { [info exists seen($check,$finish_name)] } {
+        continue
+      }
+      set seen($check,$finish_name) 1
+      lassign [endpoint_place $start] start_unit start_partition start_sram
+      lassign [endpoint_place $finish] end_unit end_partition end_sram
+      set crossing [expr { $start_partition ne $end_partition ? "yes" : "no" }]
+      set points [get_property $end points]
+      set first [lindex $points 0]
+      set first_pin [get_property $first pin]
+      set first_arrival [get_property $first arrival]
+
+      # Launch latency at the start cell's clock pin, which the path's pin list
+      # (from the endpoint back to the clock source) holds after the first data
+      # point. Paths timed by set_max_delay here ignore clock latency, so they
+      # have none.
+      set launch 0.0
+      set clock_to_output 0.0
+      set cells {}
+      if { ![get_property $first_pin is_port] && [get_property $first_pin direction] eq "output" } {
+        set start_cell [get_cells -of_objects $first_pin]
+        lappend cells $start_cell
+        set all_pins [[$end path] pins]
+        set index [llength $points]
+        set edge ^
+        set edge_time 0.0
+        if { [regexp {[\^v](?:max|min) (\S+) ([\^v])} [$first tag] -> clock_name edge] } {
+          set waveform [[lindex [get_clocks $clock_name] 0] waveform]
+          set edge_time [sta::time_sta_ui [lindex $waveform [expr { $edge eq "v" }]]]
+        }
+        if { $index < [llength $all_pins] && ![$end is_path_delay] } {
+          set clock_pin [lindex $all_pins $index]
+          if { [get_full_name [get_cells -of_objects $clock_pin]] eq [get_full_name $start_cell] } {
+            set transition [expr { $edge eq "v" ? "fall" : "rise" }]
+            set launch [expr { [get_property $clock_pin arrival_${side}_$transition] - $edge_time }]
+          }
+        }
+        set clock_to_output [expr { $first_arrival - $edge_time - $launch }]
+      }
+      set capture [expr { [$end is_path_delay] ? 0.0 : [sta::time_sta_ui [$end target_clk_delay]] }]
+
+      # cell and wire delays along the data path
+      set cell_delay $clock_to_output
+      set wire_delay 0.0
+      set depth 0
+      set previous $first_arrival
+      foreach point [lrange $points 1 end] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if { [get_property $pin direction] eq "output" && ![get_property $pin is_port] } {
+          set cell_delay [expr { $cell_delay + $arrival - $previous }]
+          incr depth
+          lappend cells [get_cells -of_objects $pin]
+        } else {
+          set wire_delay [expr { $wire_delay + $arrival - $previous }]
+        }
+        set previous $arrival
+      }
+      array set threshold {R 0 L 0 SL 0}
+      foreach cell $cells {
+        if { [regexp {_(R|L|SL)$} [get_property $cell ref_name] -> vt] } {
+          incr threshold($vt)
+        }
+      }
+
+      lappend lines [join [list $check [format %.1f $slack] [get_full_name $start] $finish_name \
+        $start_unit $end_unit [either [get_property $start is_port] [get_property $finish is_port]] \
+        [either $start_sram $end_sram] $crossing $depth [format %.1f $cell_delay] [format %.1f $wire_delay] \
+        [format %.1f $launch] [format %.1f $capture] [format %.1f [expr { $capture - $launch }]] \
+        $threshold(R) $threshold(L) $threshold(SL)] \t]
+      incr written($check)
+    }
+  }
+  set list [open $::env(FLAT_ENDPOINTS) w]
+  puts $list "# flat endpoints $mode $corner setup $written(setup) hold $written(hold)"
+  puts $list [join {# check slack_ps start end start_unit end_unit port sram crossing depth \
+    cell_ps wire_ps launch_ps capture_ps skew_ps rvt lvt slvt} \t]
+  foreach line $lines {
+    puts $list $line
+  }
+  close $list
+  puts "flat: endpoints $written(setup) setup and $written(hold) hold in $::env(FLAT_ENDPOINTS)"
+  foreach check {setup hold} {
+    if { $written($check) != $expected($check) } {
+      fail "$written($check) $check endpoints listed of $expected($check) failing"
+    }
+  }
+}
 
 # Clock insertion and skew: the latest rising arrival at each sink of clk, with
 # the port's driving cell and the late derate. Lockup latches are listed but
