@@ -7,7 +7,8 @@
 # (SLICE_SIGNOFF and TOP_SIGNOFF, by default under SIGNOFF_OUT); placed
 # takes the top from its placed database (or TOP_DB, a later stage) with
 # estimated wires and the slices as routed. With a sed script as CASE, the slice netlist is edited by it and the
-# func mode at SS must fail setup.
+# func mode at SS must fail setup. With ENDPOINTS set to a folder, each session
+# also writes its failing endpoints to ENDPOINTS/MODE_CORNER.tsv.
 set -e
 LEVEL=$1
 SOURCE=${2:-routed}
@@ -26,6 +27,7 @@ if [ -n "$CASE" ]; then
   NAME=$NAME-case
 fi
 OUT=${OUT:-$ROOT/build/own_checks/flat_timing/$NAME}
+ENDPOINTS=${ENDPOINTS:-}
 
 fail() { echo "flat_timing $NAME: FAIL $1"; exit 1; }
 need() { test -s "$1" || fail "$1 is missing"; echo "input $(date -r "$1" '+%Y-%m-%d %H:%M') $1"; }
@@ -37,6 +39,9 @@ case "$LEVEL" in
 esac
 rm -rf "$OUT"
 mkdir -p "$OUT"
+if [ -n "$ENDPOINTS" ]; then
+  mkdir -p "$ENDPOINTS"
+fi
 start=$(date +%s)
 
 # slice netlist and parasitics from its sign-off run
@@ -116,7 +121,12 @@ session() {
     spef="- $SLICE_SIGNOFF/parasitics/$corner.spef"
   fi
   test "$variables" = - && variables=
-  env $(echo "$variables" | tr , ' ') FLAT_TOP=$LEVEL FLAT_NETLISTS="$netlists" FLAT_SPEF="$spef" FLAT_CORNER=$corner FLAT_MODE=$mode \
+  endpoints=
+  if [ -n "$ENDPOINTS" ]; then
+    endpoints=$ENDPOINTS/${mode}_$corner.tsv
+    rm -f "$endpoints"
+  fi
+  env $(echo "$variables" | tr , ' ') ${endpoints:+FLAT_ENDPOINTS=$endpoints} FLAT_TOP=$LEVEL FLAT_NETLISTS="$netlists" FLAT_SPEF="$spef" FLAT_CORNER=$corner FLAT_MODE=$mode \
     FLAT_SDC=$sdc FLAT_PARTITIONS="$partitions" FLAT_CLOCK_LIMITS="600 100" \
     FLAT_REPORT=$OUT/${mode}_$corner.rpt \
     "$LAYOUT_EXE" -threads 1 -exit "$ROOT/scripts/flat_timing.tcl" > "$OUT/${mode}_$corner.log" 2>&1
@@ -149,7 +159,14 @@ while read -r mode corner variables sdc; do
   if [ "$(cat "$OUT/${mode}_$corner.status" 2>/dev/null)" != 0 ] || ! grep -q '^flat: PASS$' "$log"; then
     result=FAIL
   fi
-  if [ -z "$setup" ] || [ -z "$hold" ] || [ -z "$insertion" ] || [ -z "$skew" ] \
+  endpoint_figures=yes
+  if [ -n "$ENDPOINTS" ]; then
+    if [ "$(grep -c "^flat: \(setup\|hold\) $mode $corner tns " "$log")" -ne 2 ] || ! grep -q '^flat: endpoints ' "$log" \
+        || ! test -s "$ENDPOINTS/${mode}_$corner.tsv"; then
+      endpoint_figures=
+    fi
+  fi
+  if [ -z "$setup" ] || [ -z "$hold" ] || [ -z "$insertion" ] || [ -z "$skew" ] || [ -z "$endpoint_figures" ] \
       || [ "$(grep -c '^flat: boundary ' "$log")" -ne $boundary_lines ]; then
     result="FAIL (figures missing)"
     failed=$((failed + 1))
@@ -157,6 +174,7 @@ while read -r mode corner variables sdc; do
     failed=$((failed + 1))
   fi
   printf '%-8s %-3s %10s %10s %10s %8s  %s\n' "$mode" "$corner" "$setup" "$hold" "$insertion" "$skew" "$result"
+  grep "^flat: \(setup\|hold\) $mode $corner tns " "$log" | sed 's/^flat: /  /' || true
   grep '^flat: boundary ' "$log" | sed 's/^flat: /  /' || true
   grep '^flat: FAIL ' "$log" | grep -v ' checks$' | sed 's/^flat: /  /' || true
 done < "$OUT/sessions"
