@@ -260,3 +260,4 @@ include $(ROOT)/eco.mk
 
 # hand-off views for chip integration
 include $(ROOT)/handoff.mk
+include $(ROOT)/study.mk
