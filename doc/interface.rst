@@ -238,10 +238,14 @@ release  ``IDCODE``  version
 1.1      0x1CDEC001  0x1
 2.0      0x1CDEC001  0x1
 2.1      0x2CDEC001  0x2
+3.0      0x3CDEC001  0x3
 =======  ==========  =======
 
 A metal revision or a new base sets a new version in bits 31:28, and the part
-number and manufacturer bits stay. Releases 1.0, 1.1 and 2.0 read alike. This
+number and manufacturer bits stay. Release 3.0, a new base, is in development
+and reads 0x3CDEC001 in its RTL. Its two speed grades (1.06 GHz and 1.2 GHz,
+specification, section "Speed grades") are the same silicon and read the same
+value. Releases 1.0, 1.1 and 2.0 read alike. This
 is a known weakness of those releases, because their netlists differ and a
 tester can't tell their dies apart by ``IDCODE``.
 

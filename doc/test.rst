@@ -102,9 +102,9 @@ zero (see "SRAMs in test mode" below).
      - MBIST
    * - ``clk``
      - 10 ns (100 MHz) from the tester
-     - a launch and a capture pulse at 943 ps from the chip's clock
-       controller
-     - 943 ps
+     - a launch and a capture pulse at 943 ps (833 ps for the 1.2 GHz
+       grade) from the chip's clock controller
+     - 943 ps (833 ps for the 1.2 GHz grade)
    * - ``scan_en``
      - 1
      - 0
@@ -168,6 +168,14 @@ the tester reads it before it loads any pattern:
        four slices, in release run 2.1 (``make atpg-eco-start
        atpg-eco-wait``), read back with 0 mismatches. The file is byte for
        byte 2.0's set
+
+Release 3.0, in development on main, will read 0x3CDEC001 and get a set of
+its own from its netlists. Its two speed grades are the same silicon with the
+same ``IDCODE`` and the same patterns. The grade of a die is set by its speed
+sort. A die that passes the at-speed capture patterns and MBIST with ``clk``
+at 833 ps goes to the 1.2 GHz grade, and one that passes them only at 943 ps
+to the base product. The guard band between the tester's conditions and the
+slow corner is the test program's.
 
 A die that reads 0x2CDEC001 is of release 2.1 and takes its set. That set
 equals 2.0's because the ECO changes only the capture values of two TAP
@@ -780,7 +788,8 @@ A collar acts only at addresses below its macro's depth. A 128-word macro
 therefore gets 640 reads and 640 writes, and a 64-word macro gets 320 of each
 and is idle in the other cycles. The fail flags are sampled 15 cycles after
 the last operation, and done and the pass flags rise one cycle later, 1,296
-``clk`` cycles after the clear pulse that opens the run (1.22 us at 943 ps).
+``clk`` cycles after the clear pulse that opens the run (1.22 us at 943 ps,
+1.08 us at 833 ps).
 
 Running MBIST
 ~~~~~~~~~~~~~
