@@ -200,8 +200,11 @@ proc either {start end} {
   return [lindex {no end start both} [expr { 2 * $start + $end }]]
 }
 
+# get_property fails on the points of every path end after the first 1024,
+# so points are read by their own methods, which give seconds.
 if { [info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne "" } {
   set path_limit 1000000
+  set time_unit [sta::time_sta_ui 1.0]
   set lines {}
   foreach {side check} {max setup min hold} {
     set expected($check) [sta::endpoint_violation_count $side]
@@ -228,13 +231,14 @@ if { [info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne "" } {
       set crossing [expr { $start_partition ne $end_partition ? "yes" : "no" }]
       set points [get_property $end points]
       set first [lindex $points 0]
-      set first_pin [get_property $first pin]
-      set first_arrival [get_property $first arrival]
+      set first_pin [$first pin]
+      set first_arrival [expr { [$first arrival] * $time_unit }]
 
       # Launch latency at the start cell's clock pin, which the path's pin list
       # (from the endpoint back to the clock source) holds after the first data
       # point. Paths timed by set_max_delay here ignore clock latency, so they
-      # have none.
+      # have none. A port's input delay holds the latency of the pin it is
+      # referred to, so a path from a port has no launch latency of its own.
       set launch 0.0
       set clock_to_output 0.0
       set cells {}
@@ -266,8 +270,8 @@ if { [info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne "" } {
       set depth 0
       set previous $first_arrival
       foreach point [lrange $points 1 end] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
+        set pin [$point pin]
+        set arrival [expr { [$point arrival] * $time_unit }]
         if { [get_property $pin direction] eq "output" && ![get_property $pin is_port] } {
           set cell_delay [expr { $cell_delay + $arrival - $previous }]
           incr depth
@@ -284,7 +288,7 @@ if { [info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne "" } {
         }
       }
 
-      lappend lines [join [list $check [format %.1f $slack] [get_full_name $start] $finish_name \
+      lappend lines [join [list $check [format %.3f $slack] [get_full_name $start] $finish_name \
         $start_unit $end_unit [either [get_property $start is_port] [get_property $finish is_port]] \
         [either $start_sram $end_sram] $crossing $depth [format %.1f $cell_delay] [format %.1f $wire_delay] \
         [format %.1f $launch] [format %.1f $capture] [format %.1f [expr { $capture - $launch }]] \

@@ -34,8 +34,8 @@ def parse_endpoint(fields):
         row[name] = int(row[name])
         if row[name] < 0:
             raise ValueError(f"negative {name}")
-    if row["slack_ps"] >= 0:
-        raise ValueError(f"slack {row['slack_ps']} ps is not failing")
+    if not fields[1].startswith("-") or row["slack_ps"] > 0:
+        raise ValueError(f"slack {fields[1]} ps is not failing")
     return row
 
 
@@ -158,7 +158,7 @@ def main():
     table(["mode", "corner", "check", "wns_ps", "tns_ps", "count"], summary, {0, 1, 2})
 
     print("\nShares are of |cell| + |wire| + |skew| for each path, averaged over the class;"
-          " skew is capture less launch latency.")
+          " skew is capture less launch latency, and a path from a port has no launch latency.")
     for mode, corner, rows in sessions:
         for check in ("setup", "hold"):
             members = [row for row in rows if row["check"] == check]
