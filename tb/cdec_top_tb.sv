@@ -13,7 +13,11 @@ module cdec_top_tb;
   localparam int GATHER_LANES = 8;
   localparam logic [31:0] IDCODE = 32'h3CDEC001;
   localparam real TCK_PERIOD_NS = 20.0;
-  localparam int MBIST_OPERATIONS = 1280;
+
+  // A test program loads MBIST_RESULT after the start (10 tck cycles) and
+  // waits 80 more in Run-Test/Idle before it expects done. A Capture-DR from
+  // then on reads done after a run, and not done when no run was started.
+  localparam int MBIST_DONE_TCK = 90;
 
   // The specification's minimum length of rst_n. The core reset is low after
   // the second clk edge that sees rst_n low (two plain flops behind the
@@ -277,6 +281,9 @@ module cdec_top_tb;
   bit  mbist_unknown = 1'b0;
   bit  tap_live = 1'b0;
   bit  test_mode_set = 1'b0;
+  logic [3:0] tap_instruction = IR_IDCODE;
+  realtime start_update_time = 0;
+  realtime reset_release_time = 0;
 
   // ERROR_COUNT holds at 255 until core reset
   function automatic int held_count(int count);
@@ -591,7 +598,12 @@ module cdec_top_tb;
       tap_step(1'b1, 1'b0, unused);
     end
     tap_step(1'b0, 1'b0, unused);
+    tap_instruction = IR_IDCODE;
   endtask
+
+  always @(negedge trst_n) begin
+    tap_instruction = IR_IDCODE;
+  end
 
   task automatic tap_ir(logic [3:0] code);
     logic [3:0] captured;
@@ -605,6 +617,7 @@ module cdec_top_tb;
     end
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+    tap_instruction = code;
     if (captured !== 4'b0001) begin
       error($sformatf("Capture-IR shifted out %b, not 0001", captured));
     end
@@ -633,6 +646,9 @@ module cdec_top_tb;
     // The pulse may be registered as late as the edge into Run-Test/Idle
     if (start_run) begin
       mbist_halt_edges = 0;
+    end
+    if (tap_instruction == IR_MBIST_START) begin
+      start_update_time = $realtime;
     end
   endtask
 
@@ -666,6 +682,16 @@ module cdec_top_tb;
     end
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+    if (instruction) begin
+      tap_instruction = (length == 0) ? IR_IDCODE : data_in[3:0];
+    end
+  endtask
+
+  // Stays in Run-Test/Idle until `count` tck cycles after `reference`
+  task automatic tap_idle_until(realtime reference, int count);
+    while ($realtime < reference + (count - 0.5) * TCK_PERIOD_NS * 1ns) begin
+      tap_idle(1);
+    end
   endtask
 
   task automatic tap_read(logic [3:0] code, int length, output logic [127:0] value);
@@ -740,6 +766,7 @@ module cdec_top_tb;
     end
     #(clk_period_ps * 1ps);
     rst_n = 1'b1;
+    reset_release_time = $realtime;
   endtask
 
   // Both resets at power-up, from whatever state the simulator starts in
@@ -835,17 +862,14 @@ module cdec_top_tb;
     if (value[0]) begin
       error("MBIST reads as done before its 1,280 operations could have run");
     end
-    wait_clk(MBIST_OPERATIONS);
-    for (int poll = 0; poll < 8; poll++) begin
-      tap_dr(45, '0, value);
-      result = value[44:0];
-      if (result[0]) begin
-        return;
-      end
-      wait_clk(200);
+    tap_idle_until(start_update_time, MBIST_DONE_TCK);
+    tap_dr(45, '0, value);
+    result = value[44:0];
+    if (!result[0]) begin
+      error($sformatf("MBIST_RESULT reads not done %0d tck cycles after Update-DR of MBIST_START",
+                      MBIST_DONE_TCK));
+      finish_bench();
     end
-    error("MBIST never read as done");
-    finish_bench();
   endtask
 
   task automatic read_macro(int macro, output logic [44:0] result);
@@ -882,8 +906,12 @@ module cdec_top_tb;
     end
   endtask
 
-  task automatic check_not_done(string when);
+  // With `reference` the read waits until a run started then would read done
+  task automatic check_not_done(string when, realtime reference = -1.0);
     logic [127:0] value;
+    if (reference >= 0) begin
+      tap_idle_until(reference, MBIST_DONE_TCK);
+    end
     tap_read(IR_MBIST_RESULT, 45, value);
     if (value[0]) begin
       error($sformatf("MBIST_RESULT reads done %s", when));
@@ -1376,8 +1404,7 @@ module cdec_top_tb;
     // A zero shifted into MBIST_START starts nothing
     tap_ir(IR_MBIST_START);
     tap_dr(1, '0, value);
-    wait_clk(MBIST_OPERATIONS + 200);
-    check_not_done("after MBIST_START with 0");
+    check_not_done("after MBIST_START with 0", start_update_time);
     core_reset(RESET_CYCLES, "short");
     wait_case();
 
@@ -1393,8 +1420,7 @@ module cdec_top_tb;
     if (value[0]) begin
       error("MBIST_RESULT still reads done more than four tck cycles after core reset");
     end
-    wait_clk(MBIST_OPERATIONS + 300);
-    check_not_done("after core reset");
+    check_not_done("after core reset", reset_release_time);
     core_reset(RESET_CYCLES, "config");
     wait_case();
 
@@ -1409,9 +1435,9 @@ module cdec_top_tb;
     load_case("short");
     arm_case();
     rst_n = 1'b1;
+    reset_release_time = $realtime;
     wait_case();
-    wait_clk(MBIST_OPERATIONS);
-    check_not_done("after a start inside core reset");
+    check_not_done("after a start inside core reset", reset_release_time);
 
     // Core reset released at each point around the start pulse: either the
     // run starts and passes, or nothing starts and traffic decodes
@@ -1437,6 +1463,7 @@ module cdec_top_tb;
           clear_expected_errors();
           arm_idle();
           rst_n = 1'b1;
+          reset_release_time = $realtime;
         end
       join
       wait_clk(200);
@@ -1449,8 +1476,8 @@ module cdec_top_tb;
       if (!started) begin
         mbist_unknown = 1'b0;
         ready_latency_check = 1'b1;
-        wait_clk(MBIST_OPERATIONS);
-        check_not_done($sformatf("with no run after reset ended at point %0d of the start pulse", step));
+        check_not_done($sformatf("with no run after reset ended at point %0d of the start pulse", step),
+                       reset_release_time);
         core_reset(RESET_CYCLES, "short");
         wait_case();
       end else begin
@@ -1470,8 +1497,7 @@ module cdec_top_tb;
     wait_clk(600);
     core_reset(RESET_CYCLES, "short");
     wait_case();
-    wait_clk(MBIST_OPERATIONS);
-    check_not_done("after core reset in the middle of a run");
+    check_not_done("after core reset in the middle of a run", reset_release_time);
 
     // A run started in mid-traffic stops both streams and gives the same
     // signatures
