@@ -1,16 +1,18 @@
 # Release 2.0's routed levels timed at the 1.2 GHz grade's period (833 ps), included by the Makefile
 
 STUDY       := $(ROOT)/build/study
+comma       := ,
 STUDY_SLICE := $(STUDY)/slice_1200
 STUDY_TOP   := $(STUDY)/top_1200
 
-.PHONY: speed-grade-study speed-grade-study-layouts speed-grade-study-signoff speed-grade-study-flat \
+.PHONY: speed-grade-study speed-grade-study-layouts speed-grade-study-signoff speed-grade-study-power speed-grade-study-flat \
   speed-grade-study-flat-fail timing-classes-fail
 
 # No target here depends on a flow stage, so none of them can rebuild a layout.
 speed-grade-study:
 	$(MAKE) --no-print-directory speed-grade-study-layouts
 	$(MAKE) --no-print-directory speed-grade-study-signoff
+	$(MAKE) --no-print-directory speed-grade-study-power
 	$(MAKE) --no-print-directory speed-grade-study-flat
 
 speed-grade-study-layouts:
@@ -22,7 +24,7 @@ speed-grade-study-layouts:
 # a run that stops before its verdict stops the study.
 define study_signoff
 	mkdir -p $(STUDY)
-	signoff run signoff/$(1)_1200.toml --only timing,power,ir -j $(3) --out build/study/$(2) \
+	signoff run $(4)$(1)_1200.toml --only $(5) -j $(3) --out build/study/$(2) \
 	  > $(STUDY)/$(2).log 2>&1; echo "rc=$$?" >> $(STUDY)/$(2).log
 	cat $(STUDY)/$(2).log
 	grep -q '^SIGNOFF ' $(STUDY)/$(2).log \
@@ -30,8 +32,38 @@ define study_signoff
 endef
 
 speed-grade-study-signoff: speed-grade-study-layouts
-	$(call study_signoff,cdec_slice,slice_1200,4)
-	$(call study_signoff,cdec_top,top_1200,8)
+	$(call study_signoff,cdec_slice,slice_1200,4,signoff/,timing)
+	$(call study_signoff,cdec_top,top_1200,8,signoff/,timing)
+
+# Power and drop simulate the workload on the netlists, so they run with
+# release 2.0's own RTL and testbench (commit 75f0669, from the repository's
+# history), whose IDCODE is the netlists'. The configurations are the grade's
+# with only the design description moved to that copy. The slice's power does
+# not reach the top's figure, which takes a block's power only from a whole
+# passing run of the block, so the block's power is the top's figure plus four
+# times the slice's.
+STUDY_SOURCES := $(STUDY)/sources
+study_design = python3 -c 'import json, sys; level, prefix = sys.argv[1:]; \
+  design = json.load(open(f"designs/{level}.json")); \
+  design["files"] = [prefix + name for name in design["files"]]; \
+  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+  json.dump(design, sys.stdout, indent=2)' $(1) $(STUDY_SOURCES)/src/
+
+speed-grade-study-power: speed-grade-study-layouts
+	rm -rf $(STUDY_SOURCES)
+	mkdir -p $(STUDY_SOURCES)/src
+	git archive --format=tar 75f0669 rtl tb models | tar -x -C $(STUDY_SOURCES)/src
+	grep -q "IDCODE_VALUE = 32'h1CDE_C001" $(STUDY_SOURCES)/src/rtl/cdec_tap.sv
+	for level in cdec_slice cdec_top; do \
+	  $(call study_design,$$level) > $(STUDY_SOURCES)/$$level.json || exit 1; \
+	  sed "s#^design = .*#design = \"build/study/sources/$$level.json\"#" signoff/$${level}_1200.toml \
+	    > $(STUDY_SOURCES)/$${level}_1200.toml; \
+	  grep -q "^design = \"build/study/sources/$$level.json\"" $(STUDY_SOURCES)/$${level}_1200.toml || exit 1; \
+	done
+	$(call study_signoff,cdec_slice,slice_1200_power,4,build/study/sources/,power$(comma)ir)
+	$(call study_signoff,cdec_top,top_1200_power,4,build/study/sources/,power$(comma)ir)
+	grep -q '^PASS  power' $(STUDY)/slice_1200_power.log
+	grep -q '^PASS  power' $(STUDY)/top_1200_power.log
 
 # Negative slack is expected at 833 ps. A session must still run to its end,
 # print every figure and fail no check other than slack.
