@@ -5,6 +5,7 @@ include $(ROOT)/tools/own_checks.mk
 include $(ROOT)/checks.mk
 include $(ROOT)/spares.mk
 include $(ROOT)/bench_saturation.mk
+include $(ROOT)/bench_latency.mk
 
 SIGNOFF_OUT := $(ROOT)/build/signoff
 
