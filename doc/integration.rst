@@ -48,11 +48,42 @@ release run 2.1         ``make signoff`` in a clean checkout of commit 5592783, 
                         there; 33 of its 46 views equal hand-off 2.1's by SHA-256, the
                         SPEF differ in the date line, the slice's SDC in the order of
                         the SRAM derate commands
+speed-grade study       ``make speed-grade-study`` on release 2.0's routed levels at     *Speed grade 1.2 GHz: release
+                        833 ps: the grade's timing, power and drop, and flat timing      2.0's layouts at 833 ps*
 ======================  ===============================================================  ==============================
 
 The release run (``make signoff`` in a clean checkout, ``runs/release.rst``)
 rebuilt the same layouts, file for file, and its sign-off runs and own checks
 gave the same figures as the runs above.
+
+Release 3.0 and the 1.2 GHz grade
+---------------------------------
+
+Release 3.0 is in development on main. It is a new base of both levels and
+adds a 1.2 GHz speed grade (833 ps) beside the base product at 1.06 GHz
+(specification, section "Speed grades"). Nothing of it is built or signed
+off yet. For the chip, the grade changes the following, and nothing else:
+
+- ``clk`` runs at 833 ps in functional operation, in scan capture, in MBIST
+  and in the TAP mode. Shift stays at 10 ns and ``tck`` at 20 ns, so the
+  tester's shift and TAP timing are the same in both grades.
+- The port budgets stay in picoseconds (425 ps on the L2 side, 380 ps on the
+  ROP side, counted from the mean clock arrival at the block's port
+  registers), so the neighbours' budgets do not change. The clock limits of
+  600 ps insertion and 100 ps skew stay.
+- The hand-off views of a grade are the same layout's GDS, LEF, netlists and
+  SPEF, with Liberty and SDC written at that grade's period.
+- Both grades read ``IDCODE`` 0x3CDEC001 and take one stuck-at pattern set.
+  The grade of a die comes from its speed sort (*Lakelet-CDEC scan and memory
+  BIST*, section "Identifying the release").
+- The block decodes 150 million tiles a second at the grade, 132.5 million at
+  the base product. An MBIST run takes 1,296 ``clk`` cycles, 1.08 us at
+  833 ps.
+- Power grows with the clock rate. On release 2.0's layouts the block drew
+  198.3 mW at 833 ps against 182.3 mW at 943 ps over the top-level
+  testbench's workload (run record *Speed grade 1.2 GHz: release 2.0's
+  layouts at 833 ps*). The drop limits (2.0% at the top, 0.4% in a slice) hold
+  at the grade's own power.
 
 Release 2.1
 -----------

@@ -266,7 +266,11 @@ Shift-DR, because the block has no TDO enable.
 
 A start is a single pulse of one ``tck`` cycle after Update-DR of
 ``MBIST_START`` with bit 0 set. It starts a run as described in the
-specification, section "TAP", and never acts as a held level.
+specification, section "TAP", and never acts as a held level. For a ``clk``
+period of up to 1.35 ns, which covers both speed grades, ``MBIST_RESULT``
+reads done at every Capture-DR 90 or more ``tck`` cycles after the ``tck``
+edge that leaves Update-DR of ``MBIST_START``, and not done at any Capture-DR
+before the run's 1,280 operations can have ended.
 ``MBIST_RESULT`` reads a ``tck``-domain copy of the results, described in
 the same section.
 
@@ -322,7 +326,9 @@ Where requests meet
        failing macro.
    * - MBIST start and traffic
      - From the cycle the run starts, ``l2_ready`` is low and the ROP valids
-       are low until the next core reset. Tiles in the buffer or in the slices
+       are low until the next core reset. The run starts, and the ports stop,
+       by the 32nd ``clk`` edge after the ``tck`` edge that leaves Update-DR
+       of ``MBIST_START``. Tiles in the buffer or in the slices
        are lost. The memories hold test data at the end, so the core must be
        reset before traffic.
    * - MBIST start during a run
@@ -338,7 +344,10 @@ Where requests meet
        Capture-DR on.
    * - ``ERROR_COUNT`` and packets being dropped
      - The count crosses into ``tck`` Gray-coded, so a read during traffic
-       returns the count before or after any one increment.
+       returns the count before or after any one increment. With L2 idle and
+       the ROP ports ready, a dropped packet is counted within 40 ``clk``
+       cycles of its last beat, and every Capture-DR of ``ERROR_COUNT`` three
+       or more ``tck`` cycles after that reads the new count.
    * - ``TEST_MODE`` and traffic
      - ``test_mode`` bypasses the reset synchronizer and forces SRAM read data
        to zero. It is for scan test only, and decoding with it set is not
