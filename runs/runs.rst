@@ -133,6 +133,13 @@ cdec_top    release     +164.9    0          +10.5     0         0      n/r     
             ECO 2.1                                                                 ECO files equal to the
             sign-off                                                                development build's; 38 of 38
                                                                                     steps pass
+cdec_slice  timing at   -28.4     -677       +4.2      n/r       n/r    n/r         release 2.0's slice, sign-off
+            833 ps                                                                  timing at 833 ps (run record
+                                                                                    *Speed grade 1.2 GHz: release
+                                                                                    2.0's layouts at 833 ps*)
+cdec_top    timing at   +54.9     0          +10.5     n/r       n/r    n/r         same, 2.0's top with the
+            833 ps                                                                  slices' views; flat -64.6 ps
+                                                                                    (capture), 480 endpoints
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took
