@@ -156,8 +156,11 @@ The worst endpoint is ``u_color_ram.u_collar.folded_q[2]`` from ``rd_out[251]``
 ``capture`` is worse than ``func`` on the same decode path in the flat reading
 (-64.6 against -29.5 ps), and worse flat than in the slice alone (-40.5 ps).
 In the flat ``capture`` session the last six gates of the decode path are 4 to
-10 ps slower each than in the slice's own session, with the same cells. We
-have not traced the cause. The plan below takes the flat figure.
+10 ps slower each than in the slice's own session, with the same cells, the
+same input slews and the same loads, and with every pin of those gates
+unknown to case analysis in both sessions (a scratch session of each, with
+the path reported pin by pin). In ``func`` the two readings agree. We have not
+found the cause, and the plan below takes the flat figure.
 
 Power and drop
 --------------
