@@ -65,6 +65,19 @@ assertion taken out)
 The unchanged bench had already passed on the three stage copies. Of the
 faults, it missed only the late done, which the change above catches.
 
+IDCODE of release 3.0
+---------------------
+
+The bench expects ``IDCODE`` 0x3CDEC001, release 3.0's value. ``make
+bench-idcode-fail`` runs the bench's ``tap`` run on release 2.0's RTL (commit
+75f0669, taken from the repository's history) and must see it fail at the
+first ``IDCODE`` read. At commit 4e111b9, with the bench above, it did:
+
+::
+
+    ERROR 810.000 ns, clk cycle 859: IDCODE 1cdec001 read after power-up, not 3cdec001
+    bench-idcode-fail: the testbench fails on release 2.0's RTL as it must
+
 Known weaknesses
 ----------------
 
