@@ -24,9 +24,11 @@ never rebuilds one:
   with the grade's modes file), with a list of every failing endpoint, and
   ``scripts/timing_classes.py``, which sorts them into classes.
 
-The runs were made on 25 December with 8 threads. The figures at 943 ps come
-from release run 2.1 (run record *Release 2.1 run*), which signed off the same
-two layouts.
+``make speed-grade-study THREADS=8`` ran once at commit 6335188 on
+25 December, from 08:37 to 09:48, and passed. The same commands run one by one
+earlier that morning gave the same figures. The figures at 943 ps come from
+release run 2.1 (run record *Release 2.1 run*), which signed off the same two
+layouts.
 
 Timing at 833 ps
 ----------------
