@@ -11,6 +11,7 @@ module cdec_tap (
   input  logic        tdi,
   output logic        tdo,
   output logic        test_mode,
+  output logic        tap_reset,
   output logic        mbist_start,
   output logic [3:0]  mbist_select,
   input  logic [44:0] mbist_result,
@@ -79,6 +80,8 @@ module cdec_tap (
       state <= next_state;
     end
   end
+
+  assign tap_reset = state == TEST_LOGIC_RESET;
 
   // Instruction register
   logic [3:0] ir_shift;

@@ -2,11 +2,13 @@
 // done is synchronized into tck, and the pass flags and the selected signature
 // are copied from the second tck cycle after it rises, when they have been
 // stable for at least two tck cycles. The copy's done bit falls as soon as the
-// synchronized done falls, so a core reset never reads as a pass.
+// synchronized done falls, so a core reset never reads as a pass. Test-Logic-Reset
+// clears the copy as trst_n does, since a TAP may be reset by tms alone.
 
 module cdec_tap_results (
   input  logic         tck,
   input  logic         trst_n,
+  input  logic         tap_reset,
   input  logic         done,
   input  logic [11:0]  pass,
   input  logic [383:0] signatures,
@@ -34,6 +36,11 @@ module cdec_tap_results (
   // from the clk edge that sets done, at least two tck edges before a load.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      done_seen      <= 1'b0;
+      done_valid     <= 1'b0;
+      pass_copy      <= '0;
+      signature_copy <= '0;
+    end else if (tap_reset) begin
       done_seen      <= 1'b0;
       done_valid     <= 1'b0;
       pass_copy      <= '0;

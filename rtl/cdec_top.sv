@@ -48,6 +48,7 @@ module cdec_top
 
   // Resets
   logic       test_mode;
+  logic       tap_reset;
   logic       core_rst_n;
   logic [3:0] slice_rst_n;
 
@@ -368,6 +369,7 @@ module cdec_top
     .tdi              (tdi),
     .tdo              (tdo),
     .test_mode        (test_mode),
+    .tap_reset        (tap_reset),
     .mbist_start      (mbist_start),
     .mbist_select     (mbist_select),
     .mbist_result     (mbist_result),
@@ -377,6 +379,7 @@ module cdec_top
   cdec_tap_results u_tap_results (
     .tck        (tck),
     .trst_n     (trst_n),
+    .tap_reset  (tap_reset),
     .done       (mbist_done),
     .pass       (mbist_pass),
     .signatures (mbist_signature),

@@ -36,6 +36,7 @@ module cdec_tap_tb;
     .tdi              (tdi),
     .tdo              (tdo),
     .test_mode        (test_mode),
+    .tap_reset        (),
     .mbist_start      (mbist_start),
     .mbist_select     (mbist_select),
     .mbist_result     (mbist_result),
