@@ -25,8 +25,8 @@ output_ns = [0.0, 4.0]
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift", "mbist", "tap"]
-reason = "test_mode is live in these modes, and with it high the reset synchronizer is bypassed so that the tester drives the core reset from rst_n at shift speed; the tester holds rst_n steady around every clk pulse"
+modes = ["shift"]
+reason = "test_mode is live in shift, and with it high the reset synchronizer is bypassed so that the tester drives the core reset from rst_n at shift speed; the tester holds rst_n steady around every shift clock pulse"
 
 [[crossing]]
 scheme = "other"

@@ -10,11 +10,11 @@ if {!$::sdc_free_test} {
 }
 
 # Test mode
-# Low in functional operation and high in scan capture. It is static but live in shift and MBIST,
-# where the bound on it in ports.sdc applies.
+# High in scan capture and low in the other at-speed modes, MBIST included. It is static but
+# live in shift, where the bound on it in ports.sdc applies.
 if {!$::sdc_free_test} {
   switch $::sdc_mode {
-    func    { set_case_analysis 0 [get_ports test_mode] }
-    capture { set_case_analysis 1 [get_ports test_mode] }
+    func - mbist { set_case_analysis 0 [get_ports test_mode] }
+    capture      { set_case_analysis 1 [get_ports test_mode] }
   }
 }

@@ -20,12 +20,12 @@ if {!$::sdc_free_test} {
 }
 
 # Test mode and core reset
-# test_mode is low in functional operation and high in scan capture, where the tester holds
-# rst_n inactive. In shift, MBIST and TAP modes test_mode is static but live, and crossings.sdc
-# bounds it.
+# test_mode is high in scan capture, where the tester holds rst_n inactive, and low in every
+# other at-speed mode, so that rst_n reaches the core there only through the reset
+# synchronizer. In shift it is static but live, and crossings.sdc bounds it.
 if {!$::sdc_free_test} {
   switch $::sdc_mode {
-    func {
+    func - mbist - tap {
       set_case_analysis [expr {$test_mode_inverted ? 1 : 0}] $test_mode_pin
     }
     capture {

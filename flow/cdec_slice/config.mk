@@ -53,7 +53,7 @@ export SPARE_PLAN   = $(LEVEL_DIR)/spare_plan.tcl
 # placement
 # The gather's selections crowded M4 at the default demand target of 1.0 (2% of
 # the die over capacity). Cells swell where a trial route is crowded until its
-# demand is at most 85% of the tracks there.
+# demand is at most 80% of the tracks there.
 export PLACE_DENSITY                 = 0.62
 export ROUTE_DEMAND_TARGET           = 0.80
 export GPL_TIMING_DRIVEN             = 1
