@@ -79,15 +79,17 @@ cycles over the four streams (one every 32 cycles on each).
 With every ``ropN_ready`` held low the block takes 40 tiles from L2 before
 ``l2_ready`` stays low: 16 in the tile buffer and 6 in each slice (two in its
 input halves, four in its queues), plus two beats in the ingress skid buffer.
-A drop of ``ropN_ready`` costs that stream its own length and no more.
+A drop of ``ropN_ready`` costs that stream its own length. A drop of up to 32
+cycles costs the other streams nothing. A longer one can fill that slice and,
+because dispatch is in order, delay them as well.
 
 Ports at reset
 ~~~~~~~~~~~~~~
 
 ``l2_ready`` and every ``ropN_valid`` are low from the fourth ``clk`` edge that
-samples ``rst_n`` low. After ``rst_n`` rises, ``l2_ready`` stays low for at
-least two edges and is high again within twelve (six were measured, two in
-``test_mode``, where the synchronizer is bypassed).
+samples ``rst_n`` low. After ``rst_n`` rises, ``l2_ready`` rises at the fifth
+``clk`` edge (the sixth if the synchronizer misses one), or at the first in
+``test_mode``, where the synchronizer is bypassed.
 
 Slice ports
 -----------
@@ -268,7 +270,7 @@ A start is a single pulse of one ``tck`` cycle after Update-DR of
 ``MBIST_START`` with bit 0 set. It starts a run as described in the
 specification, section "TAP", and never acts as a held level. For a ``clk``
 period of up to 1.35 ns, which covers both speed grades, ``MBIST_RESULT``
-reads done at every Capture-DR 90 or more ``tck`` cycles after the ``tck``
+reads done at every Capture-DR 93 or more ``tck`` cycles after the ``tck``
 edge that leaves Update-DR of ``MBIST_START``, and not done at any Capture-DR
 before the run's 1,280 operations can have ended.
 ``MBIST_RESULT`` reads a ``tck``-domain copy of the results, described in
@@ -287,9 +289,11 @@ Where requests meet
        read in one cycle
      - The write goes first and the read is issued in a later cycle. A word
        is written in the cycle after it completes, so the assembly register is
-       free again before the next color lands in it. At most four writes and
-       four reads fall in each tile's 32 cycles, so the list load always ends
-       before the register file banks swap.
+       free again before the next color lands in it. A list load's reads are
+       issued in cycles 38 to 41 of its tile, where only the next tile's part
+       word can fall (3 to 6 colors), so a load ends at most one cycle late.
+       The gather side leaves that cycle free, as the specification states
+       (section "Gather pipeline"), so no idle beat follows.
    * - index-map SRAM: a decoded word written and a gather read
      - Never the same word in one cycle. The decoder launches a tile only
        while fewer than four tiles of the map are unreleased, and the gather
@@ -334,6 +338,10 @@ Where requests meet
    * - MBIST start during a run
      - Ignored. A start after a finished run clears done and the pass flags
        and runs again.
+   * - MBIST start and ``trst_n``
+     - ``trst_n`` clears the start pulse, so a ``trst_n`` that falls within
+       one ``tck`` cycle after the edge that leaves Update-DR of
+       ``MBIST_START`` may lose the start.
    * - MBIST start and core reset
      - A start pulse that lies wholly within core reset is lost (the run reads
        as not done). A start level present when the core reset ends does not
@@ -348,6 +356,8 @@ Where requests meet
        the ROP ports ready, a dropped packet is counted within 40 ``clk``
        cycles of its last beat, and every Capture-DR of ``ERROR_COUNT`` three
        or more ``tck`` cycles after that reads the new count.
+       A Capture-DR of ``ERROR_COUNT`` within three ``tck`` cycles after
+       ``rst_n`` falls may read any value.
    * - ``TEST_MODE`` and traffic
      - ``test_mode`` bypasses the reset synchronizer and forces SRAM read data
        to zero. It is for scan test only, and decoding with it set is not

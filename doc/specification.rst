@@ -25,7 +25,9 @@ level's own logic.
 clock     port    period                                       domain
 ========  ======  ===========================================  ============================
 ``clk``   clk     943 ps (1.06 GHz), 10 ns in scan shift       everything but the TAP
-``tck``   tck     20 ns (50 MHz), asynchronous to ``clk``      TAP and its data registers
+``tck``   tck     20 ns (50 MHz) at the fastest, and any       TAP and its data registers
+                  slower ``tck`` may be used, asynchronous
+                  to ``clk``
 ========  ======  ===========================================  ============================
 
 Uncertainty is 28 ps for setup and 8 ps for hold on every clock in every mode.
@@ -101,8 +103,8 @@ Sample ``s = 4 * p + k`` is sample ``k`` of pixel ``p``. A slice sends the 256
 samples of a tile as 32 beats: beat ``b`` carries samples ``8 * b`` to
 ``8 * b + 7``, sample ``8 * b + j`` in bits ``32 * j + 31`` to ``32 * j``.
 ``out_last`` is high on beat 31. The tile's configuration is applied to every
-sample: with ``swap_rb`` the red and blue bytes are exchanged, and with
-``force_alpha`` the alpha byte is 0xFF.
+sample whose index is below colors: with ``swap_rb`` the red and blue bytes are
+exchanged, and with ``force_alpha`` the alpha byte is 0xFF.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -274,6 +276,13 @@ it is granted, that is a cycle without a color-list write, and its word is
 written into the bank in the next cycle. The bank is ready for gather when its
 fourth word is written. A bank is loaded again only after its tile's last
 index word has passed the gather register.
+
+A gather that has waited on its bank starts one cycle after the bank is ready,
+and a tile that follows the last index word of the tile before it starts at
+once. At full rate, decode and gather both take 32 cycles a tile, so from a
+start after idle every list load of the run has one cycle to spare. That cycle
+absorbs the one color-list write that can fall among a load's reads, the part
+word of the slice's next tile when it has 3 to 6 colors.
 
 The gather side then reads the tile's 32 index words from the index-map SRAM,
 one a cycle. With a read issued in cycle t and 8 lanes:
@@ -588,6 +597,8 @@ synchronizer is bypassed and the tester drives the core reset from ``rst_n``.
 
 ``trst_n`` resets the TAP alone: the controller, the instruction and data
 registers, ``test_mode``, the macro select and the result copy.
+Test-Logic-Reset, reached by ``tms`` alone, clears ``test_mode``, the macro
+select and the result copy as well.
 
 ==========  ===============  ==============================================================
 reset       minimum length   what it does alone
@@ -603,8 +614,9 @@ reset       minimum length   what it does alone
 After ``rst_n`` falls, the core reset is low after the second ``clk`` edge,
 ``l2_ready`` falls and the slices' reset copies assert at the third, and the
 slices' flops are reset at the fourth. On release, the core reset rises at the
-fourth edge (the fifth if the synchronizer misses one), ``l2_ready`` rises at
-the fifth and the slices leave reset one edge later. The minimum length of 16
+fourth edge (the fifth if the synchronizer misses one), ``l2_ready`` follows
+as the *Lakelet-CDEC interface* states (section "Ports at reset"), and the
+slices leave reset one edge after it. The minimum length of 16
 cycles covers these pipelines with margin.
 
 No port accepts a transfer while the logic behind it is in reset: ``l2_ready``
@@ -625,8 +637,10 @@ mode           ``clk``       ``scan_en``  what is live
 ``shift``      10 ns         1            scan chains
 ``capture``    943 ps        0            launch-on-capture at speed, ``test_mode`` = 1,
                                           ``rst_n`` held inactive
-``mbist``      943 ps        0            March C- on all 12 memories at speed
-``tap``        943 ps        0            TAP instructions and data scans, with the TAP's
+``mbist``      943 ps        0            March C- on all 12 memories at speed,
+                                          ``test_mode`` = 0
+``tap``        943 ps        0            TAP instructions and data scans, with
+                                          ``test_mode`` = 0 and the TAP's other
                                           outputs into the core live
 =============  ============  ===========  ===================================================
 
