@@ -103,8 +103,8 @@ Sample ``s = 4 * p + k`` is sample ``k`` of pixel ``p``. A slice sends the 256
 samples of a tile as 32 beats: beat ``b`` carries samples ``8 * b`` to
 ``8 * b + 7``, sample ``8 * b + j`` in bits ``32 * j + 31`` to ``32 * j``.
 ``out_last`` is high on beat 31. The tile's configuration is applied to every
-sample whose index is below colors: with ``swap_rb`` the red and blue bytes are
-exchanged, and with ``force_alpha`` the alpha byte is 0xFF.
+sample whose index is below ``colors``: with ``swap_rb`` the red and blue
+bytes are exchanged, and with ``force_alpha`` the alpha byte is 0xFF.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
