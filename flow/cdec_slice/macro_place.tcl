@@ -36,9 +36,12 @@ place_macro -macro_name [$color_ram getName] -orientation R0 \
   -location [list [expr { $core_east - $color_width }] $color_y]
 
 # Room for hold buffers: a strip 6 um wide west of each macro is kept half free.
+# It runs 6 um past the macro's north-west corner, where routes from the north
+# turn to the pins and one gcell edge was over capacity without it.
 foreach inst [list $index_ram $color_ram] {
   set box [$inst getBBox]
   set strip [odb::dbBlockage_create $block \
-    [expr { [$box xMin] - 8 * $dbu }] [$box yMin] [expr { [$box xMin] - 2 * $dbu }] [$box yMax]]
+    [expr { [$box xMin] - 8 * $dbu }] [$box yMin] [expr { [$box xMin] - 2 * $dbu }] \
+    [expr { [$box yMax] + 6 * $dbu }]]
   $strip setMaxDensity 50
 }

@@ -60,10 +60,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/io_pins.tcl
 export PRE_DETAIL_PLACE_TCL          = $(LEVEL_DIR)/band_registers.tcl
 
-# Repair adds no buffers against crosstalk on the nets into and over the
-# slices, which no sign-off check asks for. At global route they were 6,900
-# buffers on the beat bus in the north band, and setup was 75 ps worse.
-export BLOCK_NOISE_REPAIR = 0
+# Repair buffers the nets into and over the slices against crosstalk, the
+# beat bus in the north band above all. No sign-off check models coupling, so
+# these buffers are the layout's only guard against it.
+export BLOCK_NOISE_REPAIR = 1
 
 # clock tree, routing and the stages after it
 include $(LEVEL_DIR)/backend.mk

@@ -66,44 +66,47 @@ report_slack "before repair"
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
 
-# Repair only what fails. Unchanged cells keep their wires, and the nets of
-# new, moved or resized cells are routed again.
-if { [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 } {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup_margin 0 -hold_margin 0
-  detailed_placement
-
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if { [dict exists $before $name] && [dict get $before $name] eq $now } {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "ECO: $changed cells new, moved or resized"
-
-  global_route -end_incremental
-  route_detail
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-
-  extract_wires
-  report_slack "after repair"
+# Repair runs on extracted wires even when timing is met, because the hold
+# and timing repair of global route leaves a few nets into and over the slices
+# with edges slow enough for crosstalk, which repair_design sharpens. Unchanged
+# cells keep their wires, and the nets of new, moved or resized cells are
+# routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin 0 -hold_margin 0
+detailed_placement
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "ECO: $changed cells new, moved or resized"
+
+global_route -end_incremental
+route_detail
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract_wires
+report_slack "after repair"
+
 puts "ECO: [detailed_route_num_drvs] router markers"
 
 # The final report reads the database of the density fill step, which ASAP7
