@@ -165,3 +165,44 @@ bench-idcode-fail:
 	grep -q '^BENCH FAIL: test=tap' $(ROOT)/$(IDCODE_FAIL)/signoff/bench/run.*.log
 	grep -q 'IDCODE 1cdec001 read after power-up, not 3cdec001' $(ROOT)/$(IDCODE_FAIL)/signoff/bench/run.*.log
 	@echo "bench-idcode-fail: the testbench fails on release 2.0's RTL as it must"
+
+# On the RTL of commit 975b65d, from before the list load's late end and the
+# result copy's reset by tms were mended, the bench runs that hold back_to_back
+# and tms_power_up must fail: the first at an idle cycle on rop0 before slice
+# 0's third tile, the second at a non-zero MBIST_RESULT. Any other end, a
+# missing commit, a build error or a crash among them, fails the target.
+REVIEW_FAIL ?= build/bench_review_fail
+REVIEW_FAIL_RTL := 975b65d
+review_fail_design = python3 -c 'import json, sys; prefix = sys.argv[1]; \
+  design = json.load(open("designs/cdec_top.json")); \
+  design["files"] = [prefix + name for name in design["files"]]; \
+  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+  tests = lambda run: run.split()[0].removeprefix("+test=").split(","); \
+  runs = [run for run in design["bench"]["plusargs"] if {"back_to_back", "tms_power_up"} & set(tests(run))]; \
+  assert len(runs) == 2, "no two runs that hold back_to_back and tms_power_up"; \
+  design["bench"]["plusargs"] = runs; json.dump(design, sys.stdout, indent=2)' $(1)
+
+.PHONY: bench-review-fail
+bench-review-fail:
+	rm -rf $(ROOT)/$(REVIEW_FAIL)
+	mkdir -p $(ROOT)/$(REVIEW_FAIL)/src
+	git archive --format=tar $(REVIEW_FAIL_RTL) rtl | tar -x -C $(ROOT)/$(REVIEW_FAIL)/src
+	cp -r tb $(ROOT)/$(REVIEW_FAIL)/src/
+	! diff -rq rtl $(ROOT)/$(REVIEW_FAIL)/src/rtl > /dev/null
+	$(call review_fail_design,$(REVIEW_FAIL)/src/) > $(ROOT)/$(REVIEW_FAIL)/design.json
+	sed "s#^design = .*#name = \"cdec_top-review-fail\"\ndesign = \"$(REVIEW_FAIL)/design.json\"#" \
+	  signoff/cdec_top.toml > $(ROOT)/$(REVIEW_FAIL)/config.toml
+	grep -q '^design = "$(REVIEW_FAIL)/design.json"' $(ROOT)/$(REVIEW_FAIL)/config.toml
+	signoff run $(REVIEW_FAIL)/config.toml --only design,bench -j 4 \
+	  --out $(REVIEW_FAIL)/signoff > $(ROOT)/$(REVIEW_FAIL)/signoff.out 2>&1; \
+	  echo $$? > $(ROOT)/$(REVIEW_FAIL)/signoff.status
+	cat $(ROOT)/$(REVIEW_FAIL)/signoff.out
+	test "$$(cat $(ROOT)/$(REVIEW_FAIL)/signoff.status)" = 1
+	grep -q '^PASS  design' $(ROOT)/$(REVIEW_FAIL)/signoff.out
+	grep -q '^FAIL  bench' $(ROOT)/$(REVIEW_FAIL)/signoff.out
+	grep -h '^ERROR \|^BENCH ' $(ROOT)/$(REVIEW_FAIL)/signoff/bench/run.*.log | head -8
+	grep -q '^BENCH FAIL: test=back_to_back, [0-9]* errors, first: .*: rop0 case back_to_back_3: 1 idle cycle with rop0_ready high before tile 2 beat 0$$' \
+	  $(ROOT)/$(REVIEW_FAIL)/signoff/bench/run.*back_to_back*.log
+	grep -q '^BENCH FAIL: test=tms_power_up, [0-9]* errors, first: .*: MBIST_RESULT reads [0-9a-f]* after a TAP reset by tms alone, not 0$$' \
+	  $(ROOT)/$(REVIEW_FAIL)/signoff/bench/run.*tms_power_up*.log
+	@echo "bench-review-fail: both runs fail on the RTL of $(REVIEW_FAIL_RTL) as they must"

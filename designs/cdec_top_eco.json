@@ -75,9 +75,9 @@
       "+test=random",
       "+test=config",
       "+test=errors +saturation",
-      "+test=reset",
+      "+test=reset,back_to_back",
       "+test=reset +seed=2",
-      "+test=tap_reset",
+      "+test=tms_power_up,tap_reset +verilator+rand+reset+2",
       "+test=mbist",
       "+test=mbist_fault +stuck=u_slice2.u_index_ram.u_macro,u_tile_buf.u_ram1.u_macro,u_slice1.u_color_ram.u_macro",
       "+test=mbist_fault +stuck=u_slice0.u_color_ram.u_macro,u_tile_buf.u_ram3.u_macro,u_slice3.u_index_ram.u_macro",

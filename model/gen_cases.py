@@ -3,6 +3,7 @@
 
 import argparse
 import random
+from functools import partial
 from pathlib import Path
 
 import cdec_mbist
@@ -273,6 +274,19 @@ def case_short(rng):
     return stream
 
 
+def case_back_to_back(rng, colors):
+    # Widest tiles at full rate, except tile 12, slice 0's fourth. Its few
+    # colors fill a single part word, which is written while slice 0 loads the
+    # color list of its third tile.
+    stream = []
+    for number in range(24):
+        if number == 12:
+            stream += packet(random_tile(rng, colors, WIDEST, most_unshared(32, WIDEST), beats=MAX_BEATS))
+        else:
+            stream += packet(widest_tile(rng))
+    return stream
+
+
 CASES = {
     "workload": (case_workload, 1001),
     "random": (case_random, 1002),
@@ -283,6 +297,10 @@ CASES = {
     "short": (case_short, 1007),
     "config_phases": (case_config_phases, 1008),
     "single_beat": (case_single_beat, 1009),
+    "back_to_back_3": (partial(case_back_to_back, colors=3), 1010),
+    "back_to_back_4": (partial(case_back_to_back, colors=4), 1011),
+    "back_to_back_5": (partial(case_back_to_back, colors=5), 1012),
+    "back_to_back_6": (partial(case_back_to_back, colors=6), 1013),
 }
 
 
@@ -330,7 +348,7 @@ def main():
     for name, (builder, seed) in CASES.items():
         _, block = case_files(name, builder(random.Random(seed)))
         beats = sum(len(output) for output in block.outputs)
-        print(f"{name:13s} tiles {block.tiles_accepted:3d}  configs {block.configs_accepted:2d}  "
+        print(f"{name:14s} tiles {block.tiles_accepted:3d}  configs {block.configs_accepted:2d}  "
               f"errors {block.error_count:3d}  output beats {beats}")
 
 

@@ -101,12 +101,13 @@ module cdec_top_tb;
   // Failure reporting
   int error_total = 0;
   string first_error = "";
+  string first_error_test = "";
 
   task automatic finish_bench();
     if (error_total == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: test=%s, %0d errors, first: %s", test_name, error_total, first_error);
+      $display("BENCH FAIL: test=%s, %0d errors, first: %s", first_error_test, error_total, first_error);
     end
     $finish;
   endtask
@@ -119,6 +120,7 @@ module cdec_top_tb;
     error_total++;
     if (error_total == 1) begin
       first_error = line;
+      first_error_test = test_name;
     end
     if (error_total <= 20) begin
       $display("ERROR %s", line);
@@ -250,6 +252,8 @@ module cdec_top_tb;
   int  rop_low_count [PORTS] = '{default: 0};
   int  rop_drop_percent = 0;
   int  rop_burst_limit = 4;
+  bit  rop_gap_check = 1'b0;
+  int  rop_idle [PORTS] = '{default: 0};
   bit  scoreboard_on = 1'b0;
   int  case_start_cycle = 0;
   int  case_first_cycle = -1;
@@ -412,6 +416,13 @@ module cdec_top_tb;
     framing_in_packet = !last;
   endfunction
 
+  function automatic string idle_text(int count);
+    if (count == 1) begin
+      return "1 idle cycle";
+    end
+    return $sformatf("%0d idle cycles", count);
+  endfunction
+
   // Clocked checks and drivers. Checks read the values before the edge; the
   // drivers update with nonblocking assignments, as registers do.
   always @(posedge clk) begin
@@ -503,6 +514,11 @@ module cdec_top_tb;
                             beat_difference(expected[256:0], {rop_last[port], rop_data[port]},
                                             8 * (beat % TILE_BEATS))));
           end
+          if (rop_gap_check && beat > 0 && rop_idle[port] > 0) begin
+            error($sformatf("rop%0d case %s: %s with rop%0d_ready high before tile %0d beat %0d", port,
+                            case_name, idle_text(rop_idle[port]), port, beat / TILE_BEATS, beat % TILE_BEATS));
+          end
+          rop_idle[port] = 0;
           rop_next[port]++;
           case_last_cycle = cycle;
           workload_end_ns = $realtime;
@@ -516,6 +532,13 @@ module cdec_top_tb;
     end
     if (all_low) begin
       all_low_cycles++;
+    end
+
+    // Idle cycles of a ready port, counted between beats
+    for (int port = 0; port < PORTS; port++) begin
+      if (rop_ready[port] && !rop_valid[port]) begin
+        rop_idle[port]++;
+      end
     end
 
     // L2 sender
@@ -1306,6 +1329,19 @@ module cdec_top_tb;
     check_error_count("after the random case");
   endtask
 
+  // Widest tiles at full rate from idle, with a tile of 3 to 6 colors as slice
+  // 0's fourth. With every ropN_ready high, each stream carries its tiles with
+  // no idle cycle, so rop0's tiles are 32 cycles apart.
+  task automatic run_back_to_back();
+    power_up();
+    rop_gap_check = 1'b1;
+    for (int colors = 3; colors <= 6; colors++) begin
+      core_reset(RESET_CYCLES, $sformatf("back_to_back_%0d", colors));
+      wait_case();
+    end
+    rop_gap_check = 1'b0;
+  endtask
+
   // TAP reset alone in traffic and during a run, and both resets together
   task automatic run_tap_reset();
     logic [127:0] value;
@@ -1701,6 +1737,64 @@ module cdec_top_tb;
     end
   endtask
 
+  // Power-up with trst_n high throughout, the TAP reset by five tms ones
+  // alone. The test must come first in its run, and the run must start the
+  // simulator from random state. From zeros a register that Test-Logic-Reset
+  // leaves alone reads as cleared anyway, and from all ones the done
+  // synchronizer reloads the result copy from the core's cleared results.
+  task automatic run_tms_power_up();
+    logic [127:0] value;
+    logic [44:0] result;
+    if (cycle > 0) begin
+      error("tms_power_up must be the first test of its run");
+    end
+    if (!$test$plusargs("verilator+rand+reset+2")) begin
+      error("tms_power_up needs +verilator+rand+reset+2, a start from random state");
+    end
+
+    // Both clocks run from time 0 with rst_n low
+    $assertoff;
+    rst_n = 1'b0;
+    rop_ready = '1;
+    tap_reset_by_tms();
+    $asserton;
+    arm_idle();
+    wait_clk(RESET_CYCLES);
+    rst_n = 1'b1;
+    tap_live = 1'b1;
+    wait_clk(READY_LIMIT + 4);
+
+    // Test-Logic-Reset selects IDCODE, and every register reads its value
+    // after reset
+    check_idcode("after a TAP reset by tms alone");
+    tap_read(IR_MBIST_RESULT, 45, value);
+    if (value[44:0] !== 0) begin
+      error($sformatf("MBIST_RESULT reads %h after a TAP reset by tms alone, not 0", value[44:0]));
+    end
+    tap_read(IR_MBIST_SELECT, 4, value);
+    if (value[3:0] !== 0) begin
+      error($sformatf("MBIST_SELECT reads %0d after a TAP reset by tms alone, not 0", value[3:0]));
+    end
+    tap_read(IR_TEST_MODE, 1, value);
+    if (value[0] !== 1'b0) begin
+      error("TEST_MODE reads 1 after a TAP reset by tms alone");
+    end
+    tap_read(IR_MBIST_START, 1, value);
+    if (value[0] !== 1'b0) begin
+      error("MBIST_START captures 1 after a TAP reset by tms alone");
+    end
+    check_error_count("after a TAP reset by tms alone");
+
+    // The copy then takes a run's results as usual
+    load_mbist_reference();
+    set_stuck("");
+    start_mbist();
+    wait_mbist_done(result);
+    check_mbist_results("after a power-up without trst_n", 1'b0);
+    core_reset(RESET_CYCLES, "short");
+    wait_case();
+  endtask
+
   // Watchdog
   initial begin
     #2ms;
@@ -1708,26 +1802,40 @@ module cdec_top_tb;
     finish_bench();
   end
 
+  // Tests named in one list, as in +test=reset,back_to_back, run one after
+  // another in a single run, each from its own power-up.
   initial begin
     int seed;
-    void'($value$plusargs("test=%s", test_name));
+    string test_list;
+    int start = 0;
+    test_list = test_name;
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("stuck=%s", stuck_list));
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = (seed == 0) ? 32'h1CDEC001 : seed;
     end
-    case (test_name)
-      "workload": run_workload();
-      "backpressure": run_backpressure();
-      "random": run_random();
-      "config": run_config();
-      "errors": run_errors();
-      "reset": run_reset();
-      "tap_reset": run_tap_reset();
-      "mbist": run_mbist();
-      "mbist_fault": run_mbist_fault();
-      "tap": run_tap();
-      default: error($sformatf("no test named %s", test_name));
-    endcase
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index < test_list.len() && test_list[index] != ",") begin
+        continue;
+      end
+      test_name = test_list.substr(start, index - 1);
+      start = index + 1;
+      case (test_name)
+        "workload": run_workload();
+        "backpressure": run_backpressure();
+        "random": run_random();
+        "config": run_config();
+        "errors": run_errors();
+        "reset": run_reset();
+        "back_to_back": run_back_to_back();
+        "tap_reset": run_tap_reset();
+        "tms_power_up": run_tms_power_up();
+        "mbist": run_mbist();
+        "mbist_fault": run_mbist_fault();
+        "tap": run_tap();
+        default: error($sformatf("no test named %s", test_name));
+      endcase
+    end
     finish_bench();
   end
 
