@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. Each worked concrete cases
 through the plan and recomputed its budgets, and reported only faults that
 could be shown with a failing case. A second reading of the plan later added
-the cases R-1 to R-3. The table keeps each case, its fix in the design and the
+the cases R-1 to R-3, and a review of main's RTL for release 3.0 added R-4 and
+R-5. The table keeps each case, its fix in the design and the
 test or run that covers it.
 
 .. list-table::
@@ -161,3 +162,23 @@ test or run that covers it.
      - ``+test=mbist_fault``: ``rst_n`` asserted at each phase around the
        copy of a failing run's results; ``+test=tap_reset``: a core reset
        inside ``trst_n`` leaves the copy with no pass.
+   * - R-4
+     - 24 widest tiles at full rate from idle, every ``ropN_ready`` high, with
+       a tile of 3 to 6 colors as slice 0's fourth: its one part color word
+       is written among the list-load reads of slice 0's third tile, the load
+       ends a cycle late, and ``rop0`` shows one idle cycle between its second
+       and third tiles.
+     - moderate
+     - A gather that has waited on its bank starts one cycle after the bank
+       is ready, and a tile that follows the last index word of the one
+       before starts at once, so every later load of the run has a cycle to
+       spare for that write.
+     - ``+test=back_to_back``: no idle cycle on a ready ROP port between
+       beats, with 3, 4, 5 and 6 colors in that place.
+   * - R-5
+     - Power-up with ``trst_n`` high and the TAP reset by five ``tms`` ones:
+       ``MBIST_RESULT`` reads the result copy's power-up state, not 0.
+     - moderate
+     - Test-Logic-Reset clears the result copy as ``trst_n`` does.
+     - ``+test=tms_power_up``: from a random start state, every TAP data
+       register reads its value after reset.

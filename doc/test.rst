@@ -904,6 +904,9 @@ done.
      - the run goes on, and after the TAP reset its results are copied again,
        with the select at 0
      - bench ``+test=tap_reset``
+   * - power-up with ``trst_n`` high, the TAP reset by five ``tms`` ones
+     - 0x0 from a random start state, as after ``trst_n``
+     - bench ``+test=tms_power_up``
    * - a run with ``test_mode`` at 1
      - 0x1 for every macro (done, all pass flags clear, all signatures 0),
        because ``test_mode`` forces all read data to zero
