@@ -66,11 +66,58 @@ report_slack "before repair"
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
 
-# Repair runs on extracted wires even when timing is met, because the hold
-# and timing repair of global route leaves a few nets into and over the slices
-# with edges slow enough for crosstalk, which repair_design sharpens. Unchanged
-# cells keep their wires, and the nets of new, moved or resized cells are
-# routed again.
+# Buffers on the wire from each chain's last lockup latch to its scan_out port,
+# driver first. The flow times these wires for hold alone, where they have
+# 0.9 ns of slack, and its repair left chains of up to 25 small buffers on
+# them. In shift the latch opens at the falling edge and the port must be
+# valid 4 ns before the next rising one, so such a chain missed by 125 ps at
+# sign-off. The ECO takes the buffers off, and repair_design buffers the wires
+# again for slew and crosstalk.
+proc scan_out_buffers { block } {
+  set buffers {}
+  foreach port [$block getBTerms] {
+    if { ![string match scan_out* [$port getName]] } {
+      continue
+    }
+    set net [$port getNet]
+    while { $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2 } {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+        break
+      }
+      lappend buffers $driver
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $buffers
+}
+
+proc scan_out_nets { block } {
+  set nets {}
+  foreach port [$block getBTerms] {
+    if { ![string match scan_out* [$port getName]] } {
+      continue
+    }
+    lappend nets [$port getNet]
+  }
+  foreach buffer [scan_out_buffers $block] {
+    lappend nets [[$buffer findITerm A] getNet]
+  }
+  return $nets
+}
+
+# repair_design runs on extracted wires even when timing is met, because the
+# hold and timing repair of global route leaves a few nets into and over the
+# slices with edges slow enough for crosstalk. Timing repair runs only where
+# slack fails: with met timing it still added hold buffers, and a chain of
+# them made scan_out[15] miss its shift budget at sign-off. Unchanged cells
+# keep their wires, and the nets of new, moved or resized cells are routed
+# again.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -78,8 +125,15 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+set chain_buffers [scan_out_buffers $block]
+puts "ECO: [llength $chain_buffers] buffers taken off the scan_out wires"
+if { [llength $chain_buffers] > 0 } {
+  remove_buffers {*}[lmap buffer $chain_buffers { $buffer getName }]
+}
 repair_design
-repair_timing -setup_margin 0 -hold_margin 0
+if { [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 } {
+  repair_timing -setup_margin 0 -hold_margin 0
+}
 detailed_placement
 
 set changed 0
@@ -98,6 +152,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $changed cells new, moved or resized"
+foreach net [scan_out_nets $block] {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 global_route -end_incremental
 route_detail
