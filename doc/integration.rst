@@ -61,8 +61,19 @@ Release 3.0 and the 1.2 GHz grade
 
 Release 3.0 is in development on main. It is a new base of both levels and
 adds a 1.2 GHz speed grade (833 ps) beside the base product at 1.06 GHz
-(specification, section "Speed grades"). Nothing of it is built or signed
-off yet. For the chip, the grade changes the following, and nothing else:
+(specification, section "Speed grades"). Main's layouts of both levels are
+signed off at 1.06 GHz (run record *Main's layout at 1.06 GHz*). The grade
+is not. Against release 2.x, main changes three things that the chip sees:
+
+- A slice's gather waits one cycle after its list load when it starts from
+  idle, so a ROP stream carries its tiles 32 cycles apart with no idle beat
+  after a start from idle. Nothing else of the port timing changes.
+- Test-Logic-Reset clears the MBIST result copy, so a TAP reset by ``tms``
+  alone reads ``MBIST_RESULT`` as 0, as ``trst_n`` does.
+- ``test_mode`` is timed at 0 in the MBIST and TAP modes. MBIST runs with it
+  low, as before.
+
+For the chip, the grade changes the following, and nothing else:
 
 - ``clk`` runs at 833 ps in functional operation, in scan capture, in MBIST
   and in the TAP mode. Shift stays at 10 ns and ``tck`` at 20 ns, so the
@@ -708,10 +719,11 @@ clock is propagated on that session's own extraction of the routed database,
 and the 5% derates apply.
 The SRAMs are timed by their typical view with the 10% derate at every corner,
 so every arc through an SRAM is an estimate. At the top, each slice is timed
-by its own view of the same corner. Against the slices read flat, these views
-read no ``clk`` path across the slice boundary more than 2.5 ps more
-optimistically (setup at SS and hold at FF, every mode), and
-``make liberty-vs-flat`` holds them to 5 ps.
+by its own view of the same corner. ``make liberty-vs-flat`` holds them to
+5 ps of optimism against the slices read flat (setup at SS and hold at FF,
+every mode). The views of main's layout read setup at
+``u_slice1/in_data[73]`` 5.08 ps more optimistically, at a pin with 509 ps of
+slack, and every other ``clk`` path across the boundary within the bound.
 
 The model writer leaves out exceptions given with ``-to`` or ``-through``,
 so an arc that such an exception shapes in sign-off can differ from the

@@ -140,6 +140,28 @@ cdec_slice  timing at   -28.4     -677       +4.2      n/r       n/r    n/r     
 cdec_top    timing at   +54.9     0          +10.5     n/r       n/r    n/r         same, 2.0's top with the
             833 ps                                                                  slices' views; flat -64.6 ps
                                                                                     (capture), 480 endpoints
+cdec_slice  global      n/r       n/r        n/r       1 edge    n/r    n/r         Main's layout at 1.06 GHz
+            route                                                                   (gather's new register; not
+                                                                                    kept)
+cdec_slice  global      +3.4      0          n/r       0         n/r    n/r         same, strip past the color
+            route                                                                   list's corner
+cdec_slice  sign-off    +8.9      0          +5.1      0         0      n/r         same; SIGNOFF PASS, recorded
+cdec_top    global      +99.1     0          n/r       0         n/r    n/r         same, crosstalk repair on
+            route                                                                   (5,099 buffers)
+cdec_top    routed      +88.3     0          +8.8      0         0, 0   n/r         same, ECO with timing repair
+            and ECO                                                                 always (not kept)
+cdec_top    sign-off    -125.5    n/r        n/r       0         n/r    n/r         same; SIGNOFF FAIL on shift
+                                                                                    setup at scan_out[15] (stopped)
+cdec_top    routed      +83.2     0          +8.8      0         0, 0   n/r         same, timing repair only where
+            and ECO                                                                 it fails (not kept)
+cdec_top    sign-off    -125.5    n/r        n/r       0         n/r    n/r         same; the same failure
+                                                                                    (stopped)
+cdec_top    routed      +85.3     0          +8.8      0         0, 0   n/r         same, scan_out wires rebuilt
+            and ECO                                                                 in the ECO
+cdec_top    sign-off    +101.3    0          +9.3      0         0      n/r         same; SIGNOFF PASS, drop
+                                                                                    1.77%, recorded
+cdec_slice  timing at   -21.0     -319       n/r       n/r       n/r    n/r         same slice at the 1.2 GHz
+            833 ps                                                                  grade
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took

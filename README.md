@@ -13,47 +13,70 @@ times, and the top level `cdec_top`.
 
 ## Targets and results
 
-The latest release is 2.1 (commit 5592783): release 2.0 with the version
-field of `IDCODE` set to 0x2 in metal alone, on spare cells of 2.0's routed
-top. Every figure below comes from its release run, `make signoff` in a fresh
-clone with an empty build folder and HOME on 25 December, which passed 38 of
-38 steps with SIGNOFF PASS for `cdec_slice`, `cdec_top` and `cdec_top-eco`
-([Release 2.1 run](runs/release_2_1.rst)).
+Main holds release 3.0 in development, a new base. Its layouts of both levels
+are signed off at 1.06 GHz, the base grade. Every figure below comes from the
+sign-off of main at commit ff5a040 on 25 December: both levels built to
+GDS with `make cdec_top-final`, `signoff run --record` of the slice and then
+the top, each with SIGNOFF PASS, and the project's own steps of `make
+signoff` on the same build ([Main's layout at 1.06 GHz](runs/main_3_0_layout.rst)).
 
 | target | specification | measured |
 |---|---|---|
-| core clock at SS, slice | 943 ps, every mode, both corners | setup +11.1 ps, hold +4.0 ps |
-| core clock at SS, top | 943 ps, every mode, both corners | setup +164.9 ps, hold +10.5 ps |
-| flat timing, top with its slices | every mode, both corners | setup +45.4 ps, hold +9.3 ps |
-| clock insertion and skew, flat | at most 600 ps and 100 ps | 415.0 ps and 53.1 ps (SS) |
-| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile |
-| `IDCODE` | 0x2CDEC001 | 0x2CDEC001 in the bench, the MBIST netlist runs and the timed runs |
-| metal-only change | spare cells alone, no cell added, removed, resized or moved | two spare gates, 8 nets routed again on M1 to M5, base layers frozen |
-| slice outline | 1.5:1, die 14,450 to 14,760 um2 | 14,643 um2, 53.2% utilization |
-| top outline | 2:1, die at most 92,900 um2 | 90,579 um2 |
+| core clock at SS, slice | 943 ps, every mode, both corners | setup +8.9 ps, hold +5.1 ps |
+| core clock at SS, top | 943 ps, every mode, both corners | setup +101.3 ps, hold +9.3 ps |
+| flat timing, top with its slices | every mode, both corners | setup +60.5 ps, hold +9.1 ps |
+| clock insertion and skew, flat | at most 600 ps and 100 ps | 416.7 ps and 52.2 ps (SS) |
+| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, no idle ROP beat after a start from idle |
+| `IDCODE` | 0x3CDEC001 | 0x3CDEC001 in the bench, the MBIST netlist runs and the timed runs |
+| crosstalk | no limit given | layout repair on: 4,398 nets into and over the slices and 5,099 buffers at global route, 21 more nets at the ECO stage; 11 pins left (below) |
+| slice outline | 1.5:1, die 14,450 to 14,760 um2 | 14,643 um2, 53.1% utilization |
+| top outline | 2:1, die at most 92,900 um2 | 90,579 um2, 70.6% utilization |
 | channels between slices | at most 12 um | 4.32 um |
-| static IR drop | 0.4% slice, 2.0% top | 0.27% and 1.66% |
-| power at the workload | none given | slice 30.83 mW, block 182.32 mW |
-| scan chains | balanced within 10% | slice 4 x 2,184 flops, top 16 of 2,408 to 2,409 |
-| SLVT share | at most 25% of cells | 2.4% of 137,691 cells, flat |
+| static IR drop | 0.4% slice, 2.0% top | 0.27% and 1.77% |
+| power at the workload | none given | slice 30.86 mW, block 184.54 mW |
+| scan chains | balanced within 10% | slice 4 of 2,184 to 2,185 flops, top 16 of 2,408 to 2,410 |
+| SLVT share | at most 25% of cells | 4.3% of 142,954 cells, flat (top's own 12.6%) |
 | MBIST | pass on the final netlist, signatures as the model | pass, all 12 signatures as the model's |
-| timed netlist runs | TAP, MBIST and scan shift at SS and FF, no timing-check violation | 6 of 6 pass, 0 violations |
+| timed netlist runs | TAP, MBIST and scan shift at SS and FF, no timing-check violation | 5 of 6 pass; MBIST at SS has 2 setup violations (listed miss) |
+| slice views against flat timing | project's bound 5 ps | 5.08 ps at one pin (listed miss) |
 | DRC, LVS | clean | both levels clean, 0 router markers |
 
 Figures that depend on the SRAMs rest on their typical-only views with a
-10% derate and on 5 mW per macro, so they are estimates. The run record gives
-every target with the step that measured it.
+10% derate and on 5 mW per macro, so they are estimates. No sign-off step
+models crosstalk. The run record gives every target with the step that
+measured it. Release 2.1's figures are in its
+[release run](runs/release_2_1.rst).
 
 ## Closed and open
 
-Release 2.1 closed the `IDCODE` version as a metal-only ECO with its own
-sign-off configuration, the spare check on the changed top, the timed
-simulation of the final netlists, stuck-at patterns for the 2.1 top and the
-hand-off views. Nothing stands in `signoff/pending`.
+Main's layout closes four faults of the 2.x design: an idle ROP beat after a
+start from idle, when a tile's part color word delays the list load of the
+tile before it; `MBIST_RESULT` after a TAP reset by `tms` alone; the
+crosstalk repair, which was off on the nets into and over the slices; and the
+waiver of `rst_n` crossings, which now covers shift alone, with `test_mode`
+held at 0 in the mbist and tap modes. Nothing stands in `signoff/pending`.
 
-The five open weaknesses that matter most are below. Each run record keeps
+Two of the project's own steps fail on main's layout and stand as listed
+misses, so `make signoff` ends with 2 of its steps failed:
+
+- `make liberty-vs-flat`: the slice's slow view reads setup at
+  `u_slice1/in_data[73]` 5.08 ps more optimistically than flat timing, over
+  the project's bound of 5 ps, at a pin with 509 ps of slack in every
+  at-speed mode. The crosstalk buffers changed the edges into the slices.
+  Flat timing of the top with its slices passes.
+- `make sdf-sim-wait`: the timed MBIST run at SS reports two setup
+  violations at `u_ingress.error_count_gray[5]`, 14 ps short, 3.36 and
+  3.84 us into the run, while sign-off's timing of the same register meets
+  setup and the run reads every signature right. The cause is not traced.
+  The other five timed runs have no violation.
+
+The six open weaknesses that matter most are below. Each run record keeps
 the whole list in its section "Known weaknesses".
 
+- No sign-off step analyses crosstalk. The layout's crosstalk repair is on,
+  11 pins on wires driven from the slices' outputs (the worst a bit of
+  `mbist_fail`) keep input edges of up to 96 ps, above the 71 ps at which it
+  sharpens them, because the top can't change a slice's driver.
 - The DRC deck runs on the windows that sign-off samples (36 of the slice's
   150, 190 of the top's 946), not on the whole die.
 - No transition-fault patterns exist. Only 64 slice stuck-at patterns were
@@ -63,8 +86,8 @@ the whole list in its section "Known weaknesses".
   SRAMs from typical Liberty and sweep no `tck`/`clk` phase.
 - `test_mode` reaches core registers without a synchronizer, so the tester
   changes it only with `clk` stopped.
-- Four registers near the TAP lie beyond the 58 um reach of a full spare
-  group (at most 60.16 um), within 24 um of the partial group `spare_g07`.
+- The 1.2 GHz grade is not signed off. Main's slice misses 833 ps by
+  21.0 ps at SS (39 endpoints, all in decode's first-word prefetch).
 
 ## Releases
 
@@ -78,18 +101,23 @@ the whole list in its section "Known weaknesses".
 Release 2.1 is rebuilt and signed off from its own commit (5592783) with
 `make signoff`, as 1.0, 1.1 and 2.0 are from theirs.
 
-## Main, beyond release 2.1
+Main is release 3.0 in development and reads 0x3CDEC001.
 
-Main holds release 3.0 in development, a new base to be signed off at
-1.06 GHz and, on the same layouts, at a 1.2 GHz (833 ps) speed grade. It has
-the `IDCODE` version 0x3 (0x3CDEC001) in the RTL and benches, the grade in the
-specification (section "Speed grades"), the grade's locked limits and
-configurations (`signoff/*_1200.toml`), and a timing study of release 2.0's
-layouts at 833 ps ([Speed grade 1.2 GHz study](runs/speed_grade_1200_study.rst)).
-They miss setup only inside the slices at SS (flat -64.6 ps in `capture`,
+## Release 3.0 on main
+
+Release 3.0 is to be signed off at 1.06 GHz and, on the same layouts, at a
+1.2 GHz (833 ps) speed grade. Main has the `IDCODE` version 0x3 in the RTL
+and benches, the grade in the specification (section "Speed grades"), the
+grade's locked limits and configurations (`signoff/*_1200.toml`), and a
+timing study of release 2.0's layouts at 833 ps
+([Speed grade 1.2 GHz study](runs/speed_grade_1200_study.rst)). Those
+layouts miss setup only inside the slices at SS (flat -64.6 ps in `capture`,
 -29.5 ps in the other modes), in three classes that Vt swap and one gather
-change without a new stage are planned to close. Nothing of 3.0 is built or
-signed off yet, and `eco/` holds no patch.
+change without a new stage are planned to close. Main's own layouts are
+built for 943 ps and signed off at the base grade only. The grade's timing
+of main's slice (`signoff run signoff/cdec_slice_1200.toml --only timing`)
+reads -21.0 ps at SS in `func`, `capture` and `mbist`, on 39 endpoints
+(-28.4 ps and 70 on release 2.0's), and `eco/` holds no patch.
 
 ## Building and testing
 
@@ -106,8 +134,10 @@ GDS, signs off the slice and then the top, and runs the project's own checks
 the reset run, the spare check, stuck-at patterns and the timed simulation).
 `make handoff handoff-readback` then builds and times again every hand-off
 view. `make bench-idcode-fail` shows the top bench failing on release 2.0's
-RTL, and `make speed-grade-study` times the build folder's layouts at 833 ps
-when they are release 2.0's. Runs and records are in
+RTL, `make bench-review-fail` shows its `back_to_back` and `tms_power_up`
+tests failing on the RTL of commit 975b65d, and `make speed-grade-study`
+times the build folder's layouts at 833 ps when they are release 2.0's. The
+hand-off views were not built from main's layouts. Runs and records are in
 [runs/runs.rst](runs/runs.rst).
 
 ## Tools
