@@ -61,9 +61,9 @@ misses, so `make signoff` ends with 2 of its steps failed:
 
 - `make liberty-vs-flat`: the slice's slow view reads setup at
   `u_slice1/in_data[73]` 5.08 ps more optimistically than flat timing, over
-  the project's bound of 5 ps, at a pin with 509 ps of slack in every
-  at-speed mode. The crosstalk buffers changed the edges into the slices.
-  Flat timing of the top with its slices passes.
+  the project's bound of 5 ps, at a pin with 509 ps of slack (func, SS).
+  Release 2.1's views read at most 3.15 ps, and what moved this pin is not
+  traced. Flat timing of the top with its slices passes.
 - `make sdf-sim-wait`: the timed MBIST run at SS reports two setup
   violations at `u_ingress.error_count_gray[5]`, 14 ps short, 3.36 and
   3.84 us into the run, while sign-off's timing of the same register meets
