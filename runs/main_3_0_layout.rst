@@ -150,6 +150,25 @@ same slice read -21.0 ps at SS in func, capture and mbist (39 endpoints, TNS
 -319 ps), from ``u_decode.u_index_unpack.word_select[42]`` to
 ``first_word[17]``, against -28.4 ps and 70 endpoints on release 2.0's slice.
 
+Clean run
+---------
+
+``make signoff`` ran once in a fresh worktree of commit 8d6ed1d with an empty
+build folder and HOME, from 18:25 to 19:28 on 25 December, with 8 threads for
+the flow and 8 jobs for the sign-off command. It rebuilt both levels' GDS
+equal by SHA-256 to the development build's, and ended::
+
+    SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    failed steps: liberty-vs-flat sdf-sim-wait
+    21 passed, 2 failed
+
+``record`` compared 20 figures of the slice and 21 of the top with
+``runs/signoff.csv`` and passed. The two failed steps are the listed misses
+above, with the same pin, the same 5.08 ps, and the same two violations at
+the same times. The stuck-at runs gave the same pattern counts and
+coverage, read back with 0 mismatches.
+
 Known weaknesses
 ----------------
 
@@ -161,7 +180,6 @@ Known weaknesses
   and a new kind of shift-only path would again be found only at sign-off.
 - DRC runs on the sampled windows only (36 of the slice's 150, 190 of the
   top's 946).
-- The hand-off views were not built from these layouts, and no clean-checkout
-  run of ``make signoff`` is part of this record.
+- The hand-off views were not built from these layouts.
 - Every weakness of release 2.1's record that the changes above do not
   name still holds.

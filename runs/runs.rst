@@ -162,6 +162,10 @@ cdec_top    sign-off    +101.3    0          +9.3      0         0      n/r     
                                                                                     1.77%, recorded
 cdec_slice  timing at   -21.0     -319       n/r       n/r       n/r    n/r         same slice at the 1.2 GHz
             833 ps                                                                  grade
+cdec_top    release     +101.3    0          +9.3      0         0      n/r         Clean make signoff of 8d6ed1d;
+            sign-off                                                                both levels SIGNOFF PASS,
+                                                                                    GDS equal to the development
+                                                                                    build's; 21 of 23 steps pass
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took

@@ -19,6 +19,9 @@ sign-off of main at commit ff5a040 on 25 December: both levels built to
 GDS with `make cdec_top-final`, `signoff run --record` of the slice and then
 the top, each with SIGNOFF PASS, and the project's own steps of `make
 signoff` on the same build ([Main's layout at 1.06 GHz](runs/main_3_0_layout.rst)).
+A clean `make signoff` of commit 8d6ed1d in a fresh worktree rebuilt the same
+GDS, signed off both levels against the recorded figures and gave the same
+results, with the two listed misses below.
 
 | target | specification | measured |
 |---|---|---|
