@@ -141,9 +141,18 @@ sdf-sim-wait               FAIL    5 of 6 timed runs clean; MBIST at SS: 2 setup
 Both failures stand as listed misses. The view's optimism sits at a pin with
 half a nanosecond of slack, and the bound is held as it is. The two timing
 check violations fall 3.36 and 3.84 us into the MBIST run at SS, with L2
-idle, while sign-off times that register with at least +101 ps of setup in
-every mode. Their cause is not traced. The run still read every signature
-right.
+idle, and the run still read every signature right. A rerun with a monitor on
+the flop's pins showed its data input steady at 0 around the first one and
+its shift input falling 7 ps before the clock edge. The shift input comes
+from ``u_slice0/scan_out[3]`` through 8 buffers, and in the slice from
+the chain's last lockup latch, which opens in the clock's low phase. At speed
+that path has half a period and is false by the constraints
+(``constraints/cdec_top/ports.sdc``), because ``scan_en`` is 0 and the flop
+takes its data input. The kit's cell model checks the shift input whatever
+``scan_en`` is, and its notifier then makes the flop unknown (the data input
+turns unknown 213 ps after the edge). The run's list of checks to leave out
+works per flop, so the miss stands rather than dropping the flop's data
+checks too.
 
 At 833 ps, ``signoff run signoff/cdec_slice_1200.toml --only timing`` on the
 same slice read -21.0 ps at SS in func, capture and mbist (39 endpoints, TNS
@@ -174,7 +183,8 @@ Known weaknesses
 
 - No sign-off step models crosstalk. The layout's repair is on, and 11 pins
   keep edges over its 71 ps mark.
-- The two listed misses above.
+- The two listed misses above. The timed runs' checks on a shift input
+  can't be left out apart from the flop's data checks.
 - The first ECO version's failure shows that the flow can't see the shift
   budget of the scan_out wires. The ECO stage handles those wires by name,
   and a new kind of shift-only path would again be found only at sign-off.

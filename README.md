@@ -69,9 +69,14 @@ misses, so `make signoff` ends with 2 of its steps failed:
   traced. Flat timing of the top with its slices passes.
 - `make sdf-sim-wait`: the timed MBIST run at SS reports two setup
   violations at `u_ingress.error_count_gray[5]`, 14 ps short, 3.36 and
-  3.84 us into the run, while sign-off's timing of the same register meets
-  setup and the run reads every signature right. The cause is not traced.
-  The other five timed runs have no violation.
+  3.84 us into the run, and the run still reads every signature right.
+  Both are on the flop's shift input, which `u_slice0/scan_out[3]` feeds
+  from the slice chain's lockup latch. At speed that path has half a period
+  and is false by the constraints, since `scan_en` is 0 and the flop ignores
+  its shift input. The kit's cell model checks the shift input whatever
+  `scan_en` is, and its notifier makes the flop unknown. The run's checks
+  can only be left out per flop, which would drop the flop's own data checks,
+  so the miss stands. The other five timed runs have no violation.
 
 The six open weaknesses that matter most are below. Each run record keeps
 the whole list in its section "Known weaknesses".
