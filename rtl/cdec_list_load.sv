@@ -2,6 +2,8 @@
 // SRAM into the idle bank of the register file. A read is held until it is granted, because a
 // color-list write from the decoder always takes the SRAM first. Lists load in tile order, so
 // tile n goes to bank n mod 2, and a bank is reused only after gather has read its last index.
+// A load whose reads met one such write still makes its bank ready in the sixth cycle after
+// its start, as a load that met none, so the gather's start never depends on the writes.
 module cdec_list_load (
   input  logic       clk,
   input  logic       rst_n,
@@ -24,6 +26,7 @@ module cdec_list_load (
   logic [1:0] bank_busy;
   logic       start;
   logic       last_read;
+  logic       read_waited;
 
   assign start     = !loading && pending != '0 && !bank_busy[list[0]];
   assign last_read = cl_grant && word == 2'd3;
@@ -58,6 +61,17 @@ module cdec_list_load (
     end
   end
 
+  // A read that waited moves the last register file write into the cycle in which the bank
+  // would otherwise become ready. The gather reads a bank two cycles after its first index
+  // read, so the bank can be ready in the cycle of that last write.
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      read_waited <= 1'b0;
+    end else if (loading && !cl_grant) begin
+      read_waited <= 1'b1;
+    end
+  end
+
   // register file write, one cycle after the grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,6 +103,8 @@ module cdec_list_load (
         bank_ready[bank] <= 1'b0;
       end else if (write_enable && write_bank == bank && write_word == 2'd3) begin
         bank_ready[bank] <= 1'b1;
+      end else if (last_read && read_waited && list[0] == bank) begin
+        bank_ready[bank] <= 1'b1;
       end else if (bank_taken[bank]) begin
         bank_ready[bank] <= 1'b0;
       end
@@ -96,6 +112,8 @@ module cdec_list_load (
   end
 
   grant_only_when_loading: assert property (@(posedge clk) !rst_n || !cl_grant || loading);
+  write_to_ready_bank_is_last: assert property (@(posedge clk)
+    !rst_n || !write_enable || !bank_ready[write_bank] || write_word == 2'd3);
   pending_in_range: assert property (@(posedge clk) !rst_n || pending <= 3'd4);
 
 endmodule

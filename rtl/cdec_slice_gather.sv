@@ -27,8 +27,6 @@ module cdec_slice_gather #(
 );
 
   logic [1:0]    bank_ready;
-  logic [1:0]    bank_ready_held;
-  logic          bank_usable;
   logic [1:0]    bank_taken;
   logic [1:0]    bank_released;
   logic          write_enable;
@@ -105,22 +103,9 @@ module cdec_slice_gather #(
   // index read
   assign issue_bank = tile[0];
   assign tile_end   = word == 5'd31;
-  assign im_re      = bank_usable && in_flight <= 3'd4 && queue_room;
+  assign im_re      = bank_ready[issue_bank] && in_flight <= 3'd4 && queue_room;
   assign im_raddr   = {tile, word};
   assign bank_taken = {im_re && tile_end && issue_bank, im_re && tile_end && !issue_bank};
-
-  // A gather that waits on its bank starts one cycle after the bank is ready, while a tile
-  // that follows the last word of the one before starts at once. Every later list load of a
-  // run at full rate then has a cycle to spare for the one color-list write that can delay it.
-  assign bank_usable = bank_ready[issue_bank] && (bank_ready_held[issue_bank] || tile_released);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_ready_held <= '0;
-    end else begin
-      bank_ready_held <= bank_ready;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
