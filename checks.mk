@@ -166,43 +166,65 @@ bench-idcode-fail:
 	grep -q 'IDCODE 1cdec001 read after power-up, not 3cdec001' $(ROOT)/$(IDCODE_FAIL)/signoff/bench/run.*.log
 	@echo "bench-idcode-fail: the testbench fails on release 2.0's RTL as it must"
 
-# On the RTL of commit 975b65d, from before the list load's late end and the
-# result copy's reset by tms were mended, the bench runs that hold back_to_back
-# and tms_power_up must fail: the first at an idle cycle on rop0 before slice
-# 0's third tile, the second at a non-zero MBIST_RESULT. Any other end, a
-# missing commit, a build error or a crash among them, fails the target.
+# The bench runs that hold back_to_back, input_gap and tms_power_up must fail
+# on the RTL of two earlier commits. On 975b65d, from before the list load's
+# late end and the result copy's reset by tms were mended, back_to_back fails
+# at an idle cycle on rop0 before slice 0's third tile, input_gap at one before
+# rop0's tile 5 (tile 20 on L2), and tms_power_up at a non-zero MBIST_RESULT.
+# On 4ade219, whose gather waits after idle but whose late load still costs
+# two cycles after a one-cycle gap in L2, input_gap fails at two idle cycles
+# before rop0's tile 5, while back_to_back and tms_power_up pass. The run
+# holds back_to_back ahead of input_gap, so a first error in input_gap shows
+# that back_to_back passed. Any other end, a missing commit, a build error or
+# a crash among them, fails the target.
 REVIEW_FAIL ?= build/bench_review_fail
 REVIEW_FAIL_RTL := 975b65d
+GAP_FAIL_RTL := 4ade219
 review_fail_design = python3 -c 'import json, sys; prefix = sys.argv[1]; \
   design = json.load(open("designs/cdec_top.json")); \
   design["files"] = [prefix + name for name in design["files"]]; \
   design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
   tests = lambda run: run.split()[0].removeprefix("+test=").split(","); \
-  runs = [run for run in design["bench"]["plusargs"] if {"back_to_back", "tms_power_up"} & set(tests(run))]; \
-  assert len(runs) == 2, "no two runs that hold back_to_back and tms_power_up"; \
+  runs = [run for run in design["bench"]["plusargs"] if {"back_to_back", "input_gap", "tms_power_up"} & set(tests(run))]; \
+  assert len(runs) == 2, "no two runs that hold back_to_back, input_gap and tms_power_up"; \
   design["bench"]["plusargs"] = runs; json.dump(design, sys.stdout, indent=2)' $(1)
+
+# The bench checks on the RTL of commit $(2) under $(1), whose design, bench
+# and exit status the caller then checks
+define review_fail_run
+	rm -rf $(ROOT)/$(1)
+	mkdir -p $(ROOT)/$(1)/src
+	git rev-parse -q --verify '$(2)^{commit}' > /dev/null
+	git archive --format=tar $(2) rtl | tar -x -C $(ROOT)/$(1)/src
+	test -s $(ROOT)/$(1)/src/rtl/cdec_top.sv
+	cp -r tb $(ROOT)/$(1)/src/
+	! diff -rq rtl $(ROOT)/$(1)/src/rtl > /dev/null
+	$(call review_fail_design,$(1)/src/) > $(ROOT)/$(1)/design.json
+	sed "s#^design = .*#name = \"cdec_top-review-fail-$(2)\"\ndesign = \"$(1)/design.json\"#" \
+	  signoff/cdec_top.toml > $(ROOT)/$(1)/config.toml
+	grep -q '^design = "$(1)/design.json"' $(ROOT)/$(1)/config.toml
+	signoff run $(1)/config.toml --only design,bench -j 4 \
+	  --out $(1)/signoff > $(ROOT)/$(1)/signoff.out 2>&1; \
+	  echo $$? > $(ROOT)/$(1)/signoff.status
+	cat $(ROOT)/$(1)/signoff.out
+	test "$$(cat $(ROOT)/$(1)/signoff.status)" = 1
+	grep -q '^PASS  design' $(ROOT)/$(1)/signoff.out
+	grep -q '^FAIL  bench' $(ROOT)/$(1)/signoff.out
+	grep -h '^ERROR \|^BENCH ' $(ROOT)/$(1)/signoff/bench/run.*.log | head -20
+endef
 
 .PHONY: bench-review-fail
 bench-review-fail:
-	rm -rf $(ROOT)/$(REVIEW_FAIL)
-	mkdir -p $(ROOT)/$(REVIEW_FAIL)/src
-	git archive --format=tar $(REVIEW_FAIL_RTL) rtl | tar -x -C $(ROOT)/$(REVIEW_FAIL)/src
-	cp -r tb $(ROOT)/$(REVIEW_FAIL)/src/
-	! diff -rq rtl $(ROOT)/$(REVIEW_FAIL)/src/rtl > /dev/null
-	$(call review_fail_design,$(REVIEW_FAIL)/src/) > $(ROOT)/$(REVIEW_FAIL)/design.json
-	sed "s#^design = .*#name = \"cdec_top-review-fail\"\ndesign = \"$(REVIEW_FAIL)/design.json\"#" \
-	  signoff/cdec_top.toml > $(ROOT)/$(REVIEW_FAIL)/config.toml
-	grep -q '^design = "$(REVIEW_FAIL)/design.json"' $(ROOT)/$(REVIEW_FAIL)/config.toml
-	signoff run $(REVIEW_FAIL)/config.toml --only design,bench -j 4 \
-	  --out $(REVIEW_FAIL)/signoff > $(ROOT)/$(REVIEW_FAIL)/signoff.out 2>&1; \
-	  echo $$? > $(ROOT)/$(REVIEW_FAIL)/signoff.status
-	cat $(ROOT)/$(REVIEW_FAIL)/signoff.out
-	test "$$(cat $(ROOT)/$(REVIEW_FAIL)/signoff.status)" = 1
-	grep -q '^PASS  design' $(ROOT)/$(REVIEW_FAIL)/signoff.out
-	grep -q '^FAIL  bench' $(ROOT)/$(REVIEW_FAIL)/signoff.out
-	grep -h '^ERROR \|^BENCH ' $(ROOT)/$(REVIEW_FAIL)/signoff/bench/run.*.log | head -8
+	$(call review_fail_run,$(REVIEW_FAIL)/$(REVIEW_FAIL_RTL),$(REVIEW_FAIL_RTL))
 	grep -q '^BENCH FAIL: test=back_to_back, [0-9]* errors, first: .*: rop0 case back_to_back_3: 1 idle cycle with rop0_ready high before tile 2 beat 0$$' \
-	  $(ROOT)/$(REVIEW_FAIL)/signoff/bench/run.*back_to_back*.log
+	  $(ROOT)/$(REVIEW_FAIL)/$(REVIEW_FAIL_RTL)/signoff/bench/run.*back_to_back*.log
+	grep -q '^ERROR .*: rop0 case input_gap_3 with beat 129 idle: 1 idle cycle with rop0_ready high before tile 5 beat 0$$' \
+	  $(ROOT)/$(REVIEW_FAIL)/$(REVIEW_FAIL_RTL)/signoff/bench/run.*input_gap*.log
 	grep -q '^BENCH FAIL: test=tms_power_up, [0-9]* errors, first: .*: MBIST_RESULT reads [0-9a-f]* after a TAP reset by tms alone, not 0$$' \
-	  $(ROOT)/$(REVIEW_FAIL)/signoff/bench/run.*tms_power_up*.log
-	@echo "bench-review-fail: both runs fail on the RTL of $(REVIEW_FAIL_RTL) as they must"
+	  $(ROOT)/$(REVIEW_FAIL)/$(REVIEW_FAIL_RTL)/signoff/bench/run.*tms_power_up*.log
+	$(call review_fail_run,$(REVIEW_FAIL)/$(GAP_FAIL_RTL),$(GAP_FAIL_RTL))
+	grep -q '^BENCH FAIL: test=input_gap, [0-9]* errors, first: .*: rop0 case input_gap_3 with beat 129 idle: 2 idle cycles with rop0_ready high before tile 5 beat 0$$' \
+	  $(ROOT)/$(REVIEW_FAIL)/$(GAP_FAIL_RTL)/signoff/bench/run.*back_to_back,input_gap*.log
+	grep -q '^BENCH PASS$$' $(ROOT)/$(REVIEW_FAIL)/$(GAP_FAIL_RTL)/signoff/bench/run.*tms_power_up*.log
+	test "$$(grep -c '^ *fail ' $(ROOT)/$(REVIEW_FAIL)/$(GAP_FAIL_RTL)/signoff.out)" = 1
+	@echo "bench-review-fail: the runs fail on the RTL of $(REVIEW_FAIL_RTL) and $(GAP_FAIL_RTL) as they must"

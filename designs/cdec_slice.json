@@ -64,7 +64,7 @@
       "+test=random",
       "+test=config",
       "+test=errors",
-      "+test=reset,back_to_back",
+      "+test=reset,back_to_back,input_gap",
       "+test=reset +seed=2",
       "+test=tms_power_up,tap_reset +verilator+rand+reset+2",
       "+test=mbist",

@@ -287,6 +287,22 @@ def case_back_to_back(rng, colors):
     return stream
 
 
+def case_input_gap(rng, colors):
+    # Widest tiles at full rate with a one-beat configuration packet at reset
+    # settings between tiles 15 and 16, and a tile of few colors as tile 24,
+    # slice 0's seventh. The testbench also plays the case with that beat
+    # left out and l2_valid low in its cycle, which gives the same samples.
+    stream = []
+    for number in range(32):
+        if number == 16:
+            stream += config(False, False)
+        if number == 24:
+            stream += packet(random_tile(rng, colors, WIDEST, most_unshared(32, WIDEST), beats=MAX_BEATS))
+        else:
+            stream += packet(widest_tile(rng))
+    return stream
+
+
 CASES = {
     "workload": (case_workload, 1001),
     "random": (case_random, 1002),
@@ -301,6 +317,10 @@ CASES = {
     "back_to_back_4": (partial(case_back_to_back, colors=4), 1011),
     "back_to_back_5": (partial(case_back_to_back, colors=5), 1012),
     "back_to_back_6": (partial(case_back_to_back, colors=6), 1013),
+    "input_gap_3": (partial(case_input_gap, colors=3), 1014),
+    "input_gap_4": (partial(case_input_gap, colors=4), 1015),
+    "input_gap_5": (partial(case_input_gap, colors=5), 1016),
+    "input_gap_6": (partial(case_input_gap, colors=6), 1017),
 }
 
 

@@ -247,12 +247,15 @@ module cdec_top_tb;
   bit  l2_run = 1'b0;
   bit  l2_restart = 1'b0;
   int  l2_gap_percent = 0;
+  int  l2_idle_at = 0;
   int  rop_total [PORTS] = '{default: 0};
   int  rop_next [PORTS] = '{default: 1};
   int  rop_low_count [PORTS] = '{default: 0};
   int  rop_drop_percent = 0;
   int  rop_burst_limit = 4;
   bit  rop_gap_check = 1'b0;
+  int  rop_gap_allowed_tile = -1;
+  int  rop_gap_used [PORTS] = '{default: 0};
   int  rop_idle [PORTS] = '{default: 0};
   bit  scoreboard_on = 1'b0;
   int  case_start_cycle = 0;
@@ -515,8 +518,12 @@ module cdec_top_tb;
                                             8 * (beat % TILE_BEATS))));
           end
           if (rop_gap_check && beat > 0 && rop_idle[port] > 0) begin
-            error($sformatf("rop%0d case %s: %s with rop%0d_ready high before tile %0d beat %0d", port,
-                            case_name, idle_text(rop_idle[port]), port, beat / TILE_BEATS, beat % TILE_BEATS));
+            if (beat == rop_gap_allowed_tile * TILE_BEATS && rop_idle[port] == 1) begin
+              rop_gap_used[port]++;
+            end else begin
+              error($sformatf("rop%0d case %s: %s with rop%0d_ready high before tile %0d beat %0d", port,
+                              case_name, idle_text(rop_idle[port]), port, beat / TILE_BEATS, beat % TILE_BEATS));
+            end
           end
           rop_idle[port] = 0;
           rop_next[port]++;
@@ -555,7 +562,11 @@ module cdec_top_tb;
       l2_next++;
     end
     if (!(l2_valid && !l2_ready) || !rst_n) begin
-      if (l2_run && l2_next <= l2_total && l2_next != l2_pause_at && random_below(100) >= l2_gap_percent) begin
+      if (l2_run && l2_next == l2_idle_at) begin
+        l2_valid <= 1'b0;
+        l2_next++;
+      end else if (l2_run && l2_next <= l2_total && l2_next != l2_pause_at
+                   && random_below(100) >= l2_gap_percent) begin
         l2_valid <= 1'b1;
         {l2_last, l2_data} <= l2_beats[l2_next];
       end else begin
@@ -1342,6 +1353,51 @@ module cdec_top_tb;
     rop_gap_check = 1'b0;
   endtask
 
+  // Widest tiles at full rate with a tile of 3 to 6 colors as tile 24, slice
+  // 0's seventh. Each case holds a one-beat configuration packet at reset
+  // settings between tiles 15 and 16, and is played once with l2_valid low
+  // for one cycle in its place and once as it is. Either way L2 loses exactly
+  // one cycle, so each stream may show one idle cycle before its first tile
+  // after the gap (tiles 16 to 19) and no other.
+  task automatic run_input_gap();
+    int setting_beat = 16 * 8 + 1;
+    string name;
+    int taken;
+    power_up();
+    rop_gap_check = 1'b1;
+    rop_gap_allowed_tile = 4;
+    for (int colors = 3; colors <= 6; colors++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        name = $sformatf("input_gap_%0d", colors);
+        core_reset(RESET_CYCLES, name);
+        if (l2_beats[setting_beat] !== {1'b1, 256'h1}) begin
+          error($sformatf("beat %0d of case %s is not a one-beat configuration packet at reset settings",
+                          setting_beat, name));
+          finish_bench();
+        end
+        taken = l2_total;
+        rop_gap_used = '{default: 0};
+        if (variant == 0) begin
+          l2_idle_at = setting_beat;
+          case_name = $sformatf("%s with beat %0d idle", name, setting_beat);
+          taken--;
+        end
+        wait_case();
+        l2_idle_at = 0;
+        $display("case %s: %0d %0d %0d %0d idle cycles on rop0 to rop3 before tiles 16 to 19", case_name,
+                 rop_gap_used[0], rop_gap_used[1], rop_gap_used[2], rop_gap_used[3]);
+
+        // Full rate on L2 but for the one cycle
+        if (l2_last_take_cycle - case_first_cycle + 1 != l2_total) begin
+          error($sformatf("case %s: L2 took %0d beats in %0d cycles, not %0d", case_name, taken,
+                          l2_last_take_cycle - case_first_cycle + 1, l2_total));
+        end
+      end
+    end
+    rop_gap_check = 1'b0;
+    rop_gap_allowed_tile = -1;
+  endtask
+
   // TAP reset alone in traffic and during a run, and both resets together
   task automatic run_tap_reset();
     logic [127:0] value;
@@ -1828,6 +1884,7 @@ module cdec_top_tb;
         "errors": run_errors();
         "reset": run_reset();
         "back_to_back": run_back_to_back();
+        "input_gap": run_input_gap();
         "tap_reset": run_tap_reset();
         "tms_power_up": run_tms_power_up();
         "mbist": run_mbist();

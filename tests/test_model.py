@@ -500,6 +500,30 @@ class GeneratedCasesTest(unittest.TestCase):
             self.assertEqual(set(counts), set(range(25, 33)))
             self.assertTrue({31, 32} <= set(counts[:-1]), slice_number)
 
+    def test_input_gap_shape(self):
+        for colors in range(3, 7):
+            name = f"input_gap_{colors}"
+            _, entries = read_hex(CASES / f"{name}.l2.hex")
+            beats = [(entry >> 256, entry & ((1 << 256) - 1)) for entry in entries[1:]]
+            self.assertEqual(len(beats), 32 * 8 + 1, name)
+
+            # beat 129 of the file is a configuration packet at reset settings
+            setting = beats[16 * 8]
+            self.assertEqual(setting, (1, cdec_model.make_config_packet(False, False)[0]), name)
+            tiles = beats[:16 * 8] + beats[16 * 8 + 1:]
+            for number in range(32):
+                tile = tiles[8 * number:8 * number + 8]
+                self.assertEqual([last for last, _ in tile], [0] * 7 + [1], name)
+                header = cdec_model.parse_header(tile[0][1])
+                self.assertEqual(header["width_codes"], (7, 7, 7, 7), name)
+                self.assertEqual(header["colors_m1"] + 1, colors if number == 24 else 32, name)
+
+            # leaving the configuration packet out changes no sample
+            block = Block().run(tiles)
+            for slice_number in range(4):
+                _, rop = read_hex(CASES / f"{name}.rop{slice_number}.hex")
+                self.assertEqual(rop[1:], [rop_entry(last, data) for last, data in block.outputs[slice_number]])
+
     def test_mbist_file(self):
         _, entries = read_hex(CASES / "mbist.hex")
         self.assertEqual(len(entries), 24)
