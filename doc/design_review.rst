@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. Each worked concrete cases
 through the plan and recomputed its budgets, and reported only faults that
 could be shown with a failing case. A second reading of the plan later added
-the cases R-1 to R-3, and a review of main's RTL for release 3.0 added R-4 and
-R-5. The table keeps each case, its fix in the design and the
+the cases R-1 to R-3, and reviews of main's RTL for release 3.0 added R-4 to
+R-6. The table keeps each case, its fix in the design and the
 test or run that covers it.
 
 .. list-table::
@@ -169,10 +169,9 @@ test or run that covers it.
        ends a cycle late, and ``rop0`` shows one idle cycle between its second
        and third tiles.
      - moderate
-     - A gather that has waited on its bank starts one cycle after the bank
-       is ready, and a tile that follows the last index word of the one
-       before starts at once, so every later load of the run has a cycle to
-       spare for that write.
+     - The list load makes its bank ready in the sixth cycle after its start
+       whether or not that write delayed one of its reads, so the gather
+       never waits on it.
      - ``+test=back_to_back``: no idle cycle on a ready ROP port between
        beats, with 3, 4, 5 and 6 colors in that place.
    * - R-5
@@ -182,3 +181,18 @@ test or run that covers it.
      - Test-Logic-Reset clears the result copy as ``trst_n`` does.
      - ``+test=tms_power_up``: from a random start state, every TAP data
        register reads its value after reset.
+   * - R-6
+     - 16 widest tiles at full rate, one idle L2 cycle, then 16 more with a
+       tile of 3 to 6 colors as slice 0's seventh, every ``ropN_ready`` high.
+       With a gather that waits a cycle only after idle, the tile after the
+       gap starts its gather at once, the part color word delays the next
+       list load, and ``rop0`` shows two idle cycles before its sixth tile.
+       A one-beat configuration packet in place of the idle cycle does the
+       same.
+     - moderate
+     - As R-4: the bank's ready cycle no longer depends on the write, and
+       the gather starts as soon as its bank is ready.
+     - ``+test=input_gap``: at most one idle cycle on each ready ROP port,
+       before its first tile after the gap, and none elsewhere, with 3, 4, 5
+       and 6 colors and with the gap as an idle cycle or a configuration
+       packet.

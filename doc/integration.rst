@@ -65,9 +65,12 @@ adds a 1.2 GHz speed grade (833 ps) beside the base product at 1.06 GHz
 signed off at 1.06 GHz (run record *Main's layout at 1.06 GHz*). The grade
 is not. Against release 2.x, main changes three things that the chip sees:
 
-- A slice's gather waits one cycle after its list load when it starts from
-  idle, so a ROP stream carries its tiles 32 cycles apart with no idle beat
-  after a start from idle. Nothing else of the port timing changes.
+- A slice's list load makes its bank ready in the same cycle whether or not
+  a color-list write delayed one of its reads. A ROP stream whose ready is
+  held high then carries its tiles 32 cycles apart at full rate with no idle
+  beat between them, whatever gaps the input had before. Release 2.x could
+  lose a beat cycle there at each such write. Nothing else of the port timing
+  changes, and the latency from L2 to the first sample is that of 2.x.
 - Test-Logic-Reset clears the MBIST result copy, so a TAP reset by ``tms``
   alone reads ``MBIST_RESULT`` as 0, as ``trst_n`` does.
 - ``test_mode`` is timed at 0 in the MBIST and TAP modes. MBIST runs with it

@@ -291,9 +291,10 @@ Where requests meet
        is written in the cycle after it completes, so the assembly register is
        free again before the next color lands in it. A list load's reads are
        issued in cycles 38 to 41 of its tile, where only the next tile's part
-       word can fall (3 to 6 colors), so a load ends at most one cycle late.
-       The gather side leaves that cycle free, as the specification states
-       (section "Gather pipeline"), so no idle beat follows.
+       word can fall (3 to 6 colors). The bank is ready for gather in cycle
+       43 of its tile whether or not that write delayed a read, as the
+       specification states (section "Gather pipeline"), so no idle beat
+       follows.
    * - index-map SRAM: a decoded word written and a gather read
      - Never the same word in one cycle. The decoder launches a tile only
        while fewer than four tiles of the map are unreleased, and the gather

@@ -273,16 +273,21 @@ It always reads all four, because the interface carries no color count. Words
 past the colors of the tile hold stale colors, which matter only for indices
 at or above the color count, whose colors are unspecified. A read waits until
 it is granted, that is a cycle without a color-list write, and its word is
-written into the bank in the next cycle. The bank is ready for gather when its
-fourth word is written. A bank is loaded again only after its tile's last
-index word has passed the gather register.
+written into the bank in the next cycle. A bank is loaded again only after its
+tile's last index word has passed the gather register.
 
-A gather that has waited on its bank starts one cycle after the bank is ready,
-and a tile that follows the last index word of the tile before it starts at
-once. At full rate, decode and gather both take 32 cycles a tile, so from a
-start after idle every list load of the run has one cycle to spare. That cycle
-absorbs the one color-list write that can fall among a load's reads, the part
-word of the slice's next tile when it has 3 to 6 colors.
+The bank is ready for gather in the sixth cycle after the load starts, or in
+the cycle of its fourth word's write if that is later. With no read waiting,
+the fourth word is written in the fifth cycle. One color-list write can fall
+among a load's reads at full rate, the part word of the slice's next tile when
+it has 3 to 6 colors, and it moves the fourth write into the sixth cycle, so
+the bank is ready in the same cycle either way. The gather's lanes read a bank
+two cycles after its first index read, so the word written in the ready cycle
+is in place in time. The gather starts a tile in the cycle its bank is ready,
+or at once after the tile before it if that is later. At full rate the load
+starts in cycle 37 of its tile and the bank is ready in cycle 43, whatever the
+writes and whatever gaps the input had earlier, so decode and gather both keep
+32 cycles a tile with no idle beat between tiles.
 
 The gather side then reads the tile's 32 index words from the index-map SRAM,
 one a cycle. With a read issued in cycle t and 8 lanes:

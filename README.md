@@ -142,8 +142,9 @@ GDS, signs off the slice and then the top, and runs the project's own checks
 the reset run, the spare check, stuck-at patterns and the timed simulation).
 `make handoff handoff-readback` then builds and times again every hand-off
 view. `make bench-idcode-fail` shows the top bench failing on release 2.0's
-RTL, `make bench-review-fail` shows its `back_to_back` and `tms_power_up`
-tests failing on the RTL of commit 975b65d, and `make speed-grade-study`
+RTL, `make bench-review-fail` shows its `back_to_back`, `input_gap` and
+`tms_power_up` tests failing on the RTL of commit 975b65d and `input_gap`
+alone failing on that of 4ade219, and `make speed-grade-study`
 times the build folder's layouts at 833 ps when they are release 2.0's. The
 hand-off views were not built from main's layouts. Runs and records are in
 [runs/runs.rst](runs/runs.rst).
