@@ -62,8 +62,10 @@ Release 3.0 and the 1.2 GHz grade
 Release 3.0 is in development on main. It is a new base of both levels and
 adds a 1.2 GHz speed grade (833 ps) beside the base product at 1.06 GHz
 (specification, section "Speed grades"). Main's layouts of both levels are
-signed off at 1.06 GHz (run record *Main's layout at 1.06 GHz*). The grade
-is not. Against release 2.x, main changes three things that the chip sees:
+signed off at 1.06 GHz, with every one of the project's own steps passing
+(run record *Main's layout with the list load's fixed ready cycle*). The
+grade is not. Against release 2.x, main changes three things that the chip
+sees:
 
 - A slice's list load makes its bank ready in the same cycle whether or not
   a color-list write delayed one of its reads. A ROP stream whose ready is
@@ -724,9 +726,8 @@ The SRAMs are timed by their typical view with the 10% derate at every corner,
 so every arc through an SRAM is an estimate. At the top, each slice is timed
 by its own view of the same corner. ``make liberty-vs-flat`` holds them to
 5 ps of optimism against the slices read flat (setup at SS and hold at FF,
-every mode). The views of main's layout read setup at
-``u_slice1/in_data[73]`` 5.08 ps more optimistically, at a pin with 509 ps of
-slack, and every other ``clk`` path across the boundary within the bound.
+every mode). On main's layout the views are at most 2.99 ps more optimistic
+than flat at any boundary pin (``u_slice2/scan_out[2]``, hold at FF).
 
 The model writer leaves out exceptions given with ``-to`` or ``-through``,
 so an arc that such an exception shapes in sign-off can differ from the

@@ -166,6 +166,16 @@ cdec_top    release     +101.3    0          +9.3      0         0      n/r     
             sign-off                                                                both levels SIGNOFF PASS,
                                                                                     GDS equal to the development
                                                                                     build's; 21 of 23 steps pass
+cdec_slice  global      +1.1      0          n/r       0         n/r    n/r         Main's layout with the list
+            route                                                                   load's fixed ready cycle
+cdec_slice  sign-off    +4.8      0          +6.1      0         0      n/r         same; SIGNOFF PASS, recorded
+cdec_top    global      +92.5     0          n/r       0         n/r    n/r         same, crosstalk repair
+            route                                                                   (5,597 buffers)
+cdec_top    routed      +79.1     0          +10.8     0         0, 0   n/r         same
+            and ECO
+cdec_top    sign-off    +101.5    0          +11.1     0         0      n/r         same; SIGNOFF PASS, drop
+                                                                                    1.66%, recorded; 17 of 17
+                                                                                    own steps pass
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took

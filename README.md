@@ -14,34 +14,32 @@ times, and the top level `cdec_top`.
 ## Targets and results
 
 Main holds release 3.0 in development, a new base. Its layouts of both levels
-are signed off at 1.06 GHz, the base grade. Every figure below comes from the
-sign-off of main at commit ff5a040 on 25 December: both levels built to
-GDS with `make cdec_top-final`, `signoff run --record` of the slice and then
-the top, each with SIGNOFF PASS, and the project's own steps of `make
-signoff` on the same build ([Main's layout at 1.06 GHz](runs/main_3_0_layout.rst)).
-A clean `make signoff` of commit 8d6ed1d in a fresh worktree rebuilt the same
-GDS, signed off both levels against the recorded figures and gave the same
-results, with the two listed misses below.
+are signed off at 1.06 GHz, the base grade. Every figure below comes from
+main's layouts built from commit 4e185ca on 25 December with `make
+cdec_top-final`, `signoff run --record` of the slice and then the top, each
+with SIGNOFF PASS, and the project's own steps of `make signoff` on the same
+build, all of which passed ([Main's layout with the list load's fixed ready
+cycle](runs/main_3_0_list_load.rst)).
 
 | target | specification | measured |
 |---|---|---|
-| core clock at SS, slice | 943 ps, every mode, both corners | setup +8.9 ps, hold +5.1 ps |
-| core clock at SS, top | 943 ps, every mode, both corners | setup +101.3 ps, hold +9.3 ps |
-| flat timing, top with its slices | every mode, both corners | setup +60.5 ps, hold +9.1 ps |
-| clock insertion and skew, flat | at most 600 ps and 100 ps | 416.7 ps and 52.2 ps (SS) |
-| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, no idle ROP beat after a start from idle |
+| core clock at SS, slice | 943 ps, every mode, both corners | setup +4.8 ps, hold +6.1 ps |
+| core clock at SS, top | 943 ps, every mode, both corners | setup +101.5 ps, hold +11.1 ps |
+| flat timing, top with its slices | every mode, both corners | setup +29.9 ps, hold +9.9 ps |
+| clock insertion and skew, flat | at most 600 ps and 100 ps | 435.3 ps and 55.6 ps (SS) |
+| block throughput | 1 tile / 8 cycles at 8 lanes | 8 cycles a tile, no idle ROP beat between tiles at full rate, also after a one-cycle gap in the input |
 | `IDCODE` | 0x3CDEC001 | 0x3CDEC001 in the bench, the MBIST netlist runs and the timed runs |
-| crosstalk | no limit given | layout repair on: 4,398 nets into and over the slices and 5,099 buffers at global route, 21 more nets at the ECO stage; 11 pins left (below) |
+| crosstalk | no limit given | layout repair on: 4,733 nets into and over the slices and 5,597 buffers at global route, 73 more nets at the ECO stage; 36 pins left (below) |
 | slice outline | 1.5:1, die 14,450 to 14,760 um2 | 14,643 um2, 53.1% utilization |
-| top outline | 2:1, die at most 92,900 um2 | 90,579 um2, 70.6% utilization |
+| top outline | 2:1, die at most 92,900 um2 | 90,579 um2, 70.5% utilization |
 | channels between slices | at most 12 um | 4.32 um |
-| static IR drop | 0.4% slice, 2.0% top | 0.27% and 1.77% |
-| power at the workload | none given | slice 30.86 mW, block 184.54 mW |
+| static IR drop | 0.4% slice, 2.0% top | 0.27% and 1.66% |
+| power at the workload | none given | slice 30.80 mW, block 183.73 mW |
 | scan chains | balanced within 10% | slice 4 of 2,184 to 2,185 flops, top 16 of 2,408 to 2,410 |
-| SLVT share | at most 25% of cells | 4.3% of 142,954 cells, flat (top's own 12.6%) |
+| SLVT share | at most 25% of cells | 2.3% of 140,554 cells, flat (top's own 10.5%) |
 | MBIST | pass on the final netlist, signatures as the model | pass, all 12 signatures as the model's |
-| timed netlist runs | TAP, MBIST and scan shift at SS and FF, no timing-check violation | 5 of 6 pass; MBIST at SS has 2 setup violations (listed miss) |
-| slice views against flat timing | project's bound 5 ps | 5.08 ps at one pin (listed miss) |
+| timed netlist runs | TAP, MBIST and scan shift at SS and FF, no timing-check violation | 6 of 6 pass |
+| slice views against flat timing | project's bound 5 ps | at most 2.99 ps more optimistic (setup at SS, hold at FF) |
 | DRC, LVS | clean | both levels clean, 0 router markers |
 
 Figures that depend on the SRAMs rest on their typical-only views with a
@@ -52,39 +50,26 @@ measured it. Release 2.1's figures are in its
 
 ## Closed and open
 
-Main's layout closes four faults of the 2.x design: an idle ROP beat after a
-start from idle, when a tile's part color word delays the list load of the
-tile before it; `MBIST_RESULT` after a TAP reset by `tms` alone; the
-crosstalk repair, which was off on the nets into and over the slices; and the
-waiver of `rst_n` crossings, which now covers shift alone, with `test_mode`
-held at 0 in the mbist and tap modes. Nothing stands in `signoff/pending`.
+Main's layout closes four faults of the 2.x design: idle ROP beats when a
+tile's part color word delays the list load of the slice's tile before it,
+after a start from idle or a one-cycle gap in the input; `MBIST_RESULT` after
+a TAP reset by `tms` alone; the crosstalk repair, which was off on the nets
+into and over the slices; and the waiver of `rst_n` crossings, which now
+covers shift alone, with `test_mode` held at 0 in the mbist and tap modes.
+Every one of the project's own steps passes on main's layout, and nothing
+stands in `signoff/pending`.
 
-Two of the project's own steps fail on main's layout and stand as listed
-misses, so `make signoff` ends with 2 of its steps failed:
-
-- `make liberty-vs-flat`: the slice's slow view reads setup at
-  `u_slice1/in_data[73]` 5.08 ps more optimistically than flat timing, over
-  the project's bound of 5 ps, at a pin with 509 ps of slack (func, SS).
-  Release 2.1's views read at most 3.15 ps, and what moved this pin is not
-  traced. Flat timing of the top with its slices passes.
-- `make sdf-sim-wait`: the timed MBIST run at SS reports two setup
-  violations at `u_ingress.error_count_gray[5]`, 14 ps short, 3.36 and
-  3.84 us into the run, and the run still reads every signature right.
-  Both are on the flop's shift input, which `u_slice0/scan_out[3]` feeds
-  from the slice chain's lockup latch. At speed that path has half a period
-  and is false by the constraints, since `scan_en` is 0 and the flop ignores
-  its shift input. The kit's cell model checks the shift input whatever
-  `scan_en` is, and its notifier makes the flop unknown. The run's checks
-  can only be left out per flop, which would drop the flop's own data checks,
-  so the miss stands. The other five timed runs have no violation.
-
-The six open weaknesses that matter most are below. Each run record keeps
+The seven open weaknesses that matter most are below. Each run record keeps
 the whole list in its section "Known weaknesses".
 
 - No sign-off step analyses crosstalk. The layout's crosstalk repair is on,
-  11 pins on wires driven from the slices' outputs (the worst a bit of
-  `mbist_fail`) keep input edges of up to 96 ps, above the 71 ps at which it
-  sharpens them, because the top can't change a slice's driver.
+  36 pins on wires driven from the slices' outputs (the worst on a bit of
+  `mbist_signature`) keep input edges of up to 124 ps, above the 71 ps at
+  which it sharpens them, because the top can't change a slice's driver.
+- The timed netlist runs check a flop's shift input at speed, where the
+  constraints make that path false, and can leave checks out only per flop.
+  Main's layout passes, but the one before failed two such checks at
+  `u_ingress.error_count_gray[5]`, so a later layout can trip them again.
 - The DRC deck runs on the windows that sign-off samples (36 of the slice's
   150, 190 of the top's 946), not on the whole die.
 - No transition-fault patterns exist. Only 64 slice stuck-at patterns were
