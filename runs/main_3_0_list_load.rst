@@ -155,7 +155,11 @@ Known weaknesses
 - The flow can't see the shift budget of the scan_out wires. The ECO stage
   handles those wires by name.
 - DRC runs on the sampled windows only.
-- The hand-off views were not built from these layouts, and the 1.2 GHz grade
-  was not timed on them.
+- The hand-off views were not built from these layouts.
+- At 833 ps, ``signoff run signoff/cdec_slice_1200.toml --only timing`` on
+  this slice read -47.3 ps at SS in func, capture and mbist (216 endpoints,
+  TNS -3,689 ps), from ``u_decode.u_color_rebuild.tile_width_code[8]`` to
+  ``color[22]``, against -21.0 ps and 39 endpoints on the layout before. The
+  slice is laid out for 943 ps only, and the grade is not signed off.
 - Every weakness of the record *Main's layout at 1.06 GHz* that the changes
   above do not name still holds.

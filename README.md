@@ -80,7 +80,7 @@ the whole list in its section "Known weaknesses".
 - `test_mode` reaches core registers without a synchronizer, so the tester
   changes it only with `clk` stopped.
 - The 1.2 GHz grade is not signed off. Main's slice misses 833 ps by
-  21.0 ps at SS (39 endpoints, all in decode's first-word prefetch).
+  47.3 ps at SS (216 endpoints, the worst in decode's color rebuild).
 
 ## Releases
 
@@ -109,8 +109,9 @@ layouts miss setup only inside the slices at SS (flat -64.6 ps in `capture`,
 change without a new stage are planned to close. Main's own layouts are
 built for 943 ps and signed off at the base grade only. The grade's timing
 of main's slice (`signoff run signoff/cdec_slice_1200.toml --only timing`)
-reads -21.0 ps at SS in `func`, `capture` and `mbist`, on 39 endpoints
-(-28.4 ps and 70 on release 2.0's), and `eco/` holds no patch.
+reads -47.3 ps at SS in `func`, `capture` and `mbist`, on 216 endpoints
+(-21.0 ps and 39 on main's layout before the list load's mend, -28.4 ps and
+70 on release 2.0's), and `eco/` holds no patch.
 
 ## Building and testing
 
