@@ -141,6 +141,25 @@ input of ``u_ingress.error_count_gray[5]``, whose path from
 constraints. The kit's cell model still checks that input whatever
 ``scan_en`` is, so a later layout can trip it again.
 
+Clean run
+---------
+
+``make signoff`` ran once in a fresh worktree of commit 7f042f7 with an empty
+build folder and HOME, from 22:05 to 23:07 on 25 December, with 8 threads for
+the flow and 8 jobs for the sign-off command. It rebuilt both levels' GDS
+equal by SHA-256 to the development build's, and ended::
+
+    SIGNOFF PASS cdec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    23 passed, 0 failed
+
+``record`` compared 20 figures of the slice and 21 of the top with
+``runs/signoff.csv`` and passed, and the bench runs in both sign-offs read
+the committed testbench with ``input_gap``. The own steps gave the same
+figures as above: the same stuck-at pattern counts read back with 0
+mismatches, 0 violations in all six timed runs, and the same flat timing.
+The top's synthesis ran through at the first attempt.
+
 Known weaknesses
 ----------------
 
@@ -151,7 +170,8 @@ Known weaknesses
 - The timed runs check a flop's shift input at speed, where the constraints
   make it false, and can't leave that check out apart from the flop's data
   checks.
-- The cause of the first attempt's failed top synthesis is not known.
+- The cause of the development build's failed first top synthesis is not
+  known. It did not recur in the clean run.
 - The flow can't see the shift budget of the scan_out wires. The ECO stage
   handles those wires by name.
 - DRC runs on the sampled windows only.

@@ -176,6 +176,10 @@ cdec_top    routed      +79.1     0          +10.8     0         0, 0   n/r     
 cdec_top    sign-off    +101.5    0          +11.1     0         0      n/r         same; SIGNOFF PASS, drop
                                                                                     1.66%, recorded; 17 of 17
                                                                                     own steps pass
+cdec_top    release     +101.5    0          +11.1     0         0      n/r         Clean make signoff of 7f042f7;
+            sign-off                                                                both levels SIGNOFF PASS,
+                                                                                    GDS equal to the development
+                                                                                    build's; 23 of 23 steps pass
 ==========  ==========  ========  =========  ========  ========  =====  ==========  =============================
 
 Area is cells, taps and macros (slices included at the top). The slice took

@@ -19,7 +19,9 @@ main's layouts built from commit 4e185ca on 25 December with `make
 cdec_top-final`, `signoff run --record` of the slice and then the top, each
 with SIGNOFF PASS, and the project's own steps of `make signoff` on the same
 build, all of which passed ([Main's layout with the list load's fixed ready
-cycle](runs/main_3_0_list_load.rst)).
+cycle](runs/main_3_0_list_load.rst)). A clean `make signoff` of commit
+7f042f7 in a fresh worktree rebuilt the same GDS, signed off both levels
+against the recorded figures and passed all 23 of its steps.
 
 | target | specification | measured |
 |---|---|---|
